@@ -1,0 +1,563 @@
+Phecda-DSP interface specification
+==================================
+
+Phecda-DSP receives photon events from a stacked 32x32 SPAD sensor on two
+double-data-rate lanes, builds a 16-bin histogram in each of two tracking
+windows for every pixel, and after each frame finds the peak of every window,
+lets the eight neighbours of each pixel vote on it, and writes the next
+frame's windows. Two depth hypotheses per pixel leave on a byte-wide port with
+a forwarded clock. A serial register ring, daisy-chained through the module's
+chips, configures the part and reads its counters.
+
+This document gives everything that is seen at the pads and in the ring
+registers. Timing budgets at the pads are in the plan (Timing budgets).
+
+Pads
+----
+
+All signal pads are 3.3 V CMOS. Inputs have no pull resistors, so every input
+must be driven. Directions are seen from the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Side
+     - Clock
+     - Function
+   * - ``lane0_clk``
+     - in
+     - west
+     - own
+     - forwarded 50 MHz lane clock, lane 0
+   * - ``lane0_data[11:0]``
+     - in
+     - west
+     - ``lane0_clk``, both edges
+     - event bits 23:12 at the rising edge, 11:0 at the falling edge.
+       Scan inputs 0 to 3 on bits 3:0 in test mode
+   * - ``lane1_clk``, ``lane1_data[11:0]``
+     - in
+     - west
+     - ``lane1_clk``, both edges
+     - lane 1, as lane 0. Scan inputs 4 to 7 on bits 3:0
+   * - ``clk_core``
+     - in
+     - north
+     - own
+     - 115 MHz core clock (25 MHz in scan shift)
+   * - ``rst_n``
+     - in
+     - north
+     - async
+     - chip reset, active low
+   * - ``frame_start``
+     - in
+     - north
+     - async
+     - a rising edge requests a frame
+   * - ``frame_done``
+     - out
+     - north
+     - ``clk_core``
+     - high from the end of the update pass until the next accepted
+       ``frame_start``
+   * - ``ring_clk``
+     - in
+     - north
+     - own
+     - 10 MHz ring clock
+   * - ``ring_in``
+     - in
+     - north
+     - ``ring_clk`` rising
+     - serial ring input from the previous chip or the host
+   * - ``ring_out``
+     - out
+     - north
+     - ``ring_clk`` rising
+     - serial ring output to the next chip or the host
+   * - ``scan_en``
+     - in
+     - north
+     - static in function
+     - scan shift enable; tie low in the module
+   * - ``test_mode``
+     - in
+     - north
+     - static
+     - test mode; tie low in the module
+   * - ``depth_clk``
+     - out
+     - east
+     - ``clk_core``/2
+     - forwarded depth clock, running whenever the core is out of reset
+   * - ``depth_valid``
+     - out
+     - east
+     - ``depth_clk``
+     - a depth byte is on ``depth_data``
+   * - ``depth_data[7:0]``
+     - out
+     - east
+     - ``depth_clk``
+     - depth byte. Scan outputs 0 to 7 in test mode
+
+Supplies are five ``VDD``/``VSS`` core pairs (north 2, south 2, east 1) and
+five ``IOVDD``/``IOVSS`` pairs (west 2, north 1, east 1, south 1).
+
+In the module ``scan_en`` and ``test_mode`` are tied low. Everything below
+describes that functional mode.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Relation
+   * - ``clk_core``
+     - 115 MHz (8.695 ns)
+     - reference of the core, the histogram and state memories and the
+       depth port
+   * - ``lane0_clk``, ``lane1_clk``
+     - 50 MHz, 50% duty
+     - asynchronous to ``clk_core`` and to each other
+   * - ``ring_clk``
+     - 10 MHz
+     - asynchronous to all others
+   * - ``depth_clk``
+     - 57.5 MHz
+     - ``clk_core`` divided by two, launched by the chip
+
+A lane clock may stop only while its lane is disabled or in reset.
+
+Sensor lanes
+------------
+
+Each lane carries at most one event per lane clock cycle. An event is 24 bits,
+``{valid, pixel[9:0], timestamp[12:0]}``. Bits 23:12 are on the pads at the
+rising edge of the lane clock and bits 11:0 at the following falling edge.
+The pads must be stable from 3.0 ns before to 3.0 ns after each edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 23
+     - ``valid``
+     - the event is a photon; with 0 the other bits are ignored
+   * - 22:13
+     - ``pixel``
+     - pixel index, row-major, ``pixel = 32 * row + column``
+   * - 12:0
+     - ``timestamp``
+     - arrival time code, 0 to 8191
+
+Either lane may carry any pixel. Each lane writes its valid events into a
+16-entry asynchronous FIFO. An event that meets a full FIFO is dropped and
+counted in ``DROPPED``. A lane that is disabled (``CONTROL.lane_enable``) or in
+reset writes nothing and counts nothing.
+
+The core takes at most one event per lane per core cycle, so each lane has
+about 2.3 times the headroom of a full-rate lane (50 M events/s against
+115 M).
+
+Frame protocol
+--------------
+
+A frame is an exposure of ``EXPOSURE.cycles`` core cycles followed by the
+update pass. The core's sequence is:
+
+1. **Init.** After any reset of the core the histogram banks are cleared and
+   every pixel's state is set to the default (both hypotheses invalid,
+   range 0, zoom 9, confidence 0). The sweep takes 512 core cycles. The core
+   also waits for a full copy of the ring's configuration (below). Until both
+   are done, ``frame_start`` is ignored.
+2. **Idle.** The core waits for a rising edge on ``frame_start``, which is
+   synchronized to ``clk_core``. Both levels of ``frame_start`` must last at
+   least three core cycles.
+3. **Exposure.** On an accepted ``frame_start``, ``frame_done`` falls, the
+   pending configuration becomes active, and the exposure counter runs for
+   ``EXPOSURE.cycles`` core cycles.
+4. **Drain.** Binning stops. The core waits until no histogram increment is
+   in flight (at most 40 cycles).
+5. **Stream wait.** If the depth stream of the previous frame has not ended,
+   the core waits for it and sets ``STATUS.stream_overrun``.
+6. **Update pass.** The histograms are read and cleared, each window's peak
+   is found, the neighbours vote, and the new state is written (below).
+7. **Done.** ``frame_done`` rises, ``PASS_CYCLES`` is loaded with the number
+   of cycles from the end of the exposure to the end of the pass, and the
+   depth stream of this frame starts. The core returns to Idle.
+
+A rising edge of ``frame_start`` in any step but Idle is ignored and sets
+``STATUS.start_ignored``.
+
+Frame membership
+~~~~~~~~~~~~~~~~
+
+The lane FIFOs are never held. The core pops each lane's FIFO whenever it holds
+an event. An event that leaves its FIFO while the exposure counter runs is
+gated and binned. Any other event (init, idle, drain, stream wait, pass) is
+discarded without reading the state and counted in ``OUTSIDE``. Only events
+that reach the core within a few cycles of the start or end of the exposure
+can fall on either side, depending on clock phase.
+
+Minimum frame period
+~~~~~~~~~~~~~~~~~~~~
+
+The depth stream of frame N takes 12,288 core cycles and runs during the
+exposure of frame N+1. The pass of frame N+1 waits for it. So without a stream
+wait the frame period (``frame_start`` to ``frame_start``) must be at least the
+stream, the pass and the start synchronization, 12,288 + 1,200 + 10 = 13,500
+core cycles (117.4 us). A shorter period is legal and only delays the pass.
+The exposure must be at least 16 cycles.
+
+Gating and binning
+------------------
+
+Each pixel has a 64-bit state word with two hypotheses. Hypothesis ``h``
+(0 or 1) sets window ``h``.
+
+.. list-table:: Hypothesis (bits 31:0 for hypothesis 0, 63:32 for hypothesis 1)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 19:0
+     - ``range``
+     - target position in timestamp codes, 7 fraction bits
+   * - 23:20
+     - ``zoom``
+     - bin width is ``2**zoom`` codes, 0 to 9
+   * - 27:24
+     - ``confidence``
+     - 0 to 15
+   * - 28
+     - ``valid``
+     - the hypothesis holds a target
+   * - 29
+     - ``peak``
+     - the last pass found a peak in this window
+   * - 31:30
+     - reserved
+     - written as 0
+
+For window ``h`` with zoom ``z`` (a stored zoom above 9 is taken as 9):
+
+- ``base = (range >> 7) - 8 * 2**z``, clamped to ``[0, 8192 - 16 * 2**z]``.
+- A timestamp ``t`` is inside the window when ``base <= t < base + 16 * 2**z``.
+- Its bin is ``(t - base) >> z``, 0 to 15.
+
+So a zoom-9 window covers all 8192 codes from code 0, and no window wraps.
+
+A photon inside one window counts in that window. A photon inside both counts
+in the window with the smaller zoom, and in window 0 when the zooms are equal.
+This keeps a well-tracked hypothesis fed while the other one searches. A
+photon inside neither is counted in ``GATED``. Every binned photon is counted
+in ``ACCEPTED``.
+
+Histogram banks
+---------------
+
+Every bin is an 8-bit counter that saturates at 255. Pixel ``p`` lives in bank
+``p[2:0]`` at word ``{p[9:3], window, bin[3]}``, byte ``bin[2:0]`` (byte 0 is
+bits 7:0). The eight banks are 512 x 64 single-port SRAMs behind a crossbar
+with four requester ports. Two operations exist: INC adds one to a byte and
+saturates, and RDCLR returns a word and writes zero to it.
+
+Where requests meet:
+
+- Two INCs to one word from two ports in one cycle: the bank's round-robin
+  arbiter serves one and the other port waits. Both are counted. The order is
+  free and does not change the result.
+- A request to a word whose write is still in flight takes the in-flight value,
+  so an INC never loses a count and an RDCLR returns every count made before
+  it was accepted.
+- INC and RDCLR never meet, because gating and the pass never overlap.
+
+The round trip of an RDCLR, from the port request register to the port
+response register, is 6 core cycles for every port and bank when the bank is
+free. A bank accepts at most one request every second cycle on average (each
+request is a read and a write of its single port).
+
+Update pass
+-----------
+
+Peak extraction
+~~~~~~~~~~~~~~~
+
+For each pixel and window, with counts ``c[0..15]``:
+
+- ``k`` is the bin with the largest count; on a tie the lowest index wins.
+- The peak is valid when ``c[k] > 0`` and ``c[k] >= THRESHOLDS.peak``.
+- ``cl = c[k-1]`` (0 when ``k = 0``), ``cr = c[k+1]`` (0 when ``k = 15``).
+- ``q = (128 * (cr - cl)) / (cl + c[k] + cr)``, truncated toward zero, so
+  ``-127 <= q <= 127``.
+- The position in the window is ``pos = 128 * k + 64 + q`` in 1/128 bins.
+- The measured range is ``128 * base + pos * 2**z``, with ``base`` and ``z``
+  those used in gating during the frame.
+
+Vote and new state
+~~~~~~~~~~~~~~~~~~
+
+For each hypothesis ``h`` of each pixel the candidate is:
+
+- ``cand_valid = peak_valid or old_valid``
+- ``cand_range`` = the measured range if the peak is valid, else the old range.
+
+The score ``s`` of hypothesis ``h`` is the number of the pixel's 8 neighbours
+(only those inside the 32 x 32 array) for which either of the neighbour's two
+candidates is valid and lies within ``TOLERANCE`` of this candidate,
+``|cand_range(n) - cand_range(h)| <= TOLERANCE``. The score is computed only
+for a valid candidate and is 0 otherwise.
+
+The new hypothesis is:
+
+- confidence: if the peak is valid, ``min(conf + 1, 15)`` when
+  ``s >= THRESHOLDS.vote`` and ``conf`` otherwise; with no peak,
+  ``max(conf - 1, 0)``.
+- valid: ``peak_valid or (old_valid and new_conf > 0)``.
+- range: ``cand_range`` when the new hypothesis is valid, else 0.
+- zoom: ``max(THRESHOLDS.finest_zoom, 9 - new_conf)``, with a finest zoom
+  above 9 taken as 9.
+- peak flag: ``peak_valid``.
+
+Pass order and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+E = 4 peak engines read every histogram word with RDCLR. Engine ``e`` owns the
+banks ``b`` with ``b mod E = e`` and alternates between them, so every bank is
+read every second cycle. The results are put back into raster order and voted
+one pixel a cycle. The new state of a pixel is written one row and one pixel
+(33 pixels) after its result arrives. The pass ends when the last state word
+is written. It takes about 1,140 core cycles and must take at most 2,300 from
+the end of the exposure. The histograms are all zero after the pass.
+
+State memory
+------------
+
+Pixel ``p`` lives in state macro ``p[0]`` at word ``p[9:1]``. The two macros
+are shared. Where requests meet:
+
+- Init writes every word and has the macros alone.
+- In the update pass the vote reads one macro and writes the other in every
+  cycle; nothing else is served.
+- During an exposure the two gating units read. When both need one macro in
+  one cycle, the one that waited last time goes first and the other stalls
+  for a cycle.
+- The depth stream reads at the lowest priority, in cycles that neither
+  gating unit uses that macro.
+
+Depth port
+----------
+
+After the pass of a frame, the depth stream sends every pixel in raster order,
+six bytes each: hypothesis 0 then hypothesis 1, each as
+``{confidence[3:0], range[19:0]}`` most significant byte first. A frame's
+stream is 6,144 bytes.
+
+``depth_clk`` toggles on every ``clk_core`` rising edge while the core is out
+of reset. ``depth_data`` and ``depth_valid`` change only on the ``clk_core``
+edge on which ``depth_clk`` rises, so data and clock are edge aligned at the
+pads. The receiver samples on the falling edge of ``depth_clk``. A byte is
+taken when ``depth_valid`` is high at that edge. The stream may pause for
+whole ``depth_clk`` cycles (``depth_valid`` low) when the state macros are
+busy, and ``depth_valid`` is low between frames. The receiver counts 6,144
+bytes per frame and knows the frame from ``frame_done``.
+
+Ring
+----
+
+The ring is a daisy chain. The host drives ``ring_in`` of the first chip, each
+chip's ``ring_out`` drives the next chip's ``ring_in``, and the last chip's
+``ring_out`` returns to the host. Every chip samples ``ring_in`` on the rising
+edge of ``ring_clk`` and launches ``ring_out`` on the next rising edge, one bit
+of delay per chip. The line idles low.
+
+Packet
+~~~~~~
+
+A packet is 45 bits, sent in this order, each field least significant bit
+first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1
+     - start
+     - always 1
+   * - 4
+     - hop
+     - chips still to pass before the target
+   * - 1
+     - done
+     - set by the target; a packet with done set is passed unchanged
+   * - 1
+     - write
+     - 1 for a write, 0 for a read
+   * - 6
+     - address
+     - register address
+   * - 32
+     - data
+     - write data, or read data filled in by the target
+
+A chip that sees a packet with ``done`` clear subtracts one from ``hop`` as the
+field passes. If the hop it received was 0, the chip is the target: it sets
+``done``, and for a read replaces the data field with the register's value
+(a write passes its data on unchanged and takes effect at the end of the
+packet). A packet whose hop was 0 leaves with hop 15. The host must leave at
+least one idle bit between packets. A chain may hold up to 15 chips, and the
+host reads the returned packet to see the read data and that ``done`` is set.
+
+A packet takes 45 ring cycles plus one for each chip in the chain.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x50484344
+     - part identifier
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x00000018
+     - bit 0 ``core_reset``, bit 1 ``lane_reset[0]``, bit 2 ``lane_reset[1]``,
+       bit 3 ``lane_enable[0]``, bit 4 ``lane_enable[1]``
+   * - 0x02
+     - ``EXPOSURE``
+     - RW
+     - 0x00002000
+     - bits 23:0 ``cycles``, exposure length in core cycles (minimum 16)
+   * - 0x03
+     - ``TOLERANCE``
+     - RW
+     - 0x00000200
+     - bits 19:0, vote tolerance in range units (1/128 code)
+   * - 0x04
+     - ``THRESHOLDS``
+     - RW
+     - 0x00000304
+     - bits 7:0 ``peak``, bits 11:8 ``vote`` (0 to 8), bits 15:12
+       ``finest_zoom``
+   * - 0x08
+     - ``ACCEPTED``
+     - R
+     - 0
+     - events binned, both lanes
+   * - 0x09
+     - ``DROPPED``
+     - R
+     - 0
+     - events dropped at a full lane FIFO, both lanes
+   * - 0x0A
+     - ``OUTSIDE``
+     - R
+     - 0
+     - events discarded outside an exposure
+   * - 0x0B
+     - ``GATED``
+     - R
+     - 0
+     - events inside an exposure but outside both windows
+   * - 0x0C
+     - ``PASS_CYCLES``
+     - R
+     - 0
+     - core cycles from the end of the last exposure to the end of its pass
+   * - 0x0D
+     - ``STATUS``
+     - R
+     - 0
+     - bit 0 ``stream_overrun``, bit 1 ``start_ignored`` (both sticky until a
+       core reset), bit 2 ``ready`` (init and configuration done), bit 3
+       ``frame_done``
+
+Unused bits read 0 and ignore writes. A read of an unused address returns 0
+and a write to one is ignored. Counters are 32 bits, wrap, and clear on any
+reset of the core.
+
+Configuration and status crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core holds a pending copy of ``EXPOSURE``, ``TOLERANCE``, ``THRESHOLDS``
+and the lane enables, refreshed from the ring registers by a four-phase
+handshake that repeats without pause. ``EXPOSURE``, ``TOLERANCE`` and
+``THRESHOLDS`` become active at the next accepted ``frame_start``, so a write
+during a frame never changes that frame. The lane enables take effect when
+the copy arrives, within 2 us of the write. After a reset of the core the
+copy is refilled before ``STATUS.ready`` rises, so the programmed values stay
+in effect.
+
+The status registers are snapshots, refreshed from the core by a second
+handshake that also repeats without pause. All counters of one snapshot are
+from one core cycle, and a snapshot is at most 2 us old when it is read.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Minimum length
+   * - ``rst_n`` low
+     - everything, ring registers to their reset values
+     - nothing
+     - 200 ns (two ``ring_clk`` cycles), with all clocks running
+   * - ``CONTROL.core_reset``
+     - the core (gating, banks, crossbar, engines, vote, depth port, frame
+       control, counters) and both lanes
+     - ring registers, histogram and state memory contents until the init
+       sweep
+     - 8 ``ring_clk`` cycles
+   * - ``CONTROL.lane_reset[i]``
+     - lane ``i``'s capture, both halves of its FIFO and its gating unit
+     - everything else, histograms and state included
+     - 8 ``ring_clk`` cycles
+
+``rst_n`` is asserted asynchronously and released synchronously in each clock
+domain. The ring bits are synchronized into the core, which applies them as
+synchronous clears, so a reset that starts in mid-traffic never cuts a memory
+access or a crossbar request in half. A lane's FIFO halves are reset
+together and each is released in its own domain, and the core reads nothing
+from the FIFO until both are out of reset. A gating unit that is cleared
+lets the increments it has already issued complete.
+
+Any two ring writes are at least 46 ``ring_clk`` cycles apart, so a write that
+sets a reset bit followed by one that clears it always meets the minimum
+length.
+
+While in reset:
+
+- A lane in reset ignores its pads. Events sent then are not counted.
+- A core in reset holds ``frame_done``, ``depth_valid``, ``depth_clk`` and
+  ``depth_data`` low.
+- The ring is reset by ``rst_n`` alone. While ``rst_n`` is low ``ring_out`` is
+  low and ``ring_in`` is ignored.
+
+After a reset of the core the init sweep runs and ``STATUS.ready`` rises when
+the core can accept a frame. A ``frame_start`` edge in the first cycle after
+``ready`` rises is accepted.

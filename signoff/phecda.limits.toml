@@ -1,0 +1,128 @@
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Ceiling at twice the 31,000-cell estimate
+cells = 62000
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+
+[decks]
+density = true
+
+# CLOCKS
+
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = ["lane0_clk", "lane1_clk"]
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 100.0
+uncertainty_ns = [0.05, 0.26]
+
+# Forwarded with the depth data at half the core clock
+[[timing.clock]]
+name = ["depth_clk"]
+modes = ["func"]
+period_ns = 17.39
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.05, 0.26]
+
+# PORTS
+
+# Sensor lanes: data stable 3.0 ns before and after each forwarded edge at the pad
+[[timing.port]]
+name = ["lane0_data*", "lane1_data*"]
+modes = ["func"]
+input_ns = [3.0, 7.0]
+both_edges = true
+against = "pin"
+
+# Depth port: data within 1.5 ns of the forwarded clock at the pads
+[[timing.port]]
+name = ["depth_data*", "depth_valid"]
+modes = ["func"]
+output_ns = [1.5, -1.5]
+against = "pin"
+
+[[timing.port]]
+name = ["ring_in"]
+modes = ["func"]
+input_ns = [0.0, 40.0]
+against = "pin"
+
+[[timing.port]]
+name = ["ring_out"]
+modes = ["func"]
+output_ns = [0.0, 50.0]
+against = "pin"
+
+# Scan shift at 25 MHz: tester drives and strobes within half the period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+against = "pin"
+
+# Board: a mid-size driver on every input, 8 pF on every output
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 8000
+
+# GOALS
+
+# All ten 512x64 macros (150,102.4 um2 each)
+[[goal]]
+figure = "macro_area_um2"
+min = 1501000
+
+# Sustained run, both lanes at full rate over evenly spread pixels:
+# 100 M events/s at 115 MHz is 0.8696 events per core cycle
+[[goal]]
+figure = "bench_events_per_cycle"
+min = 0.869
+
+[[goal]]
+figure = "bench_lost_events"
+max = 0
+
+# Frame end to the end of the update pass, in core cycles
+[[goal]]
+figure = "bench_update_cycles"
+max = 2300
