@@ -256,6 +256,9 @@ For window ``h`` with zoom ``z`` (a stored zoom above 9 is taken as 9):
 - Its bin is ``(t - base) >> z``, 0 to 15.
 
 So a zoom-9 window covers all 8192 codes from code 0, and no window wraps.
+Gating does not look at the ``valid`` flag, so an invalid hypothesis (range 0,
+zoom 9) opens a full window, and window 1 receives photons only once window 0
+has narrowed. The zoom comparison below uses the zoom after the limit of 9.
 
 A photon inside one window counts in that window. A photon inside both counts
 in the window with the smaller zoom, and in window 0 when the zooms are equal.
@@ -298,8 +301,8 @@ For each pixel and window, with counts ``c[0..15]``:
 - ``k`` is the bin with the largest count; on a tie the lowest index wins.
 - The peak is valid when ``c[k] > 0`` and ``c[k] >= THRESHOLDS.peak``.
 - ``cl = c[k-1]`` (0 when ``k = 0``), ``cr = c[k+1]`` (0 when ``k = 15``).
-- ``q = (128 * (cr - cl)) / (cl + c[k] + cr)``, truncated toward zero, so
-  ``-127 <= q <= 127``.
+- ``q = (128 * (cr - cl)) / (cl + c[k] + cr)``, truncated toward zero. Because
+  a tie goes to the lower bin, ``cl < c[k]``, so ``-63 <= q <= 64``.
 - The position in the window is ``pos = 128 * k + 64 + q`` in 1/128 bins.
 - The measured range is ``128 * base + pos * 2**z``, with ``base`` and ``z``
   those used in gating during the frame.
@@ -315,8 +318,9 @@ For each hypothesis ``h`` of each pixel the candidate is:
 The score ``s`` of hypothesis ``h`` is the number of the pixel's 8 neighbours
 (only those inside the 32 x 32 array) for which either of the neighbour's two
 candidates is valid and lies within ``TOLERANCE`` of this candidate,
-``|cand_range(n) - cand_range(h)| <= TOLERANCE``. The score is computed only
-for a valid candidate and is 0 otherwise.
+``|cand_range(n) - cand_range(h)| <= TOLERANCE``. A neighbour counts once even
+when both of its candidates match. The score is computed only for a valid
+candidate and is 0 otherwise. The confidence below is the old one.
 
 The new hypothesis is:
 
@@ -458,8 +462,8 @@ Registers
      - ``THRESHOLDS``
      - RW
      - 0x00000304
-     - bits 7:0 ``peak``, bits 11:8 ``vote`` (0 to 8), bits 15:12
-       ``finest_zoom``
+     - bits 7:0 ``peak``, bits 11:8 ``vote`` (0 to 8; a larger value
+       means no hypothesis gains confidence), bits 15:12 ``finest_zoom``
    * - 0x08
      - ``ACCEPTED``
      - R
