@@ -405,7 +405,7 @@ first:
      - chips still to pass before the target
    * - 1
      - done
-     - set by the target; a packet with done set is passed unchanged
+     - set by the target
    * - 1
      - write
      - 1 for a write, 0 for a read
@@ -416,13 +416,16 @@ first:
      - data
      - write data, or read data filled in by the target
 
-A chip that sees a packet with ``done`` clear subtracts one from ``hop`` as the
-field passes. If the hop it received was 0, the chip is the target: it sets
-``done``, and for a read replaces the data field with the register's value
-(a write passes its data on unchanged and takes effect at the end of the
-packet). A packet whose hop was 0 leaves with hop 15. The host must leave at
-least one idle bit between packets. A chain may hold up to 15 chips, and the
-host reads the returned packet to see the read data and that ``done`` is set.
+Every chip subtracts one from ``hop`` (modulo 16) as the field passes. The
+``done`` bit arrives after the hop field, so this happens for every packet, and
+a packet returns to the host with its hop less the number of chips in the
+chain. A chip is the target when the hop it received was 0 and ``done`` is
+clear. The target sets ``done``, and for a read replaces the data field with
+the register's value. A write passes its data on unchanged and takes effect at
+the end of the packet. A packet with ``done`` set is passed on with only its
+hop changed. The host must leave at least one idle bit between packets. A
+chain may hold up to 16 chips, and the host reads the returned packet to see
+the read data and that ``done`` is set.
 
 A packet takes 45 ring cycles plus one for each chip in the chain.
 
