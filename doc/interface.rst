@@ -339,8 +339,10 @@ Pass order and timing
 E = 4 peak engines read every histogram word with RDCLR. Engine ``e`` owns the
 banks ``b`` with ``b mod E = e`` and alternates between them, so every bank is
 read every second cycle. The results are put back into raster order and voted
-one pixel a cycle. The new state of a pixel is written one row and one pixel
-(33 pixels) after its result arrives. The pass ends when the last state word
+one pixel a cycle. The new state of pixel ``p`` is written in the cycle in which
+pixel ``p + 43`` is read: the vote needs the neighbours one row and one pixel
+ahead (33 pixels), and ten pipeline stages come on top. The distance is odd, so
+the read and the write of one cycle always fall on different state macros. The pass ends when the last state word
 is written. It takes about 1,140 core cycles and must take at most 2,300 from
 the end of the exposure. The histograms are all zero after the pass.
 
