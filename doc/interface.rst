@@ -214,8 +214,8 @@ Minimum frame period
 The depth stream of frame N takes 12,288 core cycles and runs during the
 exposure of frame N+1. The pass of frame N+1 waits for it. So without a stream
 wait the frame period (``frame_start`` to ``frame_start``) must be at least the
-stream, the pass and the start synchronization, 12,288 + 1,200 + 10 = 13,500
-core cycles (117.4 us). A shorter period is legal and only delays the pass.
+stream, the pass and the start synchronization, 12,288 + 2,150 + 10 = 14,448
+core cycles (125.6 us). A shorter period is legal and only delays the pass.
 The exposure must be at least 16 cycles.
 
 Gating and binning
@@ -336,15 +336,16 @@ The new hypothesis is:
 Pass order and timing
 ~~~~~~~~~~~~~~~~~~~~~
 
-E = 4 peak engines read every histogram word with RDCLR. Engine ``e`` owns the
-banks ``b`` with ``b mod E = e`` and alternates between them, so every bank is
-read every second cycle. The results are put back into raster order and voted
+Two peak engines read every histogram word with RDCLR. Engine ``e`` owns the
+banks ``b`` with ``b mod 2 = e`` and takes them in turn, so every bank is read
+every fourth cycle. The results are put back into raster order and voted
 one pixel a cycle. The new state of pixel ``p`` is written in the cycle in which
 pixel ``p + 43`` is read: the vote needs the neighbours one row and one pixel
 ahead (33 pixels), and ten pipeline stages come on top. The distance is odd, so
-the read and the write of one cycle always fall on different state macros. The pass ends when the last state word
-is written. It takes about 1,140 core cycles and must take at most 2,300 from
-the end of the exposure. The histograms are all zero after the pass.
+the read and the write of one cycle always fall on different state macros.
+The pass ends when the last state word is written. It takes about 2,140 core
+cycles from the end of the exposure and must take at most 2,300.
+The histograms are all zero after the pass.
 
 State memory
 ------------

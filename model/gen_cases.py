@@ -205,7 +205,7 @@ def case_list():
     cases = []
 
     exposure = 9400
-    starts = [2_000_000 + frame * 118_500_000 for frame in range(3)]
+    starts = [2_000_000 + frame * 130_000_000 for frame in range(3)]
     cases.append(Case("sustained", 101, starts, exposure,
                       setup_writes(exposure, 0x6000, 0x303), sustained_scene, flags=1))
 

@@ -18,7 +18,7 @@ module phecda_core (
   output logic [7:0]  depth_data
 );
 
-  localparam int Engines = 4;
+  localparam int Engines = 2;
   localparam int Ports   = 4;
 
   // CLOCKS AND RESETS
@@ -326,112 +326,66 @@ module phecda_core (
   logic [Ports-1:0]       port_rsp_valid;
   logic [Ports-1:0][63:0] port_rsp_data;
 
-  peak_engine #(.ENGINES (Engines), .INDEX (0)) u_engine0 (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .pass_start     (pass_start),
-    .peak_threshold (active_peak_threshold),
-    .req_valid      (engine_req_valid[0]),
-    .req_ready      (engine_req_ready[0]),
-    .req_op         (engine_req_op[0]),
-    .req_bank       (engine_req_bank[0]),
-    .req_word       (engine_req_word[0]),
-    .req_byte       (engine_req_byte[0]),
-    .rsp_valid      (port_rsp_valid[0]),
-    .rsp_data       (port_rsp_data[0]),
-    .res_valid      (res_valid[0]),
-    .res_pixel      (res_pixel[0]),
-    .res_peak       (res_peak[0]),
-    .res_pos0       (res_pos0[0]),
-    .res_pos1       (res_pos1[0])
-  );
-
-  peak_engine #(.ENGINES (Engines), .INDEX (1)) u_engine1 (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .pass_start     (pass_start),
-    .peak_threshold (active_peak_threshold),
-    .req_valid      (engine_req_valid[1]),
-    .req_ready      (engine_req_ready[1]),
-    .req_op         (engine_req_op[1]),
-    .req_bank       (engine_req_bank[1]),
-    .req_word       (engine_req_word[1]),
-    .req_byte       (engine_req_byte[1]),
-    .rsp_valid      (port_rsp_valid[1]),
-    .rsp_data       (port_rsp_data[1]),
-    .res_valid      (res_valid[1]),
-    .res_pixel      (res_pixel[1]),
-    .res_peak       (res_peak[1]),
-    .res_pos0       (res_pos0[1]),
-    .res_pos1       (res_pos1[1])
-  );
-
-  peak_engine #(.ENGINES (Engines), .INDEX (2)) u_engine2 (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .pass_start     (pass_start),
-    .peak_threshold (active_peak_threshold),
-    .req_valid      (engine_req_valid[2]),
-    .req_ready      (engine_req_ready[2]),
-    .req_op         (engine_req_op[2]),
-    .req_bank       (engine_req_bank[2]),
-    .req_word       (engine_req_word[2]),
-    .req_byte       (engine_req_byte[2]),
-    .rsp_valid      (port_rsp_valid[2]),
-    .rsp_data       (port_rsp_data[2]),
-    .res_valid      (res_valid[2]),
-    .res_pixel      (res_pixel[2]),
-    .res_peak       (res_peak[2]),
-    .res_pos0       (res_pos0[2]),
-    .res_pos1       (res_pos1[2])
-  );
-
-  peak_engine #(.ENGINES (Engines), .INDEX (3)) u_engine3 (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .pass_start     (pass_start),
-    .peak_threshold (active_peak_threshold),
-    .req_valid      (engine_req_valid[3]),
-    .req_ready      (engine_req_ready[3]),
-    .req_op         (engine_req_op[3]),
-    .req_bank       (engine_req_bank[3]),
-    .req_word       (engine_req_word[3]),
-    .req_byte       (engine_req_byte[3]),
-    .rsp_valid      (port_rsp_valid[3]),
-    .rsp_data       (port_rsp_data[3]),
-    .res_valid      (res_valid[3]),
-    .res_pixel      (res_pixel[3]),
-    .res_peak       (res_peak[3]),
-    .res_pos0       (res_pos0[3]),
-    .res_pos1       (res_pos1[3])
-  );
+  for (genvar engine = 0; engine < Engines; engine++) begin : g_engine
+    peak_engine #(.ENGINES (Engines), .INDEX (engine)) u_engine (
+      .clk            (clk_core),
+      .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
+      .pass_start     (pass_start),
+      .peak_threshold (active_peak_threshold),
+      .req_valid      (engine_req_valid[engine]),
+      .req_ready      (engine_req_ready[engine]),
+      .req_op         (engine_req_op[engine]),
+      .req_bank       (engine_req_bank[engine]),
+      .req_word       (engine_req_word[engine]),
+      .req_byte       (engine_req_byte[engine]),
+      .rsp_valid      (port_rsp_valid[engine]),
+      .rsp_data       (port_rsp_data[engine]),
+      .res_valid      (res_valid[engine]),
+      .res_pixel      (res_pixel[engine]),
+      .res_peak       (res_peak[engine]),
+      .res_pos0       (res_pos0[engine]),
+      .res_pos1       (res_pos1[engine])
+    );
+  end
 
   // CROSSBAR PORTS
   // Ports 0 and 1 follow the frame: gating during the exposure, engines in the pass
   always_comb begin
-    for (int i = 0; i < Ports; i++) begin
-      if (i < 2 && !pass_active) begin
-        port_req_valid[i]   = gate_req_valid[i];
-        port_req_op[i]      = gate_req_op[i];
-        port_req_bank[i]    = gate_req_bank[i];
-        port_req_word[i]    = gate_req_word[i];
-        port_req_byte[i]    = gate_req_byte[i];
-      end else begin
-        port_req_valid[i]   = engine_req_valid[i];
-        port_req_op[i]      = engine_req_op[i];
-        port_req_bank[i]    = engine_req_bank[i];
-        port_req_word[i]    = engine_req_word[i];
-        port_req_byte[i]    = engine_req_byte[i];
+    port_req_valid = '0;
+    port_req_op    = '0;
+    port_req_bank  = '0;
+    port_req_word  = '0;
+    port_req_byte  = '0;
+    for (int i = 0; i < 2; i++) begin
+      if (!pass_active) begin
+        port_req_valid[i] = gate_req_valid[i];
+        port_req_op[i]    = gate_req_op[i];
+        port_req_bank[i]  = gate_req_bank[i];
+        port_req_word[i]  = gate_req_word[i];
+        port_req_byte[i]  = gate_req_byte[i];
+      end
+    end
+    for (int i = 0; i < Engines; i++) begin
+      if (pass_active || i >= 2) begin
+        port_req_valid[i] = engine_req_valid[i];
+        port_req_op[i]    = engine_req_op[i];
+        port_req_bank[i]  = engine_req_bank[i];
+        port_req_word[i]  = engine_req_word[i];
+        port_req_byte[i]  = engine_req_byte[i];
       end
     end
   end
 
-  assign gate_req_ready   = port_req_ready[1:0] & {2{~pass_active}};
-  assign engine_req_ready = port_req_ready & {{(Ports-2){1'b1}}, {2{pass_active}}};
+  assign gate_req_ready = port_req_ready[1:0] & {2{~pass_active}};
+
+  for (genvar engine = 0; engine < Engines; engine++) begin : g_engine_ready
+    if (engine < 2) begin : g_shared
+      assign engine_req_ready[engine] = port_req_ready[engine] & pass_active;
+    end else begin : g_own
+      assign engine_req_ready[engine] = port_req_ready[engine];
+    end
+  end
 
   hist_xbar u_xbar (
     .clk        (clk_core),
