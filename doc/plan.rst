@@ -46,7 +46,7 @@ Units
      - core
      - SRAM, read-modify-write pipeline, forwarding, init sweep
    * - ``peak_engine``
-     - E = 4
+     - E = 2
      - core
      - RDCLR reads, peak bin, 3-bin centroid
    * - ``vote_update``
@@ -84,8 +84,9 @@ Crossbar ports
 ~~~~~~~~~~~~~~
 
 ``hist_xbar`` has four ports. Port 0 and 1 belong to ``gate_bin`` 0 and 1
-during the exposure and to engines 0 and 1 during the pass. Ports 2 and 3
-belong to engines 2 and 3.
+during the exposure and to engines 0 and 1 during the pass. With E = 2,
+ports 2 and 3 have no requester and are tied off. They stay in the crossbar
+so that E = 4 remains a one-line change.
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +181,8 @@ crossbar port ``e`` with RDCLR requests and sends one result per pixel to
      - peak position in 1/128 bins, ``128 * k + 64 + q``
 
 ``vote_update`` reorders the results into raster order, reads each pixel's old
-state as it arrives, computes the candidates, votes, writes the new state 33
-pixels behind and pulses ``pass_done`` after the last write. It takes the
+state as it arrives, computes the candidates, votes, writes the new state 43
+pixels behind (33 for the neighbours plus an even pipeline of ten) and pulses ``pass_done`` after the last write. It takes the
 active configuration (``tolerance[19:0]``, ``vote_threshold[3:0]``,
 ``finest_zoom[3:0]``) from ``frame_ctrl``; the engines take ``peak_threshold[7:0]``.
 
@@ -203,3 +204,226 @@ specification.
 ``ring_lane_reset[1:0]``. It takes the status words ``status_accepted``,
 ``status_dropped``, ``status_outside``, ``status_gated``,
 ``status_pass_cycles`` (32 bits each) and ``status_flags[3:0]``.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Drives
+   * - ``clk_core``
+     - ``clk_core`` pad, north
+     - 8.695 ns (``func``), 40 ns (``shift``, ``capture``)
+     - all core logic and the ten SRAMs, and in test mode the lane and ring
+       domains
+   * - ``lane0_clk``, ``lane1_clk``
+     - lane pads, west
+     - 20 ns, data on both edges
+     - DDR capture and the FIFO write half of one lane
+   * - ``ring_clk``
+     - ``ring_clk`` pad, north
+     - 100 ns
+     - ring side of ``ring_regs``
+   * - ``depth_clk``
+     - toggle register on ``clk_core``, generated on the ``depth_clk`` port
+     - 17.39 ns
+     - nothing on chip, forwarded with ``depth_data``
+
+``clk_core`` enters through the gap between the two top-row macros and runs to
+a root at the centre of the logic column, with a branch into each pin channel.
+We plan the SRAM clock pins 0.5 to 1 ns ahead of the register tree. The read
+takes 6.52 ns of the 8.695 ns period at the slow corner, and the lead is
+gained in full by the DOUT register. The same lead covers the macro input
+hold of up to 1.05 ns at the slow corner, which a register clocked together
+with the macro could not meet without delay cells. The address and data
+inputs have several nanoseconds to spare and give up the lead easily.
+
+Each lane clock pad sits in the middle of its twelve data pads. Its tree is
+local to the lane receiver, and its insertion delay to the capture flops is
+matched to the data path from the pads, so the window at the pads is kept at
+the flops. The FIFO write half shares this tree.
+
+The ring registers sit near the north pads on a small tree of their own.
+``ring_in`` has no hold margin at the pad (minimum input delay 0 ns), so the
+first ring flop is placed next to its pad and the tree is kept short.
+
+``depth_clk`` is driven by a toggle register on ``clk_core``. The depth data
+and valid registers change only on the core edge on which the toggle rises.
+The toggle and the output registers sit together at the east mouth of the pin
+channel level with the depth pads, on one leaf of the ``clk_core`` tree, and
+drive identical output pads placed side by side. The SDC creates
+``depth_clk`` as a generated clock on its port and compares data and clock on
+the same core edge.
+
+In test mode the clock muxes (``clock_mux``) feed ``clk_core`` to the lane and
+ring domains, so shift and capture run on one clock. The falling-edge lane
+capture flops lead their chain or sit behind a lockup latch.
+
+Timing budgets
+--------------
+
+Every budget below includes the clock uncertainty (0.26 ns setup, 0.05 ns
+hold) and the 5% derate on cells and nets. Library figures are from the slow
+corner unless noted.
+
+**SRAM read.** The DOUT register sits at the macro pins with no logic in
+front of it.
+
+- Clock to DOUT is 6.52 ns, or 6.85 ns with the 5% derate.
+- Adding 0.26 ns of uncertainty and 0.13 ns of register setup gives
+  7.24 ns.
+- This leaves 1.46 ns of the 8.695 ns period for the DOUT wire and clock skew.
+  With the SRAM clock 0.5 to 1 ns early the margin is 1.96 to 2.46 ns.
+
+**Crossbar cycle.** Arbitration at the crossbar centre and transport to the
+farthest bank request register take one cycle.
+
+- The period less uncertainty, 0.13 ns of setup and 0.5 ns of clock to Q
+  leaves 7.81 ns, or 7.43 ns of nominal delay after the derate.
+- We plan 3.7 ns for arbitration and 2.3 mm of buffered wire. This is an
+  estimate until placed timing is available, and it leaves about 3.7 ns for
+  detours and repair.
+
+**SRAM hold.** The worst input hold of the macro is 1.05 ns at the slow
+corner and 0.41 ns at the fast corner, and 0.05 ns of uncertainty comes on
+top. A register clocked together with the macro has only its clock to Q
+(about 0.3 ns slow, 0.12 ns fast) against it. A lead of 0.8 ns at the slow
+corner closes the gap without delay cells. At the fast corner the lead
+shrinks with the tree to about 0.4 ns, which still covers the
+0.46 - 0.12 = 0.34 ns needed there. Any remaining miss is repaired with delay
+cells.
+
+**Lane window.** Each data pin is stable from 3.0 ns before to 3.0 ns after
+each lane clock edge at the pad, so the input delay is 3.0 ns minimum and
+7.0 ns maximum against both edges of the 10 ns half period.
+
+- Setup allows the data path from pad to flop to be at most
+  3.0 - 0.26 - 0.13 = 2.61 ns longer than the clock path.
+- Hold allows the clock path to be at most 3.0 - 0.05 = 2.95 ns longer than
+  the data path, less the flop hold time.
+- The local lane tree keeps the two within a few hundred picoseconds. The
+  extra 100 um of wire at the end pads adds well under 0.1 ns.
+
+**Depth window.** Every depth output must change within 1.5 ns of
+``depth_clk`` at the pads, with 8 pF on each pad.
+
+- Data may lag the clock by at most 1.5 - 0.26 = 1.24 ns and lead it by at
+  most 1.5 - 0.05 = 1.45 ns.
+- Both paths start at the same ``clk_core`` edge and run through a flop and
+  an output pad. The pad takes about 4 ns into 8 pF at the slow corner by its
+  Liberty table, so the 5% derate on the two unshared paths uses about 0.5 ns
+  of the 1.24 ns. This is why the toggle and the output registers share one
+  leaf buffer and have short, equal wires to their pads.
+
+**Ring.** ``ring_in`` has a 40 ns input delay and ``ring_out`` a 50 ns output
+delay on the 100 ns period.
+
+- The input path has 100 - 40 - 0.26 - 0.13 = 59.6 ns, and the output path
+  (tree, clock to Q and pad) has 100 - 50 - 0.26 = 49.7 ns. Neither binds.
+- The minimum delays are 0 ns, so the pad and wire in front of the first ring
+  flop must cover the ring tree insertion delay plus hold.
+
+**Shift.** Scan inputs and outputs are at 20 ns of the 40 ns period. This
+gives 19.6 ns for a scan input path and 19.7 ns for a scan output path. As at
+the ring, the 0 ns minimum input delay makes the chain heads need delay cells
+for hold against the ``clk_core`` insertion delay.
+
+Floorplan
+---------
+
+The west pad row sets the die height. It holds 26 lane pads and two I/O supply
+pairs, 30 pads of 80 um, with a 2 um spacer beside each supply pad.
+
+- The row is 30 x 80 + 4 x 2 = 2,408 um long. At each end it starts behind
+  the 180 um corner, which lies inside 70 um of bond pad and 70 um of seal
+  ring, so the die is 2,408 + 2 x 320 = 3,048 um high.
+- The core ring and its clearance take 35 um between pads and core at each
+  end, which leaves 3,048 - 2 x 355 = 2,338 um, or 618 rows of 3.78 um
+  (2,336 um).
+- Core width comes from 53% utilization, (standard cells + SRAMs) / core
+  area. The ten macros are 10 x 150,102 um2 = 1.50 mm2 and the cells about
+  0.95 mm2, so the core is 2.45 / 0.53 / 2.336 = 1.98 mm wide and the die
+  about 2.69 x 3.05 mm. The utilization is measured on the placed scan
+  netlist and the width is fixed at RTL freeze.
+
+The macros are 784.48 x 191.34 um and block Metal1 to Metal4, with their
+Metal2 pins on the south edge when unrotated (R0) and on the north edge when
+mirrored (MX).
+
+- A top row and a bottom row of two macros each span the core with pins
+  facing inward. The two top-row macros and the gap of at least 130 um
+  between them need 2 x 784.48 + 130 = 1,699 um, so with edge clearance the
+  core must be at least 1.73 mm wide. The floorplan check fails below that.
+- An east column holds the other six macros in three back-to-back pairs,
+  785 um wide. Down the east edge the macros take 8 x 191.34 = 1,531 um of
+  the 2,336 um core height, which leaves four pin channels of about
+  200 um. Each channel is shared by two facing macros and is open to the
+  west.
+- We name the channels A to D from the top. The state macros face channel
+  B, since B and C are equally near the die centre and the upper one is
+  taken.
+- West of the east column a logic column of 1.98 - 0.785 = 1.2 mm holds the
+  lane receivers along the west edge next to their pads, gating and vote near
+  the state channel, and the crossbar and engines at the centre height. Each
+  bank sits in its own channel under its pins, with its response register at
+  the channel mouth. The farthest bank pin is about 2.3 mm from the crossbar
+  centre.
+- The gap between the top-row macros carries the north pad signals and
+  ``clk_core``.
+
+The power grid has a TopMetal1 and TopMetal2 core ring on the core supply
+pins of the pads, TopMetal1 vertical and TopMetal2 horizontal straps, and
+Metal1 rails. Metal5 stripes over each macro cross its Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins. Static drop must stay within 3% per rail
+(36 mV at 1.2 V), and supply pads, ring and straps within the DC current
+density of the technology LEF.
+
+Sizes
+-----
+
+The table is the estimate behind the floorplan, at E = 4. Every flop is a
+scan flop (``sg13g2_sdfrbpq_1``, 63.5 um2). The first synthesis of the whole
+RTL with scan gives counts per unit, which replace these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Cells
+   * - lanes (capture, FIFOs)
+     - 850
+     - 2,000
+   * - gating
+     - 450
+     - 3,000
+   * - state port
+     - 300
+     - 800
+   * - crossbar (port, centre and response registers)
+     - 800
+     - 2,000
+   * - banks (request, DOUT, forwarding, response)
+     - 1,900
+     - 9,000
+   * - engines (window buffer, divider)
+     - 2,000
+     - 7,000
+   * - vote (line buffers, delay line)
+     - 3,700
+     - 6,500
+   * - output, ring, control
+     - 700
+     - 3,000
+   * - total
+     - about 10,700
+     - about 33,000
+
+E (2 to 4) is then set to the value that comes nearest 31,000 cells among
+those whose measured update pass takes at most 2,185 cycles (5% inside
+2,300). If the count still differs from 31,000, the planned size is
+corrected rather than padded or cut.

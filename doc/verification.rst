@@ -94,7 +94,7 @@ any folder. The folder name is the run name in the testbench.
      - 9,400
      - 36,320
      - 53,700
-     - Both lanes valid in every slot, frame period 118.5 us. A smooth depth
+     - Both lanes valid in every slot, frame period 130 us. A smooth depth
        map moving 12 codes a frame, a block of pixels with a second return and
        15% uniform background. Confidence reaches 3 and zoom 6.
    * - ``tracking``
@@ -173,7 +173,8 @@ by the slowest design the specification allows. The generator assumes a pass
 that ends at most 2,300 cycles after the later of the exposure end and the end
 of the previous depth stream, a drain of at most 40 cycles, and a stream of at
 most 12,288 + 128 cycles from ``frame_done``. The sustained period of
-118.5 us avoids a stream wait for any pass up to 1,330 cycles.
+130 us (14,951 cycles) avoids a stream wait for any pass up to about 2,500
+cycles, which covers the two-engine pass.
 
 Case files
 ~~~~~~~~~~
@@ -232,3 +233,307 @@ period *k*. Bits 23:12 are driven a quarter period before that edge and bits
      - valid events in both lane files
    * - 16 to 16 + N - 1
      - ``frame_start`` rising edge of each frame (ns), held high for 200 ns
+
+Testbench
+---------
+
+The chip-level testbench (``tb/phecda_tb.sv``) drives ``phecda_chip`` at its
+45 signal pads and checks it from the interface specification alone. It
+never reads an internal signal. ``tb/phecda_tb_pkg.sv`` holds the register
+map and packet layout, and ``tb/ring_chip.sv`` is a behavioural model of the
+ring logic of another Phecda chip. Verilator builds it with ``--binary
+--timing``. Each run is chosen by ``+test=NAME`` and gets the core clock
+period from ``+period_ns``.
+
+Drivers and monitors
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Behaviour
+   * - Core clock
+     - ``+period_ns``, random phase at the start
+   * - Lane drivers
+     - one free-running clock per lane (20.000 and 19.990 ns outside a case,
+       the case's periods inside it). Bits 23:12 change a quarter period
+       before the rising edge and bits 11:0 a quarter period before the
+       falling edge. Idle slots carry random bits with ``valid`` clear
+   * - Ring host
+     - 10 MHz ``ring_clk``. The chain is host, chip A, dut, chip B, chip C,
+       host, so the dut is hop 1. Every returned bit is compared, and the
+       return line must stay low between packets
+   * - Depth receiver
+     - takes a byte at each falling edge of ``depth_clk`` with
+       ``depth_valid`` high and compares it with the expected stream
+   * - Port monitor
+     - samples ``depth_clk``, ``depth_valid``, ``depth_data`` and
+       ``frame_done`` just after each rising and falling ``clk_core`` edge and
+       just before the next rising edge
+   * - Watchdog
+     - ends the run with a failure when it outlives its time limit
+
+The port monitor checks, in every core cycle outside a reset transition:
+
+- ``depth_clk`` toggles on every rising edge of ``clk_core``,
+- ``depth_data`` and ``depth_valid`` change only on an edge where
+  ``depth_clk`` rises, and no output changes away from a rising edge,
+- all four outputs are low while the core is certainly in reset,
+- ``depth_valid`` is high only while a stream of 6,144 bytes is due, which
+  starts when ``frame_done`` rises and must end before the next rise,
+- ``frame_done`` falls only within three core cycles and 80 ns of an accepted
+  ``frame_start`` and rises only after the exposure.
+
+After each frame the bench reads ``PASS_CYCLES``. It must agree within three
+cycles with the time from the fall of ``frame_done`` (or the start edge) to
+its rise, less the exposure, and must be at most 2,300 unless the pass had to
+wait for a stream.
+
+Case playback
+~~~~~~~~~~~~~
+
+A case run plays ``tests/cases/NAME`` as described in the case file format
+above. After a chip reset the bench makes the setup writes, reads them back
+and polls ``STATUS`` until ``ready``. Then it picks t0 and moves each lane
+clock onto the case's first edge and period. This stretches one low phase of
+each lane clock by less than a period, because the lane clocks run from the
+start of the run and may not stop. Every depth byte is compared with
+``depth.hex``. At the end the counters are read once the traffic is over and
+must lie in the ranges of ``params.hex``, and ``ACCEPTED + GATED + OUTSIDE +
+DROPPED`` must equal the events sent. ``STATUS.stream_overrun`` must be clear
+when no pass could have waited for a stream and set when one surely did.
+
+The sustained run prints three figures:
+
+- ``events_per_cycle``, the events sent divided by the core cycles from the
+  first slot to the end of the last slot,
+- ``lost_events``, the events sent less ``ACCEPTED``, ``GATED`` and
+  ``OUTSIDE``,
+- ``update_cycles``, the largest ``PASS_CYCLES`` read.
+
+Directed runs
+~~~~~~~~~~~~~
+
+The directed runs need no generated case. Every frame they check follows a
+core reset, so every window starts at zoom 9 from code 0 and every photon
+counts in window 0, bin ``timestamp / 512``. The bench computes the peaks,
+centroids, votes and depth bytes of such a frame itself. Its traffic has
+three kinds of event:
+
+- pattern events, a block of 16 by 16 pixels with one or two bins each,
+  sent well inside the exposure,
+- filler events, which keep the lanes full for the rest of the exposure and
+  go to the last row, one bin per pixel. For 12 slots in every 36 both lanes
+  send the same filler pixel, so the lane FIFOs hold a few events behind one
+  bank when a reset arrives,
+- background events to random pixels, sent well away from any exposure.
+
+An event whose arrival may overlap a reset or an enable change is uncertain.
+The counters must then satisfy ``ACCEPTED`` between the sure pattern and
+filler events and that plus the uncertain ones, ``OUTSIDE`` likewise for the
+background, ``GATED`` and ``DROPPED`` zero, and no more events counted than
+sent. The depth bytes are computed with and without the uncertain events,
+and a byte is compared only where the two agree.
+
+Ring resets are made by two back-to-back writes, set and clear, which is the
+shortest reset the ring can give (46 ring cycles at the dut). A read of
+``CONTROL`` follows with one idle bit. ``rst_n`` is held low for exactly
+200 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``sustained``
+     - case playback, both lanes in every slot, the three figures
+   * - ``tracking``, ``window_edges``, ``hot_pixel``, ``frames``
+     - case playback of the other generated cases
+   * - ``resets``
+     - chip reset at a random moment followed by a ring read in the first
+       ring cycle the dut takes (sent straight into the dut), lane 0 and
+       lane 1 reset in an exposure, ``core_reset`` alone, all three ring
+       resets together, ``rst_n`` in a depth stream, ``rst_n`` over set ring
+       resets, and ``core_reset`` in an exposure, so that the init sweep must
+       clear live histograms. After each: settings kept or back at reset values,
+       ``STATUS``, a frame as soon as ``ready`` is read, its depth bytes with
+       a programmed peak threshold, and the counters
+   * - ``reset_phases``
+     - 16 ring resets (lane 0, lane 1, core, all) with the ring clock moved
+       by 6.25 ns and 0 to 6 ring cycles more each time, so that the reset
+       edges fall in every cycle of the FIFO pointer and configuration
+       handshakes. Each core reset is followed by a frame whose exposure
+       shows in ``PASS_CYCLES`` and whose stream the next core reset cuts
+   * - ``ring``
+     - every address read at reset, written and read back through the
+       chain, unused bits and addresses, packets for chips A, B, C and for
+       hops beyond the chain, packets sent with ``done`` set, writes of
+       ``THRESHOLDS`` and ``EXPOSURE`` in an exposure, a pass that waits for
+       the stream, an ignored ``frame_start``, ``STATUS`` flags cleared by
+       ``core_reset``, and the lane enables
+   * - ``protocol``
+     - both lanes on one pixel and bin in the same slots, one pixel's two
+       window-0 words back to back, INCs to one word two and three core
+       cycles apart, two pixels of one bank on the two lanes, and a saturated
+       bin, with the lanes in step and then half a core cycle apart. Traffic
+       that puts both lanes on one bank comes in bursts of 12 slots with 24
+       idle slots after each, because the bank takes one request every second
+       cycle and a longer burst fills the FIFOs
+
+Readings of the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- One bit of delay per chip means that ``ring_out`` in a ring cycle carries
+  the bit that was on ``ring_in`` in the cycle before.
+- The ``done`` bit follows the hop field, so a chip with one bit of delay
+  cannot know ``done`` while the hop passes. The bench models always
+  decrement the hop, and the hop of a packet that reaches a chip with
+  ``done`` set is not compared. Every other bit is.
+- After ``rst_n`` rises the ring takes a packet whose start bit is on
+  ``ring_in`` in the cycle that begins at the second rising ``ring_clk``
+  edge.
+
+Not checked by the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Test mode and scan shift, which have their own simulation.
+- ``depth_data`` while ``depth_valid`` is low, which the specification leaves
+  open apart from reset.
+- A lane FIFO that runs full. At the specified lane rate the core always
+  keeps up, so ``DROPPED`` is only checked to stay at 0.
+- A ring reset of exactly 8 ring cycles, which no sequence of ring writes can
+  produce.
+- The cycle in which ``STATUS.ready`` rises. The bench polls ``STATUS``, so
+  its ``frame_start`` follows the rise by up to one ring access (about 5 us).
+
+Results
+~~~~~~~
+
+All nine runs pass on the RTL with two peak engines, checked with ``signoff
+run signoff/phecda.toml --only design,bench``. The runs take 6.7 s together,
+and the Verilator build takes about four minutes on two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated time (us)
+     - Run time (s)
+   * - ``sustained``
+     - 531.5
+     - 0.48
+   * - ``tracking``
+     - 793.0
+     - 0.76
+   * - ``window_edges``
+     - 785.6
+     - 0.80
+   * - ``hot_pixel``
+     - 382.9
+     - 0.36
+   * - ``frames``
+     - 566.8
+     - 0.49
+   * - ``resets``
+     - 1,309.5
+     - 1.15
+   * - ``reset_phases``
+     - 1,294.4
+     - 1.11
+   * - ``ring``
+     - 1,557.6
+     - 1.21
+   * - ``protocol``
+     - 438.7
+     - 0.34
+
+The sustained run gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Target
+   * - ``events_per_cycle``
+     - 0.8695
+     - at least 0.869
+   * - ``lost_events``
+     - 0
+     - 0
+   * - ``update_cycles``
+     - 2,138
+     - at most 2,300
+
+Not checked by the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Test mode and scan shift, which have their own simulation.
+- ``depth_data`` while ``depth_valid`` is low, which the specification leaves
+  open apart from reset.
+- A lane FIFO that runs full. At the specified lane rate the core always
+  keeps up, so ``DROPPED`` is only checked to stay at 0.
+- A ring reset of exactly 8 ring cycles, which no sequence of ring writes can
+  produce.
+- The cycle in which ``STATUS.ready`` rises. The bench polls ``STATUS``, so
+  its ``frame_start`` follows the rise by up to one ring access (about 5 us).
+
+Results
+~~~~~~~
+
+All nine runs pass on the RTL with ``signoff run signoff/phecda.toml --only
+design,bench``. The runs take 6.1 s together, and the Verilator build takes
+about three minutes on two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated time
+     - Run time (s)
+   * - ``sustained``
+     - 499 us
+     - 0.45
+   * - ``tracking``
+     - 784 us
+     - 0.78
+   * - ``window_edges``
+     - 777 us
+     - 0.72
+   * - ``hot_pixel``
+     - 365 us
+     - 0.32
+   * - ``frames``
+     - 549 us
+     - 0.45
+   * - ``resets``
+     - 1,015 us
+     - 0.87
+   * - ``reset_phases``
+     - 1,223 us
+     - 1.04
+   * - ``ring``
+     - 1,531 us
+     - 1.20
+   * - ``protocol``
+     - 421 us
+     - 0.31
+
+The sustained run gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Target
+   * - ``events_per_cycle``
+     - 0.8695
+     - at least 0.869
+   * - ``lost_events``
+     - 0
+     - 0
+   * - ``update_cycles``
+     - 1,116
+     - at most 2,300

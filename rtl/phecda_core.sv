@@ -27,7 +27,6 @@ module phecda_core (
   logic ring_clock;
   logic core_rst_n;
   logic core_reset_sync;
-  logic ring_core_reset;
   logic [1:0] ring_lane_reset;
 
   clock_mux u_lane0_clock_mux (
@@ -83,7 +82,6 @@ module phecda_core (
     .test_mode          (test_mode),
     .clk                (clk_core),
     .core_rst_n         (core_rst_n),
-    .ring_core_reset    (ring_core_reset),
     .ring_lane_reset    (ring_lane_reset),
     .core_reset_sync    (core_reset_sync),
     .cfg_exposure       (cfg_exposure),
@@ -102,7 +100,6 @@ module phecda_core (
   );
 
   // LANES
-  logic [1:0]       lane_reset;      // ring domain
   logic [1:0]       lane_clear;
   logic [1:0]       event_valid;
   logic [1:0][9:0]  event_pixel;
@@ -112,7 +109,6 @@ module phecda_core (
   logic [31:0]      lane1_dropped;
 
   // A core reset also resets both lanes
-  assign lane_reset = ring_lane_reset | {2{ring_core_reset}};
 
   lane_rx u_lane_rx0 (
     .lane_clk        (lane0_clock),
@@ -120,7 +116,7 @@ module phecda_core (
     .clk             (clk_core),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
-    .ring_lane_reset (lane_reset[0]),
+    .ring_lane_reset (ring_lane_reset[0]),
     .lane_clear      (lane_clear[0]),
     .event_valid     (event_valid[0]),
     .event_pixel     (event_pixel[0]),
@@ -135,7 +131,7 @@ module phecda_core (
     .clk             (clk_core),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
-    .ring_lane_reset (lane_reset[1]),
+    .ring_lane_reset (ring_lane_reset[1]),
     .lane_clear      (lane_clear[1]),
     .event_valid     (event_valid[1]),
     .event_pixel     (event_pixel[1]),

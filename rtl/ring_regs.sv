@@ -9,8 +9,7 @@ module ring_regs (
   input  logic        core_rst_n,
 
   // ring domain
-  output logic        ring_core_reset,
-  output logic [1:0]  ring_lane_reset,
+  output logic [1:0]  ring_lane_reset,   // lane reset or core reset, registered
 
   // core domain
   output logic        core_reset_sync,
@@ -221,8 +220,14 @@ module ring_regs (
     end
   end
 
-  assign ring_core_reset = control[0];
-  assign ring_lane_reset = control[2:1];
+  // Each lane's reset request leaves a flop, so its synchronizer sees no gate between domains
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_lane_reset <= 2'b00;
+    end else begin
+      ring_lane_reset <= control[2:1] | {2{control[0]}};
+    end
+  end
 
   sync_2ff u_core_reset_sync (
     .clk      (clk),

@@ -1,0 +1,205 @@
+Phecda-DSP design review
+========================
+
+The architecture plan was reviewed before any design work by reviewers who had
+no part in it and were given only the requirements and the plan. They worked
+concrete cases through it and reported only faults they could show with a
+failing case. Each finding below was checked against the plan and the kit, and
+the plan was fixed before the interface specification was written.
+
+Every row names the test or run that covers it. A row stays open until that
+test or run passes.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 26 8 26 20
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Holding the lane FIFOs between frames moves events into the wrong
+       frame.
+     - Once a frame ends the FIFOs stop feeding gating. Each lane then holds
+       about 16 events written during the gap and the pass, drops about 478
+       more per frame in the sustained run, and bins the held ones with the
+       windows of the next frame.
+     - high
+     - The FIFOs are never held. An event that leaves its FIFO while the
+       exposure counter runs is binned, and any other event is discarded and
+       counted in ``OUTSIDE``. The model follows the same rule.
+     - Testbench run ``test=sustained``, three frames with traffic in the
+       gaps. ``DROPPED`` must stay zero, the four event counters must add up
+       to the events sent, and histograms and depth output must match the
+       model.
+   * - R2
+     - A core reset cleared only the read half of each lane FIFO.
+     - With the write pointer at 15 and the read pointer at 13, a core reset
+       zeroes the read pointer. After the init sweep the read side reads
+       entries 0 to 12 a second time and bins them twice. With a wrapped
+       write pointer the full test never fires.
+     - high
+     - A core reset also resets both lanes. The two halves of a FIFO are
+       always reset together and each is released in its own domain. The
+       read side reports empty until both halves are out of reset.
+     - Testbench runs ``test=resets`` and ``test=reset_phases``, with
+       ``core_reset`` and ``lane_reset`` alone in mid-traffic at every FIFO
+       occupancy (a wrapped write pointer included) and at each cycle of a
+       pointer transfer. The lane receiver
+       assertion ``release_after_reset_seen`` covers the release order.
+   * - R3
+     - Scan shift passes through the flops that drive asynchronous resets.
+     - A flush pattern through a chain that holds ``core_reset`` or a reset
+       synchronizer asserts a reset in mid-shift. About 5,000 flops are
+       cleared and every chain through the core loses its data.
+     - medium
+     - In test mode every asynchronous reset comes straight from ``rst_n``.
+       The ring reset bits and the synchronizer outputs are blocked.
+     - Scan shift simulation through all eight chains with a flush pattern,
+       with the ring and reset synchronizer flops in their chains. The
+       sign-off crossing check has a separate reset entry for the test
+       modes.
+   * - R4
+     - The window base was not kept inside the timestamp range.
+     - A zoom-9 hypothesis at range 1000 gets base -3096, so a target at code
+       7000 is never seen. If the base wraps instead, a target at code 20 at
+       zoom 5 gets base 7956, and near photons count in far bins.
+     - medium
+     - The base is clamped to [0, 8192 - 16 x 2^zoom], and the new range is
+       formed from the clamped base.
+     - Model and testbench run ``test=window_edges``, with targets at codes
+       0 to 20 and 8170 to 8191, and targets at codes 1000 and 7000 in the
+       middle rows.
+   * - R5
+     - The flop and area estimate was too small.
+     - The registers that the plan names already came to about 5,250 of its
+       5,500 flops, before engines, dividers, ring and counters. A realistic
+       count is 9,000 to 10,700 flops, so the core widens, and the rule
+       "nearest 31,000 cells" would pick E = 2 with only 6% of pass margin.
+     - medium
+     - A per-unit flop and cell table (about 10,700 flops and 33,000 cells
+       at E = 4) and a core about 1.98 mm wide. E is set nearest 31,000
+       cells among the values whose measured pass takes at most 2,185
+       cycles.
+     - First scan synthesis with per-unit flop and cell counts recorded in
+       the run table. ``FIGURE update_cycles`` of ``test=sustained`` at the
+       chosen E.
+   * - R6
+     - The vote could read and write one state macro in the same cycle.
+     - With one extra vote stage the read (pixel 101, macro 1) and the write
+       (pixel 67, macro 1) meet every cycle. The vote runs at half rate and
+       the reorder buffer overflows, or the pass grows to about 2,160 cycles.
+     - low
+     - The pixel distance between read and write is held odd (33 plus an
+       even pipeline depth).
+     - Assertion in ``state_port`` that no pass cycle reads and writes one
+       macro. ``FIGURE update_cycles`` against the estimate.
+   * - R7
+     - The vote line buffer was too narrow to write the new state.
+     - The write, 33 pixels after the read, needs the old zoom, confidence
+       and flags of both hypotheses. A 44-bit entry cannot hold them, and
+       the macros have no free cycle to read them again.
+     - low
+     - The line buffers hold 42 bits of new ranges and valid bits. A
+       33-entry delay line of about 28 bits carries the old fields and the
+       peak flags to the write.
+     - Model against RTL over several frames in which confidence and zoom
+       step, with every state word compared after each pass.
+   * - R8
+     - The low end of the width range could not hold the top macro row.
+     - Two macros and the 130 um gap need 1,699 um plus clearance, but
+       0.60 mm2 of cells gives a core only 1,694 um wide.
+     - low
+     - The minimum core width is 1.73 mm, and the floorplan check fails
+       below it.
+     - CI floorplan check of the core width against the span and clearance
+       of the top row.
+   * - R9
+     - The end lane pads sit beside the corner macros.
+     - With the I/O supply pairs at the row ends, the first and last lane
+       pads still lie 66 um beside the corner macros, so their receivers
+       cannot sit next to their pads.
+     - low
+     - The plan states it. Those receivers sit just inside the macro halo,
+       and their extra wire (about 100 um) is counted in the lane window.
+     - CI check of pin sides and keep-outs. Lane input setup and hold at the
+       slow and fast corners in sign-off (check ``slack``, mode ``func``).
+
+The first review did not check static IR drop and electromigration (the plan
+gave no strap widths then), the ring packet latency, E = 3, or the vote at the
+array edges. These are left to the design and its tests.
+
+Second review
+-------------
+
+A second review of the plan, with the interface specification in hand, found
+four more faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 26 8 26 20
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A lane reset asserted asynchronously in the middle of a core cycle
+       could cut a bank request or a state SRAM access in half.
+     - ``CONTROL.lane_reset[0]`` is written while gating unit 0 has an INC
+       in its port request register and a state read granted. A clear that
+       arrives between clock edges can drop the INC after the arbiter has
+       granted it, or change the macro inputs inside their setup window.
+     - high
+     - The ring reset bits are synchronized into the core and applied there
+       as synchronous clears. A gating unit that is cleared lets the
+       increments it has already issued complete.
+     - Testbench runs ``test=resets`` and ``test=reset_phases``, with each
+       lane reset alone in mid-traffic and at each phase of a transfer. Counters and histograms must agree with
+       the events sent.
+   * - S2
+     - A searching window 0 at zoom 9 takes every photon from a tracked
+       window 1.
+     - Hypothesis 0 is invalid at zoom 9 and covers all 8192 codes, while
+       hypothesis 1 tracks a target at zoom 3. With "window 0 only", every
+       photon of window 1 is counted in window 0, so window 1 never finds
+       its peak and its confidence falls to zero.
+     - high
+     - A photon inside both windows counts in the window with the smaller
+       zoom, and in window 0 when the zooms are equal.
+     - Model and testbench run ``test=tracking``, in which a second target
+       appears while the first is tracked.
+   * - S3
+     - The scan capture cycle is not timed.
+     - Modes ``func`` and ``shift`` leave the capture cycle (``test_mode``
+       high, ``scan_en`` low) untimed. There the paths between the former
+       lane, ring and core domains become single-cycle paths on
+       ``clk_core``, and a miss would only show as failing patterns on the
+       tester.
+     - medium
+     - Capture-mode constraints (``test_mode`` high, ``scan_en`` low,
+       ``clk_core`` at 40 ns) are written.
+     - Open. Sign-off does not time mode ``capture`` yet, because the
+       specification gives that mode no clock period and no port budget.
+       Setup and hold slack in that mode will cover the row once it does.
+   * - S4
+     - After a core reset the core could run on the default configuration
+       while the ring still shows the programmed values.
+     - The host writes ``EXPOSURE`` and then sets and clears
+       ``CONTROL.core_reset``. The pending copy in the core returns to its
+       reset values while the ring registers keep the programmed ones. With
+       a single handshake the next frame runs with the default exposure of
+       8192 cycles.
+     - medium
+     - The configuration handshake repeats without pause, and
+       ``STATUS.ready`` rises only after a full copy has arrived.
+     - Testbench runs ``test=resets`` and ``test=reset_phases``, in which
+       programmed settings must hold across each core reset.
