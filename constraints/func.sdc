@@ -46,7 +46,9 @@ set_output_delay -clock depth_clk -max -1.5 $depth_outputs
 set_output_delay -clock depth_clk -min 1.5 $depth_outputs
 
 # The depth registers change only on the core edge on which depth_clk rises, so data and
-# clock are compared on that one edge. OpenSTA pairs the odd core edge otherwise.
+# clock are compared on that one edge. OpenSTA pairs the odd core edge otherwise. The
+# testbench's pad monitor fails any run in which depth_data or depth_valid changes on
+# another edge.
 set_multicycle_path 0 -setup -start -from [get_clocks clk_core] -to $depth_outputs
 # Hold on the same edge as setup, for the 1.5 ns window on both sides of the clock.
 set_multicycle_path -1 -hold -start -from [get_clocks clk_core] -to $depth_outputs

@@ -87,17 +87,18 @@ First review
        at E = 4) and a core about 1.98 mm wide. E is set nearest 31,000
        cells among the values whose measured pass takes at most 2,185
        cycles.
-     - First scan synthesis with per-unit flop and cell counts recorded in
-       the run table. ``FIGURE update_cycles`` of ``test=sustained`` at the
-       chosen E.
+     - First synthesis with per-unit flop and cell counts (run record First
+       synthesis of the whole RTL): 34,895 cells at E = 2, 37,866 at E = 4.
+       ``FIGURE update_cycles`` of ``test=sustained``: 2,138 at E = 2, so
+       E = 2 is set.
    * - R6
      - The vote could read and write one state macro in the same cycle.
      - With one extra vote stage the read (pixel 101, macro 1) and the write
        (pixel 67, macro 1) meet every cycle. The vote runs at half rate and
        the reorder buffer overflows, or the pass grows to about 2,160 cycles.
      - low
-     - The pixel distance between read and write is held odd (33 plus an
-       even pipeline depth).
+     - The pixel distance between read and write is held odd: 43, which is
+       33 plus an even pipeline depth of ten.
      - Assertion in ``state_port`` that no pass cycle reads and writes one
        macro. ``FIGURE update_cycles`` against the estimate.
    * - R7
@@ -106,9 +107,10 @@ First review
        and flags of both hypotheses. A 44-bit entry cannot hold them, and
        the macros have no free cycle to read them again.
      - low
-     - The line buffers hold 42 bits of new ranges and valid bits. A
-       33-entry delay line of about 28 bits carries the old fields and the
-       peak flags to the write.
+     - The line buffers hold 42 bits of new ranges and valid bits. A delay
+       line carries the old confidence, valid and peak flags (12 bits) to the
+       write. The old zoom and flags are not needed, because the new zoom
+       follows from the new confidence.
      - Model against RTL over several frames in which confidence and zoom
        step, with every state word compared after each pass.
    * - R8

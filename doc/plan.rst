@@ -200,8 +200,9 @@ specification.
 ``cfg_tolerance[19:0]``, ``cfg_peak_threshold[7:0]``,
 ``cfg_vote_threshold[3:0]``, ``cfg_finest_zoom[3:0]``,
 ``cfg_lane_enable[1:0]`` and ``cfg_valid``, the synchronized
-``core_reset_sync``, and the ring-domain bits ``ring_core_reset`` and
-``ring_lane_reset[1:0]``. It takes the status words ``status_accepted``,
+``core_reset_sync``, and the ring-domain bits ``ring_lane_reset[1:0]``, each
+lane's reset bit ORed with the core reset bit in a ring-domain flop so that no
+gate sits in front of the lane's synchronizer. It takes the status words ``status_accepted``,
 ``status_dropped``, ``status_outside``, ``status_gated``,
 ``status_pass_cycles`` (32 bits each) and ``status_flags[3:0]``.
 
@@ -385,45 +386,68 @@ density of the technology LEF.
 Sizes
 -----
 
-The table is the estimate behind the floorplan, at E = 4. Every flop is a
-scan flop (``sg13g2_sdfrbpq_1``, 63.5 um2). The first synthesis of the whole
-RTL with scan gives counts per unit, which replace these figures.
+The plan's estimate was about 10,700 flops and 33,000 cells at E = 4. The first
+synthesis of the whole RTL (run record First synthesis of the whole RTL) counts
+each unit. Scan replaces every flop one for one, so the flop counts hold for the
+scan netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Flops
-     - Cells
-   * - lanes (capture, FIFOs)
-     - 850
-     - 2,000
-   * - gating
-     - 450
-     - 3,000
-   * - state port
-     - 300
-     - 800
-   * - crossbar (port, centre and response registers)
-     - 800
-     - 2,000
-   * - banks (request, DOUT, forwarding, response)
-     - 1,900
-     - 9,000
-   * - engines (window buffer, divider)
-     - 2,000
-     - 7,000
-   * - vote (line buffers, delay line)
-     - 3,700
-     - 6,500
-   * - output, ring, control
-     - 700
-     - 3,000
+     - Cells, E = 4
+     - Cells, E = 2
+     - Flops, E = 2
+   * - ``lane_rx`` x2
+     - 3,509
+     - 3,497
+     - 1,044
+   * - ``gate_bin`` x2
+     - 2,868
+     - 2,860
+     - 904
+   * - ``state_port``
+     - 717
+     - 717
+     - 237
+   * - ``hist_xbar`` and eight ``hist_bank``
+     - 9,399
+     - 9,640
+     - 2,734
+   * - ``peak_engine``
+     - 7,479
+     - 4,187
+     - 1,259
+   * - ``vote_update``
+     - 10,172
+     - 10,250
+     - 4,199
+   * - ``depth_tx``
+     - 638
+     - 637
+     - 176
+   * - ``ring_regs``
+     - 1,598
+     - 1,614
+     - 585
+   * - ``frame_ctrl``
+     - 1,435
+     - 1,442
+     - 336
    * - total
-     - about 10,700
-     - about 33,000
+     - 37,866
+     - 34,895
+     - 11,476
 
-E (2 to 4) is then set to the value that comes nearest 31,000 cells among
-those whose measured update pass takes at most 2,185 cycles (5% inside
-2,300). If the count still differs from 31,000, the planned size is
-corrected rather than padded or cut.
+E is set to the value that comes nearest 31,000 cells among those whose
+measured update pass takes at most 2,185 cycles (5% inside 2,300). The
+sustained bench run measures 1,116 cycles at E = 4 and 2,138 at E = 2, so both
+qualify and E = 2 is taken. The flat netlist at E = 2 has 33,418 cells, so the
+planned size is corrected to about 33,400 cells and 11,000 flops. The vote is
+the largest departure from the estimate (10,250 cells against 6,500), because
+its 64 tolerance comparators of 20 bits and its two line buffers are larger
+than planned.
+
+With two engines the pass takes about 2,140 cycles, so the minimum frame
+period of the interface specification rises to 14,448 core cycles
+(125.6 us). The crossbar keeps its four ports, and ports 2 and 3 are tied off.

@@ -1,0 +1,92 @@
+# Phecda-DSP
+
+Phecda-DSP is a 1,024-pixel SPAD direct time-of-flight histogram and peak-tracking processor in
+IHP SG13G2. It takes photon events from a stacked 32x32 sensor on two 50 MHz double-data-rate
+lanes, histograms every pixel's photons in two tracking windows of 16 bins, finds each window's
+peak and centroid after the frame, lets the eight neighbours vote, and sets the next frame's
+windows. Two 24-bit depth hypotheses per pixel leave on a byte-wide port with a forwarded clock.
+It is one flat chip (level `phecda`, top `phecda_chip`) on a 115 MHz core clock, with ten 512x64
+SRAM macros and a 65-pad ring.
+
+![Placed chip](runs/placement.png)
+
+The chip is not signed off. It is synthesized, floorplanned inside its pad ring, placed and
+repaired at the slow corner; clock trees, routing and GDS come next.
+
+## Targets
+
+Figures name the run that made them. "Placed" figures use placement parasitics and ideal clocks.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sustained rate | 0.869 events per core cycle, no loss | 0.8695, 0 lost | `make ci` bench, commit e0b7327 |
+| Update pass | at most 2,300 cycles after frame end | 2,138 cycles (E = 2) | `make ci` bench, commit e0b7327 |
+| Setup, 115 MHz, slow corner, 5% OCV | no negative slack | placed WNS +0.352 ns, TNS 0 | runs/forwarded_clock.rst, commit 307ea5e |
+| Placed timing gate | WNS no worse than -0.43 ns | +0.352 ns | as above |
+| Depth port window | 1.5 ns of `depth_clk` at the pads | placed +1.08 ns with the launch delay as clock latency | as above |
+| Lane inputs | 3.0 ns setup and hold at the pad | placed setup slack +1.29 ns; hold not run | runs/placement.rst, commit 941a114 |
+| Hold, slow and fast corners | no negative slack | not run (no clock tree) | |
+| Bank round trip | at most 6 cycles, equal for every port and bank | 6 cycles for all 4 ports x 8 banks in a block simulation that is not part of the repository; not yet measured in the chip bench | |
+| Static IR drop | 3% per rail | not run | |
+| Size | about 31,000 cells (ceiling 62,000) | 33,418 cells synthesized, 44,383 placed with tie cells and repair buffers | runs/synthesis.rst, runs/forwarded_clock.rst |
+| Utilization | 53% | 54.8% | runs/forwarded_clock.rst |
+| Core width | at least 1.73 mm | 1.967 mm (die 2.678 x 3.048 mm) | runs/floorplan.rst |
+| Coverage | 90% of lines and branches | 99.2% lines, 97.5% branches | `signoff run --only coverage` on the RTL of commit 6e97ee2 with the bench of 941a114 |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 14 of 20 | `make ci` mutants, commit e0b7327 |
+
+## Test
+
+    make ci
+
+runs what CI runs (`.ci/run` calls it): `signoff lock`; `signoff run signoff/phecda.toml --only
+lock,design,bench,mutants`; the flow through global placement with its checks (unconstrained
+endpoints, constraints that match nothing, macro legality, supply connections, and the floorplan
+check against the plan); and `signoff run --early` on the placed database. It ends with a line
+`ci: N passed, N failed`. On commit e0b7327, from a clean clone with an empty HOME and 5
+threads, it passed all four steps in 17 minutes.
+
+Other targets: `make flow` (through detailed placement), `make picture`, `make units` (per-unit
+cell counts), `make cases` (regenerates the bench cases from the reference model), `make model`
+(the Murphi protocol models, outside CI).
+
+## Tools
+
+The project needs these installed tools: `signoff` (the project's sign-off, configured in
+`signoff/phecda.toml`), Yosys with read_slang, OpenROAD, Verilator, Python 3 with NumPy, the IHP
+SG13G2 PDK in `$PDK_ROOT` and the OpenROAD flow scripts' ihp-sg13g2 platform in `$FLOW_HOME`
+(read in place for its technology LEF and Liberty copies). `make model` also needs Debian's
+`rumur`. `make picture` uses ImageMagick's `convert`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | chip-level testbench |
+| `model/` | bit-exact frame model, case generator, Murphi protocol models |
+| `tests/cases/` | generated bench cases (regenerate with `make cases`) |
+| `constraints/` | SDC by mode |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `doc/` | specification, plan, protocol model note, verification, review table |
+| `runs/` | run table, run records and layout pictures |
+
+## Status
+
+Closed:
+
+- Specification, protocol model check, reference model, RTL and testbench; the bench passes all
+  nine runs, with coverage and mutants above their bars.
+- Constraints for `func` and `shift`, with `--early` passing lock, sdc, constrained and
+  exceptions on the placed database.
+- Floorplan, pad ring, SRAM placement, power grid, placement and repair of the whole chip,
+  meeting the placed timing gate.
+
+Open (each stands in `signoff/pending`):
+
+- Clock trees, routing, fill, seal ring and GDS, so every layout, deck and final timing check.
+- Scan chains are not stitched; scan flops are in place.
+- Capture-mode timing: the locked limits give the capture mode (test mode with scan enable low)
+  no clock period and no port budgets, so sign-off cannot time it. Its SDC is written
+  (`constraints/capture.sdc`) but not yet run.
+- The bank round trip and per-bank slack are not yet measured in the chip-level run.
