@@ -63,7 +63,7 @@ Commit 307ea5e, ``make repair detail``, 8 threads, slow corner, placement parasi
 
 The worst paths after detailed placement are the same as before: the 32-bit status counters
 in ``frame_ctrl`` (+0.352 ns) and the vote window compare. The placed chip meets the
-milestone gate (WNS no worse than -0.43 ns) with the margin above.
+placement gate of the plan (WNS no worse than -0.43 ns) with the margin above.
 
 Not checked: the hold side of the depth window before the tree (the min search crashes), and
 the depth window with the real tree, which the clock tree stage must report.

@@ -21,16 +21,16 @@ Figures name the run that made them. "Placed" figures use placement parasitics a
 |---|---|---|---|
 | Sustained rate | 0.869 events per core cycle, no loss | 0.8695, 0 lost | `make ci` bench, commit e0b7327 |
 | Update pass | at most 2,300 cycles after frame end | 2,138 cycles (E = 2) | `make ci` bench, commit e0b7327 |
-| Setup, 115 MHz, slow corner, 5% OCV | no negative slack | placed WNS +0.352 ns, TNS 0 | runs/forwarded_clock.rst, commit 307ea5e |
+| Setup, 115 MHz, slow corner, 5% OCV | no negative slack | placed WNS +0.352 ns, TNS 0 | run record Forwarded depth clock before the tree, commit 307ea5e |
 | Placed timing gate | WNS no worse than -0.43 ns | +0.352 ns | as above |
 | Depth port window | 1.5 ns of `depth_clk` at the pads | placed +1.08 ns with the launch delay as clock latency | as above |
-| Lane inputs | 3.0 ns setup and hold at the pad | placed setup slack +1.29 ns; hold not run | runs/placement.rst, commit 941a114 |
+| Lane inputs | 3.0 ns setup and hold at the pad | placed setup slack +1.29 ns; hold not run | run record First placement of the whole chip, commit 941a114 |
 | Hold, slow and fast corners | no negative slack | not run (no clock tree) | |
 | Bank round trip | at most 6 cycles, equal for every port and bank | 6 cycles for all 4 ports x 8 banks in a block simulation that is not part of the repository; not yet measured in the chip bench | |
 | Static IR drop | 3% per rail | not run | |
-| Size | about 31,000 cells (ceiling 62,000) | 33,418 cells synthesized, 44,383 placed with tie cells and repair buffers | runs/synthesis.rst, runs/forwarded_clock.rst |
-| Utilization | 53% | 54.8% | runs/forwarded_clock.rst |
-| Core width | at least 1.73 mm | 1.967 mm (die 2.678 x 3.048 mm) | runs/floorplan.rst |
+| Size | about 31,000 cells (ceiling 62,000) | 33,418 cells synthesized, 44,383 placed with tie cells and repair buffers | run records First synthesis of the whole RTL, and Forwarded depth clock before the tree |
+| Utilization | 53% | 54.8% | run record Forwarded depth clock before the tree |
+| Core width | at least 1.73 mm | 1.967 mm (die 2.678 x 3.048 mm) | run record Floorplan as built |
 | Coverage | 90% of lines and branches | 99.2% lines, 97.5% branches | `signoff run --only coverage` on the RTL of commit 6e97ee2 with the bench of 941a114 |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 14 of 20 | `make ci` mutants, commit e0b7327 |
 
