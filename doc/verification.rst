@@ -537,3 +537,110 @@ The sustained run gives:
    * - ``update_cycles``
      - 1,116
      - at most 2,300
+
+Four-state check
+----------------
+
+The four-state check simulates ``phecda_chip`` in Icarus from an unknown
+start and checks that no control output is unknown once ``rst_n`` has acted.
+Every flop, latch and memory word starts at X, which is the Icarus default.
+The kit cells behind the wrappers are modelled in ``tests/xcheck/cells.sv``
+from their Liberty functions: the clock gate latch, the clock mux, the signal
+pads as plain wires and the supply pads as empty cells. The SRAM macros use
+the functional model of the PDK, read in place with ``FUNCTIONAL`` defined.
+``make xcheck`` builds and runs it in about a second.
+
+The testbench (``tests/xcheck/xcheck_tb.sv``) drives the pads as follows:
+
+- all four clocks run from time 0 at their nominal periods (8.695 ns, 20 ns
+  for both lanes and 100 ns for ``ring_clk``), each at its own phase,
+- ``rst_n`` is X until 1 ns and then low for 200 ns, the specification
+  minimum, so the assertion is an edge that every flop sees,
+- ``test_mode``, ``scan_en``, ``frame_start``, ``ring_in`` and the lane data
+  stay at 0,
+- the run goes on for 10 us after the release, long enough for the 512-cycle
+  init sweep and the first configuration copy.
+
+The outputs are sampled at every falling edge of ``clk_core``, which is half a
+cycle from the edge that launches them. The specification holds these outputs
+low while the chip is in reset (Resets), so the check in reset is exact. We
+give no grace period after the release, because every control output comes
+from a register that its reset holds at 0 until its own domain is released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Samples
+     - Outputs
+     - Must be
+   * - while ``rst_n`` is low, from the first falling edge
+     - ``frame_done``, ``depth_valid``, ``depth_clk``, ``depth_data``,
+       ``ring_out``
+     - 0
+   * - after ``rst_n`` rises, every cycle to the end
+     - ``frame_done``, ``depth_valid``, ``depth_clk``, ``ring_out``
+     - 0 or 1
+
+The specification says nothing about ``depth_data`` while ``depth_valid`` is
+low, so after the release the bench only counts unknown samples there. It saw
+none, and ``depth_valid`` never rose because no frame is started.
+
+The run prints one result line, ``XCHECK PASS`` or ``XCHECK FAIL``, and
+``tests/xcheck/run.sh`` exits nonzero on a failure. It also fails when Icarus
+or a source file is missing, when the build fails, and when the simulator
+stops without a result line or runs for more than 60 s. ``XCHECK_RTL`` (or the script's argument)
+points the check at another copy of the RTL, and each file of ``design.json``
+is then taken from that folder.
+
+Results
+~~~~~~~
+
+To see the check fail we ran it on two copies of the RTL in
+``build/xcheck/``, each with one reset assignment deleted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+     - Failing samples (in reset, after release)
+   * - ``rtl/``
+     - pass
+     - 0 of 22, 0 of 1,150
+   * - ``depth_valid`` reset removed in ``depth_tx``
+     - fail
+     - 22, 3
+   * - ``frame_done`` reset removed in ``frame_ctrl``
+     - fail
+     - 22, 1,150
+
+The first copy gives::
+
+   XCHECK FAIL at 13.043 ns: depth_valid is x in reset
+   ...
+   XCHECK FAIL at 204.333 ns: depth_valid is x after release
+   xcheck: 22 samples in reset, 1150 after release over 10.0 us
+   XCHECK FAIL 22 failures in reset, 3 after release
+
+Note that ``depth_valid`` recovers three samples after the release, when the
+core reset synchronizer lets go and the first launch edge loads it. The check
+in reset is what finds it. A copy with a syntax error and a shell without
+``iverilog`` both made the script fail.
+
+Not covered
+~~~~~~~~~~~
+
+- Icarus takes the false branch of an ``if`` whose condition is X, so an X
+  that only steers control flow can vanish. With the reset of ``in_packet``
+  in ``ring_regs`` removed the check still passes, because ``ring_out``
+  follows ``ring_in`` while ``in_packet`` is X. Faults of this kind are left
+  to the gate-level runs of the sign-off bench, which start from random
+  values and from all ones instead of X.
+- The functional SRAM model skips a cycle whose enable is X instead of
+  corrupting the array.
+- The RTL assertions are not run. Icarus 13 cannot evaluate concurrent
+  assertions, and ``-gsupported-assertions`` drops them (``-gno-assertions``
+  works as well). Its notes on constant selects in ``always_*`` blocks only
+  widen the sensitivity lists.
+- Only functional mode, one release phase and the quiet pads are covered. No
+  frame, ring packet, ring reset or lane traffic is sent.
