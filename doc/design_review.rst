@@ -60,7 +60,11 @@ First review
        cleared and every chain through the core loses its data.
      - medium
      - In test mode every asynchronous reset comes straight from ``rst_n``.
-       The ring reset bits and the synchronizer outputs are blocked.
+       The ring reset bits and the synchronizer outputs are blocked. The
+       first shift simulation showed that the reset synchronizers' own flops
+       were still cleared by scanned flops (the core reset bit and the lane
+       write-reset request); ``reset_sync`` now blocks its clear input in
+       test mode as well.
      - Scan shift simulation through all eight chains with a flush pattern,
        with the ring and reset synchronizer flops in their chains. The
        sign-off crossing check has a separate reset entry for the test

@@ -11,7 +11,8 @@ module reset_sync (
   logic stage1;
   logic stage2;
 
-  assign request_n = rst_n & ~clear;
+  // The clear comes from flops that sit in scan chains, so test mode blocks it
+  assign request_n = rst_n & ~(clear & ~test_mode);
 
   always_ff @(posedge clk or negedge request_n) begin
     if (!request_n) begin
