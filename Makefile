@@ -50,7 +50,7 @@ $(B)/2_floorplan.key: $(B)/1_synth.v FORCE
 $(B)/3_pdn.key: $(B)/2_floorplan.odb FORCE
 	$(call write_key,flow/common.tcl flow/pdn.tcl $<,$(PDN_VARS))
 $(B)/4_place.key: $(B)/3_pdn.odb FORCE
-	$(call write_key,flow/common.tcl flow/place.tcl flow/port_registers.tcl flow/report_placed.tcl flow/measure_utilization.tcl $(SDC_FILE) $<,$(PLACE_VARS))
+	$(call write_key,flow/common.tcl flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/report_placed.tcl flow/measure_utilization.tcl $(SDC_FILE) $<,$(PLACE_VARS))
 $(B)/5_repair.key: $(B)/4_place.odb FORCE
 	$(call write_key,flow/common.tcl flow/repair.tcl flow/report_placed.tcl flow/measure_utilization.tcl $(SDC_FILE) $<,$(REPAIR_VARS))
 $(B)/6_detail.key: $(B)/5_repair.odb FORCE
@@ -85,6 +85,77 @@ pdn: $(B)/3_pdn.odb
 place: $(B)/4_place.odb
 repair: $(B)/5_repair.odb
 detail: $(B)/6_detail.odb
+
+# CLOCK TREE AND ROUTING
+# Hold is repaired at the slow and fast corners, and clock slew is read at the typical one.
+export CELL_LIB_FAST    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export MACRO_LIBS_FAST  = $(KIT_REF)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                          $(KIT_REF)/sg13g2_sram/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export CELL_LIB_TYP     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export MACRO_LIBS_TYP   = $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                          $(KIT_REF)/sg13g2_sram/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export CTS_SETUP_MARGIN = 0.1
+export HOLD_MARGIN      = 0.05
+
+CTS_VARS   = $(TIMING_VARS) CELL_LIB_FAST MACRO_LIBS_FAST CELL_LIB_TYP MACRO_LIBS_TYP SRAM_NAME \
+             CTS_SETUP_MARGIN HOLD_MARGIN MAX_BUFFER_PERCENT
+
+# Timing is judged with one corner loaded at a time, because a session that holds several
+# gives the forwarded depth_clk another corner's latency than its data.
+define corner_reports
+	for corner in slow fast typ; do \
+	  REPORT_CORNER=$$corner REPORT_ODB=$(B)/$(1).odb REPORT_PREFIX=$(B)/$(1) \
+	  $(if $(2),REPORT_SPEF=$(B)/$(1)_$$corner.spef) \
+	  $(OPENROAD) -log $(B)/$(1).$$corner.log flow/report_corner.tcl || exit 1; \
+	done
+endef
+
+$(B)/7_cts.key: $(B)/6_detail.odb FORCE
+	$(call write_key,flow/common.tcl flow/cts.tcl flow/report_corner.tcl $(SDC_FILE) $<,$(CTS_VARS))
+$(B)/8_grt.key: $(B)/7_cts.odb FORCE
+	$(call write_key,flow/common.tcl flow/global_route.tcl flow/report_corner.tcl $(SDC_FILE) $<,$(CTS_VARS))
+
+$(B)/7_cts.odb: $(B)/7_cts.key
+	$(TIMED) $(OPENROAD) -log $(B)/7_cts.log flow/cts.tcl
+	$(call corner_reports,7_cts)
+
+$(B)/8_grt.odb: $(B)/8_grt.key
+	$(TIMED) $(OPENROAD) -log $(B)/8_grt.log flow/global_route.tcl
+	$(call corner_reports,8_grt,spef)
+
+$(B)/9_route.key: $(B)/8_grt.odb FORCE
+	$(call write_key,flow/common.tcl flow/detail_route.tcl $<,$(KIT_VARS) SIGNAL_LAYERS)
+
+$(B)/9_route.odb: $(B)/9_route.key
+	$(TIMED) $(OPENROAD) -log $(B)/9_route.log flow/detail_route.tcl
+
+$(B)/10_final.key: $(B)/9_route.odb FORCE
+	$(call write_key,flow/common.tcl flow/final.tcl $<,$(KIT_VARS))
+
+$(B)/10_final.def: $(B)/10_final.key
+	$(OPENROAD) -log $(B)/10_final.log flow/final.tcl
+
+# GDS
+# KLayout finds the LEF files relative to the DEF, so its technology file is written for the
+# build folder each time. Streamed from elsewhere, the GDS would lose its vias. The SRAM view
+# holds some bit-cell kit cells that are empty by design.
+GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+            $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM_NAME).gds
+GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(B)/10_final.gds: $(B)/10_final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(B)/klayout.lyt --reference-dir $(B) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  --lef-files $(TECH_LEF) $(CELL_LEF) $(PAD_LEF) $(BONDPAD_LEF) $(SRAM_LEF)
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' $(TIMED) klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$< -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(B)/10_final.gds.log
+
+.PHONY: cts grt route gds
+cts: $(B)/7_cts.odb
+grt: $(B)/8_grt.odb
+route: $(B)/9_route.odb
+gds: $(B)/10_final.gds
 flow: detail
 
 # CHECKS
@@ -94,6 +165,22 @@ CHECK_ODB ?= $(B)/4_place.odb
 check: $(CHECK_ODB)
 	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) -log $(B)/check_floorplan.log flow/check_floorplan.tcl
 
+# SCAN
+# The shift simulation reads the stitched netlist of SCAN_ODB and the chain table that the
+# place stage wrote. A netlist with a broken chain can be run against the same table.
+SCAN_ODB    ?= $(B)/4_place.odb
+SCAN_CHAINS ?= $(B)/4_place.scan.txt
+SCAN_DIR    ?= $(B)/scan
+
+.PHONY: scan scan-netlist
+scan-netlist: $(SCAN_ODB)
+	@mkdir -p $(SCAN_DIR)
+	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$(SCAN_DIR)/phecda_scan.v \
+	  $(OPENROAD) -log $(SCAN_DIR)/write_netlist.log flow/scan_sim/write_netlist.tcl
+
+scan: scan-netlist
+	flow/scan_sim/run_shift.sh $(SCAN_DIR)/phecda_scan.v $(SCAN_CHAINS) $(SCAN_DIR)
+
 ci-flow: place
 	$(MAKE) check CHECK_ODB=$(B)/4_place.odb
 
@@ -102,6 +189,14 @@ PICTURE_PNG ?= runs/placement.png
 picture: $(PICTURE_ODB)
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 	convert $(PICTURE_PNG) -colors 64 PNG8:$(PICTURE_PNG)
+
+# FOUR-STATE CHECK
+# XCHECK_RTL can point the check at another copy of the RTL.
+XCHECK_RTL ?= rtl
+
+.PHONY: xcheck
+xcheck:
+	tests/xcheck/run.sh $(XCHECK_RTL)
 
 # PROJECT
 model:
@@ -121,7 +216,7 @@ early: $(EARLY_ODB)
 # Every step runs, so one failure does not hide the next
 ci:
 	@passed=0; failed=0; \
-	for step in ci-lock ci-bench ci-flow ci-early; do \
+	for step in ci-lock ci-bench ci-flow ci-early xcheck; do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
@@ -133,7 +228,7 @@ ci-lock:
 	signoff lock
 
 ci-bench:
-	signoff run signoff/phecda.toml --only lock,design,bench,mutants --out build/signoff-ci -j $(THREADS)
+	signoff run signoff/phecda.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(THREADS)
 
 ci-early: early
 

@@ -80,5 +80,99 @@ of SRAM.
      - not run
      - 1,016,345
      - Forwarded depth clock before the tree
+   * - scan chains stitched after global placement
+     - a3bf594, 2
+     - global placement
+     - +0.482
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,020,339
+     - Scan chains and the shift simulation
+   * - clock tree, repair buffers left in the clock nets
+     - a3bf594, 2
+     - clock tree, stopped
+     - -
+     - -
+     - not run
+     - not run
+     - not run
+     - not measured
+     - Clock tree on the placed chip
+   * - clock tree under every gate, propagated clocks
+     - a3bf594, 2
+     - clock tree
+     - -1.755
+     - -51.38
+     - +0.072 slow
+     - not run
+     - not run
+     - not measured
+     - Clock tree on the placed chip
+   * - vote gate moved, depth port out of repair
+     - a3bf594, 2
+     - clock tree
+     - +0.139
+     - 0
+     - +0.084 slow, +0.039 fast
+     - not run
+     - not run
+     - not measured
+     - Clock tree on the placed chip
+   * - clock pad buffer, clock wires of 250 um
+     - a3bf594, 2
+     - clock tree
+     - +0.213
+     - 0
+     - -0.076 slow, -0.034 fast
+     - not run
+     - not run
+     - 1,129,491
+     - Clock tree on the placed chip
+   * - global route of the vote gate run, no repair
+     - a3bf594, 2
+     - global route
+     - -0.316
+     - -1.08
+     - -0.142 slow
+     - 0
+     - not run
+     - not measured
+     - Global route of the chip
+   * - global route, hold repair on route parasitics
+     - a3bf594, 2
+     - global route, stopped
+     - -
+     - -
+     - -
+     - 0
+     - not run
+     - -
+     - Global route of the chip
+   * - global route, hold repaired on placement estimates
+     - a3bf594, 2
+     - global route
+     - +0.347
+     - 0
+     - -0.174 slow, -0.161 fast
+     - 0
+     - not run
+     - 1,137,415
+     - Global route of the chip
+   * - detailed route
+     - a3bf594, 2
+     - detailed route, GDS
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0, with 17 antenna nets
+     - 1,137,415
+     - First detailed route and GDS
+
+From the clock tree on, clocks are propagated, slack is read with one corner loaded at a time,
+and hold is given at the slow and fast corners. Area then includes the clock, hold and
+antenna cells, and leaves out the fillers.
 
 The floorplan, its derivation and the pad and SRAM arrangement are in Floorplan as built.

@@ -114,6 +114,11 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops replace every flop after synthesis; with scan_en low each one takes its functional input"
 
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_*"]
+reason = "lockup latches of the scan chains, open while clk_core is low, in front of each falling-edge lane capture flop that follows a rising-edge flop"
+
 # POWER
 [power]
 workload = "test=sustained"

@@ -1,0 +1,257 @@
+# CORNERS
+# The common script reads the slow views without a corner, which the timer refuses once
+# corners are defined, so they are sent to the slow corner here.
+define_corners slow fast typ
+rename read_liberty read_liberty_any
+proc read_liberty {file} {
+  read_liberty_any -corner slow $file
+}
+source [file join [file dirname [info script]] common.tcl]
+rename read_liberty ""
+rename read_liberty_any read_liberty
+
+foreach lib [concat $::env(CELL_LIB_FAST) $::env(MACRO_LIBS_FAST)] {
+  read_liberty -corner fast $lib
+}
+foreach lib [concat $::env(CELL_LIB_TYP) $::env(MACRO_LIBS_TYP)] {
+  read_liberty -corner typ $lib
+}
+
+read_db [file join $build 6_detail.odb]
+setup_timing
+set block [ord::get_db_block]
+
+# CLOCK NET CLEAN-UP
+# Setup repair split the ideal clock nets with buffers, at the pads and behind the clock
+# gates. They are taken out so that the tree builder sees the registers as its own sinks.
+set pending {}
+foreach port {clk_core lane0_clk lane1_clk ring_clk} {
+  lappend pending [[[$block findInst u_pad_$port.u_cell] findITerm p2c] getNet]
+}
+set split_buffers {}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend split_buffers $inst
+    }
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_mux2_* $master]} {
+      set output [[$inst getMaster] findMTerm X]
+      if {$output eq "NULL"} {
+        set output [[$inst getMaster] findMTerm Y]
+      }
+      lappend pending [[$inst getITerm $output] getNet]
+    } elseif {[string match sg13g2_*lgcp_* $master] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
+      lappend pending [[$inst findITerm GCLK] getNet]
+    }
+  }
+}
+foreach buffer $split_buffers {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+puts "Buffers removed from the clock nets: [llength $split_buffers]"
+
+# SRAM CLOCK PINS
+# The macros are taken off their nets while the register tree is built, and are hung on an
+# earlier point of the same tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM_NAME)} {
+    set pin [$inst findITerm A_CLK]
+    lappend sram_clocks [list $pin [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds clock nets too, so clusters hold at most 8 sinks.
+# Non-default rules are left off, since timing repair on such trees can stop with ODB-0445.
+clock_tree_synthesis \
+  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 100 \
+  -apply_ndr none \
+  -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+
+# CORE CLOCK PAD DRIVER
+# The input pad drove both tree roots over a long wire, with 1 ns of slew at the typical
+# corner. A strong buffer is placed just inside the core below the pad.
+set pad_pin [[$block findInst u_pad_clk_core.u_cell] findITerm p2c]
+lassign [$pad_pin getAvgXY] found pad_x pad_y
+set core [$block getCoreArea]
+set buffer_y [expr {min($pad_y, [$core yMax]) - 10 * [$block getDbUnitsPerMicron]}]
+insert_buffer -buffer_cell sg13g2_buf_16 -net [[$pad_pin getNet] getName] \
+  -location [list [ord::dbu_to_microns $pad_x] [ord::dbu_to_microns $buffer_y]] \
+  -buffer_name clkbuf_pad_clk_core -net_name clk_core_pad
+estimate_parasitics -placement
+
+# TREE TAPS
+# Moves a clock pin to the net below root whose driver arrival lies closest to target, among
+# tree buffers within reach that still have room under the fanout limit of 8. Gates and pads
+# are too weak to drive a further wire.
+proc move_to_tap {pin root target reach} {
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set pending [list $root]
+  set best_net $root
+  set best_error inf
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      incr loads
+      set output [$inst findITerm X]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+    if {$driver eq "" || $loads >= 8 || $net eq [$pin getNet]} {
+      continue
+    }
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
+    set error [expr {abs($arrival - $target)}]
+    if {$distance <= $reach && $error < $best_error} {
+      set best_net $net
+      set best_error $error
+    }
+  }
+  if {[$pin getNet] ne "NULL"} {
+    $pin disconnect
+  }
+  $pin connect $best_net
+  return $best_net
+}
+
+# Mean arrival at the clock pins of the registers below a net, through the tree buffers
+proc mean_arrival_below {root} {
+  set pending [list $root]
+  set sum 0.0
+  set count 0
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm X]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      } elseif {[[$inst getMaster] isSequential] && ![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+        set sum [expr {$sum + [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
+# GATED DOMAINS
+# The tree builder balances the clock gates as sinks and not the trees below them, and the
+# vote unit tree (3,381 registers) ends about 0.75 ns after the rest. A gate whose domain
+# is off the core mean by more than 0.25 ns is moved to a tap that cancels the offset.
+set core_root [[[$block findInst u_pad_clk_core.u_cell] findITerm p2c] getNet]
+set core_mean [mean_arrival_below $core_root]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate_mean [mean_arrival_below [[$inst findITerm GCLK] getNet]]
+  if {$gate_mean eq "" || abs($gate_mean - $core_mean) < 0.25} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  set tap [move_to_tap $clock_pin $core_root [expr {$arrival - ($gate_mean - $core_mean)}] 400.0]
+  puts [format "%s domain mean %.3f against %.3f, clocked from %s" [$inst getName] $gate_mean $core_mean [$tap getName]]
+}
+estimate_parasitics -placement
+
+# SRAM CLOCK ADVANCE
+# Each macro clock pin is joined to the tree of its own domain, at the tap closest to the
+# register mean less the lead. The lead buys read time for the DOUT registers and covers the
+# macro input hold at the slow corner. The pin sits midway along the macro, up to 700 um from
+# the bank registers, so the reach is twice that of the gates.
+set sram_lead 0.8
+set core_mean [mean_arrival_below $core_root]
+puts [format "clk_core register mean arrival %.3f ns, SRAM clock target %.3f ns" $core_mean [expr {$core_mean - $sram_lead}]]
+foreach entry $sram_clocks {
+  lassign $entry pin root_name
+  set tap [move_to_tap $pin [$block findNet $root_name] [expr {$core_mean - $sram_lead}] 800.0]
+  puts "[[$pin getInst] getName] clocked from [$tap getName]"
+}
+estimate_parasitics -placement
+
+# CLOCK WIRES
+# Leaf nets up to 550 um long gave 0.54 ns of clock slew at the typical corner with route
+# parasitics, against a limit of 150 ps. Clock wires are buffered every 250 um.
+repair_clock_nets -max_wire_length 250
+
+# CONSTRAINTS WITH THE TREE
+# Port budgets that follow the mean register arrival are only right once the tree exists,
+# so the constraints are read again with the tree flag set.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+check_constraints
+
+# With several corners loaded, depth_clk takes its source latency from another corner than
+# its data, and the depth window reads 3.5 ns short. Its outputs are left out of repair in
+# this session only and judged one corner at a time.
+set_false_path -to [get_ports {depth_valid depth_data[*]}]
+
+# TIMING REPAIR
+# Setup and hold are repaired with all three corners loaded.
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 \
+  -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+estimate_parasitics -placement
+
+write_db [file join $build 7_cts.odb]
