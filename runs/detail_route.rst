@@ -68,3 +68,58 @@ Not met or not checked
   and the clock slew of 0.557 ns at the typical corner from global route stand until then.
 - The GDS has no seal ring and no metal fill, and no DRC or LVS was run on it.
 - ``signoff`` was not run on any of these databases.
+
+Stitched chip through GDS
+-------------------------
+
+Commit 7a80d5d rebuilt the chip from synthesis with the scan chains stitched in the place
+stage, the clear of the reset synchronizers blocked in test mode, and the antenna step that
+removes the fillers first (``make gds``, 8 threads, about 20 minutes from the clock tree to
+the GDS). Slack is read with one corner loaded at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ns)
+     - Hold WNS slow / fast (ns)
+     - Clock pin slew, typical (ns)
+     - Depth window setup / hold, slow (ns)
+     - Time
+   * - detailed placement
+     - +0.560
+     - not repaired
+     - ideal
+     - estimate only
+     - 54 s
+   * - clock tree
+     - +0.159
+     - -0.372 / -0.029
+     - 0.279 at slow
+     - +0.683 / -0.372
+     - 151 s
+   * - global route
+     - +0.229
+     - -0.138 / -0.171
+     - 0.629
+     - +0.278 / +0.043
+     - 180 s
+   * - detailed route
+     - not read
+     - not read
+     - not read
+     - not read
+     - 735 s
+
+Global routing had no overflow on any layer (14% of the resources used). The detailed route
+converged from 14,586 violations to 0, with 3.37 m of wire and 356,470 vias, and the antenna
+step then left none::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+``make gds`` wrote the GDS in 8 s. It has no seal ring and no metal fill yet, and neither DRC,
+LVS nor sign-off has been run on it. Still open after this run: hold at both corners (about
+-0.17 ns at global route), the clock pin slew (0.63 ns at the typical corner against the
+150 ps limit), and timing on extracted parasitics of the routed layout.

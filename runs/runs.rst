@@ -170,6 +170,36 @@ of SRAM.
      - 0, with 17 antenna nets
      - 1,137,415
      - First detailed route and GDS
+   * - stitched chip, clock tree
+     - 7a80d5d, 2
+     - clock tree
+     - +0.159
+     - 0
+     - -0.372 slow, -0.029 fast
+     - not run
+     - not run
+     - not read
+     - First detailed route and GDS
+   * - stitched chip, global route
+     - 7a80d5d, 2
+     - global route
+     - +0.229
+     - 0
+     - -0.138 slow, -0.171 fast
+     - 0
+     - not run
+     - not read
+     - First detailed route and GDS
+   * - stitched chip, detailed route
+     - 7a80d5d, 2
+     - detailed route, GDS without seal ring or fill
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0, no antenna violation
+     - not read
+     - First detailed route and GDS
 
 From the clock tree on, clocks are propagated, slack is read with one corner loaded at a time,
 and hold is given at the slow and fast corners. Area then includes the clock, hold and

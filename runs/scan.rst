@@ -177,9 +177,34 @@ synchronizer flops of chain 7 are held at zero and their bits are lost. That is 
 design review R3 one level down. Tying the six RESET_B pins to ``rst_n`` in a copy of the
 netlist made all eight chains pass with no reset event, which confirms the cause.
 
-The fix belongs in the reset synchronizer and has not been made here. Blocking ``clear`` in
-test mode (``request_n = rst_n & ~(clear & ~test_mode)``) leaves the functional mode as it is.
-Until then ``make scan`` fails.
+Fix
+---
+
+Commit a31071a blocks ``clear`` in test mode inside the reset synchronizer
+(``request_n = rst_n & ~(clear & ~test_mode)``), which leaves the functional mode as it is; the
+bench, coverage and mutants still pass. On the placed netlist of commit 7a80d5d ``make scan``
+then passes::
+
+   chain 7: 4189 bits checked, length 1380
+   reset events during the shift: 0
+   SCAN PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Chains wrong
+     - Reset events
+   * - before the fix (commit a3bf594 with the scan changes)
+     - 7
+     - 21,052
+   * - after the fix (commit 7a80d5d)
+     - none
+     - 0
+
+The run script first took only the last line of the simulator's log as the verdict, and
+Icarus prints its ``$finish`` note after it, so the passing run above was reported as a
+failure. The script now looks for the verdict line and for the absence of ``SCAN FAIL``.
 
 The swapped link shows that a chain that is connected but in the wrong order fails too.
 Chain 5 then carries chain 2's stream through 780 flops, which the offset of three clocks

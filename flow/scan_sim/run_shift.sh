@@ -19,4 +19,6 @@ iverilog -g2012 -s scan_shift_tb -o "$out/scan_shift.vvp" \
 lengths=$(awk 'NR > 1 {printf " +length%d=%d", $1, $4}' "$chains")
 vvp -n "$out/scan_shift.vvp" $lengths > "$out/shift.log" 2>&1 || true
 cat "$out/shift.log"
-tail -n 1 "$out/shift.log" | grep -qx "SCAN PASS"
+# Icarus prints its $finish note after the verdict, so the verdict line is searched for
+grep -qx "SCAN PASS" "$out/shift.log"
+! grep -q "SCAN FAIL" "$out/shift.log"

@@ -8,10 +8,12 @@ windows. Two 24-bit depth hypotheses per pixel leave on a byte-wide port with a 
 It is one flat chip (level `phecda`, top `phecda_chip`) on a 115 MHz core clock, with ten 512x64
 SRAM macros and a 65-pad ring.
 
-![Placed chip](runs/placement.png)
+![Routed chip](runs/route.png)
 
-The chip is not signed off. It is synthesized, floorplanned inside its pad ring, placed and
-repaired at the slow corner; clock trees, routing and GDS come next.
+The chip is not signed off. It is synthesized with scan, floorplanned inside its pad ring,
+placed, given clock trees and routed with no router or antenna violation, and a first GDS is
+written (commit 7a80d5d). Hold, clock slew, seal ring, fill, DRC, LVS and the full sign-off run
+are still open.
 
 ## Targets
 
@@ -19,33 +21,37 @@ Figures name the run that made them. "Placed" figures use placement parasitics a
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | 0.869 events per core cycle, no loss | 0.8695, 0 lost | `make ci` bench, commit e0b7327 |
-| Update pass | at most 2,300 cycles after frame end | 2,138 cycles (E = 2) | `make ci` bench, commit e0b7327 |
+| Sustained rate | 0.869 events per core cycle, no loss | 0.8695, 0 lost | `make ci` bench, commit 7a80d5d |
+| Update pass | at most 2,300 cycles after frame end | 2,138 cycles (E = 2) | `make ci` bench, commit 7a80d5d |
 | Setup, 115 MHz, slow corner, 5% OCV | no negative slack | placed WNS +0.352 ns, TNS 0 | run record Forwarded depth clock before the tree, commit 307ea5e |
 | Placed timing gate | WNS no worse than -0.43 ns | +0.352 ns | as above |
 | Depth port window | 1.5 ns of `depth_clk` at the pads | placed +1.08 ns with the launch delay as clock latency | as above |
 | Lane inputs | 3.0 ns setup and hold at the pad | placed setup slack +1.29 ns; hold not run | run record First placement of the whole chip, commit 941a114 |
-| Hold, slow and fast corners | no negative slack | not run (no clock tree) | |
+| Hold, slow and fast corners | no negative slack | -0.138 ns slow, -0.171 ns fast at global route | run record First detailed route and GDS, commit 7a80d5d |
+| Setup after the clock tree | no negative slack | +0.229 ns slow at global route | as above |
+| Clock pin slew | 150 ps at the typical corner | 629 ps at global route | as above |
+| Routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 antenna violations | as above |
 | Bank round trip | at most 6 cycles, equal for every port and bank | 6 cycles for all 4 ports x 8 banks in a block simulation that is not part of the repository; not yet measured in the chip bench | |
 | Static IR drop | 3% per rail | not run | |
 | Size | about 31,000 cells (ceiling 62,000) | 33,418 cells synthesized, 44,383 placed with tie cells and repair buffers | run records First synthesis of the whole RTL, and Forwarded depth clock before the tree |
 | Utilization | 53% | 54.8% | run record Forwarded depth clock before the tree |
 | Core width | at least 1.73 mm | 1.967 mm (die 2.678 x 3.048 mm) | run record Floorplan as built |
-| Coverage | 90% of lines and branches | 99.2% lines, 97.5% branches | `signoff run --only coverage` on the RTL of commit 6e97ee2 with the bench of 941a114 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 14 of 20 | `make ci` mutants, commit e0b7327 |
+| Coverage | 90% of lines and branches | 99.2% lines, 97.5% branches | `make ci` coverage, commit 7a80d5d |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 14 of 20 | `make ci` mutants, commit 7a80d5d |
 
 ## Test
 
     make ci
 
 runs what CI runs (`.ci/run` calls it): `signoff lock`; `signoff run signoff/phecda.toml --only
-lock,design,bench,mutants`; the flow through global placement with its checks (unconstrained
+lock,design,bench,mutants,coverage`; the flow through global placement with its checks (unconstrained
 endpoints, constraints that match nothing, macro legality, supply connections, and the floorplan
-check against the plan); and `signoff run --early` on the placed database. It ends with a line
-`ci: N passed, N failed`. On commit e0b7327, from a clean clone with an empty HOME and 5
-threads, it passed all four steps in 17 minutes.
+check against the plan); `signoff run --early` on the placed database; and the four-state reset check. It ends with a line
+`ci: N passed, N failed`. On commit 7a80d5d, from a clean clone with an empty HOME and 5
+threads, it passed all five steps in 18 minutes.
 
-Other targets: `make flow` (through detailed placement), `make picture`, `make units` (per-unit
+Other targets: `make flow` (through detailed placement), `make cts`, `make grt`, `make route`,
+`make gds`, `make scan` (scan shift simulation), `make xcheck`, `make picture`, `make units` (per-unit
 cell counts), `make cases` (regenerates the bench cases from the reference model), `make model`
 (the Murphi protocol models, outside CI).
 
@@ -80,13 +86,16 @@ Closed:
 - Constraints for `func` and `shift`, with `--early` passing lock, sdc, constrained and
   exceptions on the placed database.
 - Floorplan, pad ring, SRAM placement, power grid, placement and repair of the whole chip,
-  meeting the placed timing gate.
+  meeting the placed timing gate (WNS +0.352 ns at commit 307ea5e).
+- The four-state reset check (`make xcheck`) passes and runs in CI.
 
 Open (each stands in `signoff/pending`):
 
-- Clock trees, routing, fill, seal ring and GDS, so every layout, deck and final timing check.
-- Scan chains are not stitched; scan flops are in place.
+- Hold at both corners, clock pin slew, timing on extracted parasitics of the routed layout,
+  seal ring, metal fill, DRC, LVS, IR drop and the full sign-off run.
 - Capture-mode timing: the locked limits give the capture mode (test mode with scan enable low)
   no clock period and no port budgets, so sign-off cannot time it. Its SDC is written
   (`constraints/capture.sdc`) but not yet run.
 - The bank round trip and per-bank slack are not yet measured in the chip-level run.
+- Scan: eight chains are stitched in the place stage and `make scan` simulates a flush
+  pattern through them; shift-mode timing is not yet read.
