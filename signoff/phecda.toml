@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/flow/9_route.odb"
+gds = "build/flow/10_final.gds"
 
 # MODES
 
