@@ -27,12 +27,13 @@ Figures name the run that made them. "Placed" figures use placement parasitics a
 | Placed timing gate | WNS no worse than -0.43 ns | +0.352 ns | as above |
 | Depth port window | 1.5 ns of `depth_clk` at the pads | placed +1.08 ns with the launch delay as clock latency | as above |
 | Lane inputs | 3.0 ns setup and hold at the pad | placed setup slack +1.29 ns; hold not run | run record First placement of the whole chip, commit 941a114 |
-| Hold, slow and fast corners | no negative slack | -0.138 ns slow, -0.171 ns fast at global route | run record First detailed route and GDS, commit 7a80d5d |
-| Setup after the clock tree | no negative slack | +0.229 ns slow at global route | as above |
-| Clock pin slew | 150 ps at the typical corner | 629 ps at global route | as above |
+| Hold, slow and fast corners | no negative slack | routed: -0.32 ns slow, -0.14 ns fast; shift mode -3.7 ns | run record First sign-off run on the routed chip, commit 7a80d5d |
+| Setup, routed | no negative slack | -0.19 ns on one bank response path (+0.229 ns at global route) | as above |
+| Clock pin slew | 150 ps at the typical corner | 77 ps (sign-off, routed) | run record First sign-off run on the routed chip, commit 7a80d5d |
 | Routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 antenna violations | as above |
 | Bank round trip | at most 6 cycles, equal for every port and bank | 6 cycles for all 4 ports x 8 banks in a block simulation that is not part of the repository; not yet measured in the chip bench | |
-| Static IR drop | 3% per rail | not run | |
+| Static IR drop | 3% per rail | 0.61% (7.3 mV) | run record First sign-off run on the routed chip, commit 7a80d5d |
+| Power, sustained workload | none given | 69.4 mW at the typical corner | as above |
 | Size | about 31,000 cells (ceiling 62,000) | 33,418 cells synthesized, 44,383 placed with tie cells and repair buffers | run records First synthesis of the whole RTL, and Forwarded depth clock before the tree |
 | Utilization | 53% | 54.8% | run record Forwarded depth clock before the tree |
 | Core width | at least 1.73 mm | 1.967 mm (die 2.678 x 3.048 mm) | run record Floorplan as built |
@@ -91,8 +92,10 @@ Closed:
 
 Open (each stands in `signoff/pending`):
 
-- Hold at both corners, clock pin slew, timing on extracted parasitics of the routed layout,
-  seal ring, metal fill, DRC, LVS, IR drop and the full sign-off run.
+- On the routed chip: one setup miss of 0.19 ns, hold at both corners and in shift mode, lane
+  port-register skew, slew on the scan enable tree, and 45 port nets seen on TopMetal2 at the
+  pads. Seal ring, metal fill, DRC, LVS and the function and logic groups on the final netlist
+  are not run yet.
 - Capture-mode timing: the locked limits give the capture mode (test mode with scan enable low)
   no clock period and no port budgets, so sign-off cannot time it. Its SDC is written
   (`constraints/capture.sdc`) but not yet run.
