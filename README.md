@@ -12,7 +12,7 @@ SRAM macros and a 65-pad ring.
 
 The chip is not signed off. It is synthesized with scan, floorplanned inside its pad ring,
 placed, given clock trees and routed with no router or antenna violation, and a first GDS is
-written (commit 7a80d5d). Hold, clock slew, seal ring, fill, DRC, LVS and the full sign-off run
+written (commit 7a80d5d). Hold, one setup path, slew on the scan enable tree, seal ring, fill, DRC, LVS and the full sign-off run
 are still open.
 
 ## Targets
