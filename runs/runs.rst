@@ -201,6 +201,16 @@ of SRAM.
      - not read
      - First detailed route and GDS
 
+   * - sign-off, timing and layout groups
+     - 7a80d5d, 2
+     - routed, extracted by sign-off
+     - -0.191 func, slow
+     - -0.191
+     - -0.321 slow, -0.144 fast, -3.731 shift
+     - 0
+     - 0
+     - 1,152,900
+     - First sign-off run on the routed chip
 From the clock tree on, clocks are propagated, slack is read with one corner loaded at a time,
 and hold is given at the slow and fast corners. Area then includes the clock, hold and
 antenna cells, and leaves out the fillers.
