@@ -4,6 +4,10 @@
 set_case_analysis 1 [get_ports test_mode]
 # Shift selects the scan inputs of every flop and holds the SRAM enables low.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds rst_n high through a shift, because in test mode it reaches every flop's
+# reset directly and a low level would clear the chains. Reset timing in test mode belongs to
+# the capture cycle.
+set_case_analysis 1 [get_ports rst_n]
 
 # CORE CLOCK
 create_clock -name clk_core -period 40.0 [get_ports clk_core]

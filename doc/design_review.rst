@@ -66,9 +66,8 @@ First review
        write-reset request); ``reset_sync`` now blocks its clear input in
        test mode as well.
      - Scan shift simulation through all eight chains with a flush pattern,
-       with the ring and reset synchronizer flops in their chains. The
-       sign-off crossing check has a separate reset entry for the test
-       modes.
+       with the ring and reset synchronizer flops in their chains, and
+       ``rst_n`` held high by case analysis in the shift constraints.
    * - R4
      - The window base was not kept inside the timestamp range.
      - A zoom-9 hypothesis at range 1000 gets base -3096, so a target at code

@@ -55,6 +55,12 @@ foreach lane {0 1} {
     lappend scan_inputs [[$scan_block findInst u_pad_lane${lane}_data_${bit}.u_cell] findITerm p2c]
   }
 }
+set scan_lane_inputs {}
+foreach lane {0 1} {
+  foreach bit {0 1 2 3 4 5 6 7 8 9 10 11} {
+    lappend scan_lane_inputs [[$scan_block findInst u_pad_lane${lane}_data_${bit}.u_cell] findITerm p2c]
+  }
+}
 set scan_outputs {}
 foreach bit {0 1 2 3 4 5 6 7} {
   lappend scan_outputs [[$scan_block findInst u_pad_depth_data_${bit}.u_cell] findITerm c2p]
@@ -220,17 +226,39 @@ foreach stripe $stripes entry $input_order {
   }
 
   # A falling-edge flop would change the scan output at the tester strobe, so it never ends
-  # a chain. Nor does it start one, because its lockup latch would then be timed from the lane
-  # input by time borrowing.
+  # a chain.
   while {[dict exists $falling [[lindex $order end 2 end] getName]]} {
     set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
   }
-  set index 0
-  while {[dict exists $falling [[lindex $order $index 2 0] getName]]} {
-    incr index
-  }
-  set order [linsert [lreplace $order $index $index] 0 [lindex $order $index]]
   dict set chain_units $chain $order
+}
+
+# CHAIN HEADS
+# Each chain starts at the falling-edge capture flop of its own scan input pad. The tester
+# drives scan-in after the rising edge, and a falling-edge flop samples it half a period later,
+# so the 4 ns of clock insertion behind the lane clock mux needs no hold delay on the input.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set head ""
+  foreach iterm [[[lindex $scan_inputs $chain] getNet] getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm getMTerm] eq [[[$iterm getInst] getMaster] findMTerm D] && [dict exists $falling $name]} {
+      set head $name
+    }
+  }
+  if {$head eq ""} {
+    utl::error FLW 63 "No falling-edge capture flop on scan input [[[lindex $scan_inputs $chain] getInst] getName]."
+  }
+  foreach {owner order} $chain_units {
+    set index 0
+    foreach unit $order {
+      if {[[lindex $unit 2 0] getName] eq $head} {
+        dict set chain_units $owner [lreplace $order $index $index]
+        set head_unit $unit
+      }
+      incr index
+    }
+  }
+  dict set chain_units $chain [linsert [dict get $chain_units $chain] 0 $head_unit]
 }
 
 # STITCHING
@@ -242,7 +270,7 @@ set tie_high [lindex $::env(TIE_HI) 0]
 set lockup_count 0
 set crossing_count 0
 set report [open [file join $build 4_place.scan.txt] w]
-puts $report [format "%-5s  %-25s  %-25s  %6s  %7s  %9s  %9s  %-60s  %s" chain input output flops lockups crossings wire_um first last]
+puts $report [format "%-5s  %-25s  %-25s  %6s  %6s  %7s  %9s  %9s  %-60s  %s" chain input output flops cycles lockups crossings wire_um first last]
 set order_file [open [file join $build 4_place.scan_order.txt] w]
 set chain_members {}
 
@@ -250,7 +278,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set input [lindex $scan_inputs $chain]
   set previous_net [$input getNet]
   set previous_domain [lindex $input_domain $chain]
-  set previous_falling 0
+  set previous_falling 1
   lassign [pin_center $input] last_x last_y
   set wire 0
   set length 0
@@ -333,12 +361,39 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   set first [lindex $members 0]
   set last [lindex $members end]
-  puts $report [format "%-5d  %-25s  %-25s  %6d  %7d  %9d  %9.0f  %-60s  %s" $chain \
-    [[$input getInst] getName] [[$output getInst] getName] $length $lockups $crossings \
+  # The falling-edge head samples scan-in half a period after the tester drives it, so it
+  # adds no shift cycle.
+  puts $report [format "%-5d  %-25s  %-25s  %6d  %6d  %7d  %9d  %9.0f  %-60s  %s" $chain \
+    [[$input getInst] getName] [[$output getInst] getName] $length [expr {$length - 1}] $lockups $crossings \
     [ord::dbu_to_microns $wire] [$first getName] [$last getName]]
 }
 close $order_file
 close $report
+
+# SHIFT ISOLATION
+# The rising-edge lane capture flops take their D pins straight from the lane pads. In shift
+# the tester changes those pins at the clock edge, while the clock reaches the flops about
+# 4 ns later through the lane clock mux, so their hold checks would need that much delay on
+# each input, which the lane setup budget cannot give. A NOR gate holds each D pin low while
+# scan_en is high, and case analysis then removes the checks.
+set isolation_count 0
+foreach input $scan_lane_inputs {
+  set pad_net [$input getNet]
+  foreach iterm [$pad_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getMTerm] ne [[$inst getMaster] findMTerm D] || [dict exists $falling [$inst getName]]} {
+      continue
+    }
+    set gate [new_cell $scan_block $scan_db sg13g2_nor2b_1 u_scan_isolation_$isolation_count {*}[$inst getLocation]]
+    set gate_net [odb::dbNet_create $scan_block scan_isolation_$isolation_count]
+    $iterm disconnect
+    [$gate findITerm A] connect $scan_enable
+    [$gate findITerm B_N] connect $pad_net
+    [$gate findITerm Y] connect $gate_net
+    $iterm connect $gate_net
+    incr isolation_count
+  }
+}
 
 # SCAN ENABLE
 # One buffer per chain from the pad, and below it one per 24 flops along the chain. Left on
@@ -384,4 +439,4 @@ foreach inst $scan_flops {
 if {$open_pins} {
   utl::error FLW 62 "$open_pins scan pins left unconnected."
 }
-puts "Scan chains $chain_count, lockup latches $lockup_count, clock crossings $crossing_count, scan_en buffers [expr {$buffer_count + $chain_count}]"
+puts "Scan chains $chain_count, lockup latches $lockup_count, clock crossings $crossing_count, shift isolation gates $isolation_count, scan_en buffers [expr {$buffer_count + $chain_count}]"

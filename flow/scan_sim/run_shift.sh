@@ -16,7 +16,7 @@ iverilog -g2012 -s scan_shift_tb -o "$out/scan_shift.vvp" \
   || { cat "$out/build.log"; exit 1; }
 
 # SHIFT
-lengths=$(awk 'NR > 1 {printf " +length%d=%d", $1, $4}' "$chains")
+lengths=$(awk 'NR > 1 {printf " +length%d=%d", $1, $5}' "$chains")
 vvp -n "$out/scan_shift.vvp" $lengths > "$out/shift.log" 2>&1 || true
 cat "$out/shift.log"
 # Icarus prints its $finish note after the verdict, so the verdict line is searched for
