@@ -96,6 +96,10 @@ export MACRO_LIBS_TYP   = $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.l
                           $(KIT_REF)/sg13g2_sram/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 export CTS_SETUP_MARGIN = 0.1
 export HOLD_MARGIN      = 0.05
+export SHIFT_SDC_FILE   = constraints/shift.sdc
+export RCX_RULES        = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN  = 0.03
 
 CTS_VARS   = $(TIMING_VARS) CELL_LIB_FAST MACRO_LIBS_FAST CELL_LIB_TYP MACRO_LIBS_TYP SRAM_NAME \
              CTS_SETUP_MARGIN HOLD_MARGIN MAX_BUFFER_PERCENT
@@ -112,12 +116,17 @@ endef
 
 $(B)/7_cts.key: $(B)/6_detail.odb FORCE
 	$(call write_key,flow/common.tcl flow/cts.tcl flow/report_corner.tcl $(SDC_FILE) $<,$(CTS_VARS))
-$(B)/8_grt.key: $(B)/7_cts.odb FORCE
+$(B)/7_shift.key: $(B)/7_cts.odb FORCE
+	$(call write_key,flow/common.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE) $<,$(CTS_VARS))
+$(B)/8_grt.key: $(B)/7_shift.odb FORCE
 	$(call write_key,flow/common.tcl flow/global_route.tcl flow/report_corner.tcl $(SDC_FILE) $<,$(CTS_VARS))
 
 $(B)/7_cts.odb: $(B)/7_cts.key
 	$(TIMED) $(OPENROAD) -log $(B)/7_cts.log flow/cts.tcl
 	$(call corner_reports,7_cts)
+
+$(B)/7_shift.odb: $(B)/7_shift.key
+	$(TIMED) $(OPENROAD) -log $(B)/7_shift.log flow/shift_hold.tcl
 
 $(B)/8_grt.odb: $(B)/8_grt.key
 	$(TIMED) $(OPENROAD) -log $(B)/8_grt.log flow/global_route.tcl
@@ -129,7 +138,14 @@ $(B)/9_route.key: $(B)/8_grt.odb FORCE
 $(B)/9_route.odb: $(B)/9_route.key
 	$(TIMED) $(OPENROAD) -log $(B)/9_route.log flow/detail_route.tcl
 
-$(B)/10_final.key: $(B)/9_route.odb FORCE
+$(B)/9_eco.key: $(B)/9_route.odb FORCE
+	$(call write_key,flow/common.tcl flow/eco.tcl $(SDC_FILE) $<,$(CTS_VARS) RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN)
+
+$(B)/9_eco.odb: $(B)/9_eco.key
+	$(TIMED) $(OPENROAD) -log $(B)/9_eco.log flow/eco.tcl
+	$(call corner_reports,9_eco,spef)
+
+$(B)/10_final.key: $(B)/9_eco.odb FORCE
 	$(call write_key,flow/common.tcl flow/final.tcl $<,$(KIT_VARS))
 
 $(B)/10_final.def: $(B)/10_final.key
@@ -151,8 +167,10 @@ $(B)/10_final.gds: $(B)/10_final.def
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt \
 	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(B)/10_final.gds.log
 
-.PHONY: cts grt route gds
+.PHONY: cts shift-hold grt route eco gds
 cts: $(B)/7_cts.odb
+shift-hold: $(B)/7_shift.odb
+eco: $(B)/9_eco.odb
 grt: $(B)/8_grt.odb
 route: $(B)/9_route.odb
 gds: $(B)/10_final.gds

@@ -29,6 +29,8 @@ export ABC_LOAD_FF     = 6.0
 
 # FLOORPLAN
 export CORE_UTILIZATION = 0.53
+# Fixed at RTL freeze from 53% utilization of the scan netlist and SRAMs
+export CORE_WIDTH       = 1965.60
 export MIN_CORE_WIDTH   = 1730
 export UTILIZATION_BAND = 50 56
 export SEAL_RING_WIDTH  = 70

@@ -80,6 +80,10 @@ foreach inst [$block getInsts] {
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds clock nets too, so clusters hold at most 8 sinks.
+set instances_before_tree {}
+foreach inst [$block getInsts] {
+  dict set instances_before_tree [$inst getName] 1
+}
 # Non-default rules are left off, since timing repair on such trees can stop with ODB-0445.
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
@@ -204,6 +208,45 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# FALLING-EDGE LANE CAPTURE
+# The falling-edge lane flops see the pad's slow falling edge, about 0.6 ns behind its rising
+# one at the slow corner, and then an inverter that the tree builder hung on a leaf. They
+# came out 1.3 to 1.6 ns after the lane register mean, against 0.6 ns allowed at the port.
+# The inverter is moved to the root of the lane tree and given a stronger size.
+foreach lane {0 1} {
+  set lane_root [[[$block findInst u_core.u_lane${lane}_clock_mux.u_cell] findITerm X] getNet]
+  set inverter ""
+  foreach inst [$block getInsts] {
+    if {![string match "u_core.u_lane_rx${lane}.fall_bits*" [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    while {$inverter eq ""} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match sg13g2_inv_* $master]} {
+        set inverter $driver
+      } elseif {[string match sg13g2_buf_* $master]} {
+        set net [[$driver findITerm A] getNet]
+      } else {
+        utl::error FLW 70 "No clock inverter found above [$inst getName]."
+      }
+    }
+    break
+  }
+  set inverter_input [$inverter findITerm A]
+  $inverter_input disconnect
+  $inverter_input connect $lane_root
+  $inverter swapMaster [[ord::get_db] findMaster sg13g2_inv_4]
+  puts "[$inverter getName] clocked from [$lane_root getName]"
+}
+estimate_parasitics -placement
+
 # SRAM CLOCK ADVANCE
 # Each macro clock pin is joined to the tree of its own domain, at the tap closest to the
 # register mean less the lead. The lead buys read time for the DOUT registers and covers the
@@ -223,6 +266,23 @@ estimate_parasitics -placement
 # Leaf nets up to 550 um long gave 0.54 ns of clock slew at the typical corner with route
 # parasitics, against a limit of 150 ps. Clock wires are buffered every 250 um.
 repair_clock_nets -max_wire_length 250
+
+# The tree and wire repair placed buf_2 repeaters on clock wires of up to 250 um, with 0.8 ns
+# of slew on the longest and up to 1.1 ns of extra insertion on a vote register leaf.
+# Every repeater that the tree stage added is made a buf_8.
+set repeaters 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $instances_before_tree $name] || ![regexp {^(wire|max_length)[0-9]+$} $name]} {
+    continue
+  }
+  if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    incr repeaters
+  }
+}
+puts "Clock repeaters made buf_8: $repeaters"
+estimate_parasitics -placement
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets that follow the mean register arrival are only right once the tree exists,

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-read_db [file join $build 9_route.odb]
+read_db [file join $build 9_eco.odb]
 
 # HAND-OFF VIEWS
 write_def [file join $build 10_final.def]

@@ -1,0 +1,129 @@
+# CORNERS
+define_corners slow fast typ
+rename read_liberty read_liberty_any
+proc read_liberty {file} {
+  read_liberty_any -corner slow $file
+}
+source [file join [file dirname [info script]] common.tcl]
+rename read_liberty ""
+rename read_liberty_any read_liberty
+
+foreach lib [concat $::env(CELL_LIB_FAST) $::env(MACRO_LIBS_FAST)] {
+  read_liberty -corner fast $lib
+}
+foreach lib [concat $::env(CELL_LIB_TYP) $::env(MACRO_LIBS_TYP)] {
+  read_liberty -corner typ $lib
+}
+
+read_db [file join $build 9_route.odb]
+set ::clock_tree_built 1
+setup_timing
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set report [file join $build 9_eco]
+
+# EXTRACTION
+# The technology LEF gives the cuts no resistance, so they get the values that sign-off's own
+# extraction uses. The rules are nominal, and the slow and fast corners take their
+# capacitance 12% higher and lower, as sign-off does, by the SPEF's capacitance unit.
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+proc extract_corners {prefix} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef ${prefix}_typ.spef
+  foreach {corner unit} {slow 1.12 fast 0.88} {
+    exec sed -e "s/^\\*C_UNIT 1 PF$/*C_UNIT $unit PF/" ${prefix}_typ.spef > ${prefix}_$corner.spef
+    if {[catch {exec grep -q "^\\*C_UNIT $unit PF$" ${prefix}_$corner.spef}]} {
+      utl::error FLW 80 "${prefix}_typ.spef has no capacitance unit of 1 pF."
+    }
+  }
+}
+extract_corners $report.before
+foreach corner {slow fast typ} {
+  read_spef -corner $corner $report.before_$corner.spef
+}
+
+# As in the earlier stages, the depth outputs are judged one corner at a time.
+set_false_path -to [get_ports {depth_valid depth_data[*]}]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# REPAIR
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# LEGALIZATION
+# Only new and resized cells move. The wires of every net that touches one are taken out
+# and routed again.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters_before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+# The router neither skips nor keeps the wires that are already in the database: it routes
+# every net that has a guide, which gave 398,848 violations in its first pass. It also cannot
+# read back some of its own jogs to the off-grid SRAM and pad pins (DRT-1010). Every signal
+# wire is therefore taken out, and the nets are routed again along their guides.
+set rerouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted [$net getName]
+  }
+}
+puts "ECO cells [llength $changed], nets rerouted [llength $rerouted]"
+global_route -end_incremental -congestion_report_file $report.congestion.rpt
+global_connect
+
+# DETAILED ROUTE
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+set route_options [list -output_drc $report.drc.rpt -drc_report_iter_step 5 -save_guide_updates \
+  -verbose 1]
+detailed_route {*}$route_options
+
+# ANTENNAS
+remove_fillers
+set diodes_added [repair_antennas sg13g2_antennanp]
+filler_placement $fillers
+global_connect
+check_placement -verbose
+if {$diodes_added} {
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $report.antenna.txt
+
+write_db [file join $build 9_eco.odb]
+
+# The corner reports read the parasitics of the repaired layout.
+extract_corners $report

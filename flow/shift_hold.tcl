@@ -1,0 +1,40 @@
+# CORNERS
+define_corners slow fast typ
+rename read_liberty read_liberty_any
+proc read_liberty {file} {
+  read_liberty_any -corner slow $file
+}
+source [file join [file dirname [info script]] common.tcl]
+rename read_liberty ""
+rename read_liberty_any read_liberty
+
+foreach lib [concat $::env(CELL_LIB_FAST) $::env(MACRO_LIBS_FAST)] {
+  read_liberty -corner fast $lib
+}
+foreach lib [concat $::env(CELL_LIB_TYP) $::env(MACRO_LIBS_TYP)] {
+  read_liberty -corner typ $lib
+}
+
+# SHIFT MODE
+# Every other stage times the functional constraints. In shift, clk_core also clocks the lane
+# and ring registers through the clock muxes, so the scan links between domains and the
+# tester inputs see other clock skews, and their hold is repaired here.
+read_db [file join $build 7_cts.odb]
+set ::clock_tree_built 1
+set ::env(SDC_FILE) $::env(SHIFT_SDC_FILE)
+setup_timing
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -min -digits 3
+
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+report_worst_slack -min -digits 3
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -min -digits 3
+
+write_db [file join $build 7_shift.odb]
