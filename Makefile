@@ -230,6 +230,26 @@ EARLY_ODB ?= $(B)/4_place.odb
 early: $(EARLY_ODB)
 	signoff run signoff/phecda.toml --early $(EARLY_ODB) -j $(THREADS)
 
+# SIGN-OFF
+# Rebuilds the chip to the sealed and filled GDS, runs every sign-off check, and then the own
+# checks on the database and parasitics that sign-off judged. Like sign-off itself, the target
+# passes while every miss stands in signoff/pending: an own check under the key own:NAME.
+include flow/finish.mk
+include checks/checks.mk
+
+.PHONY: signoff
+signoff: finish
+	@status=0; \
+	signoff run signoff/phecda.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || true; \
+	missed=$$(awk '$$3 != "PASS" {print $$1}' $(SUMMARY) | sort -u); \
+	for name in $$missed; do \
+	  if grep -q "^own:$$name " signoff/pending; then echo "own check $$name: open, listed"; \
+	  else echo "own check $$name: failed, not listed"; status=1; fi; \
+	done; \
+	test -s $(SUMMARY) || status=1; \
+	exit $$status
+
 # CI
 # Every step runs, so one failure does not hide the next
 ci:

@@ -644,3 +644,800 @@ Not covered
   widen the sensitivity lists.
 - Only functional mode, one release phase and the quiet pads are covered. No
   frame, ring packet, ring reset or lane traffic is sent.
+
+Own sign-off checks
+-------------------
+
+The timing checks below run after sign-off on the routed database and on the
+parasitics that sign-off extracted from it. Each is an OpenROAD script in
+``checks/`` that loads one corner and one mode per session, as the flow's
+corner reports do, because a session with several corners gives the
+forwarded ``depth_clk`` another corner's latency. The three scripts share
+their set-up (``checks/corner_session.tcl``). It reads the corner's Liberty
+views, the database and the mode's SDC, propagates every clock, and enables
+on-chip variation and the recovery, removal and clock gating checks as
+sign-off does. The SPEF of the corner is read last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+   * - ``CHECK_ODB``
+     - routed database
+   * - ``CHECK_SPEF_DIR``
+     - folder with ``slow_1p08V_125C.spef``, ``typ_1p20V_25C.spef`` and
+       ``fast_1p32V_m40C.spef``, as sign-off writes them under
+       ``parasitics/``
+   * - ``CHECK_CORNER``
+     - ``slow``, ``typ`` or ``fast``
+   * - ``CHECK_SDC``
+     - the constraints of one mode, whose file name gives the mode name
+   * - ``CHECK_OUT``
+     - output folder
+   * - ``CELL_LIB_<CORNER>``, ``MACRO_LIBS_<CORNER>``
+     - Liberty views, as the Makefile exports them
+   * - ``CHECK_SLEW_LIMIT``
+     - clock tree only, the typical-corner slew limit in ps (150 unless set)
+
+A check writes ``<mode>.<corner>.txt`` into ``CHECK_OUT``. Its last line, which
+is also the last line printed, is ``PASS <check> <mode> <corner>: ...`` or
+``FAIL <check> <mode> <corner>: ...``, and the session exits with status 1 on
+a failure. The file is written with a FAIL line before anything is loaded, so
+a session that crashes or stops on a Tcl error leaves a failure behind. A
+check also fails when an input is missing, when the SPEF names another
+design, when a connected driver has no parasitics (nets that end at pads,
+bond pads or ports are accepted), and when it finds no pins or paths to
+judge.
+
+We ran each check by hand on a copy of ``build/flow/9_route.odb`` (the
+database that the first sign-off run timed) with that run's parasitics
+(copied to ``build/checks/spef-t0``), two threads per session, for example::
+
+   CHECK_ODB=build/checks/9_route.odb CHECK_SPEF_DIR=build/signoff-t0/parasitics \
+   CHECK_CORNER=typ CHECK_SDC=constraints/func.sdc CHECK_OUT=build/checks/clock_tree \
+   openroad -no_init -no_splash -exit -threads 2 checks/clock_tree.tcl
+
+with the Liberty variables taken from the Makefile. A session takes 17 to 34 s
+and up to 760 MB.
+
+Clock tree
+~~~~~~~~~~
+
+``checks/clock_tree.tcl`` reads the slew at every pin of every clock net:
+buffer, inverter, clock mux and clock gate inputs and outputs, and the clock
+pins of registers, latches and SRAMs. Slews and limits come from the timer's
+own slew check (the worse of rise and fall, with each pin's Liberty
+``max_transition``). Pins are grouped by the clocks that the timer propagates
+to them, so in ``func`` the lane and ring trees count under their own clocks
+after the clock muxes, and in ``shift`` and ``capture`` everything counts under
+``clk_core``. Port nets are left out, because their slew is set by the board
+and the pad. Antenna diodes are left out as well.
+
+The check fails on:
+
+- a slew above 150 ps on any clock network pin at the typical corner (the
+  specification's clock-pin limit, which sign-off also applies at typical),
+- a slew above the pin's Liberty ``max_transition`` at any corner.
+
+Insertion delay is the late arrival (with the SDC derates) at each register
+clock pin. A falling-edge flop or a latch sees the rising source edge as a
+fall, so the earlier of the two arrivals is taken. The SRAM clock pins have a
+row of their own, because they are planned ahead of the register tree. Skew is
+the latest less the earliest arrival. ``depth_clk`` has no sinks on the chip.
+Its launch path, from the toggle register to the pad input, carries no clock
+pin and runs beside the depth data it is forwarded with, so it is listed and
+held to the Liberty limits only.
+
+.. list-table:: ``func``, ``clk_core``
+   :header-rows: 1
+
+   * - Corner
+     - Worst slew (ps)
+     - Registers, min / mean / max (ns)
+     - Skew (ns)
+     - SRAM clocks (ns)
+     - Result
+   * - slow
+     - 860.2 at ``wire19458/A``
+     - 3.126 / 3.865 / 5.613
+     - 2.488
+     - 2.876 to 4.280
+     - pass
+   * - typ
+     - 519.4 at ``wire19458/A``
+     - 1.987 / 2.446 / 3.512
+     - 1.525
+     - 1.813 to 2.670
+     - fail, 22 pins over 150 ps
+   * - fast
+     - 318.0 at ``wire19458/A``
+     - 1.358 / 1.655 / 2.328
+     - 0.969
+     - 1.222 to 1.762
+     - pass
+
+The 9,848 register sinks of ``clk_core`` sit on 14,405 network pins. The lane
+and ring trees stay within 150 ps at typical (worst 142.0 ps at
+``wire19327/A`` on ``lane1_clk``) and have a skew of 0.47 to 0.69 ns there. The
+``depth_clk`` launch path reaches 936 ps at the pad input at typical and
+1,526 ps at slow, against a Liberty limit of 2,500 ps. In ``shift`` and
+``capture`` the same network carries 11,058 register sinks on 16,126 pins. The
+worst slews and results are those of ``func``.
+
+At typical, 21 of the 22 pins over 150 ps belong to the ``wire*`` buffers that
+timing repair placed on the long ``clk_core`` branches (``wire19458/A`` at
+519.4 ps down to ``wire19539/A`` at 168.9 ps). The other one is the input of
+the first buffer of the bank 2 gated tree (237.7 ps). No register or SRAM
+clock pin is over the limit, so sign-off's clock-pin check does not see this.
+
+To see the check fail at a corner where it passes, we swapped the first buffer
+of the bank 4 gated tree (``sg13g2_buf_16``) for ``sg13g2_buf_1`` in a scratch
+copy of the database with ``tests/cases/checks/resize_cell.tcl`` (environment
+``RESIZE_FROM``, ``RESIZE_TO``, ``RESIZE_INSTANCE``, ``RESIZE_MASTER``). At the
+slow corner the bank 4 SRAM clock pin then exceeds its Liberty limit::
+
+   clk_core SRAM        10     10   639.4   595.2    2.876    3.564    4.280   1.404  u_core.u_xbar.g_bank[4].u_bank.u_sram.u_macro/A_CLK
+   ...
+   639.4       595.2  u_core.u_xbar.g_bank[4].u_bank.u_sram.u_macro/A_CLK
+   FAIL clock_tree func slow: 1 clock pins over their slew limit
+
+A parasitics folder without the fast SPEF gave::
+
+   FAIL clock_tree func fast: cannot run: build/checks/bad/spef-no-fast/fast_1p32V_m40C.spef cannot be read
+
+Bank round trip
+~~~~~~~~~~~~~~~
+
+``checks/bank_slack.tcl`` reports, for each of the eight banks, the worst setup
+and hold slack of the paths that make up an uncontended round trip. Registers
+are assigned to a bank by their names under ``u_core.u_xbar.g_bank[N].u_bank``
+and to the crossbar by the rest of ``u_core.u_xbar``. Endpoints are the
+functional data pins and the bank's clock gate enable. Scan inputs and
+asynchronous resets are not part of the round trip and are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - From
+     - To
+     - Cycles
+   * - ``request``
+     - crossbar registers
+     - bank registers and clock gate enable
+     - 0 to 1
+   * - ``bank``
+     - bank registers
+     - bank registers and clock gate enable
+     - 1 to 4
+   * - ``sram_in``
+     - any startpoint
+     - SRAM address, data, mask and enable pins
+     - 1 to 2 for the read, 4 to 5 for the write
+   * - ``sram_read``
+     - SRAM clock, through ``A_DOUT``
+     - DOUT register
+     - 2 to 3
+   * - ``return``
+     - bank registers
+     - crossbar registers
+     - 4 to 5
+
+The last step (return register to port response register) lies inside the
+crossbar and is common to every bank, so it is left to sign-off. Synthesis
+merges each bank's ``request_valid`` with the crossbar's grant history bit of
+that bank, because both take the same value. Its paths into the bank
+therefore count under ``request``. The check fails on any negative slack.
+Each run also joins the corner tables found in its output folder into
+``<mode>.txt`` (bank x stage x corner), with a dash for a corner not run.
+
+.. list-table:: Worst slack over the five stages, ``func`` (ns)
+   :header-rows: 1
+
+   * - Bank
+     - Setup slow
+     - Setup typ
+     - Setup fast
+     - Hold slow
+     - Hold typ
+     - Hold fast
+   * - 0
+     - 1.089
+     - 3.983
+     - 5.631
+     - 0.312
+     - 0.142
+     - 0.065
+   * - 1
+     - 1.196
+     - 4.061
+     - 5.697
+     - -0.056
+     - -0.018
+     - -0.012
+   * - 2
+     - 0.565
+     - 3.782
+     - 5.536
+     - 0.026
+     - -0.054
+     - -0.084
+   * - 3
+     - 0.580
+     - 3.862
+     - 5.658
+     - 0.373
+     - 0.218
+     - 0.121
+   * - 4
+     - 1.578
+     - 4.462
+     - 6.004
+     - 0.236
+     - 0.108
+     - 0.051
+   * - 5
+     - -0.191
+     - 3.508
+     - 5.496
+     - 0.010
+     - -0.011
+     - 0.000
+   * - 6
+     - 1.393
+     - 4.325
+     - 5.844
+     - -0.300
+     - -0.162
+     - -0.059
+   * - 7
+     - 1.704
+     - 4.439
+     - 5.985
+     - 0.475
+     - 0.271
+     - 0.158
+
+The check fails at every corner. The negative entries are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank, stage
+     - Check
+     - Slack slow / typ / fast (ns)
+     - Worst path
+   * - 6, ``bank``
+     - hold
+     - -0.300 / -0.162 / -0.059
+     - ``request_word[5]`` to ``access_word[5]``
+   * - 2, ``bank``
+     - hold
+     - 0.026 / -0.054 / -0.084
+     - ``request_word[4]`` to ``access_word[4]``
+   * - 1, ``bank``
+     - hold
+     - 0.013 / -0.018 / -0.012
+     - ``request_word[6]`` to ``access_word[6]``
+   * - 1, ``sram_in``
+     - hold
+     - -0.056 / -0.010 / 0.017
+     - ``write_lanes[7]`` to ``A_BM[56]``
+   * - 5, ``request``
+     - hold
+     - 0.013 / -0.011 / 0.000
+     - ``history[15]`` (the merged ``request_valid``) to ``access_valid``
+   * - 5, ``return``
+     - setup
+     - -0.191 / 3.508 / 5.496
+     - ``rsp_valid[1]`` to the crossbar's ``return_data[108]``
+
+The three ``bank`` hold misses run from the request register, which is
+clocked by the free clock, to the access register on the bank's gated clock.
+The gated clock arrives later by the clock gate and its own tree, so hold
+gets worse at the slow corner. The setup miss of bank 5 is the bank response
+path that sign-off also reports.
+
+To see a setup failure where none is today, we ran the fast corner with a copy
+of ``constraints/func.sdc`` whose ``clk_core`` period was cut to 3.0 ns
+(``sed 's/-period 8.695/-period 3.0/'``)::
+
+   5     return     setup   -0.199  u_core.u_xbar.g_bank[5].u_bank.rsp_valid[1]$_DFF_PN0_/Q -> u_core.u_xbar.return_data[108]$_DFF_P_/D
+   2     bank       setup   -0.159  u_core.u_xbar.g_bank[2].u_bank.modify_word[8]$_DFF_P_/Q -> u_core.u_xbar.g_bank[2].u_bank.write_value[4]$_SDFF_PP0_/D
+   ...
+   FAIL bank_slack func_3ns fast: 7 negative bank slacks, worst -0.199 ns (setup, bank 5, return)
+
+With the placed database (``4_place.odb``) against the routed parasitics the
+check refused to run::
+
+   FAIL bank_slack func typ: cannot run: 16466 drivers have no parasitics in build/checks/spef-t0/typ_1p20V_25C.spef, first u_scan_isolation_0/Y
+
+Capture mode
+~~~~~~~~~~~~
+
+Sign-off times ``func`` and ``shift`` only, because the specification's limits
+give the capture cycle no period. ``checks/capture_timing.tcl`` stands in for
+sign-off in that mode. It times ``constraints/capture.sdc`` (``test_mode``
+high, ``scan_en`` low, ``clk_core`` at 40 ns to every domain) at each corner
+and reports, for each path group and check (setup, hold, recovery, removal),
+the worst slack, the total negative slack and the failing endpoints, one path
+per endpoint. The worst 20 setup and recovery paths and the worst 20 hold and
+removal paths go to ``<mode>.<corner>.paths.txt``. The check fails on any
+negative slack.
+
+In capture every scan flop takes its functional input, so the setup and hold
+checks at the scan data pins (22,048 of them) are left out. Those are shift
+paths, which sign-off times in ``shift`` with the same 40 ns clock. The table
+still gives their worst slack.
+
+.. list-table:: ``capture``, WNS / TNS (ns) and failing endpoints
+   :header-rows: 1
+
+   * - Group, check
+     - slow
+     - typ
+     - fast
+   * - ``clk_core``, setup
+     - 2.702 / 0 / 0
+     - 1.644 / 0 / 0
+     - 1.025 / 0 / 0
+   * - ``clk_core``, hold
+     - -3.731 / -127.174 / 215
+     - -2.349 / -81.701 / 214
+     - -1.587 / -55.837 / 216
+   * - ``asynchronous``, recovery
+     - -0.408 / -1.628 / 4
+     - -0.205 / -0.819 / 4
+     - -0.118 / -0.470 / 4
+   * - ``asynchronous``, removal
+     - -2.818 / -294.337 / 755
+     - -1.829 / -306.937 / 1,134
+     - -1.294 / -410.289 / 2,027
+   * - scan data pins left out, worst
+     - -3.603
+     - -2.286
+     - -1.564
+
+The check fails at every corner. The hold misses are the lane data inputs
+into the lane capture registers (worst ``lane0_data[9]`` to
+``u_core.u_lane_rx0.rise_bits[9]``), whose 0 ns minimum input delay meets
+the whole clock insertion delay. Removal fails from ``rst_n`` for the same
+reason. The four recovery misses run from ``rst_n`` to the falling-edge lane 0
+capture registers ``fall_bits[11:8]``. Their check falls on the falling clock
+edge at 20 ns, the same instant as the tester's maximum input delay for
+``rst_n``.
+
+A copy of ``constraints/capture.sdc`` with a 4.0 ns period
+(``sed 's/-period 40.0/-period 4.0/'``) shows the setup side failing as well::
+
+   clk_core       setup      -25.879  -6254.301     3486     12342
+   FAIL capture_timing capture_4ns slow: 8103 failing endpoints over all checks, worst -25.879 ns (setup, clk_core)
+
+Not checked
+~~~~~~~~~~~
+
+- The checks read the parasitics that sign-off extracted. They extract
+  nothing themselves, and a SPEF of the wrong database is caught only
+  through unannotated drivers.
+- The clock tree check judges slews and reports insertion and skew. It sets
+  no limit on skew, which sign-off holds at the port registers.
+- The bank check covers setup and hold of the round-trip stages only. Reset
+  recovery and removal into the banks, the scan paths and the last crossbar
+  step are left to sign-off.
+- Capture mode is timed without the checks at the scan data pins and without
+  minimum pulse width.
+- The joined bank table reads whatever corner tables are in its output
+  folder, so a stale table of an earlier database would be joined as well.
+
+Utilization
+~~~~~~~~~~~
+
+``checks/utilization.tcl`` measures the final database with the script that
+measures placement (``flow/measure_utilization.tcl``). That script counts
+every core cell, so the fill cells (LEF class CORE SPACER) and well taps are
+measured again and taken out. The kit has no tap cells. The figure judged is
+the standard cells without fill plus the SRAMs over the core area, and it must
+lie within ``UTILIZATION_BAND`` of ``flow/config.mk`` (50 to 56%), the band
+that CI holds the placed database to.
+
+On the routed database of commit 7a80d5d (the one that First sign-off run on
+the routed chip describes) the check fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Detailed placement
+     - Routed
+   * - Cells without fill
+     - 45,152, 1,022,071 um2
+     - 49,814, 1,152,919 um2
+   * - Fill cells
+     - 0
+     - 153,245, 1,719,853 um2
+   * - SRAMs
+     - 1,501,024 um2
+     - 1,501,024 um2
+   * - Core
+     - 4,591,720 um2
+     - 4,591,720 um2
+   * - Utilization with fill
+     - 54.95%
+     - 95.25%
+   * - Utilization
+     - 54.95% (pass)
+     - 57.80% (fail)
+
+Against detailed placement, buffers add 106,700 um2 (the clock trees and the
+repairs after the tree), delay cells 17,200 um2 and antenna diodes 5,300 um2.
+The routed chip lies 1.8 points above the band. Sign-off's own placement
+figure agrees (57.8%). The band belongs to the placed scan netlist, on which
+the outline was fixed at RTL freeze, so ``make own-checks`` runs this check on
+the detailed placement (``build/flow/6_detail.odb``) of the same flow run, and
+the routed figure is reported by sign-off's placement item.
+
+The detailed placement of the same run passes with the real band. To see the
+check fail on a bad input we narrowed the band on that database::
+
+   $ CHECK_ODB=6_detail.odb UTILIZATION_BAND="50 54" openroad ... checks/utilization.tcl
+   FAIL utilization 54.95 % (band 50 to 54 %)
+
+Current density
+~~~~~~~~~~~~~~~
+
+Sign-off's ir check solves the static current of ``VDD`` and ``VSS`` on the
+sustained workload at the typical corner and writes every segment of the grid
+with its current (``ir/NET.current.csv``, in amperes). It does not judge
+current density. ``checks/current_density.py`` reads these files with the
+database and holds them to the ``DCCURRENTDENSITY`` values of the technology
+LEF:
+
+- A wire segment gets the width, across its direction, of the narrowest shape
+  of the net that holds both of its ends. The shapes are the grid wires, the
+  metal of the grid vias and the pins of the cells, pads and macros. Its limit
+  is the layer value in mA per um times that width.
+- A via connection belongs to the via array that holds its ends, or the
+  nearest one within 5 um, because the solver joins an array to nearby nodes
+  just outside it. The array current is shared evenly by its cuts, and each
+  cut is held to the layer value in mA.
+- The current of a supply pad is the current that crosses the edge of the
+  net's pin on its bond pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Limit
+   * - Metal1
+     - 1 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+   * - TopMetal1
+     - 15 mA/um
+   * - TopMetal2
+     - 16 mA/um
+   * - Via1 to Via4
+     - 0.4 mA per cut
+   * - TopVia1
+     - 1.4 mA per cut
+   * - TopVia2
+     - 10 mA per cut
+
+LEF defines the cut-layer value per square micron of cut. We read it per
+cut, as sign-off's notes on power do. Read per square micron, the worst via
+(a 24-cut stack from Metal1 to Metal5 on the east ring) would reach 55% of its
+limit, so the result does not depend on this reading.
+
+The kit's I/O library gives no current rating for ``sg13g2_IOPadVdd`` or
+``sg13g2_IOPadVss`` in its LEF, its Liberty files or its notes. We therefore
+judge each core supply pad by the metal of its core supply pin in the LEF.
+The current enters over the port at the bond pad edge (70 um on Metal2 to
+TopMetal2, 2,730 mA) and leaves along the pin's rails through the pad to both
+neighbours (Metal3, Metal4, Metal5 and TopMetal1, 2 x 374 mA). The smaller,
+747 mA, is the pad's limit. The metal inside the pad between the two is not in
+the LEF and is not judged.
+
+The check also fails when the pads do not deliver the total current of the
+net (power over supply, from the solver's log) within 2%, which catches a
+file cut short, and when more than 1% of the segments lie on no shape of the
+database, which catches files from another layout.
+``CURRENT_DENSITY_SCALE`` scales every limit.
+
+On the routed database of commit 7a80d5d (47.83 mA in each rail) the check
+passes with 43% of the limit at worst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - VDD (mA)
+     - VDD limit (mA)
+     - VSS (mA)
+     - VSS limit (mA)
+     - Worst shape
+   * - Metal1
+     - 0.191
+     - 0.44
+     - 0.153
+     - 0.44
+     - rail at the east ring (43%)
+   * - Metal2
+     - 0.019
+     - 0.58
+     - 0.015
+     - 0.58
+     - via stack metal (3%)
+   * - Metal3
+     - 1.93
+     - 36
+     - 1.69
+     - 36
+     - pad ring rail (5%)
+   * - Metal4
+     - 1.70
+     - 31.6
+     - 1.48
+     - 31.6
+     - pad ring rail (5%)
+   * - Metal5
+     - 1.93
+     - 36
+     - 1.69
+     - 36
+     - pad ring rail (5%)
+   * - TopMetal1
+     - 5.84
+     - 30
+     - 5.81
+     - 21.2
+     - corner cell pin (27%)
+   * - TopMetal2
+     - 2.80
+     - 80
+     - 2.79
+     - 80
+     - strap (4%)
+   * - Via1 to Via4
+     - 0.191
+     - 9.6
+     - 0.100
+     - 4.8
+     - 24-cut stack (2%)
+   * - TopVia1
+     - 0.316
+     - 7.0
+     - 0.289
+     - 7.0
+     - 5-cut array (5%)
+   * - TopVia2
+     - 2.80
+     - 100
+     - 2.79
+     - 100
+     - 10-cut array (3%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Worst, VDD
+     - Worst, VSS
+   * - Core ring (TopMetal1, TopMetal2, 10 um)
+     - 3.0%
+     - 2.3%
+   * - Straps (TopMetal1, TopMetal2, Metal5)
+     - 3.5%
+     - 4.0%
+   * - Metal1 rails
+     - 43.4%
+     - 34.8%
+   * - Pad ring (pad and corner cell pins)
+     - 19.5%
+     - 27.5%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - Current (mA)
+     - Share of 747 mA
+   * - ``u_pad_vdd_east_0``, ``u_pad_vss_east_0``
+     - 19.8, 21.8
+     - 2.7%, 2.9%
+   * - ``u_pad_vdd_north_0``, ``u_pad_vss_north_0``
+     - 10.2, 7.8
+     - 1.4%, 1.0%
+   * - ``u_pad_vdd_north_1``, ``u_pad_vss_north_1``
+     - 8.6, 9.6
+     - 1.2%, 1.3%
+   * - ``u_pad_vdd_south_0``, ``u_pad_vss_south_0``
+     - 7.4, 6.6
+     - 1.0%, 0.9%
+   * - ``u_pad_vdd_south_1``, ``u_pad_vss_south_1``
+     - 1.9, 2.0
+     - 0.3%, 0.3%
+
+The core ring meets the pad ring only on the east and west sides, so the
+north and south pads feed the core through the pad ring rails and the corner
+cells. The corner cells show only short stubs of their rails in their LEF
+(1.4 to 2 um deep on TopMetal1), and the solver joins the two stubs of a
+corner directly. That joint is judged at the depth of a stub, which is why
+the pad ring's worst figure sits at a corner.
+
+To see the check fail we lowered every limit to 40% and then cut the VDD
+current file short, once in the middle of a line and once after 400,000 of
+its 499,012 lines::
+
+   $ CURRENT_DENSITY_SCALE=0.4 ...
+   failed: VDD Metal1 0.191 mA over 0.176 mA at (2318.8, 714.4)
+   FAIL current_density worst 108.5 % of limit (VDD Metal1), 1 failed
+
+   FAIL current_density unreadable line 318460 of build/checks/current_density/truncated_ir/VDD.current.csv
+
+   VDD: 399999 segments, 5 core supply pads deliver 2.45 mA, solver total 47.83 mA
+   failed: VDD pads deliver 2.45 mA of 47.83 mA
+
+The check leaves out:
+
+- other corners, because the current files come from the typical corner only.
+  The fast corner draws more, which the margin of 2.3 on the worst rail covers
+  by estimate, not by measurement,
+- ``IOVDD`` and ``IOVSS``, which feed no logic cell, so sign-off solves no
+  current for them,
+- the metal inside the supply pads and corner cells, which their LEF views
+  do not show.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on Metal1 to Metal5. Sign-off's routing item counts the
+top-level port pins as well, and every signal port of this chip is a
+70 x 70 um pin over its bond pad on TopMetal2, so that item cannot pass.
+``checks/route_layers.tcl`` reads the router's own wires and vias on every
+signal net and fails when one lies above ``CHECK_TOP_LAYER`` (Metal5). Port
+pins above it are listed apart in ``route_layers.txt``.
+
+On the routed database of commit 7a80d5d it passes with 49,178 routed signal
+nets and lists the 45 bond-pad pins. With ``CHECK_TOP_LAYER=Metal4`` it
+fails::
+
+   FAIL route_layers: 1798 of 49178 routed signal nets above Metal4
+
+Update pass
+~~~~~~~~~~~
+
+``checks/update_pass.py`` reads the update-pass figure of the sustained bench
+run from the sign-off output: ``FIGURE update_cycles`` in
+``bench/run.test=sustained.log`` (the largest ``PASS_CYCLES`` read, from the
+end of the exposure to the end of the pass) and ``bench_update_cycles`` in
+``report.json``. When both exist they must agree. The log must contain
+``BENCH PASS``, because a run that stopped early may not have reached its last
+pass. The limit of 2,300 core cycles is read from the goal in
+``signoff/phecda.limits.toml``, and the check fails when no figure is found.
+
+The sustained run on the current RTL, with two peak engines, measures 2,138
+cycles, which passes. The two inputs in ``tests/cases/checks/`` fail::
+
+   $ python3 checks/update_pass.py tests/cases/checks/update_pass_no_figure
+   FAIL update_pass no update_cycles figure under tests/cases/checks/update_pass_no_figure
+   $ python3 checks/update_pass.py tests/cases/checks/update_pass_truncated
+   FAIL update_pass sustained run did not pass (tests/cases/checks/update_pass_truncated/bench/run.test=sustained.log)
+
+All own checks
+~~~~~~~~~~~~~~
+
+``make own-checks`` (``checks/checks.mk``) runs every own check on the results
+of one sign-off run, and ``make signoff`` runs it after sign-off. It takes the
+database (``layout/final.odb``), the parasitics (``parasitics/CORNER.spef``),
+the current files (``ir/NET.current.csv``) and the bench output from
+``SIGNOFF_OUT``, which defaults to ``build/signoff/phecda``. Every check
+therefore judges the layout that sign-off judged. The steps run in this order,
+and each one runs even when an earlier one failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Corners and modes
+     - Command
+   * - scan shift simulation
+     - ``clk_core`` at 25 MHz
+     - ``make scan SCAN_ODB=$(SIGNOFF_OUT)/layout/final.odb``
+   * - four-state check
+     - functional
+     - ``make xcheck``
+   * - utilization
+     - detailed placement
+     - ``checks/utilization.tcl``
+   * - routing layers
+     -
+     - ``checks/route_layers.tcl``
+   * - clock tree
+     - slow, typ, fast, each in ``func`` and ``shift``
+     - ``checks/clock_tree.tcl``
+   * - bank slack
+     - slow, typ, fast
+     - ``checks/bank_slack.tcl``
+   * - capture timing
+     - slow, typ, fast
+     - ``checks/capture_timing.tcl``
+   * - current density
+     -
+     - ``checks/current_density.py`` in OpenROAD's Python
+   * - update pass
+     -
+     - ``checks/update_pass.py``
+
+Each step writes its log under ``build/checks/STEP/`` and one line to
+``build/checks/summary.txt`` with the check, the corner and mode, PASS or FAIL
+and the headline figure. A step passes only when its command exits with
+status 0 and its last verdict line reads PASS, so a missing script or input
+fails the step. ``make own-checks`` fails when any line reads FAIL or a step
+left no line. The corner tables of each timing check share one folder, which
+is emptied first, so that the bank check joins the corners of this run only.
+
+Note that the scan shift simulation reads the chain table of the flow
+(``SCAN_CHAINS``, default ``build/flow/4_place.scan.txt``), which must come
+from the flow run that made the database in ``SIGNOFF_OUT``.
+
+We ran ``make own-checks SIGNOFF_OUT=build/checks/signoff THREADS=2`` on a
+sign-off run (``--only design,bench,parasitics,power,ir``) of a copy of the
+routed database of commit 7a80d5d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corner and mode
+     - Result
+     - Headline
+   * - scan
+     -
+     - fail
+     - every chain wrong, against a chain table of a later flow run
+   * - xcheck
+     -
+     - pass
+     - no unknown control output
+   * - utilization
+     -
+     - fail
+     - 57.80%, band 50 to 56%
+   * - clock_tree
+     - slow, fast, both modes
+     - pass
+     - every clock pin within its slew limit
+   * - clock_tree
+     - typ, both modes
+     - fail
+     - 22 clock pins over 150 ps
+   * - bank_slack
+     - slow, typ, fast
+     - fail
+     - worst hold -0.300, -0.162 and -0.084 ns
+   * - capture_timing
+     - slow, typ, fast
+     - fail
+     - worst hold -3.731, -2.349 and -1.587 ns
+   * - current_density
+     -
+     - pass
+     - 43.4% of the limit at worst (VDD, Metal1)
+   * - update_pass
+     -
+     - pass
+     - 2,138 cycles, limit 2,300
+
+The scan step failed on its inputs, not on the layout. The chain table in
+``build/flow`` had already been rewritten by a later flow run, and the shift
+script in the working tree reads the chain length from another column. With
+the committed shift script and a chain table of matching lengths the same
+netlist shifts cleanly (``SCAN PASS``, 4,189 or 4,190 bits checked on each of
+the eight chains, no reset event).
+
+A step whose input is missing fails with a line of its own, for example with
+``SIGNOFF_OUT=build/nonexistent``::
+
+   current_density  -          FAIL CHECK_ODB is not set or does not exist
+   update_pass      -          FAIL no update_cycles figure under build/nonexistent
