@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/9_route.odb"
-gds = "build/flow/10_final.gds"
+odb = "build/flow/9_eco.odb"
+gds = "build/flow/11_final.gds"
 
 # MODES
 
@@ -50,15 +50,9 @@ modes = ["func"]
 reason = "chip reset, asserted asynchronously and released by a reset synchronizer in each clock domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in test mode every reset synchronizer passes rst_n straight to its flops, so no scanned flop can reset a chain"
-
-[[crossing]]
 scheme = "reset"
-from = ["u_core.u_lane_rx*.write_reset_request", "u_core.u_lane_rx*.state"]
-reason = "the core clears the write half reset synchronizer of a lane through its asynchronous reset and the lane clock releases it; synthesis may keep the request as the equal state bit"
+from = ["u_core.u_lane_rx*.state"]
+reason = "the core clears the write half reset synchronizer of a lane through its asynchronous reset and the lane clock releases it; synthesis merges the request register into the HOLD bit of the reset state, which drives the clear"
 
 # ASYNCHRONOUS INPUTS
 [[crossing]]
@@ -74,8 +68,8 @@ reason = "tied low in the module and held by the tester within each test mode"
 # LANE FIFOS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_lane_rx*.write_gray", "u_core.u_lane_rx*.write_pointer", "u_core.u_lane_rx*.read_gray", "u_core.u_lane_rx*.read_pointer"]
-reason = "Gray coded FIFO pointers; the top bit of a Gray count equals that of its binary count, so synthesis may keep either register"
+from = ["u_core.u_lane_rx*.write_gray", "u_core.u_lane_rx*.read_gray"]
+reason = "Gray coded FIFO pointers"
 
 [[crossing]]
 scheme = "synchroniser"
