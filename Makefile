@@ -98,8 +98,10 @@ export CTS_SETUP_MARGIN = 0.1
 export HOLD_MARGIN      = 0.05
 export SHIFT_SDC_FILE   = constraints/shift.sdc
 export RCX_RULES        = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-export ECO_SETUP_MARGIN = 0.05
-export ECO_HOLD_MARGIN  = 0.03
+# Every net is routed again after the ECO repair, which moved setup by up to 0.25 ns
+# (+0.085 ns repaired, -0.164 ns at sign-off).
+export ECO_SETUP_MARGIN = 0.25
+export ECO_HOLD_MARGIN  = 0.08
 
 CTS_VARS   = $(TIMING_VARS) CELL_LIB_FAST MACRO_LIBS_FAST CELL_LIB_TYP MACRO_LIBS_TYP SRAM_NAME \
              CTS_SETUP_MARGIN HOLD_MARGIN MAX_BUFFER_PERCENT

@@ -261,8 +261,11 @@ drive identical output pads placed side by side. The SDC creates
 the same core edge.
 
 In test mode the clock muxes (``clock_mux``) feed ``clk_core`` to the lane and
-ring domains, so shift and capture run on one clock. The falling-edge lane
-capture flops lead their chain or sit behind a lockup latch.
+ring domains, so shift and capture run on one clock. Each chain starts at the
+falling-edge capture flop of its own scan input pad, and every other
+falling-edge flop that follows a rising-edge one sits behind a lockup latch.
+During shift a NOR gate holds the D pin of each rising-edge lane capture flop
+low (see Shift below), and ``rst_n`` is held high by the tester.
 
 Timing budgets
 --------------
@@ -329,9 +332,24 @@ delay on the 100 ns period.
   flop must cover the ring tree insertion delay plus hold.
 
 **Shift.** Scan inputs and outputs are at 20 ns of the 40 ns period. This
-gives 19.6 ns for a scan input path and 19.7 ns for a scan output path. As at
-the ring, the 0 ns minimum input delay makes the chain heads need delay cells
-for hold against the ``clk_core`` insertion delay.
+gives 19.6 ns for a scan input path and 19.7 ns for a scan output path. The
+minimum input delay is 0 ns, while ``clk_core`` reaches the lane registers
+about 4 ns after its pad at the slow corner, through the core tree and the
+lane clock mux.
+
+- A falling-edge head samples scan-in half a period after the tester drives
+  it, so hold at the chain heads needs no delay cells, and the head adds no
+  shift cycle.
+- The rising-edge lane capture flops share their pads with the heads. Their D
+  pins would need about 4 ns of delay for hold in shift, which the 2.6 ns
+  lane setup margin cannot give, so the flow holds them low in shift with a
+  NOR gate on ``scan_en``. With ``scan_en`` low the gate passes the lane data,
+  which the ``[[inserted]]`` entry of the sign-off configuration states.
+- The tester holds ``rst_n`` high through a shift, so reset recovery and
+  removal in test mode are timed only in the capture cycle.
+- The remaining shift hold paths, between clock domains and from
+  ``ring_in`` and ``frame_start``, get delay cells in a flow stage that times
+  the shift constraints.
 
 Floorplan
 ---------
@@ -451,3 +469,37 @@ than planned.
 With two engines the pass takes about 2,140 cycles, so the minimum frame
 period of the interface specification rises to 14,448 core cycles
 (125.6 us). The crossbar keeps its four ports, and ports 2 and 3 are tied off.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a31071a, the last change to ``rtl/``. The full
+flow to a sealed GDS and the whole sign-off run called for no further RTL
+change. Every fix that the first runs on the routed chip asked for lies in
+the flow or the constraints (see the run table). From here on an RTL change
+needs a reason from a report, a review finding or a failing test.
+
+The outline is fixed with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Derivation
+     - Value
+   * - core height
+     - west pad row, as in Floorplan above
+     - 2,336.04 um (618 rows)
+   * - core width
+     - cells of the scan netlist (about 932,600 um2) and SRAMs (1,501,024 um2)
+       at 53% of the core, up to whole sites of 0.48 um
+     - 1,965.60 um
+   * - die
+     - core + 2 x 355 um, up to the 2 um pad grid
+     - 2,676 x 3,048 um
+
+``CORE_WIDTH`` in ``flow/config.mk`` now holds the core width, so a later
+netlist keeps the outline. After global placement the utilization reads
+54.9% (1,018,811 um2 of cells, tie cells and placement buffers included,
+and 1,501,024 um2 of SRAMs over 4,591,720 um2 of core), inside the 50 to 56%
+band of the floorplan check.

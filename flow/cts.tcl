@@ -243,7 +243,64 @@ foreach lane {0 1} {
   $inverter_input disconnect
   $inverter_input connect $lane_root
   $inverter swapMaster [[ord::get_db] findMaster sg13g2_inv_4]
+  $inverter setLocation {*}[[$block findInst u_core.u_lane${lane}_clock_mux.u_cell] getLocation]
   puts "[$inverter getName] clocked from [$lane_root getName]"
+
+  # The tree below the inverter took three levels and two repeaters for twelve flops along
+  # the pad column. It is replaced by one buf_16 for each group of up to six flops, in the
+  # order of the pads.
+  set inverted_net [[$inverter findITerm Y] getNet]
+  set pending [list $inverted_net]
+  set sinks {}
+  set tree_buffers {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend tree_buffers $inst
+        lappend pending [[$inst findITerm X] getNet]
+      } else {
+        lappend sinks [list [lindex [$inst getLocation] 1] $iterm]
+      }
+    }
+  }
+  foreach buffer $tree_buffers {
+    set output_net [[$buffer findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set group_count [expr {([llength $sinks] + 5) / 6}]
+  for {set group 0} {$group < $group_count} {incr group} {
+    set members [lrange $sinks [expr {$group * 6}] [expr {$group * 6 + 5}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign [[[lindex $member 1] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_lane${lane}_fall_$group]
+    set buffer_net [odb::dbNet_create $block clknet_lane${lane}_fall_$group]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $inverted_net
+    [$buffer findITerm X] connect $buffer_net
+    foreach member $members {
+      [lindex $member 1] disconnect
+      [lindex $member 1] connect $buffer_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "[$inverter getName] drives [llength $sinks] flops through $group_count buffers, [llength $tree_buffers] tree buffers removed"
 }
 estimate_parasitics -placement
 

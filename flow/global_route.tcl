@@ -17,7 +17,7 @@ foreach lib [concat $::env(CELL_LIB_TYP) $::env(MACRO_LIBS_TYP)] {
   read_liberty -corner typ $lib
 }
 
-read_db [file join $build 7_cts.odb]
+read_db [file join $build 7_shift.odb]
 set ::clock_tree_built 1
 setup_timing
 set_propagated_clock [all_clocks]
