@@ -73,9 +73,12 @@ for region in (cells, logic, pads, macros):
     region.merge()
 
 # Lines on the row edges split the space over the rows from the open areas at their ends.
+# They are 10 nm wide, so that the polygons that they cut keep their corners on the 5 nm
+# grid, and with them the fill that finds its own grid there.
+GRID = um(0.005)
 row_edges = db.Region()
 for y in range(row.bottom % row.height(), die.top, row.height()):
-    row_edges.insert(db.Box(die.left, y - 1, die.right, y + 1))
+    row_edges.insert(db.Box(die.left, y - GRID, die.right, y + GRID))
 log(f"{top.child_instances()} instances, {macros.count()} macros")
 
 # SEAL RING
@@ -199,6 +202,14 @@ for name, number, spacing, margin, keep, passes in METALS:
         for cell, footprint in shapes[1:]:
             region = place(region, cell, footprint)
     log(f"{name} filled")
+
+# GRID
+for instance in top.each_inst():
+    spots = [instance.trans.disp]
+    if instance.is_regular_array():
+        spots += [instance.a, instance.b]
+    if any(spot.x % GRID or spot.y % GRID for spot in spots):
+        stop(f"{instance.cell.name} is placed off the 5 nm grid at {instance.dbbox()}")
 
 # WRITE
 options = db.SaveLayoutOptions()
