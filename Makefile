@@ -242,7 +242,7 @@ include checks/checks.mk
 .PHONY: signoff
 signoff: finish
 	@status=0; \
-	signoff run signoff/phecda.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/phecda.toml -D flow_dir=$(B) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || true; \
 	missed=$$(awk '$$3 != "PASS" {print $$1}' $(SUMMARY) | sort -u); \
 	for name in $$missed; do \

@@ -6,7 +6,10 @@
 # the east or top edge is flush with it to within a site (0.32 um) or a row (1.44 um).
 set column_x [expr {$core_x0 + $site_width * floor(($core_x1 - $core_x0 - $sram_width) / $site_width)}]
 set top_y [expr {$core_y0 + $row_height * floor(($core_y1 - $core_y0 - $sram_height) / $row_height)}]
-set pair_step [expr {$row_height * ceil($sram_height / $row_height)}]
+# Each SRAM's N-well reaches its edge, and two wells of different nets must stand 1.8 um
+# apart (NW.b1). A pair one whole row apart left 1.44 um, so the step takes that gap too.
+set well_spacing 1.8
+set pair_step [expr {$row_height * ceil(($sram_height + $well_spacing) / $row_height)}]
 set pair_height [expr {$pair_step + $sram_height}]
 set channel [expr {($top_y - ($core_y0 + $sram_height) - 3 * $pair_height) / 4}]
 

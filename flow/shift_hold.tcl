@@ -27,6 +27,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
 
+# Only this stage times shift, and the routes and the ECO after it took up to 0.22 ns from
+# the ring_in path at the fast corner. The tester inputs get 0.25 ns of extra margin by a
+# lower minimum input delay in this session. The same margin on every path put more than
+# 10,000 delay cells on the scan links and stopped the repair (RSZ-0060).
+set_input_delay -clock clk_core -min -0.25 [get_ports {lane0_data[*] lane1_data[*] frame_start ring_in}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
 report_worst_slack -min -digits 3
 

@@ -57,7 +57,9 @@ top and bottom rows face inward. The east column holds three back-to-back pairs,
 lower R0, which leaves four pin channels (A to D from the top), each shared by two facing SRAMs
 and open to the west. Every SRAM sits on the site and row grid. One on the east or top edge is
 then flush with the core to within 0.32 um or 1.44 um, less than a site or a row. Back-to-back
-SRAMs stand 1.44 um apart for the same reason.
+SRAMs stood 1.44 um apart for the same reason, which broke the N-well spacing rule NW.b1
+(1.8 um) between the two macros' wells, so each pair now steps by one more row and stands
+5.22 um apart.
 
 .. list-table::
    :header-rows: 1

@@ -2,10 +2,14 @@ include = "signoff/phecda.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; make signoff passes its own
+[vars]
+flow_dir = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/9_eco.odb"
-gds = "build/flow/11_final.gds"
+synth = "$flow_dir/1_synth.v"
+odb = "$flow_dir/9_eco.odb"
+gds = "$flow_dir/11_final.gds"
 
 # MODES
 
