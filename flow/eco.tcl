@@ -40,10 +40,6 @@ proc extract_corners {prefix} {
     }
   }
 }
-# Placement estimates come first, so that a net which the repair creates or changes gets an
-# estimate of its own. Without them such nets fell back to wire load models, and a buf_1
-# repeater left 0.93 ns of slew on three SRAM data pins after routing.
-estimate_parasitics -placement
 extract_corners $report.before
 foreach corner {slow fast typ} {
   read_spef -corner $corner $report.before_$corner.spef
@@ -62,6 +58,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# A net that the repair creates or changes has no parasitics in this session and is timed by
+# wire load models (EST-0027). Placement estimates ahead of the SPEF stop the repair with
+# EST-0104, so the weakest buffer is kept out instead: a buf_1 repeater had left 0.93 ns of
+# slew on three SRAM data pins after routing.
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20

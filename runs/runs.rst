@@ -200,7 +200,6 @@ of SRAM.
      - 0, no antenna violation
      - not read
      - First detailed route and GDS
-
    * - sign-off, timing and layout groups
      - 7a80d5d, 2
      - routed, extracted by sign-off
@@ -211,6 +210,27 @@ of SRAM.
      - 0
      - 1,152,900
      - First sign-off run on the routed chip
+   * - shift stage, pad drivers, routed ECO (build/flow2)
+     - 6f0685d, 2
+     - ECO, sign-off timing, layout and logic groups
+     - -0.211 depth port, -0.164 core, slow
+     - -0.51
+     - +0.152 slow, +0.003 fast, -3.079 shift
+     - 0
+     - 0
+     - 1,162,453
+     - Closing timing on the routed chip
+   * - full sign-off run
+     - 539f4b8, 2
+     - sealed and filled GDS, every group
+     - +0.106 func, slow
+     - 0
+     - +0.194 slow, +0.021 fast, -0.169 shift
+     - 0
+     - 780 (NW.b1)
+     - 1,167,205
+     - Full sign-off run
+
 From the clock tree on, clocks are propagated, slack is read with one corner loaded at a time,
 and hold is given at the slow and fast corners. Area then includes the clock, hold and
 antenna cells, and leaves out the fillers.
