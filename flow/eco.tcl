@@ -118,12 +118,20 @@ set route_options [list -output_drc $report.drc.rpt -drc_report_iter_step 5 -sav
 detailed_route {*}$route_options
 
 # ANTENNAS
-remove_fillers
-set diodes_added [repair_antennas sg13g2_antennanp]
-filler_placement $fillers
-global_connect
-check_placement -verbose
-if {$diodes_added} {
+# Each new route can break the ratio on a net that the last round mended: one net was left at
+# a ratio of 314 after a single round. Rounds repeat while violations remain, three at most.
+for {set round 1} {$round <= 3} {incr round} {
+  check_antennas
+  set violations [ant::antenna_violation_count]
+  puts "Antenna round $round: $violations violations"
+  if {$violations == 0} {
+    break
+  }
+  remove_fillers
+  repair_antennas sg13g2_antennanp
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
   detailed_route {*}$route_options
 }
 check_antennas -report_file $report.antenna.txt
