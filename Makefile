@@ -250,10 +250,14 @@ include flow/views.mk
 include doc/gen/docs.mk
 include checks/checks.mk
 
+# Sign-off's cores may differ from the flow's: its results do not depend on them, while the
+# flow's routes repeat exactly only at a fixed THREADS.
+SIGNOFF_JOBS ?= $(THREADS)
+
 .PHONY: signoff
 signoff: finish
 	@status=0; \
-	signoff run signoff/phecda.toml -D flow_dir=$(B) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/phecda.toml -D flow_dir=$(B) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || true; \
 	missed=$$(awk '$$3 != "PASS" {print $$1}' $(SUMMARY) | sort -u); \
 	for name in $$missed; do \

@@ -139,10 +139,50 @@ proc eco_round {round} {
     detailed_route {*}$route_options
   }
 
+  # The router's own count is checked once more on the whole database, and the round's
+  # database and antenna report are written here: extraction orders each net's wire again and
+  # drops the router's minimum-area patches from it. A database written after extraction had
+  # lost 85,164 of its 85,213 patches, which sign-off read as 19,215 routing markers (17,509
+  # Min_Area on Metal2) and KLayout as 47,642 DRC markers.
+  routing_check $round
+  check_antennas -report_file $report.antenna.txt
+  write_db [file join $::build 9_eco.round$round.odb]
+
   extract_corners $report.round$round
   foreach corner {slow fast typ} {
     read_spef -corner $corner $report.round${round}_$corner.spef
   }
+}
+
+# The router's design rule check of every routed shape in the die, as the router reads the
+# database, with a count by rule and layer in the stage's log and the markers in a report.
+proc routing_check {round} {
+  set block [ord::get_db_block]
+  set file $::report.round$round.routing.rpt
+  drt::check_drc -output_file $file -marker_name eco_round$round
+  set category [$block findMarkerCategory eco_round$round]
+  if {$category eq "NULL"} {
+    utl::error FLW 81 "The routing check of ECO round $round wrote no marker category."
+  }
+  set markers [$category getMarkerCount]
+  set counts {}
+  set type ""
+  set in [open $file]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      continue
+    }
+    if {[regexp {on Layer (\S+)$} $line -> layer]} {
+      dict incr counts "$type/$layer"
+    }
+  }
+  close $in
+  set listed [tcl::mathop::+ 0 {*}[dict values $counts]]
+  if {$listed != $markers} {
+    utl::error FLW 82 "$file lists $listed markers of the $markers counted."
+  }
+  puts "ECO round $round: routing check $markers markers [lsort -stride 2 -index 0 $counts]"
+  set ::routing_markers $markers
 }
 
 # Slew, capacitance and fanout misses, leaving out the output pads' board pins, whose 8 pF
@@ -193,9 +233,12 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
-check_antennas -report_file $report.antenna.txt
 
-write_db [file join $build 9_eco.odb]
+# The last round's database, written ahead of its extraction.
+file copy -force [file join $build 9_eco.round$last_round.odb] [file join $build 9_eco.odb]
+if {$routing_markers != 0} {
+  utl::warn FLW 83 "ECO round $last_round left $routing_markers routing markers: $report.round$last_round.routing.rpt"
+}
 
 # The corner reports read the parasitics of the last round.
 foreach corner {slow fast typ} {
