@@ -148,7 +148,16 @@ $(B)/9_eco.odb: $(B)/9_eco.key
 	$(TIMED) $(OPENROAD) -log $(B)/9_eco.log flow/eco.tcl
 	$(call corner_reports,9_eco,spef)
 
-$(B)/10_final.key: $(B)/9_eco.odb FORCE
+# The last same-net marks of the router's checker are patched with the net's own metal, and
+# the result is checked again in a session of its own.
+$(B)/9_fix.key: $(B)/9_eco.odb FORCE
+	$(call write_key,flow/route_fix.tcl flow/route_check.tcl flow/routing_marks.tcl $<,THREADS)
+
+$(B)/9_fix.odb: $(B)/9_fix.key
+	$(TIMED) $(OPENROAD) -log $(B)/9_fix.log flow/route_fix.tcl
+	$(OPENROAD) -log $(B)/9_fix.check.log flow/route_check.tcl
+
+$(B)/10_final.key: $(B)/9_fix.odb FORCE
 	$(call write_key,flow/common.tcl flow/final.tcl $<,$(KIT_VARS))
 
 $(B)/10_final.def: $(B)/10_final.key
@@ -170,10 +179,11 @@ $(B)/10_final.gds: $(B)/10_final.def
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt \
 	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(B)/10_final.gds.log
 
-.PHONY: cts shift-hold grt route eco gds
+.PHONY: cts shift-hold grt route eco route-fix gds
 cts: $(B)/7_cts.odb
 shift-hold: $(B)/7_shift.odb
 eco: $(B)/9_eco.odb
+route-fix: $(B)/9_fix.odb
 grt: $(B)/8_grt.odb
 route: $(B)/9_route.odb
 gds: $(B)/10_final.gds

@@ -71,6 +71,7 @@ proc eco_round {round} {
   set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 20 -cap_margin 20
+  upsize_overloaded_drivers
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
@@ -151,6 +152,62 @@ proc eco_round {round} {
   extract_corners $report.round$round
   foreach corner {slow fast typ} {
     read_spef -corner $corner $report.round${round}_$corner.spef
+  }
+}
+
+# repair_design times the nets that it creates on wire load models (EST-0027) and left a
+# sg13g2_a21o_1 driving a 500 um net at 305.6 fF against its 300 fF limit through three
+# rounds of the closing clean run. A driver that still misses its capacitance or slew limit on
+# the extracted parasitics after repair_design takes the next drive strength of its own
+# function, whose limit is higher, and is legalized with the other changed cells.
+proc upsize_overloaded_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set drivers {}
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {![regexp {^(\S+)\s+\S+\s.*VIOLATED} $line -> name] || [string match */pad $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
+  foreach name [dict keys $drivers] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_(\d+)$} $master -> family strength]} {
+      continue
+    }
+    set next ""
+    foreach lib_cell [get_lib_cells */${family}_*] {
+      set candidate [get_property $lib_cell name]
+      if {[regexp "^${family}_(\\d+)\$" $candidate -> size] && $size > $strength
+          && ($next eq "" || $size < [lindex $next 1])} {
+        set excluded 0
+        foreach pattern $dont_use {
+          if {[string match $pattern $candidate]} {
+            set excluded 1
+          }
+        }
+        if {!$excluded} {
+          set next [list $candidate $size]
+        }
+      }
+    }
+    if {$next eq ""} {
+      puts "ECO: $name ($master) misses its limit and has no larger size"
+      continue
+    }
+    replace_cell $cell [lindex $next 0]
+    puts "ECO: $name $master -> [lindex $next 0]"
   }
 }
 

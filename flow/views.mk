@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # The views come from one finished sign-off run (SIGNOFF_OUT) and the flow folder that it
 # judged (B), and are written again on every call. Nothing here builds the flow, so run
-# make signoff first. The database is sign-off's own export of $(B)/9_eco.odb, from which its
+# make signoff first. The database is sign-off's own export of $(B)/9_fix.odb, from which its
 # parasitics were extracted, so the netlists carry the names that the SPEF uses.
 VIEWS_DIR     ?= build/views
 VIEW_ODB      ?= $(SIGNOFF_OUT)/layout/final.odb
@@ -26,7 +26,7 @@ view_spef     = $(VIEWS_DIR)/spef/$(DESIGN_TOP)_$(1).spef
 view_as_read  = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sdc/as_read/$(mode)/$(1).sdc)
 view_sdcs     = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sdc/$(mode).sdc)
 
-VIEW_INPUTS = $(SIGNOFF_OUT)/report.json $(VIEW_ODB) $(B)/9_eco.odb $(VIEW_GDS) \
+VIEW_INPUTS = $(SIGNOFF_OUT)/report.json $(VIEW_ODB) $(B)/9_fix.odb $(VIEW_GDS) \
               $(foreach corner,$(VIEW_CORNERS),$(VIEW_SPEF_DIR)/$(corner).spef) \
               $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc \
                 $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT)/timing/$(mode)/$(corner)/effective.sdc))
@@ -41,7 +41,7 @@ views-inputs:
 	  if [ ! -s $$file ]; then echo "views: $$file is missing, run make signoff first" >&2; missing=1; fi; \
 	done; \
 	test $$missing -eq 0
-	@for file in $(B)/9_eco.odb $(VIEW_GDS) $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc); do \
+	@for file in $(B)/9_fix.odb $(VIEW_GDS) $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc); do \
 	  hash=$$(sha256sum < $$file | cut -c1-64); \
 	  if ! grep -q "\"$$hash\"" $(SIGNOFF_OUT)/report.json; then \
 	    echo "views: $$file is not the file that the sign-off run in $(SIGNOFF_OUT) read" >&2; exit 1; \

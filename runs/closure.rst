@@ -138,6 +138,59 @@ stood one row further apart since commit bebd4fe, and the second full run's DRC 
 The closing run's DRC found no NW.b1 marker either, but 47,642 others, nearly all minimum
 area on Metal2 to Metal4, which its three-round ECO left (record Closing sign-off run).
 
+Minimum area
+------------
+
+The closing run (flow of 20ac71a) failed sign-off's routing check with 19,215 markers
+(Min_Area 17,509 on Metal2, 1,396 on Metal3 and 305 on Metal4, Metal_Spacing 4 and NS_Metal 1
+on Metal2) and its DRC with 47,642 (M2.d 41,826, M3.d 4,488, M4.d 1,324, M2.a 2, M2.b 2),
+while the router ended each of its passes with 0 violations. The markers were single via
+pads: for instance a Via2 and Via1 stack of ``net20933`` at (370.08, 579.60) um, whose Metal2
+pad of 0.21 x 0.29 um lay under the 0.144 um2 of rule M2.d.
+
+The router writes a minimum-area patch into a net's wire as a rectangle (``RECT`` in the DEF).
+We counted them in DEFs written from the databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Patches in the DEF
+   * - detailed route of the second full run's flow (``9_route.odb``)
+     - 85,080
+   * - its one-round ECO database, written before any extraction of its routes
+     - 85,213
+   * - run B's ECO database (two rounds), and the closing run's sign-off export
+     - 49
+   * - each of the first two, read and passed through ``extract_parasitics`` before
+       ``write_def``
+     - 49
+
+Extraction orders each net's wire again and drops the patches from it. Since commit 20ac71a
+the ECO extracted the result of each round and wrote its database after that extraction.
+The earlier one-round ECO had written its database before the corner reports extracted it
+elsewhere, and a database rerouted in a fresh session without extraction had 1 marker; both
+had been read as clues to the repair and filler steps. Sign-off's routing check now also
+says so in a note: "no wire has a patch: extract_parasitics drops them, so write the database
+and the DEF before it".
+
+The router's checker (``drt::check_drc``) on the whole die, 50 s on 8 threads, gave 30,816
+markers on the closing run's database and 0 on the one-round ECO database. The fix
+(commit ff2f12c):
+
+- each ECO round writes its database and antenna report after routing and before its
+  extraction, and the stage's ``9_eco.odb`` is the last round's database;
+- each round ends its routing with ``drt::check_drc`` over the whole die, writes the markers
+  to ``9_eco.round<N>.routing.rpt`` and prints the count by rule and layer; a marker left after
+  the last round gives a warning (FLW-83) in the stage log.
+
+On the closing run's detailed route (``build/flow``, the same ``9_route.odb``), the fixed ECO
+took the same three rounds with the same slacks in its own extraction (setup 0.063, -0.023,
+0.142 ns; hold -0.019, 0.133, 0.094 ns), and its routing check gave 1 marker after round 1
+(Metal_Spacing on Metal2, ``u_core.u_vote.line[65]`` at (1005.9, 2357.2) um, where a Via1 and
+a Via2 of the same net stand 0.42 um apart at an off-track pin) and 0 after rounds 2 and 3.
+Its ``9_eco.odb`` holds 86,190 patches.
+
 Capture mode
 ------------
 

@@ -8,7 +8,7 @@ flow_dir = "build/flow"
 
 [files]
 synth = "$flow_dir/1_synth.v"
-odb = "$flow_dir/9_eco.odb"
+odb = "$flow_dir/9_fix.odb"
 gds = "$flow_dir/11_final.gds"
 
 # MODES

@@ -3,7 +3,7 @@
 # database and one sign-off run with its own checks. A generator writes its document only when
 # every input was found and read. RUN_COMMIT must name the commit whose flow the sign-off run
 # judged, and FLOW_COMMIT the one that made PAD_ODB.
-PAD_ODB     ?= $(B)/9_eco.odb
+PAD_ODB     ?= $(B)/9_fix.odb
 RUN_COMMIT  ?= $(shell git rev-parse --short HEAD)
 FLOW_COMMIT ?= $(RUN_COMMIT)
 ROUND_TRIP  ?= build/roundtrip/round_trip/table.txt
