@@ -5,10 +5,10 @@ This sheet gives the slack at the pads of every interface in each mode and corne
 is generated from one sign-off run by ``make docs`` and is not edited by hand. The
 command was::
 
-   python3 doc/gen/board_timing.py --signoff build/signoff/phecda --commit 20ac71a --work build/docs/board_timing --threads 4 --out doc/board_timing.rst
+   python3 doc/gen/board_timing.py --signoff build/signoff/phecda --commit e9fc057 --work build/docs/board_timing --threads 4 --out doc/board_timing.rst
 
 - Sign-off run: ``build/signoff/phecda``
-- Flow of commit 20ac71a
+- Flow of commit e9fc057
 
 The figures are read by OpenSTA from the run's own database, parasitics and SDC
 (``layout/final.odb``, ``parasitics/CORNER.spef`` and ``timing/MODE/CORNER/effective.sdc``),
@@ -67,7 +67,7 @@ Functional mode
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.539
+     - +2.538
      - +2.627
      - +2.694
      - ``lane0_data[3]``
@@ -85,18 +85,18 @@ Functional mode
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.952
-     - +2.883
-     - +2.835
-     - ``lane0_data[3]``
+     - +2.930
+     - +2.870
+     - +2.828
+     - ``lane0_data[2]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.378
-     - +1.959
-     - +2.311
+     - +1.397
+     - +1.971
+     - +2.317
      - ``lane0_data[7]``
    * - Lane 1 data, rising edge
      - ``lane1_clk``, rising
@@ -104,7 +104,7 @@ Functional mode
      - input delay min 3, max 7 ns
      - setup
      - +2.513
-     - +2.614
+     - +2.613
      - +2.685
      - ``lane1_data[6]``
    * - 
@@ -112,9 +112,9 @@ Functional mode
      - 
      - 
      - hold
-     - +1.733
-     - +2.172
-     - +2.424
+     - +1.732
+     - +2.171
+     - +2.423
      - ``lane1_data[3]``
    * - Lane 1 data, falling edge
      - ``lane1_clk``, falling
@@ -130,8 +130,8 @@ Functional mode
      - 
      - 
      - hold
-     - +1.495
-     - +2.034
+     - +1.494
+     - +2.033
      - +2.352
      - ``lane1_data[5]``
    * - Depth port, data and valid
@@ -139,54 +139,54 @@ Functional mode
      - within 1.5 ns of depth_clk, 8 pF
      - output delay min 1.5, max -1.5 ns
      - setup
-     - +0.048
-     - +0.550
-     - +0.824
+     - +0.163
+     - +0.616
+     - +0.860
      - ``depth_data[5]``
    * - 
      - 
      - 
      - 
      - hold
-     - +0.557
-     - +0.696
-     - +0.798
+     - +0.515
+     - +0.671
+     - +0.785
      - ``depth_data[3]``
    * - Ring input
      - ``ring_clk``, rising
      - 40 ns input delay of 100 ns
      - input delay min 0, max 40 ns
      - setup
-     - +53.102
-     - +55.672
-     - +57.076
+     - +53.039
+     - +55.638
+     - +57.055
      - ``ring_in``
    * - 
      - 
      - 
      - 
      - hold
-     - +3.690
-     - +2.231
-     - +1.439
+     - +3.744
+     - +2.263
+     - +1.457
      - ``ring_in``
    * - Ring output
      - ``ring_clk``, rising
      - 50 ns output delay of 100 ns
      - output delay min 0, max 50 ns
      - setup
-     - +41.977
-     - +44.950
-     - +46.438
+     - +41.963
+     - +44.943
+     - +46.434
      - ``ring_out``
    * - 
      - 
      - 
      - 
      - hold
-     - +6.598
-     - +3.861
-     - +2.541
+     - +6.609
+     - +3.868
+     - +2.545
      - ``ring_out``
    * - frame_start
      - ``clk_core``, rising
@@ -211,9 +211,9 @@ Functional mode
      - level, no clock relation
      - set_max_delay 8.695 ns to the pad
      - setup
-     - +3.663
-     - +5.610
-     - +6.536
+     - +3.653
+     - +5.605
+     - +6.534
      - ``frame_done``
    * - 
      - 
@@ -229,9 +229,9 @@ Functional mode
      - asynchronous assertion, at least 200 ns low
      - set_max_delay 8.0 ns to its synchronizers
      - recovery, max delay
-     - +6.115
-     - +6.857
-     - +7.285
+     - +6.128
+     - +6.863
+     - +7.288
      - ``rst_n``
    * - 
      - 
@@ -265,17 +265,17 @@ Scan shift
      - change 0 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 0, max 20 ns
      - setup
-     - +2.005
-     - +1.205
-     - +0.730
-     - ``lane0_data[3]``
+     - +1.979
+     - +1.190
+     - +0.722
+     - ``lane0_data[2]``
    * - 
      - 
      - 
      - 
      - hold
-     - +15.506
-     - +17.108
+     - +15.508
+     - +17.109
      - +18.050
      - ``lane1_data[3]``
    * - Other tester inputs
@@ -283,44 +283,44 @@ Scan shift
      - change 0 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 0, max 20 ns
      - setup
-     - +2.008
-     - +1.208
-     - +0.732
+     - +1.982
+     - +1.192
+     - +0.724
      - ``lane0_data[4]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.637
-     - +0.980
-     - +0.606
-     - ``ring_in``
+     - +1.634
+     - +0.979
+     - +0.614
+     - ``frame_start``
    * - Scan outputs
      - ``clk_core``, rising
      - strobed 20 ns after the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +9.048
-     - +13.127
-     - +15.220
+     - +8.755
+     - +12.963
+     - +15.128
      - ``depth_data[2]``
    * - 
      - 
      - 
      - 
      - hold
-     - +8.186
-     - +4.845
-     - +3.223
-     - ``depth_data[4]``
+     - +8.223
+     - +4.908
+     - +3.281
+     - ``depth_data[6]``
    * - Other tester outputs
      - ``clk_core``, rising
      - strobed 20 ns after the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +10.083
-     - +13.752
+     - +10.082
+     - +13.751
      - +15.605
      - ``ring_out``
    * - 
@@ -328,10 +328,10 @@ Scan shift
      - 
      - 
      - hold
-     - +7.921
-     - +4.725
-     - +3.169
-     - ``frame_done``
+     - +7.928
+     - +4.726
+     - +3.162
+     - ``depth_valid``
 
 Port paths checked against sign-off's table: 97 at slow, 97 at typ, 97 at fast.
 
@@ -355,36 +355,36 @@ Scan capture
      - change 10 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 10, max 20 ns
      - setup
-     - +2.005
-     - +1.205
-     - +0.730
-     - ``lane0_data[3]``
+     - +1.979
+     - +1.190
+     - +0.722
+     - ``lane0_data[2]``
    * - 
      - 
      - 
      - 
      - hold
-     - +5.919
-     - +7.392
-     - +8.189
+     - +5.922
+     - +7.393
+     - +8.190
      - ``lane1_data[3]``
    * - Tester outputs
      - ``clk_core``, rising
      - strobed within 20 ns of the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +9.918
-     - +13.661
-     - +15.560
+     - +9.999
+     - +13.707
+     - +15.585
      - ``depth_data[5]``
    * - 
      - 
      - 
      - 
      - hold
-     - +7.818
-     - +4.661
-     - +3.124
+     - +7.815
+     - +4.659
+     - +3.123
      - ``depth_data[3]``
 
 Port paths checked against sign-off's table: 145 at slow, 145 at typ, 145 at fast.

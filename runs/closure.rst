@@ -15,11 +15,13 @@ Three runs are recorded here:
   on its ECO database (``build/so-r3``), and the own ``clock_tree`` check on its parasitics;
 - intermediate run B in ``build/flow3`` on the flow of commit f334941, judged with
   ``signoff run --only corners,parasitics,slack,clocks,electrical,antenna`` (``build/so-r4``);
-- the closing run, ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone with
+- run C, ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone with
   ``build/`` linked to an empty folder. It was started at commit f334941 and stopped in the
   sign-off step once run B showed its result, and resumed at commit 20ac71a, which changed
-  only the ECO stage, so that the stages up to detailed routing were kept (record Closing
-  sign-off run).
+  only the ECO stage, so that the stages up to detailed routing were kept (record Sign-off run
+  of commit 20ac71a);
+- clean run r3 at commit ff2f12c and the closing run at commit e9fc057, below (Minimum area
+  and Closing run).
 
 Clock structure
 ---------------
@@ -135,13 +137,14 @@ DRC
 
 The first full run had 780 NW.b1 markers between the back-to-back SRAM pairs. The pairs have
 stood one row further apart since commit bebd4fe, and the second full run's DRC found none.
-The closing run's DRC found no NW.b1 marker either, but 47,642 others, nearly all minimum
-area on Metal2 to Metal4, which its three-round ECO left (record Closing sign-off run).
+Run C's DRC found no NW.b1 marker either, but 47,642 others, nearly all minimum area on
+Metal2 to Metal4, which its three-round ECO left (record Sign-off run of commit 20ac71a, and
+Minimum area below).
 
 Minimum area
 ------------
 
-The closing run (flow of 20ac71a) failed sign-off's routing check with 19,215 markers
+Run C (flow of 20ac71a) failed sign-off's routing check with 19,215 markers
 (Min_Area 17,509 on Metal2, 1,396 on Metal3 and 305 on Metal4, Metal_Spacing 4 and NS_Metal 1
 on Metal2) and its DRC with 47,642 (M2.d 41,826, M3.d 4,488, M4.d 1,324, M2.a 2, M2.b 2),
 while the router ended each of its passes with 0 violations. The markers were single via
@@ -160,7 +163,7 @@ We counted them in DEFs written from the databases:
      - 85,080
    * - its one-round ECO database, written before any extraction of its routes
      - 85,213
-   * - run B's ECO database (two rounds), and the closing run's sign-off export
+   * - run B's ECO database (two rounds), and run C's sign-off export
      - 49
    * - each of the first two, read and passed through ``extract_parasitics`` before
        ``write_def``
@@ -175,7 +178,7 @@ says so in a note: "no wire has a patch: extract_parasitics drops them, so write
 and the DEF before it".
 
 The router's checker (``drt::check_drc``) on the whole die, 50 s on 8 threads, gave 30,816
-markers on the closing run's database and 0 on the one-round ECO database. The fix
+markers on run C's database and 0 on the one-round ECO database. The fix
 (commit ff2f12c):
 
 - each ECO round writes its database and antenna report after routing and before its
@@ -184,12 +187,61 @@ markers on the closing run's database and 0 on the one-round ECO database. The f
   to ``9_eco.round<N>.routing.rpt`` and prints the count by rule and layer; a marker left after
   the last round gives a warning (FLW-83) in the stage log.
 
-On the closing run's detailed route (``build/flow``, the same ``9_route.odb``), the fixed ECO
+On run C's detailed route (``build/flow``, the same ``9_route.odb``), the fixed ECO
 took the same three rounds with the same slacks in its own extraction (setup 0.063, -0.023,
 0.142 ns; hold -0.019, 0.133, 0.094 ns), and its routing check gave 1 marker after round 1
 (Metal_Spacing on Metal2, ``u_core.u_vote.line[65]`` at (1005.9, 2357.2) um, where a Via1 and
 a Via2 of the same net stand 0.42 um apart at an off-track pin) and 0 after rounds 2 and 3.
 Its ``9_eco.odb`` holds 86,190 patches.
+
+A clean run of the fix followed: ``make signoff THREADS=8 SIGNOFF_JOBS=14
+SIGNOFF_ARGS=--record`` in a clean clone at commit ff2f12c with ``build/`` linked to an empty
+folder (``/var/cache/phecda-clean-r3``, called clean run r3 below). Its verdict was
+``SIGNOFF FAIL``, 27 checks passed:
+
+- DRC passed with 0 markers, and sign-off's routing check passed every rule item: the
+  minimum-area class is closed. Routing stayed open on the ``tool:`` row of the routing limit
+  alone.
+- Electrical failed on one pin in each mode at the slow corner::
+
+     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _28276_/X 305.6 fF (at most 300)
+
+  An ``sg13g2_a21o_1`` at (1875.4, 2358.7) um drove ``u_core.u_vote.confidence[0]`` to two
+  loads 480 to 510 um below it. The ECO's own count had shown it after each of its three
+  rounds (0.31 pF against 0.30 in its extraction), and ``repair_design``, which times the nets
+  that it creates on wire load models (EST-0027), left it each time.
+- The ECO's routing check gave 1 marker after rounds 1 and 3, the same
+  ``u_core.u_vote.line[65]`` Metal_Spacing as above, and sign-off's routing check, which reads
+  the nets from a DEF, did not mark it.
+- Timing: setup +0.150 / +0.608 / +0.856 ns func at slow / typ / fast, hold +0.375 / +0.243 /
+  +0.106 ns; shift and capture setup +0.722 ns and hold +0.057 ns at worst (fast).
+
+Two fixes followed (commit e9fc057):
+
+- After ``repair_design``, the ECO swaps each driver that still misses a capacitance or slew
+  limit on the extracted parasitics for the next drive strength of its own function, which
+  legalization then places with the other changed cells. On the database and parasitics of
+  r3's last round it swapped ``_28276_`` to ``sg13g2_a21o_2`` (600 fF limit) and left no pin
+  over a limit apart from the output pads' board pins.
+- A stage after the ECO (``make route-fix``, ``flow/route_fix.tcl``) runs the router's checker
+  on the whole die, and fills each same-net Metal_Spacing mark with a patch of the net's own
+  metal: the bounding box of that net's shapes that touch the mark, at most 2 um on a side, as
+  the router writes its own minimum-area patches. ``flow/route_check.tcl`` then checks the
+  written database again in a session of its own, since the checker keeps the design it read
+  first. On r3's ECO database the stage found the one mark, patched ``u_core.u_vote.line[65]``
+  with a 0.21 x 0.71 um Metal2 rectangle at (1005.79, 2356.895) um, and the second session
+  found 0 marks. Sign-off reads ``9_fix.odb``. Given the closing run's unpatched
+  ``9_eco.odb`` in place of ``9_fix.odb``, ``flow/route_check.tcl`` reported the mark and its
+  warning (FLW-94).
+
+Closing run
+-----------
+
+The closing run (record Closing sign-off run) ran the ECO, the routing fix, the GDS, sign-off
+and the own checks at commit e9fc057 on r3's detailed route. Its ECO swapped ``_28276_`` to
+``sg13g2_a21o_2`` in its first round and stopped after two; the routing fix patched the one
+mark. Sign-off read ``SIGNOFF OPEN``: 28 checks passed, and routing was open on its ``tool:``
+row alone. DRC found 0 markers and every own check passed.
 
 Capture mode
 ------------
@@ -229,42 +281,65 @@ Before and after
      - Second full run (314e42a)
      - Run A (9ceece2)
      - Run B (f334941)
-     - Closing run (20ac71a)
+     - Run C (20ac71a)
+     - r3 (ff2f12c)
+     - Closing run (e9fc057)
    * - Clock structure
      - shift port skew 1.914 ns; 13 tree pins over 150 ps, worst 1,093 ps
      - shift port skew met; lane port skew 0.606 ns against 0.6; 9 pins over, worst 231 ps
      - 24 of 24 clock items pass
      - 24 of 24 clock items pass; clock pin slew 65 ps at typical
+     - 24 of 24 clock items pass
+     - 24 of 24 clock items pass; clock pin slew 66.6 ps at typical
    * - Hold
      - -0.0008 ns func slow; -0.108 ns shift fast
      - +0.078 ns func; +0.026 ns shift and capture, fast
      - -0.012 ns, one scan link, every mode, fast
      - +0.094 ns func, +0.055 ns shift and capture, fast
+     - +0.106 ns func, +0.057 ns shift and capture, fast
+     - +0.121 ns func, +0.059 ns shift and capture, fast
    * - Setup, func, slow
      - +0.234 ns
      - +0.337 ns
      - +0.129 ns (depth port)
      - +0.048 ns (depth port)
+     - +0.150 ns
+     - +0.137 ns (+0.163 ns at the depth port)
    * - Electrical
      - pass
      - pass
      - pass
+     - pass
+     - 1 pin, 305.6 fF against 300 (``_28276_/X``), slow, every mode
      - pass
    * - Antenna
      - 1 net, ratio 314
      - pass
      - pass
      - pass
+     - pass
+     - pass
+   * - Routing rules
+     - not recorded here
+     - not run
+     - not run
+     - 19,215 LEF rule markers (17,509 Min_Area on Metal2)
+     - 0
+     - 0
    * - DRC
      - 0
      - not run
      - not run
-     - 47,642 markers, almost all minimum area on Metal2 to Metal4 (record Closing sign-off run)
+     - 47,642 markers, almost all minimum area on Metal2 to Metal4 (record Sign-off run of commit 20ac71a)
+     - 0
+     - 0
    * - Capture
      - not timed by sign-off
      - setup +0.738 ns, hold +0.026 ns
      - setup +0.730 ns, hold -0.012 ns
      - setup +0.730 ns, hold +0.055 ns
+     - setup +0.722 ns, hold +0.057 ns
+     - setup +0.722 ns, hold +0.059 ns
 
 Not run
 -------

@@ -260,7 +260,7 @@ of SRAM.
      - not run
      - not read
      - Closure by class
-   * - closing run: ECO to 0.15 ns of hold, three rounds
+   * - run C: ECO to 0.15 ns of hold, three rounds
      - 20ac71a, 2
      - sealed and filled GDS, every group
      - +0.048 depth port, slow
@@ -269,6 +269,26 @@ of SRAM.
      - 0
      - 47,642 (minimum area)
      - 1,202,862
+     - Sign-off run of commit 20ac71a
+   * - r3: ECO database written before extraction (clean clone, empty build)
+     - ff2f12c, 2
+     - sealed and filled GDS, every group
+     - +0.150 func, slow
+     - 0
+     - +0.375 slow, +0.106 fast, +0.057 shift and capture
+     - 0
+     - 0
+     - 1,202,466
+     - Closure by class (Minimum area)
+   * - closing run: driver upsizing in the ECO, routing fix stage
+     - e9fc057, 2
+     - sealed and filled GDS, every group, own checks
+     - +0.137 func, slow
+     - 0
+     - +0.388 slow, +0.121 fast, +0.059 shift and capture
+     - 0
+     - 0
+     - 1,202,140
      - Closing sign-off run
 
 From the clock tree on, clocks are propagated, slack is read with one corner loaded at a time,

@@ -1,145 +1,124 @@
 Closing sign-off run
 ====================
 
-We ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone with ``build/``
-linked to an empty folder. The run was started at commit f334941 and stopped in its sign-off
-step when run B of the record Closure by class showed a hold miss. It was resumed at commit
-20ac71a, which changed only the ECO stage, so the stages up to detailed routing were kept and
-the ECO, the GDS, the seal ring and fill, sign-off in full (modes ``func``, ``shift`` and
-``capture``, every corner, every group) and the own checks ran again.
+The closing run is ``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` in a clean
+clone at commit e9fc057 (``/var/cache/phecda-clean-r4``). Its stages through detailed routing
+were not run again: they were copied from clean run r3, a clone at commit ff2f12c whose
+``build/`` was an empty folder when it started (record Closure by class, Minimum area). The
+inputs of those stages (RTL, constraints, ``flow/`` scripts up to ``flow/detail_route.tcl``,
+settings) are the same at both commits, and the stage keys, which hash them, matched, so make
+started at the ECO. The ECO, the routing fix, the GDS with seal ring and fill, sign-off in
+full (modes ``func``, ``shift`` and ``capture``, every corner, every group) and the own checks
+ran at e9fc057. A run of ``make signoff`` from an empty ``build/`` at this commit has not been
+made. Two runs of the same stages from empty folders have not given byte-identical databases
+here (run C's and r3's ``9_route.odb`` differ, and their first ECO rounds repaired 1,040 and
+1,036 cells), so such a run may land on slightly different figures.
 
-The ECO took all three of its rounds. The full reroute of each round moved the worst slack
-far more than the margins it repaired to (in the ECO's own extraction)::
+ECO and routing fix
+-------------------
 
-   ECO round 1: setup 0.063 ns, hold -0.019 ns, electrical misses 0
-   ECO round 2: setup -0.023 ns, hold 0.133 ns, electrical misses 0
-   ECO round 3: setup 0.142 ns, hold 0.094 ns, electrical misses 0
+The ECO stopped after two rounds (its own extraction)::
+
+   ECO: _28276_ sg13g2_a21o_1 -> sg13g2_a21o_2
+   ECO round 1: routing check 0 markers
+   ECO round 1: setup 0.045 ns, hold 0.101 ns, electrical misses 1
+   ECO round 2: routing check 1 markers {Metal Spacing/Metal2} 1
+   ECO round 2: setup 0.137 ns, hold 0.121 ns, electrical misses 0
+
+The miss after round 1 was a slew of 0.61 ns at an SRAM's ``A_WEN`` pin (limit 0.60 ns at
+the slow corner), which round 2 repaired. The routing fix stage found the one mark of round 2,
+the same ``u_core.u_vote.line[65]`` Metal_Spacing as in r3, and patched it::
+
+   Routing fix: patched u_core.u_vote.line\[65\] on Metal2 with 1005.79 2356.895 1006.0 2357.605 um
+   Routing check: 0 marks after the routing fix
+
+The ECO took 2,989 s and 7.2 GB, the routing fix 47 s.
 
 Result
 ------
 
-``SIGNOFF FAIL`` with 27 checks passed and two failed, routing and DRC. Timing is met in
-every mode at every corner, with the capture mode timed by sign-off for the first time. The
-function, logic, power, IR drop, LVS, antenna and project groups pass.
+``SIGNOFF OPEN``, 28 checks passed, routing open on its ``tool:`` row alone, and the own checks
+16 of 16 passed (``make signoff`` exit 0)::
 
-Sign-off's routing check fails on rules of the technology LEF::
+   OPEN  routing      4 of 5 items passed
+         fail top_layer: 45 nets above Metal5: clk_core on TopMetal2 at 1338.000 2943.000 um, ...
+         [open: tool: 45 nets above Metal5 (signoff 1.6d, as in 1.6): ...]
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          22 of 22 items passed
+   SIGNOFF OPEN phecda (not signed off): 28 passed; open: routing
 
-   fail rules/Min_Area/Metal2: 17509 in .../routing/violations.txt: _00014_ at 1251.840 1798.440 um, ...
-   fail rules/Min_Area/Metal3: 1396
-   fail rules/Min_Area/Metal4: 305
-   fail rules/Metal_Spacing/Metal2: 4
-   fail rules/NS_Metal/Metal2: 1
-
-The router ended every one of its passes in the ECO with 0 violations, so the markers appear
-only when the database is read again. The router's checker (``drt::check_drc``) in a fresh
-session on a 100 x 100 um box at (350, 560) um gives:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Database
-     - ECO routing rounds in one session
-     - Markers in the box
-   * - second full run (flow of 314e42a)
-     - 1
-     - 0
-   * - flow of 0b10515 (antenna passes repeated)
-     - 1
-     - 0
-   * - run B (flow of f334941)
-     - 2
-     - 132
-   * - closing run (flow of 20ac71a)
-     - 3
-     - 137
-
-The markers are mostly Metal2 shapes of one via pad (0.21 x 0.29 um). Two experiments
-followed, each checked with the router's checker on the same box:
-
-- The database of run B was routed once more in a fresh session (``global_route
-  -start_incremental``, every signal wire removed, ``-end_incremental``, ``detailed_route``,
-  with the fillers left in place and no repair): 0 router violations and 0 markers.
-- The ECO was split into one OpenROAD session a round and run from this run's detailed
-  route (a working copy, not committed). Its first two rounds repeated the slacks above
-  (round 2: setup -0.015 ns, hold +0.128 ns), and the database after round 2 had 142
-  markers in the box, so a second route in one session is not the cause.
-
-What the ECO does and the first experiment did not is remove and place the fillers around
-each route, place the repaired and new cells with ``detailed_placement``, and insert antenna
-diodes. The one-round ECO of the flow of 0b10515 did all three and left no marker, so the
-cause is not found yet. The next step is to check the ECO's database with ``drt::check_drc``
-after each of those steps, and to make that check the end of the stage.
-
-The DRC deck finds the same cause::
-
-   fail rule/M2.d: 41826 of 'Min. Metal2 area (um2) = 0.144' at (1338.24, 2526.72) ...
-   fail rule/M3.d: 4488 of 'Min. Metal3 area (um2) = 0.144'
-   fail rule/M4.d: 1324 of 'Min. Metal4 area (um2) = 0.144'
-   fail rule/M2.a: 2, rule/M2.b: 2
+Every rule item of the routing check passed (no LEF rule marker), and the DRC deck found 0
+markers. The routing limit counts the 45 bond pads, which are TopMetal2 pins on a chip with a
+pad ring, and the own check ``route_layers`` stands in: 53,126 routed signal nets at or below
+Metal5, and 45 signal port pins above it, each on its bond pad.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Setup slack, func, slow / typ / fast
-     - +0.048 / +0.550 / +0.824 ns (worst at the depth port, slow)
-   * - Hold slack, func, slow / typ / fast
-     - +0.372 / +0.233 / +0.094 ns
-   * - Setup slack, shift and capture, slow / typ / fast
-     - +2.005 / +1.205 / +0.730 ns
-   * - Hold slack, shift, slow / typ / fast
-     - +0.181 / +0.102 / +0.055 ns
-   * - Hold slack, capture, slow / typ / fast
-     - +0.181 / +0.102 / +0.055 ns
-   * - Clock pin slew at the typical corner
-     - 65 ps
-   * - Port skew, worst over modes and corners
-     - 0.752 ns (every port register within its window)
-   * - Power, sustained workload, typical corner
+     - Closing run
+   * - Setup, func, slow / typ / fast
+     - +0.137 / +0.616 / +0.860 ns; the slow path is ``active_tolerance[1]`` to
+       ``u_vote.upper[1]``, and the depth port's worst is +0.163 ns (``depth_data[5]``)
+   * - Hold, func, slow / typ / fast
+     - +0.388 / +0.241 / +0.121 ns
+   * - Shift and capture, at worst (fast)
+     - setup +0.722 ns, hold +0.059 ns (lane 0 read pointer into its synchronizer)
+   * - Clocks
+     - 24 of 24 items; clock pin slew 66.6 ps at typical; port skew within every window
+       (lane 1 0.508 ns against 0.6 at slow)
+   * - Electrical
+     - 28 of 28 items; fanout 8 of 8 at worst
+   * - Antenna
+     - pass
+   * - IR drop
+     - 0.585% (7.03 mV) on ``VDD``, 0.509% (6.1 mV) on ``VSS``
+   * - Power, sustained workload, typical
      - 70.9 mW
-   * - Static IR drop
-     - 7.1 mV, 0.59%
-   * - Placed cells, cell area
-     - 53,125, 1,202,862 um2
-   * - Utilization (cells and SRAMs over the core)
-     - 58.9%
-   * - Router violations as sign-off reads them, DRC markers
-     - 19,215, 47,642
    * - Bench
-     - 0.8695 events per cycle, 0 lost, 2,138 update cycles
-   * - Coverage, mutants
-     - lines 99.5%, branches 97.7%; 27 of 30, 15 of 20
+     - 0.8695 events per cycle, 0 lost, update pass 2,138 cycles
+   * - Coverage and mutants
+     - lines 99.5%, branches 97.7%; 27 of 30 and 15 of 20
+   * - Size
+     - 33,303 cells synthesized, 53,062 placed, cell area 1,202,140 um2, utilisation 58.9%
+   * - Routing
+     - 3,511,847 um of wire, 371,597 vias, router violations 0
 
-The run wrote its figures to ``runs/signoff.csv`` (``--record``).
+Own checks (``build/checks/summary.txt``): scan (0 reset events during the shift), xcheck,
+round_trip (32 of 32 port and bank pairs at 6 cycles, contention run passed), utilization
+(55.25% of the placed scan netlist), route_layers, clock_tree at the slow, typical and fast
+corners in ``func`` and ``shift`` (worst tree pin 127.2 ps at typical, the ``clk_core`` pad
+output), bank_slack at every corner, current_density (45.2% of the limit, ``VDD`` Metal1) and
+update_pass (2,138 cycles against 2,300).
 
-The own checks all passed (``own-checks: 16 passed, 0 failed``)::
+Release run
+-----------
 
-   scan             -          PASS reset events during the shift: 0
-   xcheck           -          PASS xcheck: 22 samples in reset, 1150 after release over 10.0 us
-   round_trip       -          PASS 32 of 32 port and bank pairs at 6 cycles, contention run passed
-   utilization      -          PASS 55.25 % (band 50 to 56 %)
-   route_layers     -          PASS 53160 routed signal nets at or below Metal5; 45 signal port pins above it, on the bond pads
-   clock_tree       typ-func   PASS func typ: every clock pin within its slew limit
-   bank_slack       slow       PASS func slow: every bank stage has positive setup and hold slack
-   current_density  -          PASS worst 45.2 % of limit (VDD Metal1)
-   update_pass      -          PASS 2138 cycles (limit 2300)
+``signoff run signoff/phecda.toml -D flow_dir=build/flow --release -j 7`` ran on the same
+database at the same commit (``build/signoff-release``), beside the closing run::
 
-Clock tree passes at every corner in both modes (worst tree pin 127 ps at the typical corner,
-the core clock pad's output), and bank slack at every corner. ``make signoff`` exited with
-status 1 because the routing and DRC failures are not in the pending list.
+   FAIL  routing      4 of 5 items passed
+   SIGNOFF FAIL phecda (not signed off): 29 passed; failed: routing
+
+At a release an open item fails, and the routing limit's ``tool:`` row is open. Every other
+check passed, the record check too (19 of 19 items). Its notes
+say that the kit's extra DRC rules were not run, "this is a release of over 10,000 cells",
+and that 842 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2 to
+Pad.fR_TM2), were not counted.
 
 Strict antenna deck
 -------------------
 
-``make antenna-strict`` ran the kit's antenna deck, made stricter as in flow/finish.mk, on this
-run's sealed GDS to its end (2,083 s, one thread). It gave 20 markers on four gates of two
-nets near (1391, 927) and (1430, 1010) um, with cumulative ratios of 202.6 and 200.05 against
-200 on Metal2 to TopMetal2. Sign-off's own antenna check passed on the same layout.
+``make antenna-strict`` ran to its end on the closing run's GDS (2,005 s, 3.2 GB): 8 markers,
+the rules Ant.b_Metal4 to Ant.b_TopMetal2 on two gate shapes of one net at (1405.9, 1064.7)
+and (1404.5, 1062.7) um, at a cumulative ratio of 201.9 against 200, with no diode. Sign-off's
+antenna check passes.
 
-Not run
--------
+Hand-off
+--------
 
-``make views`` ran on this run after it ended (11 read-backs, 0 failed), and ``make docs``
-generated the pad list and the timing and round-trip sheets from it. ``signoff run
---release`` was not run.
+``make views B=build/flow SIGNOFF_OUT=build/signoff/phecda`` in the same clone: 11
+read-backs, 0 failed. ``make docs RUN_COMMIT=e9fc057
+ROUND_TRIP=build/checks/round_trip/table.txt`` wrote the pad list, the board timing sheet and
+the round-trip sheet from this run, and ``runs/route.png`` is ``make picture`` of its
+database.

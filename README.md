@@ -10,39 +10,41 @@ SRAM macros and a 65-pad ring.
 
 ![Routed chip](runs/route.png)
 
-The chip is not signed off. Its closing run (record Closing sign-off run, `make signoff` in a
-clean clone on the flow of commit 20ac71a) ended `SIGNOFF FAIL` with 27 checks passed: timing
-is met in the functional, shift and capture modes at every corner, and the function, logic,
-power, IR drop, LVS and antenna groups pass. Routing and DRC fail on minimum-area markers
-(47,642 in the DRC deck, nearly all on Metal2) that the three-round ECO left while the router
-reported none. A database rerouted once without the ECO's repair and filler steps had none,
-and the cause is not found yet. The routing limit also stands open as a
-`tool:` row, with the own check `route_layers` in its place. The RTL is frozen (Phecda-DSP
-implementation plan, RTL freeze).
+The closing run (record Closing sign-off run, `make signoff` in a clean clone at commit
+e9fc057) ended `SIGNOFF OPEN`: 28 checks passed, and the one open item is the routing limit's
+`tool:` row, for which the own check `route_layers` stands in. Timing is met in the functional,
+shift and capture modes at every corner; the routing rules, DRC, LVS, antenna, electrical,
+power, IR drop, function and logic groups pass; all 16 own checks pass. Only `SIGNOFF PASS` is
+signed off, so the chip is not signed off in that sense, and `signoff run --release` fails on
+that row. The closing run took its stages through detailed routing from a clean run of commit
+ff2f12c (same inputs to those stages) rather than from an empty build folder; a run of `make
+signoff` from an empty build folder at this commit has not been made. The RTL is frozen
+(Phecda-DSP implementation plan, RTL freeze).
 
 ## Targets
 
 Every figure below comes from the closing run (record Closing sign-off run): `make signoff
-THREADS=8 SIGNOFF_ARGS=--record` in a clean clone, on the flow of commit 20ac71a. Figures marked
-"own check" come from the project's checks in `checks/` on the same database and parasitics.
+THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record` in a clean clone at commit e9fc057. Figures
+marked "own check" come from the project's checks in `checks/` on the same database and
+parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate | 0.869 events per core cycle, no loss | 0.8695, 0 lost | closing run |
 | Update pass | at most 2,300 cycles after frame end | 2,138 cycles (E = 2) | closing run, and own check update_pass |
-| Setup, 115 MHz, 5% OCV, func | no negative slack | +0.048 / +0.550 / +0.824 ns at slow / typ / fast (worst at the depth port) | closing run |
-| Hold, func | no negative slack | +0.372 / +0.233 / +0.094 ns | closing run |
-| Shift and capture, 25 MHz | no negative slack | setup +0.730 ns, hold +0.055 ns at worst (fast) | closing run |
+| Setup, 115 MHz, 5% OCV, func | no negative slack | +0.137 / +0.616 / +0.860 ns at slow / typ / fast (depth port +0.163 ns at slow) | closing run |
+| Hold, func | no negative slack | +0.388 / +0.241 / +0.121 ns | closing run |
+| Shift and capture, 25 MHz | no negative slack | setup +0.722 ns, hold +0.059 ns at worst (fast) | closing run |
 | Depth port window | 1.5 ns of `depth_clk` at the pads | met at every corner | closing run |
 | Lane inputs | 3.0 ns setup and hold at the pad, both edges | met at every corner; every port register within its skew window | closing run |
-| Clock pin slew | 150 ps at the typical corner | 65 ps at the register and SRAM pins; 127 ps at worst over every pin of the trees (own check clock_tree) | closing run |
-| Routing | no overflow, no DRC, Metal1 to Metal5 | 0 overflow; 19,215 LEF rule markers and 47,642 DRC markers (minimum area); no router wire above Metal5 (own check route_layers) | closing run, open |
+| Clock pin slew | 150 ps at the typical corner | 66.6 ps at the register and SRAM pins; 127.2 ps at worst over every pin of the trees (own check clock_tree) | closing run |
+| Routing | no overflow, no DRC, Metal1 to Metal5 | 0 overflow, 0 LEF rule markers, 0 DRC markers; no router wire above Metal5 (own check route_layers); sign-off's top-layer item open as a `tool:` row | closing run |
 | LVS | clean | clean | closing run |
 | Bank round trip | at most 6 cycles, equal for every port and bank; positive slack | 6 cycles for all 4 ports x 8 banks (own check round_trip); every bank stage has positive setup and hold slack at every corner (own check bank_slack) | closing run |
-| Static IR drop | 3% per rail | 0.59% (7.1 mV) | closing run |
+| Static IR drop | 3% per rail | 0.59% (7.0 mV) on VDD, 0.51% (6.1 mV) on VSS | closing run |
 | Current density | within the technology LEF's DC limits | 45.2% of the limit at worst (VDD, Metal1 rail) | closing run (own check current_density) |
 | Power, sustained workload | none given | 70.9 mW at the typical corner | closing run |
-| Size | about 31,000 cells (ceiling 62,000) | 33,303 cells synthesized, 53,125 placed and routed with tie, clock, repair and hold cells | closing run |
+| Size | about 31,000 cells (ceiling 62,000) | 33,303 cells synthesized, 53,062 placed and routed with tie, clock, repair and hold cells | closing run |
 | Utilization | 53% | 58.9% routed | closing run |
 | Core | at least 1.73 mm wide | 1,965.60 x 2,336.04 um, die 2,676 x 3,048 um (8,156,448 um2, the goal's bound), fixed at RTL freeze | closing run |
 | Coverage | 90% of lines and branches | 99.5% lines, 97.7% branches | closing run, and in CI |
@@ -72,7 +74,10 @@ table of cycles per port and bank, utilization of the placed scan netlist, the r
 clock-tree slew, insertion and skew at every corner in `func` and `shift`, per-bank slack of the
 SRAM round trip, current density of rails, straps, rings and supply pads against the technology
 LEF, and the update-pass count of the sustained bench run (Phecda-DSP verification, Own
-sign-off checks). A whole run takes about two hours on 8 threads, most of it in the DRC deck.
+sign-off checks). In the clean clone of commit ff2f12c a whole run took a little over three
+hours: 1.5 hours of flow (50 minutes of it the ECO), 1.3 hours of sign-off with
+`SIGNOFF_JOBS=14` (sign-off's cores, set apart from the flow's `THREADS`), most of it in the
+DRC deck, and 20 minutes of own checks.
 
 The own check `route_layers` stands in for sign-off's routing limit. The locked limits put the
 top signal layer at Metal5, and sign-off counts the port pins, so it lists the 45 bond pads,
@@ -85,13 +90,16 @@ Flow stages, each saved as a database under `build/flow` and keyed on the conten
 `make synth`, `floorplan`, `pdn`, `place` (with scan stitching), `repair`, `detail`, `cts` (clock
 gates placed at their registers, the tree, repeaters on long clock wires), `shift-hold` (hold
 repair with the shift constraints), `grt`, `route`, `eco` (extraction as sign-off does it,
-repair with three corners, a new detailed route, repeated on its own extraction), `gds` and
-`finish` (seal ring and fill). Other targets: `make round-trip` (the bank round-trip bench),
-`make scan` (scan shift simulation), `make xcheck`, `make picture`, `make units` (per-unit cell
-counts), `make cases` (regenerates the bench cases from the reference model), `make
-antenna-strict` (the kit's antenna deck made stricter, run once on a finished GDS), `make docs`
-(the generated sheets in `doc/`), `make views` (below) and `make model` (the Murphi protocol
-models, outside CI).
+repair with three corners, driver upsizing, a new detailed route and the router's checker on
+the whole die, repeated on its own extraction; each round's database is written before that
+extraction, which drops the router's minimum-area patches), `route-fix` (same-net marks of the
+router's checker filled with the net's own metal, and checked again in a session of its own),
+`gds` and `finish` (seal ring and fill). Other targets: `make round-trip` (the bank round-trip
+bench), `make scan` (scan shift simulation), `make xcheck`, `make picture`, `make units`
+(per-unit cell counts), `make cases` (regenerates the bench cases from the reference model),
+`make antenna-strict` (the kit's antenna deck made stricter, run once on a finished GDS), `make
+docs` (the generated sheets in `doc/`), `make views` (below) and `make model` (the Murphi
+protocol models, outside CI).
 
 ## Hand-off
 
@@ -121,8 +129,30 @@ The board and integration documents in `doc/` are the pad list (generated from t
 database), the board timing sheet and the round-trip and update-pass sheet (generated from the
 sign-off run and its own checks by `make docs`), and the integration notes.
 
-Release 1.0 has not been made, because the chip is not signed off, and `signoff run --release`
-was not run. The views above were built from the closing run and read back (`make views` in the clone of the closing run: 11 read-backs, 0 failed).
+## Release 1.0
+
+Release 1.0 hands off the closing run's chip (record Closing sign-off run). The flow, RTL,
+constraints and sign-off configuration of the release are those of commit e9fc057, which that
+run judged; the release commit changes only documents and records.
+
+- Sign-off: `SIGNOFF OPEN`, 28 checks passed, routing open on its `tool:` row alone, own checks
+  16 of 16 passed.
+- `signoff run signoff/phecda.toml -D flow_dir=build/flow --release` on the same database and
+  commit: `SIGNOFF FAIL`, 29 passed, failed: routing, because at a release the open `tool:` row
+  fails. It is the only row in `signoff/pending`: `phecda:routing:top_layer`, 45 nets above
+  Metal5, each the 70 x 70 um TopMetal2 pin of a signal port on its bond pad (`clk_core` at
+  1338.000 2943.000 um and 44 more); the own check `route_layers` stands in.
+- Not made: a run of `make signoff` from an empty build folder at the release commit. The
+  closing run reused the stages through detailed routing of a clean run at commit ff2f12c.
+
+Hand-off items, all rebuilt from committed files:
+
+| Item | Rebuilt by |
+|---|---|
+| Sealed and filled GDS, LEF abstract, Liberty at three corners, netlists, SPEF, SDC | `make signoff`, then `make views B=build/flow SIGNOFF_OUT=build/signoff/phecda` (into `build/views`; 11 read-backs, 0 failed in the closing run's clone) |
+| Pad list, board timing sheet, round-trip and update-pass sheet | `make docs RUN_COMMIT=<flow commit> ROUND_TRIP=build/checks/round_trip/table.txt` after `make signoff` (committed in `doc/`, from the closing run) |
+| Integration notes, interface specification, implementation plan | committed in `doc/` |
+| Layout picture | `make picture PICTURE_ODB=build/signoff/phecda/layout/final.odb PICTURE_PNG=runs/route.png` |
 
 ## Tools
 
@@ -158,26 +188,36 @@ Closed:
   own bench and an RTL assertion.
 - RTL freeze at commit a31071a, with the die and core outline fixed from 53% utilization.
 - The flow from RTL to a sealed, filled GDS (`make signoff`), with scan chains, clock trees,
-  routing, a routed ECO and the seal ring and fill, and sign-off in full on its result.
+  routing, a routed ECO, a routing fix stage and the seal ring and fill, and sign-off in full
+  on its result.
 - Timing in every mode at every corner, capture included, clock structure (gates at their
-  registers, repeaters on long clock wires), electrical limits, antennas, LVS, power, IR drop,
-  and the own checks listed with the closing run (record Closing sign-off run).
+  registers, repeaters on long clock wires), electrical limits, routing rules and DRC (the
+  minimum-area markers came from writing the ECO's database after extraction; record Closure
+  by class, Minimum area), antennas, LVS, power, IR drop, and the own checks, all in the
+  closing run (record Closing sign-off run).
+- Hand-off views, the generated board documents and the integration notes, from the closing
+  run.
 
 Open:
 
-- Routing and DRC: minimum-area markers left by the three-round ECO (record Closing sign-off
-  run). The closing run read `SIGNOFF FAIL` because they were not in `signoff/pending`. They
-  stand there now, each with its figure and cause.
 - The routing limit of the locked limits counts the 45 bond pads, which are TopMetal2 pins on
-  any chip with a pad ring. It stands in `signoff/pending` as a `tool:` row, and the own check
-  `route_layers` stands in.
-- The kit's antenna deck made stricter (`make antenna-strict`, run once on the closing GDS)
-  finds 20 markers on four gates of two nets, at cumulative ratios of 200.05 and 202.6
-  against 200.
-- Release 1.0 and `signoff run --release`.
+  any chip with a pad ring. It stands in `signoff/pending` as a `tool:` row, seen again with
+  signoff 1.6d, and the own check `route_layers` stands in. So the verdict is `SIGNOFF OPEN`
+  and not `SIGNOFF PASS`, and `signoff run --release` fails on that row.
+- A run of `make signoff` from an empty build folder at the closing or release commit. The
+  closing run reused the stages through detailed routing of clean run r3 (commit ff2f12c, the
+  same inputs to those stages), and two runs from empty folders have not given byte-identical
+  databases here, so such a run may land on slightly different figures.
 
 Known weaknesses:
 
+- The kit's antenna deck made stricter (`make antenna-strict`, run once on the closing run's
+  GDS) finds 8 markers on two gate shapes of one net, at a cumulative ratio of 201.9 against
+  200, with no diode. Sign-off's antenna check passes.
+- The router's checker marks one same-net Metal2 spacing at (1005.9, 2357.2) um in every
+  routing of this placement, where a Via1 and a Via2 stand 0.42 um apart at an off-track pin.
+  Sign-off's routing check does not mark it; the routing fix stage fills it with a 0.21 x
+  0.71 um patch of the net's own metal.
 - Mutant scores stand one above each bar (27 of 30 and 15 of 20). The eight survivors change
   nothing that the specification states at the pads in functional mode, and are listed with
   their reasons in Phecda-DSP verification (Mutants).
@@ -192,3 +232,6 @@ Known weaknesses:
   the functional mode.
 - Wires of the `clk_core` tree that cross an SRAM are buffered along a detour round it, and the
   detour is an estimate of the router's path.
+- `repair_design` in the ECO times the nets that it creates on wire load models (EST-0027).
+  The ECO's driver upsizing catches what it leaves over a limit on the extracted parasitics,
+  one round late.
