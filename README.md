@@ -131,7 +131,8 @@ sign-off run and its own checks by `make docs`), and the integration notes.
 
 ## Release 1.0
 
-Release 1.0 hands off the closing run's chip (record Closing sign-off run). The flow, RTL,
+Release 1.0 hands off the closing run's chip (record Closing sign-off run). Its commit is the
+one whose message starts with "Release 1.0" (`git log --grep '^Release 1.0'`). The flow, RTL,
 constraints and sign-off configuration of the release are those of commit e9fc057, which that
 run judged; the release commit changes only documents and records.
 
