@@ -59,8 +59,8 @@ lock,design,bench,mutants,coverage`; the bank round-trip bench; the flow through
 placement with its checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, and the floorplan check against the plan); `signoff run --early`
 on the placed database; and the four-state reset check. It ends with a line `ci: N passed, N
-failed`. On commit 16f0277, from a clean clone with an empty HOME and 8 threads, it passed all
-six steps in 20 minutes, beside one flow run (on commit 8151cb4 with 4 threads, 35 minutes).
+failed`. On the release commit (a3633ed), from a clean clone with an empty HOME and 8
+threads, it passed all six steps in 21 minutes.
 
 ## Sign-off
 
