@@ -103,6 +103,10 @@ export RCX_RULES        = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP
 export ECO_SETUP_MARGIN = 0.25
 # A second round with 0.08 ns of hold margin ended at -0.012 ns after its reroute.
 export ECO_HOLD_MARGIN  = 0.15
+# A driver within this share of its capacitance or slew limit on the extracted parasitics
+# takes the next size: a sg13g2_buf_1 net went from 286 fF to 305 fF (limit 300) in one
+# reroute, 6.6% (clean run r5).
+export ECO_ELECTRICAL_MARGIN = 0.12
 
 CTS_VARS   = $(TIMING_VARS) CELL_LIB_FAST MACRO_LIBS_FAST CELL_LIB_TYP MACRO_LIBS_TYP SRAM_NAME MACRO_HALO \
              CTS_SETUP_MARGIN HOLD_MARGIN MAX_BUFFER_PERCENT
@@ -142,7 +146,7 @@ $(B)/9_route.odb: $(B)/9_route.key
 	$(TIMED) $(OPENROAD) -log $(B)/9_route.log flow/detail_route.tcl
 
 $(B)/9_eco.key: $(B)/9_route.odb FORCE
-	$(call write_key,flow/common.tcl flow/eco.tcl $(SDC_FILE) $<,$(CTS_VARS) RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN)
+	$(call write_key,flow/common.tcl flow/eco.tcl $(SDC_FILE) $<,$(CTS_VARS) RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ELECTRICAL_MARGIN)
 
 $(B)/9_eco.odb: $(B)/9_eco.key
 	$(TIMED) $(OPENROAD) -log $(B)/9_eco.log flow/eco.tcl

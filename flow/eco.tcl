@@ -157,15 +157,36 @@ proc eco_round {round} {
 
 # repair_design times the nets that it creates on wire load models (EST-0027) and left a
 # sg13g2_a21o_1 driving a 500 um net at 305.6 fF against its 300 fF limit through three
-# rounds of the closing clean run. A driver that still misses its capacitance or slew limit on
-# the extracted parasitics after repair_design takes the next drive strength of its own
-# function, whose limit is higher, and is legalized with the other changed cells.
+# rounds of the closing clean run. It also leaves nets that are close to the limit on the
+# extracted parasitics, despite its capacitance margin: a sg13g2_buf_1 at 286 fF read 305 fF
+# against 300 fF after the next round's reroute (clean run r5). A driver whose capacitance or
+# slew on the extracted parasitics lies within ECO_ELECTRICAL_MARGIN of its limit, or over it,
+# after repair_design takes the next drive strength of its own function, whose limit is
+# higher (sg13g2_buf_1 300 fF, sg13g2_buf_2 600 fF), and is legalized with the other changed
+# cells. Only standard cells are resized; the pads' board pins are left out.
 proc upsize_overloaded_drivers {} {
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
+  # The report lists each check's pins by slack, the worst first; every pin that the margin
+  # selects must lie inside the listed part. A full list took 189 s a call.
+  set count 2000
+  report_check_types -max_slew -max_capacitance -max_count $count -digits 4
   set drivers {}
+  set listed 0
+  set selected_last 0
   foreach line [split [sta::redirect_string_end] \n] {
-    if {![regexp {^(\S+)\s+\S+\s.*VIOLATED} $line -> name] || [string match */pad $name]} {
+    if {[regexp {^max (slew|capacitance)} $line]} {
+      if {$listed == $count && $selected_last} {
+        utl::error FLW 84 "The $count pins listed by the electrical report may not hold every pin within the margin."
+      }
+      set listed 0
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((MET|VIOLATED)\)} $line -> name limit value slack]} {
+      continue
+    }
+    incr listed
+    set selected_last [expr {$slack < $::env(ECO_ELECTRICAL_MARGIN) * $limit}]
+    if {!$selected_last || [string match */pad $name]} {
       continue
     }
     set pin [get_pins -quiet $name]
@@ -179,11 +200,14 @@ proc upsize_overloaded_drivers {} {
       dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
     }
   }
+  if {$listed == $count && $selected_last} {
+    utl::error FLW 84 "The $count pins listed by the electrical report may not hold every pin within the margin."
+  }
   set dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
   foreach name [dict keys $drivers] {
     set cell [get_cells $name]
     set master [get_property $cell ref_name]
-    if {![regexp {^(.*)_(\d+)$} $master -> family strength]} {
+    if {![string match sg13g2_* $master] || ![regexp {^(.*)_(\d+)$} $master -> family strength]} {
       continue
     }
     set next ""
@@ -203,7 +227,7 @@ proc upsize_overloaded_drivers {} {
       }
     }
     if {$next eq ""} {
-      puts "ECO: $name ($master) misses its limit and has no larger size"
+      puts "ECO: $name ($master) lies within the margin of its limit and has no larger size"
       continue
     }
     replace_cell $cell [lindex $next 0]
@@ -277,9 +301,12 @@ proc electrical_misses {} {
 # The result must keep this much hold slack in the flow's own extraction, which has stayed
 # within a few picoseconds of sign-off's, and no setup, slew, capacitance or fanout miss.
 # Each full reroute moved hold by up to 0.09 ns, so the repair aims at ECO_HOLD_MARGIN and a
-# round is repeated below 0.05 ns, three rounds at most.
+# round is repeated below 0.05 ns. The reroute also routes the clock nets again: in clean run
+# r5 a scan path from bank 2 into the vote line went from 0.150 ns in the round's own repair
+# to -0.009 ns after it, by the capture clock's arrival, and needed a third round. Four
+# rounds at most.
 set hold_floor 0.05
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   eco_round $round
   set last_round $round
   set setup [sta::worst_slack -max]
