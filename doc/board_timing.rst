@@ -5,10 +5,10 @@ This sheet gives the slack at the pads of every interface in each mode and corne
 is generated from one sign-off run by ``make docs`` and is not edited by hand. The
 command was::
 
-   python3 doc/gen/board_timing.py --signoff build/signoff/phecda --commit e9fc057 --work build/docs/board_timing --threads 4 --out doc/board_timing.rst
+   python3 doc/gen/board_timing.py --signoff build/signoff/phecda --commit 5733d4f --work build/docs/board_timing --threads 4 --out doc/board_timing.rst
 
 - Sign-off run: ``build/signoff/phecda``
-- Flow of commit e9fc057
+- Flow of commit 5733d4f
 
 The figures are read by OpenSTA from the run's own database, parasitics and SDC
 (``layout/final.odb``, ``parasitics/CORNER.spef`` and ``timing/MODE/CORNER/effective.sdc``),
@@ -67,7 +67,7 @@ Functional mode
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.538
+     - +2.539
      - +2.627
      - +2.694
      - ``lane0_data[3]``
@@ -76,8 +76,8 @@ Functional mode
      - 
      - 
      - hold
-     - +1.686
-     - +2.150
+     - +1.687
+     - +2.151
      - +2.413
      - ``lane0_data[9]``
    * - Lane 0 data, falling edge
@@ -85,108 +85,108 @@ Functional mode
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.930
-     - +2.870
-     - +2.828
-     - ``lane0_data[2]``
+     - +2.952
+     - +2.884
+     - +2.835
+     - ``lane0_data[3]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.397
-     - +1.971
-     - +2.317
+     - +1.379
+     - +1.960
+     - +2.311
      - ``lane0_data[7]``
    * - Lane 1 data, rising edge
      - ``lane1_clk``, rising
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.513
-     - +2.613
-     - +2.685
+     - +2.519
+     - +2.617
+     - +2.687
      - ``lane1_data[6]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.732
-     - +2.171
-     - +2.423
+     - +1.733
+     - +2.172
+     - +2.424
      - ``lane1_data[3]``
    * - Lane 1 data, falling edge
      - ``lane1_clk``, falling
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.984
-     - +2.901
-     - +2.855
+     - +2.987
+     - +2.903
+     - +2.856
      - ``lane1_data[9]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.494
-     - +2.033
-     - +2.352
+     - +1.497
+     - +2.035
+     - +2.353
      - ``lane1_data[5]``
    * - Depth port, data and valid
      - ``depth_clk``, rising
      - within 1.5 ns of depth_clk, 8 pF
      - output delay min 1.5, max -1.5 ns
      - setup
-     - +0.163
-     - +0.616
-     - +0.860
+     - +0.169
+     - +0.620
+     - +0.863
      - ``depth_data[5]``
    * - 
      - 
      - 
      - 
      - hold
-     - +0.515
-     - +0.671
-     - +0.785
+     - +0.526
+     - +0.678
+     - +0.788
      - ``depth_data[3]``
    * - Ring input
      - ``ring_clk``, rising
      - 40 ns input delay of 100 ns
      - input delay min 0, max 40 ns
      - setup
-     - +53.039
-     - +55.638
-     - +57.055
+     - +53.072
+     - +55.656
+     - +57.066
      - ``ring_in``
    * - 
      - 
      - 
      - 
      - hold
-     - +3.744
-     - +2.263
-     - +1.457
+     - +3.727
+     - +2.252
+     - +1.451
      - ``ring_in``
    * - Ring output
      - ``ring_clk``, rising
      - 50 ns output delay of 100 ns
      - output delay min 0, max 50 ns
      - setup
-     - +41.963
-     - +44.943
-     - +46.434
+     - +41.988
+     - +44.957
+     - +46.442
      - ``ring_out``
    * - 
      - 
      - 
      - 
      - hold
-     - +6.609
-     - +3.868
-     - +2.545
+     - +6.587
+     - +3.855
+     - +2.538
      - ``ring_out``
    * - frame_start
      - ``clk_core``, rising
@@ -211,9 +211,9 @@ Functional mode
      - level, no clock relation
      - set_max_delay 8.695 ns to the pad
      - setup
-     - +3.653
-     - +5.605
-     - +6.534
+     - +3.650
+     - +5.603
+     - +6.533
      - ``frame_done``
    * - 
      - 
@@ -229,9 +229,9 @@ Functional mode
      - asynchronous assertion, at least 200 ns low
      - set_max_delay 8.0 ns to its synchronizers
      - recovery, max delay
-     - +6.128
-     - +6.863
-     - +7.288
+     - +6.157
+     - +6.880
+     - +7.300
      - ``rst_n``
    * - 
      - 
@@ -265,53 +265,53 @@ Scan shift
      - change 0 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 0, max 20 ns
      - setup
-     - +1.979
-     - +1.190
-     - +0.722
-     - ``lane0_data[2]``
+     - +2.010
+     - +1.209
+     - +0.732
+     - ``lane0_data[3]``
    * - 
      - 
      - 
      - 
      - hold
-     - +15.508
-     - +17.109
-     - +18.050
+     - +15.501
+     - +17.104
+     - +18.047
      - ``lane1_data[3]``
    * - Other tester inputs
      - ``clk_core``, rising
      - change 0 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 0, max 20 ns
      - setup
-     - +1.982
-     - +1.192
-     - +0.724
+     - +2.013
+     - +1.211
+     - +0.735
      - ``lane0_data[4]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.634
-     - +0.979
-     - +0.614
+     - +1.624
+     - +0.974
+     - +0.612
      - ``frame_start``
    * - Scan outputs
      - ``clk_core``, rising
      - strobed 20 ns after the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +8.755
-     - +12.963
-     - +15.128
+     - +8.937
+     - +13.067
+     - +15.188
      - ``depth_data[2]``
    * - 
      - 
      - 
      - 
      - hold
-     - +8.223
-     - +4.908
+     - +8.225
+     - +4.916
      - +3.281
      - ``depth_data[6]``
    * - Other tester outputs
@@ -319,19 +319,19 @@ Scan shift
      - strobed 20 ns after the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +10.082
-     - +13.751
-     - +15.605
+     - +10.097
+     - +13.760
+     - +15.610
      - ``ring_out``
    * - 
      - 
      - 
      - 
      - hold
-     - +7.928
-     - +4.726
-     - +3.162
-     - ``depth_valid``
+     - +7.939
+     - +4.734
+     - +3.174
+     - ``frame_done``
 
 Port paths checked against sign-off's table: 97 at slow, 97 at typ, 97 at fast.
 
@@ -355,35 +355,35 @@ Scan capture
      - change 10 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 10, max 20 ns
      - setup
-     - +1.979
-     - +1.190
-     - +0.722
-     - ``lane0_data[2]``
+     - +2.010
+     - +1.209
+     - +0.732
+     - ``lane0_data[3]``
    * - 
      - 
      - 
      - 
      - hold
-     - +5.922
-     - +7.393
-     - +8.190
+     - +5.910
+     - +7.386
+     - +8.186
      - ``lane1_data[3]``
    * - Tester outputs
      - ``clk_core``, rising
      - strobed within 20 ns of the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +9.999
-     - +13.707
-     - +15.585
+     - +10.010
+     - +13.715
+     - +15.591
      - ``depth_data[5]``
    * - 
      - 
      - 
      - 
      - hold
-     - +7.815
-     - +4.659
+     - +7.820
+     - +4.661
      - +3.123
      - ``depth_data[3]``
 

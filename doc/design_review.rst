@@ -274,7 +274,9 @@ evidence for the targets, and the plan is unchanged.
        to move one path's hold by 0.09 ns, from +0.075 to -0.012 ns.
      - medium
      - The ECO repairs hold to 0.15 ns and repeats its round while its own
-       extraction shows less than 0.05 ns. The shift stage gives the tester
-       inputs 0.25 to 0.6 ns of extra margin.
+       extraction shows less than 0.05 ns, four rounds at most, since one
+       reroute in clean run r5 moved a scan link by 0.16 ns. The shift stage
+       gives the tester inputs 0.25 to 0.6 ns of extra margin. The closing
+       run keeps +0.059 ns in ``func`` and +0.056 ns in shift and capture.
      - Record Closure by class (Hold, Margins), and the hold slack of the
        record Closing sign-off run.

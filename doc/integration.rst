@@ -11,9 +11,9 @@ specification, which these notes cite by section.
 
 Unless noted, figures come from the second full sign-off run on the flow of
 commit 314e42a (run folder ``build/signoff-final``) and from the own checks of
-that run (``build/checks-final``). The closing run at commit e9fc057 (record
-Closing sign-off run) moved the headline figures a little: 70.90 mW of power
-(11.99 mW in the pad cells), static drop 7.03 mV (0.59%) on ``VDD`` and 6.1 mV
+that run (``build/checks-final``). The closing run at commit 5733d4f (record
+Closing sign-off run) moved the headline figures a little: 70.89 mW of power
+(11.99 mW in the pad cells), static drop 7.06 mV (0.59%) on ``VDD`` and 6.1 mV
 (0.51%) on ``VSS``, and the worst shape at 45.2% of its DC limit (a ``VDD``
 Metal1 rail, with the ``VDD`` core ring at 3.1%). Its scan chains are those of
 the second run. Its sign-off verdict is ``SIGNOFF OPEN``, with one open item,
@@ -433,7 +433,8 @@ constraints, so no run times their changes.
 Known limitations
 -----------------
 
-The closing run (record Closing sign-off run, commit e9fc057) met timing in
+The closing run (record Closing sign-off run, commit 5733d4f, from an empty
+build folder) met timing in
 every mode at every corner, and passed the routing rules, DRC, LVS, IR drop,
 power, antennas, electrical limits and the function and logic groups. Its
 verdict is ``SIGNOFF OPEN`` and not ``SIGNOFF PASS``:
@@ -441,11 +442,10 @@ verdict is ``SIGNOFF OPEN`` and not ``SIGNOFF PASS``:
 - Sign-off's routing limit counts the 45 bond pads, which are TopMetal2 pins.
   No router wire lies above Metal5 (own check ``route_layers``). The item
   stands open as a ``tool:`` row, and a release run fails on it.
-- The closing run reused the stages through detailed routing of an earlier
-  clean run with the same inputs. A run from an empty build folder at the
-  closing commit has not been made.
-- The kit's antenna deck made stricter finds a cumulative ratio of 201.9
-  against 200 on two gate shapes of one net. Sign-off's antenna check passes.
+- Setup at the slow corner is met by 0.057 ns and hold in shift and capture
+  at the fast corner by 0.056 ns.
+- The kit's antenna deck made stricter finds a cumulative ratio of 200.004
+  against 200 on two gate shapes of one cell. Sign-off's antenna check passes.
 - ``IOVDD`` current, the fast-corner IR drop and the supply sequence have not
   been analysed.
 

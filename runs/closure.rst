@@ -8,7 +8,7 @@ We took the classes one at a time, found each cause in the reports and the layou
 it in the flow. The RTL did not change, apart from an assertion that synthesis leaves out
 (the netlist is byte-identical).
 
-Three runs are recorded here:
+These runs are recorded here:
 
 - intermediate run A in ``build/flow3`` on the flow of commit 9ceece2, judged with
   ``signoff run --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,crossings,antenna``
@@ -20,8 +20,11 @@ Three runs are recorded here:
   sign-off step once run B showed its result, and resumed at commit 20ac71a, which changed
   only the ECO stage, so that the stages up to detailed routing were kept (record Sign-off run
   of commit 20ac71a);
-- clean run r3 at commit ff2f12c and the closing run at commit e9fc057, below (Minimum area
-  and Closing run).
+- clean run r3 at commit ff2f12c and run D at commit e9fc057, below (Minimum area and
+  Run D);
+- clean run r5 at commit 4564d1d and the closing run at commit 5733d4f, each a ``make
+  signoff`` in a clean clone with ``build/`` linked to an empty folder (Clean run r5 and
+  Closing run).
 
 Clock structure
 ---------------
@@ -230,18 +233,85 @@ Two fixes followed (commit e9fc057):
   written database again in a session of its own, since the checker keeps the design it read
   first. On r3's ECO database the stage found the one mark, patched ``u_core.u_vote.line[65]``
   with a 0.21 x 0.71 um Metal2 rectangle at (1005.79, 2356.895) um, and the second session
-  found 0 marks. Sign-off reads ``9_fix.odb``. Given the closing run's unpatched
+  found 0 marks. Sign-off reads ``9_fix.odb``. Given run D's unpatched
   ``9_eco.odb`` in place of ``9_fix.odb``, ``flow/route_check.tcl`` reported the mark and its
   warning (FLW-94).
 
-Closing run
------------
+Run D
+-----
 
-The closing run (record Closing sign-off run) ran the ECO, the routing fix, the GDS, sign-off
+Run D (record Sign-off run of commit e9fc057) ran the ECO, the routing fix, the GDS, sign-off
 and the own checks at commit e9fc057 on r3's detailed route. Its ECO swapped ``_28276_`` to
 ``sg13g2_a21o_2`` in its first round and stopped after two; the routing fix patched the one
 mark. Sign-off read ``SIGNOFF OPEN``: 28 checks passed, and routing was open on its ``tool:``
 row alone. DRC found 0 markers and every own check passed.
+
+Clean run r5
+------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` in a clean clone at commit
+4564d1d (the flow of e9fc057) with ``build/`` linked to an empty folder
+(``/var/cache/phecda-clean-r5``). Its stages through detailed placement were byte-identical to r3's;
+from the clock tree on the databases differ, as between every two runs from empty folders
+here. The ECO took its three rounds (its own extraction)::
+
+   ECO round 1: setup 0.064 ns, hold 0.095 ns, electrical misses 1
+   ECO round 2: setup 0.152 ns, hold -0.009 ns, electrical misses 0
+   ECO round 3: setup 0.189 ns, hold 0.132 ns, electrical misses 1
+
+Sign-off read ``SIGNOFF FAIL``, 27 checks passed, failed electrical, routing open on its
+``tool:`` row::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place18605/X 305.2 fF (at most 300)
+
+(the same in ``shift`` and ``capture``). DRC found 0 markers (3,813 s), LVS was clean, and
+every timing item passed: setup +0.189 ns func at slow (+0.112 ns at the depth port), hold
++0.380 / +0.246 / +0.132 ns func at slow / typ / fast, shift hold +0.058 ns at fast.
+
+Cause. ``place18605`` is a ``sg13g2_buf_1`` (300 fF limit) that drives ``port_word[5]`` of
+the crossbar. On round 2's extraction it drove 286 fF. ``repair_design`` with a 20%
+capacitance margin left it, and the driver swap of e9fc057 took only drivers already over
+their limit. Round 3's reroute gave the net 305 fF, 6.6% more, and the ECO had no round left.
+Round 2's hold miss had a cause of the same kind: the reroute also routes the clock nets
+again, and a scan link from bank 2's ``rsp_data[28]`` into ``u_vote.line[1527]``, repaired to
+0.150 ns in the round, read -0.009 ns after it by the capture clock's arrival.
+
+Fix (commit 5733d4f):
+
+- After ``repair_design``, the ECO swaps each standard-cell driver whose capacitance or slew on
+  the extracted parasitics lies within ``ECO_ELECTRICAL_MARGIN`` (12%) of its limit for the
+  next drive strength of its own function. On r5's last round it chose ``place18605``,
+  ``place18617`` and ``fanout21006`` (each a ``sg13g2_buf_1`` at 264 fF or more) and named
+  ``_27165_``, a ``sg13g2_a22oi_1`` with no larger size. It reads the electrical report's
+  2,000 worst pins a check (11 s a call, against 189 s for the whole list) and stops with
+  FLW-84 when the last listed pin still lies inside the margin; with a list of 5 it stopped so.
+- A fourth ECO round where the third leaves hold under its floor of 0.05 ns or any miss.
+
+Closing run
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` in a clean clone at commit
+5733d4f with ``build/`` linked to an empty folder (``/var/cache/phecda-clean-r6``; record
+Closing sign-off run). Its ECO swapped nine drivers within the margin in its first round
+(``place18605`` among them, and ``_28276_`` again) and stopped after that round::
+
+   ECO round 1: setup 0.057 ns, hold 0.059 ns, electrical misses 0
+
+The routing fix patched the one mark of the round. Sign-off read ``SIGNOFF OPEN``: 28 checks
+passed, and routing was open on its ``tool:`` row alone. Electrical passed 28 of 28 items, DRC
+found 0 markers, LVS was clean, and the own checks passed 16 of 16.
+
+The margins left at sign-off are thin in two places:
+
+- setup +0.057 ns func at slow (``active_tolerance[1]`` to ``u_vote.upper[22]``); the ECO
+  repairs setup to 0.25 ns and stops once a round's own extraction shows no negative slack,
+  no electrical miss and hold of 0.05 ns or more. Its own extraction read 0.057 ns too;
+- hold +0.056 ns in ``shift`` and ``capture`` at fast, on ``u_lane_rx0.read_gray[1]`` into
+  its synchronizer. The ECO times ``func`` only; shift hold is repaired once, before routing
+  (``flow/shift_hold.tcl``, 0.05 ns on placement estimates), and this path read 0.055 to
+  0.059 ns at sign-off in each of runs C, r3, D, r5 and this one. Hold in ``func`` is
+  +0.059 ns at fast: the ECO repairs it to 0.15 ns and repeats a round below 0.05 ns, since
+  one reroute moved it by 0.16 ns (r5).
 
 Capture mode
 ------------
@@ -283,7 +353,9 @@ Before and after
      - Run B (f334941)
      - Run C (20ac71a)
      - r3 (ff2f12c)
-     - Closing run (e9fc057)
+     - Run D (e9fc057)
+     - r5 (4564d1d)
+     - Closing run (5733d4f)
    * - Clock structure
      - shift port skew 1.914 ns; 13 tree pins over 150 ps, worst 1,093 ps
      - shift port skew met; lane port skew 0.606 ns against 0.6; 9 pins over, worst 231 ps
@@ -291,6 +363,8 @@ Before and after
      - 24 of 24 clock items pass; clock pin slew 65 ps at typical
      - 24 of 24 clock items pass
      - 24 of 24 clock items pass; clock pin slew 66.6 ps at typical
+     - 24 of 24 clock items pass; clock pin slew 66.3 ps at typical
+     - 24 of 24 clock items pass; clock pin slew 67.2 ps at typical
    * - Hold
      - -0.0008 ns func slow; -0.108 ns shift fast
      - +0.078 ns func; +0.026 ns shift and capture, fast
@@ -298,6 +372,8 @@ Before and after
      - +0.094 ns func, +0.055 ns shift and capture, fast
      - +0.106 ns func, +0.057 ns shift and capture, fast
      - +0.121 ns func, +0.059 ns shift and capture, fast
+     - +0.132 ns func, +0.058 ns shift and capture, fast
+     - +0.059 ns func, +0.056 ns shift and capture, fast
    * - Setup, func, slow
      - +0.234 ns
      - +0.337 ns
@@ -305,6 +381,8 @@ Before and after
      - +0.048 ns (depth port)
      - +0.150 ns
      - +0.137 ns (+0.163 ns at the depth port)
+     - +0.189 ns (+0.112 ns at the depth port)
+     - +0.057 ns (+0.169 ns at the depth port)
    * - Electrical
      - pass
      - pass
@@ -312,8 +390,12 @@ Before and after
      - pass
      - 1 pin, 305.6 fF against 300 (``_28276_/X``), slow, every mode
      - pass
+     - 1 pin, 305.2 fF against 300 (``place18605/X``), slow, every mode
+     - pass
    * - Antenna
      - 1 net, ratio 314
+     - pass
+     - pass
      - pass
      - pass
      - pass
@@ -326,11 +408,15 @@ Before and after
      - 19,215 LEF rule markers (17,509 Min_Area on Metal2)
      - 0
      - 0
+     - 0
+     - 0
    * - DRC
      - 0
      - not run
      - not run
      - 47,642 markers, almost all minimum area on Metal2 to Metal4 (record Sign-off run of commit 20ac71a)
+     - 0
+     - 0
      - 0
      - 0
    * - Capture
@@ -340,6 +426,8 @@ Before and after
      - setup +0.730 ns, hold +0.055 ns
      - setup +0.722 ns, hold +0.057 ns
      - setup +0.722 ns, hold +0.059 ns
+     - setup +0.728 ns, hold +0.058 ns
+     - setup +0.732 ns, hold +0.056 ns
 
 Not run
 -------

@@ -280,7 +280,7 @@ of SRAM.
      - 0
      - 1,202,466
      - Closure by class (Minimum area)
-   * - closing run: driver upsizing in the ECO, routing fix stage
+   * - run D: driver upsizing in the ECO, routing fix stage
      - e9fc057, 2
      - sealed and filled GDS, every group, own checks
      - +0.137 func, slow
@@ -289,6 +289,26 @@ of SRAM.
      - 0
      - 0
      - 1,202,140
+     - Sign-off run of commit e9fc057
+   * - r5: flow of e9fc057 (clean clone, empty build)
+     - 4564d1d, 2
+     - sealed and filled GDS, every group, own checks
+     - +0.112 depth port, slow
+     - 0
+     - +0.380 slow, +0.132 fast, +0.058 shift and capture
+     - 0
+     - 0
+     - 1,202,882
+     - Closure by class (Clean run r5)
+   * - closing run: ECO sizes drivers within 12% of their limits (clean clone, empty build)
+     - 5733d4f, 2
+     - sealed and filled GDS, every group, own checks
+     - +0.057 func, slow
+     - 0
+     - +0.327 slow, +0.059 fast, +0.056 shift and capture
+     - 0
+     - 0
+     - 1,201,514
      - Closing sign-off run
 
 From the clock tree on, clocks are propagated, slack is read with one corner loaded at a time,

@@ -11,20 +11,19 @@ SRAM macros and a 65-pad ring.
 ![Routed chip](runs/route.png)
 
 The closing run (record Closing sign-off run, `make signoff` in a clean clone at commit
-e9fc057) ended `SIGNOFF OPEN`: 28 checks passed, and the one open item is the routing limit's
-`tool:` row, for which the own check `route_layers` stands in. Timing is met in the functional,
-shift and capture modes at every corner; the routing rules, DRC, LVS, antenna, electrical,
-power, IR drop, function and logic groups pass; all 16 own checks pass. Only `SIGNOFF PASS` is
-signed off, so the chip is not signed off in that sense, and `signoff run --release` fails on
-that row. The closing run took its stages through detailed routing from a clean run of commit
-ff2f12c (same inputs to those stages) rather than from an empty build folder; a run of `make
-signoff` from an empty build folder at this commit has not been made. The RTL is frozen
+5733d4f, with `build/` linked to an empty folder) ended `SIGNOFF OPEN`: 28 checks passed, and
+the one open item is the routing limit's `tool:` row, for which the own check `route_layers`
+stands in. Timing is met in the functional, shift and capture modes at every corner; the
+routing rules, DRC, LVS, antenna, electrical, power, IR drop, function and logic groups pass;
+all 16 own checks pass. Only `SIGNOFF PASS` is signed off, so the chip is not signed off in
+that sense, and `signoff run --release` fails on that row. The RTL is frozen
 (Phecda-DSP implementation plan, RTL freeze).
 
 ## Targets
 
 Every figure below comes from the closing run (record Closing sign-off run): `make signoff
-THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record` in a clean clone at commit e9fc057. Figures
+THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record` in a clean clone at commit 5733d4f, from an
+empty build folder. Figures
 marked "own check" come from the project's checks in `checks/` on the same database and
 parasitics.
 
@@ -32,19 +31,19 @@ parasitics.
 |---|---|---|---|
 | Sustained rate | 0.869 events per core cycle, no loss | 0.8695, 0 lost | closing run |
 | Update pass | at most 2,300 cycles after frame end | 2,138 cycles (E = 2) | closing run, and own check update_pass |
-| Setup, 115 MHz, 5% OCV, func | no negative slack | +0.137 / +0.616 / +0.860 ns at slow / typ / fast (depth port +0.163 ns at slow) | closing run |
-| Hold, func | no negative slack | +0.388 / +0.241 / +0.121 ns | closing run |
-| Shift and capture, 25 MHz | no negative slack | setup +0.722 ns, hold +0.059 ns at worst (fast) | closing run |
+| Setup, 115 MHz, 5% OCV, func | no negative slack | +0.057 / +0.620 / +0.863 ns at slow / typ / fast (depth port +0.169 ns at slow) | closing run |
+| Hold, func | no negative slack | +0.327 / +0.181 / +0.059 ns | closing run |
+| Shift and capture, 25 MHz | no negative slack | setup +0.732 ns, hold +0.056 ns at worst (fast) | closing run |
 | Depth port window | 1.5 ns of `depth_clk` at the pads | met at every corner | closing run |
 | Lane inputs | 3.0 ns setup and hold at the pad, both edges | met at every corner; every port register within its skew window | closing run |
-| Clock pin slew | 150 ps at the typical corner | 66.6 ps at the register and SRAM pins; 127.2 ps at worst over every pin of the trees (own check clock_tree) | closing run |
+| Clock pin slew | 150 ps at the typical corner | 67.2 ps at the register and SRAM pins; 127.2 ps at worst over every pin of the trees (own check clock_tree) | closing run |
 | Routing | no overflow, no DRC, Metal1 to Metal5 | 0 overflow, 0 LEF rule markers, 0 DRC markers; no router wire above Metal5 (own check route_layers); sign-off's top-layer item open as a `tool:` row | closing run |
 | LVS | clean | clean | closing run |
 | Bank round trip | at most 6 cycles, equal for every port and bank; positive slack | 6 cycles for all 4 ports x 8 banks (own check round_trip); every bank stage has positive setup and hold slack at every corner (own check bank_slack) | closing run |
 | Static IR drop | 3% per rail | 0.59% (7.0 mV) on VDD, 0.51% (6.1 mV) on VSS | closing run |
 | Current density | within the technology LEF's DC limits | 45.2% of the limit at worst (VDD, Metal1 rail) | closing run (own check current_density) |
 | Power, sustained workload | none given | 70.9 mW at the typical corner | closing run |
-| Size | about 31,000 cells (ceiling 62,000) | 33,303 cells synthesized, 53,062 placed and routed with tie, clock, repair and hold cells | closing run |
+| Size | about 31,000 cells (ceiling 62,000) | 33,303 cells synthesized, 53,019 placed and routed with tie, clock, repair and hold cells | closing run |
 | Utilization | 53% | 58.9% routed | closing run |
 | Core | at least 1.73 mm wide | 1,965.60 x 2,336.04 um, die 2,676 x 3,048 um (8,156,448 um2, the goal's bound), fixed at RTL freeze | closing run |
 | Coverage | 90% of lines and branches | 99.5% lines, 97.7% branches | closing run, and in CI |
@@ -59,8 +58,8 @@ lock,design,bench,mutants,coverage`; the bank round-trip bench; the flow through
 placement with its checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, and the floorplan check against the plan); `signoff run --early`
 on the placed database; and the four-state reset check. It ends with a line `ci: N passed, N
-failed`. On the release commit (a3633ed), from a clean clone with an empty HOME and 8
-threads, it passed all six steps in 21 minutes.
+failed`. CI from a clean clone with an empty HOME and 8 threads: see the release section for
+the commit and figures of the last such run.
 
 ## Sign-off
 
@@ -129,12 +128,16 @@ The board and integration documents in `doc/` are the pad list (generated from t
 database), the board timing sheet and the round-trip and update-pass sheet (generated from the
 sign-off run and its own checks by `make docs`), and the integration notes.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 hands off the closing run's chip (record Closing sign-off run). Its commit is the
-one whose message starts with "Release 1.0" (`git log --grep '^Release 1.0'`). The flow, RTL,
-constraints and sign-off configuration of the release are those of commit e9fc057, which that
-run judged; the release commit changes only documents and records.
+Release 1.0.1 hands off the closing run's chip (record Closing sign-off run). Its commit is
+the one whose message starts with "Release 1.0.1" (`git log --grep '^Release 1.0.1'`). The
+flow, RTL, constraints and sign-off configuration of the release are those of commit 5733d4f,
+which that run built from an empty build folder and judged; the release commit changes only
+documents and records. Release 1.0 (commit a3633ed) had handed off run D, whose stages
+through detailed routing came from an earlier clean run (record Sign-off run of commit
+e9fc057); a run from an empty folder with that flow, clean run r5, then failed electrical on
+one pin, which the ECO of 5733d4f fixes (record Closure by class, Clean run r5).
 
 - Sign-off: `SIGNOFF OPEN`, 28 checks passed, routing open on its `tool:` row alone, own checks
   16 of 16 passed.
@@ -143,8 +146,6 @@ run judged; the release commit changes only documents and records.
   fails. It is the only row in `signoff/pending`: `phecda:routing:top_layer`, 45 nets above
   Metal5, each the 70 x 70 um TopMetal2 pin of a signal port on its bond pad (`clk_core` at
   1338.000 2943.000 um and 44 more); the own check `route_layers` stands in.
-- Not made: a run of `make signoff` from an empty build folder at the release commit. The
-  closing run reused the stages through detailed routing of a clean run at commit ff2f12c.
 
 Hand-off items, all rebuilt from committed files:
 
@@ -190,7 +191,7 @@ Closed:
 - RTL freeze at commit a31071a, with the die and core outline fixed from 53% utilization.
 - The flow from RTL to a sealed, filled GDS (`make signoff`), with scan chains, clock trees,
   routing, a routed ECO, a routing fix stage and the seal ring and fill, and sign-off in full
-  on its result.
+  on its result, run once from an empty build folder at commit 5733d4f (the closing run).
 - Timing in every mode at every corner, capture included, clock structure (gates at their
   registers, repeaters on long clock wires), electrical limits, routing rules and DRC (the
   minimum-area markers came from writing the ECO's database after extraction; record Closure
@@ -205,16 +206,19 @@ Open:
   any chip with a pad ring. It stands in `signoff/pending` as a `tool:` row, seen again with
   signoff 1.6d, and the own check `route_layers` stands in. So the verdict is `SIGNOFF OPEN`
   and not `SIGNOFF PASS`, and `signoff run --release` fails on that row.
-- A run of `make signoff` from an empty build folder at the closing or release commit. The
-  closing run reused the stages through detailed routing of clean run r3 (commit ff2f12c, the
-  same inputs to those stages), and two runs from empty folders have not given byte-identical
-  databases here, so such a run may land on slightly different figures.
 
 Known weaknesses:
 
 - The kit's antenna deck made stricter (`make antenna-strict`, run once on the closing run's
-  GDS) finds 8 markers on two gate shapes of one net, at a cumulative ratio of 201.9 against
-  200, with no diode. Sign-off's antenna check passes.
+  GDS) finds 8 markers on two gate shapes of one cell (`_27149_`, a `sg13g2_a22oi_1`), at a
+  cumulative ratio of 200.004 against 200, with no diode. Sign-off's antenna check passes.
+- Two runs from empty build folders have not given byte-identical databases here from the
+  clock tree on (r5 and the closing run differ there), so a repeat of `make signoff` may land
+  on slightly different figures.
+- Setup at the slow corner is met by +0.057 ns and shift hold at the fast corner by +0.056 ns
+  in the closing run: the ECO stops at its first round with no miss and hold of 0.05 ns or
+  more, and the shift path (lane 0 read pointer into its synchronizer) has read 0.055 to
+  0.059 ns in each of the last five runs.
 - The router's checker marks one same-net Metal2 spacing at (1005.9, 2357.2) um in every
   routing of this placement, where a Via1 and a Via2 stand 0.42 um apart at an off-track pin.
   Sign-off's routing check does not mark it; the routing fix stage fills it with a 0.21 x
@@ -226,13 +230,16 @@ Known weaknesses:
 - 7,572 tie cells, one for each flop without a reset.
 - Before the tree the depth_clk latency estimate uses the max arrival for both min and max,
   because OpenSTA 26Q2 crashes on the min search (signal 11 in Genclks::copyGenClkSrcPaths).
-- Every ECO round routes every signal net again, because the router does not keep the wires
-  already in the database, and one reroute moved a path's hold by up to 0.09 ns. The ECO
-  repairs to 0.15 ns of hold for that reason, at the cost of about 1,000 delay cells.
+- Every ECO round routes every signal net again, the clock nets too, because the router does
+  not keep the wires already in the database, and one reroute moved a path's hold by 0.16 ns
+  (r5). The ECO repairs to 0.15 ns of hold for that reason, at the cost of about 1,000 delay
+  cells, and repeats a round below 0.05 ns, four rounds at most.
 - Shift and capture hold are repaired only in the shift stage, before routing; the ECO times
   the functional mode.
 - Wires of the `clk_core` tree that cross an SRAM are buffered along a detour round it, and the
   detour is an estimate of the router's path.
-- `repair_design` in the ECO times the nets that it creates on wire load models (EST-0027).
-  The ECO's driver upsizing catches what it leaves over a limit on the extracted parasitics,
-  one round late.
+- `repair_design` in the ECO times the nets that it creates on wire load models (EST-0027),
+  and left a net at 286 fF against 300 on the extracted parasitics despite its 20% margin.
+  The ECO's driver upsizing takes each driver within 12% of its limit up a size; a reroute
+  moved a net's capacitance by 6.6% (r5), so a larger move could still leave a miss that only
+  a further round would see.
