@@ -147,10 +147,9 @@ one pin, which the ECO of 5733d4f fixes (record Closure by class, Clean run r5).
   Metal5, each the 70 x 70 um TopMetal2 pin of a signal port on its bond pad (`clk_core` at
   1338.000 2943.000 um and 44 more); the own check `route_layers` stands in.
 - `make views B=build/flow SIGNOFF_OUT=build/signoff/phecda` in the closing run's clone: 11
-  read-backs, 0 failed, at commit 5733d4f.
-- CI (`.ci/run`) from a clean clone of commit 2111968, whose files the release commit changes
-  only in this section, with an empty HOME and 8 threads: 6 steps passed, 0 failed, in
-  15 minutes.
+  read-backs, 0 failed, at commit 5733d4f and again at the release commit 724788b.
+- CI (`.ci/run`) from a clean clone with an empty HOME and 8 threads: 6 steps passed, 0
+  failed, in 15 minutes, on commit 2111968 and again on the release commit 724788b.
 
 Hand-off items, all rebuilt from committed files:
 
