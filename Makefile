@@ -30,7 +30,7 @@ FLOORPLAN_VARS = $(KIT_VARS) TECH_LEF CELL_LEF PAD_LEF BONDPAD_LEF SRAM_NAME SRA
 PDN_VARS       = $(KIT_VARS) SRAM_NAME MACRO_HALO CORE_RING_WIDTH CORE_RING_SPACING CORE_RING_OFFSET \
                  STRAP_WIDTH STRAP_PITCH MACRO_STRIPE_WIDTH MACRO_STRIPE_PITCH
 TIMING_VARS    = $(KIT_VARS) SDC_FILE RC_SCRIPT DONT_USE_CELLS SIGNAL_LAYERS
-PLACE_VARS     = $(TIMING_VARS) PLACE_DENSITY CELL_PADDING
+PLACE_VARS     = $(TIMING_VARS) PLACE_DENSITY CELL_PADDING TIE_HI TIE_LO
 REPAIR_VARS    = $(TIMING_VARS) SETUP_MARGIN MAX_BUFFER_PERCENT
 DETAIL_VARS    = $(TIMING_VARS)
 
@@ -50,7 +50,7 @@ $(B)/2_floorplan.key: $(B)/1_synth.v FORCE
 $(B)/3_pdn.key: $(B)/2_floorplan.odb FORCE
 	$(call write_key,flow/common.tcl flow/pdn.tcl $<,$(PDN_VARS))
 $(B)/4_place.key: $(B)/3_pdn.odb FORCE
-	$(call write_key,flow/common.tcl flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/report_placed.tcl flow/measure_utilization.tcl $(SDC_FILE) $<,$(PLACE_VARS))
+	$(call write_key,flow/common.tcl flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/tie_share.tcl flow/report_placed.tcl flow/measure_utilization.tcl $(SDC_FILE) $<,$(PLACE_VARS))
 $(B)/5_repair.key: $(B)/4_place.odb FORCE
 	$(call write_key,flow/common.tcl flow/repair.tcl flow/report_placed.tcl flow/measure_utilization.tcl $(SDC_FILE) $<,$(REPAIR_VARS))
 $(B)/6_detail.key: $(B)/5_repair.odb FORCE

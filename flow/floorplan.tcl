@@ -127,7 +127,8 @@ source [file join [file dirname [info script]] pads.tcl]
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
 # TIE CELLS
-# Synthesis leaves one tie cell for all constants. Each load gets its own before placement.
+# Synthesis leaves one tie cell for all constants. Each load gets its own here, so that global
+# placement puts it beside its load, and the place stage then shares them by location.
 repair_tie_fanout -separation 5 [get_lib_pins */[lindex $::env(TIE_LO) 0]/[lindex $::env(TIE_LO) 1]]
 repair_tie_fanout -separation 5 [get_lib_pins */[lindex $::env(TIE_HI) 0]/[lindex $::env(TIE_HI) 1]]
 global_connect

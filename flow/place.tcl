@@ -13,6 +13,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PADDING) -pad_right $::env(CELL_PADDING)
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] tie_share.tcl]
 global_connect
 
 set stage 4_place
