@@ -382,12 +382,20 @@ puts "Clock repeaters made buf_8: $repeaters"
 # typical corner after extraction, against 150 ps allowed. Every clock net is walked from
 # the pad, and the loads of a net that lie more than 200 um from its driver get a buf_16
 # repeater 180 um along the way, until none is left.
+# Nets are returned in the order of the walk from the pad. Sorted as SWIG handles, they came
+# in the order of their memory addresses, which changes from run to run, and the buffer moves
+# and repeater numbers below followed it.
 proc clock_nets_below {roots} {
   set pending $roots
   set nets {}
+  set seen {}
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
     lappend nets $net
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -408,7 +416,7 @@ proc clock_nets_below {roots} {
       }
     }
   }
-  return [lsort -unique $nets]
+  return $nets
 }
 
 # The tree builder places its buffers over the SRAMs, and legalization moved some of them
