@@ -1,11 +1,14 @@
 Runs
 ====
 
-Each row is one run of the flow on the whole chip, at the slow corner with ideal clocks. WNS
-and TNS cover every path group, the depth port included (see First placement of the whole chip, Worst paths). Hold,
-overflow and DRC count need a clock tree and routing, which no run has reached yet. Area is the
-standard-cell area of the placed scan netlist, tie cells included, without the 1,501,024 um2
-of SRAM.
+Each row is one run of the flow on the whole chip. Runs that stop at placement are timed at
+the slow corner with ideal clocks, and their WNS and TNS cover every path group, the depth port
+included (see First placement of the whole chip, Worst paths). Runs that reach the clock tree,
+routing and sign-off give slack with propagated clocks and one corner loaded at a time, hold at
+the slow and fast corners, and the overflow and DRC count of their routed database. Area is the
+standard-cell area without the 1,501,024 um2 of SRAM: for placed runs that of the placed scan
+netlist with its tie cells, and from the clock tree on it includes the clock, hold and antenna
+cells and leaves out the fillers.
 
 .. list-table::
    :header-rows: 1
@@ -310,9 +313,5 @@ of SRAM.
      - 0
      - 1,201,514
      - Closing sign-off run
-
-From the clock tree on, clocks are propagated, slack is read with one corner loaded at a time,
-and hold is given at the slow and fast corners. Area then includes the clock, hold and
-antenna cells, and leaves out the fillers.
 
 The floorplan, its derivation and the pad and SRAM arrangement are in Floorplan as built.
