@@ -140,7 +140,7 @@ $(B)/8_grt.odb: $(B)/8_grt.key
 	$(call corner_reports,8_grt,spef)
 
 $(B)/9_route.key: $(B)/8_grt.odb FORCE
-	$(call write_key,flow/common.tcl flow/detail_route.tcl $<,$(KIT_VARS) SIGNAL_LAYERS)
+	$(call write_key,flow/common.tcl flow/antenna_margin.tcl flow/detail_route.tcl $<,$(KIT_VARS) SIGNAL_LAYERS CELL_LEF)
 
 $(B)/9_route.odb: $(B)/9_route.key
 	$(TIMED) $(OPENROAD) -log $(B)/9_route.log flow/detail_route.tcl

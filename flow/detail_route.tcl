@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] antenna_margin.tcl]
 read_db [file join $build 8_grt.odb]
 
 # FILLER CELLS
@@ -19,6 +20,8 @@ detailed_route {*}$route_options
 # The detailed wires broke the ratio on 17 nets that global routing had passed. The fillers
 # are taken out first, because with full rows none of the diodes could be placed (DPL-0036).
 # The changed nets are then routed again.
+# The margin covers the cells' own Metal1 pins, which the kit's deck adds to the ratio.
+set_antenna_margin on
 remove_fillers
 set diodes_added [repair_antennas sg13g2_antennanp]
 filler_placement $fillers
@@ -28,5 +31,6 @@ if {$diodes_added} {
   detailed_route {*}$route_options
 }
 check_antennas -report_file $report.antenna.txt
+set_antenna_margin off
 
 write_db [file join $build 9_route.odb]
