@@ -1,9 +1,11 @@
-# The kit's antenna deck adds each gate's own Metal1 pin to the cumulative metal ratio, and
-# OpenROAD's checker counts routed metal only. While the margin is on, every metal layer's
-# cumulative limit is lowered by the largest ratio of Metal1 pin area to gate area among the
-# block's standard cells, so that check_antennas and repair_antennas mark what the deck marks.
-# The kit's limits must be put back before the database is written.
+# The kit's antenna deck adds a gate's own Metal1 pin to the cumulative metal ratio, and
+# OpenROAD's checker counts routed metal only. While the margin is on, the cumulative limits are
+# lowered by the largest such pin ratio among the block's cells. They must be put back before
+# the database is written.
 proc set_antenna_margin {state} {
+  if {$state ni {on off}} {
+    utl::error FLW 97 "set_antenna_margin takes on or off, not $state."
+  }
   set tech [ord::get_db_tech]
   set block [ord::get_db_block]
   if {![info exists ::antenna_kit_limits]} {
@@ -18,29 +20,28 @@ proc set_antenna_margin {state} {
     }
   }
 
-  # Gate areas by pin
-  set gate_areas {}
-  set channel [open $::env(CELL_LEF)]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^MACRO (\S+)} $line -> master_name]} {
-      continue
-    }
-    if {[regexp {^\s+PIN (\S+)} $line -> pin_name]} {
-      continue
-    }
-    if {[regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area]} {
-      set key $master_name/$pin_name
-      if {![dict exists $gate_areas $key] || [dict get $gate_areas $key] < $area} {
-        dict set gate_areas $key $area
-      }
-    }
-  }
-  close $channel
-
-  # Largest own pin ratio
+  # LARGEST OWN PIN RATIO
   set margin 0.0
   set worst ""
   if {$state eq "on"} {
+    set gate_areas {}
+    set channel [open $::env(CELL_LEF)]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^MACRO (\S+)} $line -> master_name]} {
+        continue
+      }
+      if {[regexp {^\s+PIN (\S+)} $line -> pin_name]} {
+        continue
+      }
+      if {[regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area]} {
+        set key $master_name/$pin_name
+        if {![dict exists $gate_areas $key] || [dict get $gate_areas $key] < $area} {
+          dict set gate_areas $key $area
+        }
+      }
+    }
+    close $channel
+
     set metal1 [$tech findLayer Metal1]
     set dbu [$block getDbUnitsPerMicron]
     set masters {}
@@ -78,11 +79,9 @@ proc set_antenna_margin {state} {
       utl::error FLW 96 "No gate of the block has an antenna gate area in $::env(CELL_LEF)."
     }
     set margin [expr {ceil($margin * 10.0) / 10.0}]
-  } elseif {$state ne "off"} {
-    utl::error FLW 97 "set_antenna_margin takes on or off, not $state."
   }
 
-  # Cumulative limits
+  # CUMULATIVE LIMITS
   dict for {layer_name limit} $::antenna_kit_limits {
     set rule [[$tech findLayer $layer_name] getDefaultAntennaRule]
     $rule setCAR [expr {$limit - $margin}]
