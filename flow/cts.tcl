@@ -116,6 +116,9 @@ puts "Clock gates placed at their registers: $gates_moved"
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds clock nets too, so clusters hold at most 8 sinks.
+# The tree builder drives each cluster with its strongest buffer unless told otherwise. A
+# buf_16 on eight flops within 100 um cost 111,268 um2 of leaf buffers in the closing run,
+# and a buf_4 there kept the worst clock slew at the typical corner at 123 ps (137 before).
 set instances_before_tree {}
 foreach inst [$block getInsts] {
   dict set instances_before_tree [$inst getName] 1
@@ -127,6 +130,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 100 \
+  -sink_clustering_buffer sg13g2_buf_4 \
   -distance_between_buffers 100 \
   -apply_ndr none \
   -repair_clock_nets
@@ -382,12 +386,20 @@ puts "Clock repeaters made buf_8: $repeaters"
 # typical corner after extraction, against 150 ps allowed. Every clock net is walked from
 # the pad, and the loads of a net that lie more than 200 um from its driver get a buf_16
 # repeater 180 um along the way, until none is left.
+# Nets are returned in the order of the walk from the pad. Sorted as SWIG handles, they came
+# in the order of their memory addresses, which changes from run to run, and the buffer moves
+# and repeater numbers below followed it.
 proc clock_nets_below {roots} {
   set pending $roots
   set nets {}
+  set seen {}
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
     lappend nets $net
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -408,7 +420,7 @@ proc clock_nets_below {roots} {
       }
     }
   }
-  return [lsort -unique $nets]
+  return $nets
 }
 
 # The tree builder places its buffers over the SRAMs, and legalization moved some of them
