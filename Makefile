@@ -97,12 +97,18 @@ export MACRO_LIBS_TYP   = $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.l
 export CTS_SETUP_MARGIN = 0.1
 export HOLD_MARGIN      = 0.05
 export SHIFT_SDC_FILE   = constraints/shift.sdc
+export CAPTURE_SDC_FILE = constraints/capture.sdc
 export RCX_RULES        = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-# Every net is routed again after the ECO repair, which moved setup by up to 0.25 ns
-# (+0.085 ns repaired, -0.164 ns at sign-off).
-export ECO_SETUP_MARGIN = 0.25
-# A second round with 0.08 ns of hold margin ended at -0.012 ns after its reroute.
-export ECO_HOLD_MARGIN  = 0.15
+# The ECO's timing read every mode and corner within 0.001 ns of sign-off on the same route,
+# and one incremental round's route moved hold by -0.026 ns and setup by -0.007 ns at worst.
+# Each floor is a guard of 0.01 ns, and each margin adds that loss and spread, rounded up to
+# 10 ps.
+export ECO_SETUP_MARGIN = 0.02
+export ECO_HOLD_MARGIN  = 0.04
+export ECO_SETUP_FLOOR  = 0.01
+export ECO_HOLD_FLOOR   = 0.01
+# Percent below the antenna limit at which the ECO adds a diode
+export ECO_ANTENNA_MARGIN = 2
 # A driver within this share of its capacitance or slew limit on the extracted parasitics
 # takes the next size: a sg13g2_buf_1 net went from 286 fF to 305 fF (limit 300) in one
 # reroute, 6.6% (clean run r5).
@@ -146,7 +152,8 @@ $(B)/9_route.odb: $(B)/9_route.key
 	$(TIMED) $(OPENROAD) -log $(B)/9_route.log flow/detail_route.tcl
 
 $(B)/9_eco.key: $(B)/9_route.odb FORCE
-	$(call write_key,flow/common.tcl flow/eco.tcl $(SDC_FILE) $<,$(CTS_VARS) RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ELECTRICAL_MARGIN)
+	$(call write_key,flow/common.tcl flow/eco.tcl flow/eco_extract.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) $<,$(CTS_VARS) \
+	  RCX_RULES ECO_SETUP_FLOOR ECO_HOLD_FLOOR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ELECTRICAL_MARGIN ECO_ANTENNA_MARGIN)
 
 $(B)/9_eco.odb: $(B)/9_eco.key
 	$(TIMED) $(OPENROAD) -log $(B)/9_eco.log flow/eco.tcl

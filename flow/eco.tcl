@@ -1,116 +1,183 @@
-# CORNERS
-define_corners slow fast typ
-rename read_liberty read_liberty_any
-proc read_liberty {file} {
-  read_liberty_any -corner slow $file
-}
-source [file join [file dirname [info script]] common.tcl]
-rename read_liberty ""
-rename read_liberty_any read_liberty
-
+# VIEWS
+# The common script reads the slow views. The fast ones are read beside them, and each scene
+# below names the files of its corner.
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir common.tcl]
 foreach lib [concat $::env(CELL_LIB_FAST) $::env(MACRO_LIBS_FAST)] {
-  read_liberty -corner fast $lib
+  read_liberty $lib
 }
-foreach lib [concat $::env(CELL_LIB_TYP) $::env(MACRO_LIBS_TYP)] {
-  read_liberty -corner typ $lib
-}
+set slow_libs [concat $::env(CELL_LIB_SLOW) $::env(MACRO_LIBS_SLOW)]
+set fast_libs [concat $::env(CELL_LIB_FAST) $::env(MACRO_LIBS_FAST)]
 
 read_db [file join $build 9_route.odb]
 set ::clock_tree_built 1
-setup_timing
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report [file join $build 9_eco]
 
-# EXTRACTION
-# The technology LEF gives the cuts no resistance, so they get the values that sign-off's own
-# extraction uses. The rules are nominal, and the slow and fast corners take their
-# capacitance 12% higher and lower, as sign-off does, by the SPEF's capacitance unit.
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+# MODES AND SCENES
+# Every mode is timed at the slow and fast corners in one session, so that a repair in one
+# mode is checked against the others. read_sdc -mode and set_mode select a mode only when they
+# create it, so each mode's constraints are read once, ahead of the scenes.
+set modes {func shift capture}
+set sdc_files [dict create func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE) capture $::env(CAPTURE_SDC_FILE)]
+foreach mode $modes {
+  rename read_sdc read_sdc_any
+  proc read_sdc {file} "read_sdc_any -mode $mode \$file"
+  read_constraints [dict get $sdc_files $mode]
+  rename read_sdc ""
+  rename read_sdc_any read_sdc
 }
-define_process_corner -ext_model_index 0 X
-proc extract_corners {prefix} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef ${prefix}_typ.spef
-  foreach {corner unit} {slow 1.12 fast 0.88} {
-    exec sed -e "s/^\\*C_UNIT 1 PF$/*C_UNIT $unit PF/" ${prefix}_typ.spef > ${prefix}_$corner.spef
-    if {[catch {exec grep -q "^\\*C_UNIT $unit PF$" ${prefix}_$corner.spef}]} {
-      utl::error FLW 80 "${prefix}_typ.spef has no capacitance unit of 1 pF."
-    }
+set scenes {}
+foreach mode $modes {
+  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+  define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+  lappend scenes ${mode}_slow ${mode}_fast
+}
+
+# Later constraints go to one mode by way of one of its scenes.
+proc in_mode {mode script} {
+  sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+  if {[sta::cmd_mode_name] ne $mode} {
+    utl::error FLW 85 "Constraints for mode $mode would go to mode [sta::cmd_mode_name]."
+  }
+  uplevel 1 $script
+}
+foreach mode $modes {
+  in_mode $mode {
+    set_propagated_clock [all_clocks]
   }
 }
-extract_corners $report.before
-foreach corner {slow fast typ} {
-  read_spef -corner $corner $report.before_$corner.spef
+# As in the earlier stages, the depth outputs are judged one corner at a time: with several
+# corners in one session, depth_clk takes its latency from another corner than its data.
+in_mode func {
+  set_false_path -to [get_ports {depth_valid depth_data[*]}]
 }
 
-# As in the earlier stages, the depth outputs are judged one corner at a time.
-set_false_path -to [get_ports {depth_valid depth_data[*]}]
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+# The wire estimates and layers are set once the scenes exist: sourced before, they covered
+# only the first scene, and the resizer stopped on an index out of range.
+source $::env(RC_SCRIPT)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+
+# EXTRACTION
+# Each database is extracted in a session of its own. Extraction orders every net's wire
+# again in the database that it reads, and the router then stopped on the wires of 64 nets
+# (DRT-1010, non-orthogonal wire at off-grid SRAM and pad pins) when it read them back.
+proc extract_corners {odb prefix} {
+  set ::env(EXTRACT_ODB) $odb
+  set ::env(EXTRACT_PREFIX) $prefix
+  exec openroad -no_init -no_splash -exit [file join $::flow_dir eco_extract.tcl] > $prefix.extract.log 2>@1
+  foreach scene $::scenes {
+    read_spef -corner $scene ${prefix}_[lindex [split $scene _] end].spef
+  }
+}
+
+# Worst setup and hold slack of every scene, in ns.
+proc scene_slacks {label} {
+  set slacks {}
+  foreach scene $::scenes {
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+    set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+    puts [format "%s: %-13s setup %7.3f ns, hold %7.3f ns" $label $scene $setup $hold]
+    dict set slacks $scene [list $setup $hold]
+  }
+  return $slacks
+}
+
+extract_corners [file join $build 9_route.odb] $report.before
+scene_slacks "ECO before"
+report_design_area
 
 # ROUND
-# One round repairs on the parasitics in the session, legalizes the new and resized cells,
-# routes every signal net again and extracts the result. A net that the repair creates has
-# no parasitics in that round and is timed by wire load models (EST-0027), so the round is
-# repeated on its own extraction while anything is left to repair.
+# One round repairs every mode on the parasitics in the session, legalizes the new and
+# resized cells, and routes only the nets that the repair changed. Every other wire, the clock
+# tree's too, stays as it is, and the router leaves a net that still has its wire alone
+# unless a marker lies next to it. A net that the repair creates has no parasitics in that
+# round and is timed by wire load models (EST-0027), so the round is repeated on its own
+# extraction while anything is left below its floor.
 proc eco_round {round} {
   set block [ord::get_db_block]
   set report $::report
-  set masters_before {}
+
+  # Cells and net pins before the repair, by name.
+  set cells_before {}
   foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
+  set pins_before [net_pins]
+
   remove_fillers
   global_route -start_incremental
 
   # Placement estimates ahead of the SPEF stop the repair with EST-0104, so the weakest
   # buffer is kept out instead: a buf_1 repeater had left 0.93 ns of slew on three SRAM data
-  # pins after routing.
+  # pins after routing. The scan enable and test mode nets are repaired with the functional
+  # mode's case analysis lifted, since every mode holds them constant.
   set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  in_mode func {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
   repair_design -slew_margin 20 -cap_margin 20
   upsize_overloaded_drivers
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  in_mode func {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
+  set ::repaired [scene_slacks "ECO round $round repaired"]
 
   # Only new and resized cells move.
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
       }
     } else {
-      lappend changed $inst
+      lappend changed $name
     }
   }
   detailed_placement
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters_before [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells_before [$inst getName]]} {
       $inst setPlacementStatus PLACED
     }
   }
   check_placement -verbose
 
-  # The router neither skips nor keeps the wires that are already in the database: it routes
-  # every net that has a guide, which gave 398,848 violations in its first pass. It also
-  # cannot read back some of its own jogs to the off-grid SRAM and pad pins (DRT-1010).
-  # Every signal wire is therefore taken out, and the nets are routed again along their guides.
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+  # Nets to route: every net on a pin of a new, resized or moved cell, and every net whose
+  # pins changed, such as the net that a cloned driver or a removed buffer leaves behind.
+  # Their wires are taken out, and the rest stay.
+  set freed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set freed [$net getName] 1
+      }
     }
   }
-  puts "ECO round $round: cells [llength $changed], nets rerouted $rerouted"
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set freed $name 1
+    }
+  }
+  set destroyed 0
+  foreach name [lsort [dict keys $freed]] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO round $round: cells changed [llength $changed], nets freed [dict size $freed], wires taken out $destroyed"
   global_route -end_incremental -congestion_report_file $report.congestion.rpt
   global_connect
 
@@ -118,41 +185,130 @@ proc eco_round {round} {
   filler_placement $fillers
   global_connect
   check_placement -verbose
-  set route_options [list -output_drc $report.drc.rpt -drc_report_iter_step 5 -save_guide_updates \
-    -verbose 1]
-  detailed_route {*}$route_options
+  route_changed_nets "ECO round $round"
 
   # Each new route can break the ratio on a net that the last round mended: one net was left
-  # at a ratio of 314 after a single round. Antenna rounds repeat while violations remain,
+  # at a ratio of 314 after a single round. The repair sees a net as failing 2% below the
+  # limit, because the kit's antenna deck made stricter read 200.004 against 200 on a gate
+  # where the router's check read 199.28. Antenna rounds repeat while diodes are added,
   # three at most.
   for {set pass 1} {$pass <= 3} {incr pass} {
-    check_antennas
-    set violations [ant::antenna_violation_count]
-    puts "ECO round $round, antenna pass $pass: $violations violations"
-    if {$violations == 0} {
-      break
-    }
     remove_fillers
-    repair_antennas sg13g2_antennanp
+    set before [diode_count]
+    repair_antennas sg13g2_antennanp -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+    set diodes [expr {[diode_count] - $before}]
     filler_placement $fillers
     global_connect
     check_placement -verbose
-    detailed_route {*}$route_options
+    puts "ECO round $round, antenna pass $pass: $diodes diodes"
+    if {$diodes == 0} {
+      break
+    }
+    route_changed_nets "ECO round $round, antenna pass $pass"
   }
+  check_antennas -report_file $report.antenna.txt
+  set violations [ant::antenna_violation_count]
+  puts "ECO round $round: $violations antenna violations"
 
   # The router's own count is checked once more on the whole database, and the round's
-  # database and antenna report are written here: extraction orders each net's wire again and
-  # drops the router's minimum-area patches from it. A database written after extraction had
-  # lost 85,164 of its 85,213 patches, which sign-off read as 19,215 routing markers (17,509
-  # Min_Area on Metal2) and KLayout as 47,642 DRC markers.
+  # database is written here: extraction orders each net's wire again and drops the router's
+  # minimum-area patches from it. A database written after extraction had lost 85,164 of its
+  # 85,213 patches, which sign-off read as 19,215 routing markers (17,509 Min_Area on Metal2)
+  # and KLayout as 47,642 DRC markers.
   routing_check $round
-  check_antennas -report_file $report.antenna.txt
   write_db [file join $::build 9_eco.round$round.odb]
 
-  extract_corners $report.round$round
-  foreach corner {slow fast typ} {
-    read_spef -corner $corner $report.round${round}_$corner.spef
+  extract_corners [file join $::build 9_eco.round$round.odb] $report.round$round
+  set routed [scene_slacks "ECO round $round routed"]
+  dict for {scene slacks} $routed {
+    lassign [dict get $::repaired $scene] setup hold
+    puts [format "ECO round %d: %-13s change from repair to route: setup %+.3f ns, hold %+.3f ns" \
+            $round $scene [expr {[lindex $slacks 0] - $setup}] [expr {[lindex $slacks 1] - $hold}]]
   }
+  return $violations
+}
+
+proc diode_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Each signal net's pins, in a dictionary keyed by net name.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# A wire's size, by which a rerouted net is told from one that the router left alone.
+proc wire_sizes {} {
+  set sizes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      set wire [$net getWire]
+      dict set sizes [$net getName] [list [$wire length] [$wire count]]
+    }
+  }
+  return $sizes
+}
+
+# The router can stop on a net that was not touched, for a pin without an access point
+# (DRT-1231). That net's wire is taken out too and the route is run again, three times at
+# most. The log counts the nets whose wire the router wrote.
+proc route_changed_nets {label} {
+  set block [ord::get_db_block]
+  set options [list -output_drc $::report.drc.rpt -drc_report_iter_step 5 -save_guide_updates -verbose 1]
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr unrouted
+    }
+  }
+  set before [wire_sizes]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {detailed_route {*}$options} message]} {
+      break
+    }
+    if {![string match *DRT-1231* $message] || $attempt == 3} {
+      error $message
+    }
+    set freed 0
+    foreach word [regexp -all -inline {\S+} $message] {
+      set net [$block findNet [string trim $word {'".,:()}]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+    if {$freed == 0} {
+      error $message
+    }
+    puts "$label: $freed nets without pin access taken out, route run again"
+  }
+  set rerouted 0
+  dict for {name size} [wire_sizes] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $size} {
+      incr rerouted
+    }
+  }
+  puts "$label: $unrouted nets without wires, $rerouted nets routed"
 }
 
 # repair_design times the nets that it creates on wire load models (EST-0027) and left a
@@ -298,25 +454,23 @@ proc electrical_misses {} {
   return $misses
 }
 
-# The result must keep this much hold slack in the flow's own extraction, which has stayed
-# within a few picoseconds of sign-off's, and no setup, slew, capacitance or fanout miss.
-# Each full reroute moved hold by up to 0.09 ns, so the repair aims at ECO_HOLD_MARGIN and a
-# round is repeated below 0.05 ns. The reroute also routes the clock nets again: in clean run
-# r5 a scan path from bank 2 into the vote line went from 0.150 ns in the round's own repair
-# to -0.009 ns after it, by the capture clock's arrival, and needed a third round. Four
-# rounds at most.
-set hold_floor 0.05
+# ROUNDS
+# A round is repeated while any scene's setup or hold slack in the round's own extraction,
+# which matches sign-off's on the same route, lies below its floor, or a slew, capacitance,
+# fanout or antenna miss remains. Four rounds at most.
 for {set round 1} {$round <= 4} {incr round} {
-  eco_round $round
+  set antenna [eco_round $round]
   set last_round $round
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   set electrical [electrical_misses]
-  puts [format "ECO round %d: setup %.3f ns, hold %.3f ns, electrical misses %d" $round $setup $hold $electrical]
-  if {$setup >= 0 && $hold >= $hold_floor && $electrical == 0} {
+  puts [format "ECO round %d: setup %.3f ns, hold %.3f ns, electrical misses %d, antenna violations %d" \
+          $round $setup $hold $electrical $antenna]
+  if {$setup >= $::env(ECO_SETUP_FLOOR) && $hold >= $::env(ECO_HOLD_FLOOR) && $electrical == 0 && $antenna == 0} {
     break
   }
 }
+report_design_area
 
 # The last round's database, written ahead of its extraction.
 file copy -force [file join $build 9_eco.round$last_round.odb] [file join $build 9_eco.odb]
