@@ -143,6 +143,8 @@ We streamed ``10_final.gds`` from the changed database with the Makefile's rules
 Not checked
 -----------
 
+- ``make route`` was not run with the changed stage. The step above was run on the closing
+  database in a session of its own.
 - Timing was not extracted or read after the change. Each diode adds about 1.1 fF (the slow
   Liberty's pin A), one of them on the lane 1 clock ahead of its mux.
 - The strict deck ran on ``10_final.gds``, without seal ring and fill. Sign-off was not run on
