@@ -100,15 +100,13 @@ export SHIFT_SDC_FILE   = constraints/shift.sdc
 export CAPTURE_SDC_FILE = constraints/capture.sdc
 export RCX_RULES        = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 # The ECO's timing read every mode and corner within 0.001 ns of sign-off on the same route,
-# and one incremental round's route moved hold by -0.026 ns and setup by -0.007 ns at worst.
-# Each floor is a guard of 0.01 ns, and each margin adds that loss and spread, rounded up to
-# 10 ps.
-export ECO_SETUP_MARGIN = 0.02
-export ECO_HOLD_MARGIN  = 0.04
-export ECO_SETUP_FLOOR  = 0.01
-export ECO_HOLD_FLOOR   = 0.01
-# Percent below the antenna limit at which the ECO adds a diode
-export ECO_ANTENNA_MARGIN = 2
+# so each margin is that spread and a guard of 0.01 ns, rounded up to 10 ps. A round repeats
+# while any scene lies below its margin. One incremental round's route took back up to
+# 0.026 ns of hold and 0.007 ns of setup, so the repair aims that much higher.
+export ECO_SETUP_MARGIN     = 0.02
+export ECO_HOLD_MARGIN      = 0.02
+export ECO_SETUP_ROUTE_LOSS = 0.01
+export ECO_HOLD_ROUTE_LOSS  = 0.03
 # A driver within this share of its capacitance or slew limit on the extracted parasitics
 # takes the next size: a sg13g2_buf_1 net went from 286 fF to 305 fF (limit 300) in one
 # reroute, 6.6% (clean run r5).
@@ -152,8 +150,9 @@ $(B)/9_route.odb: $(B)/9_route.key
 	$(TIMED) $(OPENROAD) -log $(B)/9_route.log flow/detail_route.tcl
 
 $(B)/9_eco.key: $(B)/9_route.odb FORCE
-	$(call write_key,flow/common.tcl flow/eco.tcl flow/eco_extract.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) $<,$(CTS_VARS) \
-	  RCX_RULES ECO_SETUP_FLOOR ECO_HOLD_FLOOR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ELECTRICAL_MARGIN ECO_ANTENNA_MARGIN)
+	$(call write_key,flow/common.tcl flow/eco.tcl flow/eco_extract.tcl flow/antenna_margin.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
+	  $(CAPTURE_SDC_FILE) $<,$(CTS_VARS) CELL_LEF RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_ROUTE_LOSS \
+	  ECO_HOLD_ROUTE_LOSS ECO_ELECTRICAL_MARGIN)
 
 $(B)/9_eco.odb: $(B)/9_eco.key
 	$(TIMED) $(OPENROAD) -log $(B)/9_eco.log flow/eco.tcl

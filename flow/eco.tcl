@@ -3,6 +3,7 @@
 # below names the files of its corner.
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir common.tcl]
+source [file join $flow_dir antenna_margin.tcl]
 foreach lib [concat $::env(CELL_LIB_FAST) $::env(MACRO_LIBS_FAST)] {
   read_liberty $lib
 }
@@ -122,9 +123,12 @@ proc eco_round {round} {
   in_mode func {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
   }
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  # The repair aims above each margin by what one round's route can take back.
+  set setup_target [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_SETUP_ROUTE_LOSS)}]
+  set hold_target [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_ROUTE_LOSS)}]
+  repair_timing -setup -setup_margin $setup_target -repair_tns 100 \
     -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+  repair_timing -hold -hold_margin $hold_target -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
   set ::repaired [scene_slacks "ECO round $round repaired"]
 
   # Only new and resized cells move.
@@ -188,14 +192,14 @@ proc eco_round {round} {
   route_changed_nets "ECO round $round"
 
   # Each new route can break the ratio on a net that the last round mended: one net was left
-  # at a ratio of 314 after a single round. The repair sees a net as failing 2% below the
-  # limit, because the kit's antenna deck made stricter read 200.004 against 200 on a gate
-  # where the router's check read 199.28. Antenna rounds repeat while diodes are added,
-  # three at most.
+  # at a ratio of 314 after a single round. Antenna rounds repeat while diodes are added,
+  # three at most. The margin covers the cells' own Metal1 pins, which the kit's deck adds to
+  # the ratio, and is taken off before the database is written.
+  set_antenna_margin on
   for {set pass 1} {$pass <= 3} {incr pass} {
     remove_fillers
     set before [diode_count]
-    repair_antennas sg13g2_antennanp -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+    repair_antennas sg13g2_antennanp
     set diodes [expr {[diode_count] - $before}]
     filler_placement $fillers
     global_connect
@@ -208,6 +212,7 @@ proc eco_round {round} {
   }
   check_antennas -report_file $report.antenna.txt
   set violations [ant::antenna_violation_count]
+  set_antenna_margin off
   puts "ECO round $round: $violations antenna violations"
 
   # The router's own count is checked once more on the whole database, and the round's
@@ -456,7 +461,7 @@ proc electrical_misses {} {
 
 # ROUNDS
 # A round is repeated while any scene's setup or hold slack in the round's own extraction,
-# which matches sign-off's on the same route, lies below its floor, or a slew, capacitance,
+# which matches sign-off's on the same route, lies below its margin, or a slew, capacitance,
 # fanout or antenna miss remains. Four rounds at most.
 for {set round 1} {$round <= 4} {incr round} {
   set antenna [eco_round $round]
@@ -466,7 +471,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set electrical [electrical_misses]
   puts [format "ECO round %d: setup %.3f ns, hold %.3f ns, electrical misses %d, antenna violations %d" \
           $round $setup $hold $electrical $antenna]
-  if {$setup >= $::env(ECO_SETUP_FLOOR) && $hold >= $::env(ECO_HOLD_FLOOR) && $electrical == 0 && $antenna == 0} {
+  if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) && $electrical == 0 && $antenna == 0} {
     break
   }
 }
