@@ -193,6 +193,33 @@ route: $(B)/9_route.odb
 gds: $(B)/10_final.gds
 flow: detail
 
+# STAGE DIGESTS
+# Every stage's database is written as DEF and Verilog under $(B)/digests, and their hashes go
+# to $(B)/digests.txt. Two builds at the same THREADS must agree on every line.
+DIGEST_STAGES ?= 2_floorplan 3_pdn 4_place 5_repair 6_detail 7_cts 7_shift 8_grt 9_route 9_eco 9_fix
+
+.PHONY: stage-digests compare-builds
+stage-digests:
+	@mkdir -p $(B)/digests
+	@echo "1_synth $$(sha256sum < $(B)/1_synth.v | cut -d' ' -f1)" > $(B)/digests.txt.new
+	@for stage in $(DIGEST_STAGES); do \
+	  test -f $(B)/$$stage.odb || { echo "$(B)/$$stage.odb is missing"; exit 1; }; \
+	  DIGEST_ODB=$(B)/$$stage.odb DIGEST_PREFIX=$(B)/digests/$$stage \
+	    $(OPENROAD) -log $(B)/digests/$$stage.log flow/stage_digest.tcl > /dev/null || exit 1; \
+	  echo "$$stage $$(sha256sum < $(B)/digests/$$stage.def | cut -d' ' -f1)" \
+	    "$$(sha256sum < $(B)/digests/$$stage.v | cut -d' ' -f1)" >> $(B)/digests.txt.new; \
+	done
+	@mv $(B)/digests.txt.new $(B)/digests.txt
+	@cat $(B)/digests.txt
+
+compare-builds:
+	@awk 'FNR == NR {first[$$1] = $$0; order[++count] = $$1; next} \
+	  {second[$$1] = $$0; total++} \
+	  END {if (count == 0 || count != total) {print "stage lists differ or are empty"; exit 1} \
+	    for (i = 1; i <= count; i++) {stage = order[i]; \
+	      if (first[stage] != second[stage]) {print stage ": differs"; print first[stage]; print second[stage]; exit 1} \
+	      print stage ": same"}}' $(FIRST)/digests.txt $(SECOND)/digests.txt
+
 # CHECKS
 # CHECK_ODB can point the floorplan check at another database.
 CHECK_ODB ?= $(B)/4_place.odb
