@@ -597,6 +597,7 @@ for {set pass 1} {$pass <= 12} {incr pass} {
     }
     lassign [$driver getAvgXY] found driver_x driver_y
     set far {}
+    set near ""
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -604,7 +605,20 @@ for {set pass 1} {$pass <= 12} {incr pass} {
       lassign [$iterm getAvgXY] found x y
       if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
         lappend far [list $iterm $x $y]
+      } else {
+        append near " [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
+    }
+    # The near loads of a net with far loads get a repeater of their own beside the driver,
+    # so that every load passes the same number of stages. With repeaters on the far loads
+    # alone, vote registers sat behind 5 to 17 of them and arrived 4.45 to 6.07 ns at the
+    # slow corner, and most hold buffers of the closing run sat on the paths between them.
+    if {[llength $far] && $near ne ""} {
+      incr long_repeaters
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $near] \
+        -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+        -buffer_name clkrep_$long_repeaters -net_name clkrep_net_$long_repeaters
+      incr added
     }
     # Far loads within 100 um of each other share a repeater.
     set groups {}
@@ -662,6 +676,24 @@ for {set pass 1} {$pass <= 12} {incr pass} {
     break
   }
   detailed_placement
+}
+estimate_parasitics -placement
+
+# The repeaters moved the gated domains off the core mean again, by up to 2.4 ns (bank 1), so
+# they are balanced once more on the repeated tree.
+set core_mean [mean_arrival_below $core_root]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate_mean [mean_arrival_below [[$inst findITerm GCLK] getNet]]
+  if {$gate_mean eq "" || abs($gate_mean - $core_mean) < 0.25} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  set tap [move_to_tap $clock_pin $core_root [expr {$arrival - ($gate_mean - $core_mean)}] 400.0]
+  puts [format "%s domain mean %.3f against %.3f after the repeaters, clocked from %s" [$inst getName] $gate_mean $core_mean [$tap getName]]
 }
 estimate_parasitics -placement
 
