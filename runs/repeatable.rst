@@ -121,6 +121,9 @@ on every stage from ``1_synth`` to ``9_route``.
 Not checked
 -----------
 
-- The ECO, the routing fix and the GDS stages were not run twice. A reading of
+- The ECO, the routing fix and the GDS stages were not run twice. One ECO run on the
+  ``9_route.odb`` of pair F was stopped in its second round after 40 minutes. A reading of
   ``flow/eco.tcl`` found no iteration over handles (its dictionaries are keyed by names).
 - The repeat holds only at ``THREADS=8``. Other thread counts were not tried.
+- A stage key holds the path of its input file, so a build folder seeded by copying another
+  one reruns every stage from the floorplan on. That is how pair P came to rebuild them.
