@@ -195,8 +195,15 @@ proc eco_round {round} {
   # at a ratio of 314 after a single round. Antenna rounds repeat while diodes are added,
   # three at most. The margin covers the cells' own Metal1 pins, which the kit's deck adds to
   # the ratio, and is taken off before the database is written.
+  # The fillers come out only when a net needs a diode. After a repair that added none, the
+  # placer placed no filler at all in the same session (release run, round 1, second pass),
+  # and the streamed GDS had none.
   set_antenna_margin on
   for {set pass 1} {$pass <= 3} {incr pass} {
+    check_antennas
+    if {[ant::antenna_violation_count] == 0} {
+      break
+    }
     remove_fillers
     set before [diode_count]
     repair_antennas sg13g2_antennanp
@@ -214,6 +221,16 @@ proc eco_round {round} {
   set violations [ant::antenna_violation_count]
   set_antenna_margin off
   puts "ECO round $round: $violations antenna violations"
+  set filler_count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fillers} {
+      incr filler_count
+    }
+  }
+  if {$filler_count == 0} {
+    utl::error FLW 86 "ECO round $round left no filler cells."
+  }
+  puts "ECO round $round: $filler_count filler cells"
 
   # The router's own count is checked once more on the whole database, and the round's
   # database is written here: extraction orders each net's wire again and drops the router's

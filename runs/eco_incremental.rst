@@ -13,8 +13,9 @@ Two runs were made, each ``make eco`` and ``make route-fix`` with ``THREADS=6`` 
 folder seeded with the closing run's stages up to ``9_route.odb`` (the stage keys matched,
 so only the ECO and the routing fix ran), followed by ``signoff run signoff/phecda.toml
 --only timing`` on its ``9_fix.odb`` with ``-j 4``. Run E used margins chosen ahead and
-gave the measurements below. Run F used the margins derived from them and is the stage as
-committed, except for two comment lines of ``flow/eco.tcl`` that were corrected after it.
+gave the measurements below. Run F used the margins derived from them. The stage as
+committed splits each margin from its repair target (section Margins), and run G ran it on
+the integration run's route at ``THREADS=8``.
 Figures for the old stage come from the closing run (record Closing sign-off run).
 
 Why every net was routed
@@ -191,41 +192,49 @@ Margins
 -------
 
 The spread of a round is now 0.026 ns of hold and 0.007 ns of setup, against the 0.16 ns
-that one full reroute had cost. We keep a guard of 0.01 ns at sign-off as the floor below
-which another round runs, and repair to the floor plus the loss and the 0.001 ns spread,
-rounded up to 10 ps.
+that one full reroute had cost, and the ECO's timing stands for sign-off's within 0.001 ns.
+Run F still used a floor of 0.01 ns below its repair margin, and its hold ended 0.002 ns
+under the 0.04 ns it had repaired to. We therefore split the two figures:
+
+- The margin is the slack that every scene must show in the ECO's own extraction when the
+  stage ends, and so at sign-off. It is the 0.001 ns spread and a guard of 0.01 ns, rounded
+  up to 10 ps: 0.02 ns for setup and for hold. A round repeats while any scene lies below it.
+- The repair aims above the margin by what one round's route took back, rounded up to
+  10 ps: 0.03 ns of hold and 0.01 ns of setup.
 
 .. list-table::
    :header-rows: 1
 
    * - Setting
-     - Before
-     - Run E
-     - Now (run F)
-   * - ``ECO_HOLD_MARGIN``
+     - Closing run
+     - Run F
+     - Now
+   * - Hold repair target
      - 0.15 ns
-     - 0.03 ns
-     - 0.04 ns (0.01 + 0.026 + 0.001)
-   * - ``ECO_SETUP_MARGIN``
+     - 0.04 ns
+     - 0.05 ns (``ECO_HOLD_MARGIN`` 0.02 + ``ECO_HOLD_ROUTE_LOSS`` 0.03)
+   * - Setup repair target
      - 0.25 ns
-     - 0.05 ns
-     - 0.02 ns (0.01 + 0.007 + 0.001)
-   * - ``ECO_HOLD_FLOOR``
-     - 0.05 ns (in the script)
      - 0.02 ns
+     - 0.03 ns (``ECO_SETUP_MARGIN`` 0.02 + ``ECO_SETUP_ROUTE_LOSS`` 0.01)
+   * - A round repeats below
+     - 0.05 ns hold, 0 ns setup
      - 0.01 ns
-   * - ``ECO_SETUP_FLOOR``
-     - 0 ns (in the script)
-     - 0.02 ns
-     - 0.01 ns
-   * - ``ECO_ANTENNA_MARGIN``
-     - none
-     - 2%
-     - 2%
+     - the margin, 0.02 ns
+   * - Antenna
+     - no margin
+     - ``-ratio_margin 2``
+     - the Metal1 pin margin of the detailed route (record Strict antenna deck)
+
+``repair_antennas -ratio_margin`` scales the partial ratios only, and the metal layers of
+this technology have a cumulative limit alone, so the 2% of run F lowered no metal limit
+(record Strict antenna deck). The ECO now lowers the cumulative limits by the Metal1 pin
+margin while it repairs and checks antennas, and puts the limits back before it writes its
+database.
 
 Run F repaired hold to 0.040 ns at the fast corner in every mode, and its route moved the
-worst endpoint by -0.002 ns, within the measured loss, so no second round ran. Sign-off's
-timing group on its ``9_fix.odb`` passed all 8 checks::
+worst endpoint by -0.002 ns, so no second round ran. Sign-off's timing group on its
+``9_fix.odb`` passed all 8 checks::
 
    PASS  slack        51 of 51 items passed, 126 s
    figures: period_ns=8.695 setup_slack_ns=0.12963 hold_slack_ns=0.038215 timed_endpoints=72402
@@ -266,17 +275,24 @@ timing group on its ``9_fix.odb`` passed all 8 checks::
      - 0.122 / not timed
      - 0.122 / 0.067
 
-Every mode ends above its floor of 0.01 ns and above the setup margin of 0.02 ns. Hold ends
-0.002 ns below its margin of 0.04 ns, by the route of one changed net, which is what the
-margin's loss term is there for. Hold at the fast corner is 0.018 to 0.021 ns thinner than in
-the closing run, because the old margin of 0.15 ns has gone with the full reroute. Setup in
-``func`` at the slow corner is 0.362 ns, against 0.057 ns after the closing run's full
-reroute.
+Hold at the fast corner is 0.018 to 0.021 ns thinner than in the closing run, because the old
+margin of 0.15 ns has gone with the full reroute. Setup in ``func`` at the slow corner is
+0.362 ns, against 0.057 ns after the closing run's full reroute.
 
-The antenna margin comes from the one gate that the kit's antenna deck made stricter had
-marked in the closing run: the router's check read a cumulative ratio of 199.28 against 200
-on that gate (``_27149_/B1``, Metal4), where the stricter deck read 200.004. A margin of 2%
-takes nets from a ratio of 196 on, and in run E it added 4 diodes on 3 nets.
+Run G is the stage as committed, on a new route: the integration run's ``9_route.odb``
+(shared tie cells, the repeatable tree stage with sg13g2_buf_4 leaves, and the antenna
+margin in the detailed route) at ``THREADS=8``. It took one round::
+
+   ECO round 1: cells changed 102, nets freed 204, wires taken out 115
+   ECO round 1: 204 nets without wires, 239 nets routed
+   Antenna margin: cumulative metal limit lowered by 3.9 for the pin sg13g2_dlygate4sd3_1/A
+   ECO round 1, antenna pass 1: 4 diodes
+   ECO round 1: routing check 0 markers
+   ECO round 1: func_fast     change from repair to route: setup -0.000 ns, hold -0.002 ns
+   ECO round 1: setup 0.380 ns, hold 0.048 ns, electrical misses 0, antenna violations 0
+
+The routing fix found no mark after it. Sign-off was not run on run G. The release run
+(record Release 1.1 sign-off run) is the sign-off of this stage.
 
 Hold buffers and area
 ---------------------
@@ -389,8 +405,12 @@ long-wire pass of the tree stage gives a repeater only to the far loads of a net
 up to twelve times, so loads of one net end up behind different numbers of stages, after the
 tree builder and the gated-domain taps have balanced the tree. A change to the tree stage
 that gives the near loads of such a net a stage of their own, and balances the gated
-domains again after the long-wire pass, is proposed separately. It is not part of this
-change, and its effect on the hold buffers is not measured.
+domains again after the long-wire pass, was then made in the tree stage. On the
+integration run's placement (run N, the same ``6_detail.odb``) the tree stage's own hold
+repair inserted 920 delay cells with it, against 1,291 without it, and the worst setup at the
+slow corner after the tree went from 0.187 to 0.106 ns. The ``clk_core`` range over the
+registers stayed at 3.06 ns, because bank 1's gated domain still ends about 2 ns after the
+mean.
 
 What was not run or checked
 ---------------------------
@@ -408,7 +428,7 @@ What was not run or checked
 - The typical corner is not one of the ECO's scenes. Sign-off read 0.067 ns of hold there.
 - The loss from repair to route was measured on one round of run E, with the old extraction
   on the new netlist standing in for the repair's own view of the changed nets.
-- The tree change above was not made or run, so its effect on the hold buffers is not
-  known.
+- The tree change above was run through the tree stage only (run N) before the release
+  run, so its effect on the routed hold buffers comes from that run alone.
 - The stage's time did not fall. The router's pin access of the whole die in each route
   call (about 3 minutes) is now most of it.
