@@ -5,10 +5,10 @@ This sheet gives the slack at the pads of every interface in each mode and corne
 is generated from one sign-off run by ``make docs`` and is not edited by hand. The
 command was::
 
-   python3 doc/gen/board_timing.py --signoff build/signoff/phecda --commit 5733d4f --work build/docs/board_timing --threads 4 --out doc/board_timing.rst
+   python3 doc/gen/board_timing.py --signoff build/signoff/phecda --commit 6b09fd7 --work build/docs/board_timing --threads 4 --out doc/board_timing.rst
 
 - Sign-off run: ``build/signoff/phecda``
-- Flow of commit 5733d4f
+- Flow of commit 6b09fd7
 
 The figures are read by OpenSTA from the run's own database, parasitics and SDC
 (``layout/final.odb``, ``parasitics/CORNER.spef`` and ``timing/MODE/CORNER/effective.sdc``),
@@ -67,63 +67,63 @@ Functional mode
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.539
-     - +2.627
-     - +2.694
+     - +2.594
+     - +2.657
+     - +2.712
      - ``lane0_data[3]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.687
-     - +2.151
-     - +2.413
+     - +1.657
+     - +2.137
+     - +2.405
      - ``lane0_data[9]``
    * - Lane 0 data, falling edge
      - ``lane0_clk``, falling
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.952
-     - +2.884
-     - +2.835
+     - +2.929
+     - +2.870
+     - +2.828
      - ``lane0_data[3]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.379
-     - +1.960
-     - +2.311
+     - +1.401
+     - +1.973
+     - +2.318
      - ``lane0_data[7]``
    * - Lane 1 data, rising edge
      - ``lane1_clk``, rising
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.519
-     - +2.617
-     - +2.687
+     - +2.462
+     - +2.575
+     - +2.655
      - ``lane1_data[6]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.733
-     - +2.172
-     - +2.424
+     - +1.723
+     - +2.174
+     - +2.428
      - ``lane1_data[3]``
    * - Lane 1 data, falling edge
      - ``lane1_clk``, falling
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.987
-     - +2.903
-     - +2.856
+     - +2.975
+     - +2.896
+     - +2.852
      - ``lane1_data[9]``
    * - 
      - 
@@ -131,7 +131,7 @@ Functional mode
      - 
      - hold
      - +1.497
-     - +2.035
+     - +2.036
      - +2.353
      - ``lane1_data[5]``
    * - Depth port, data and valid
@@ -139,63 +139,63 @@ Functional mode
      - within 1.5 ns of depth_clk, 8 pF
      - output delay min 1.5, max -1.5 ns
      - setup
-     - +0.169
-     - +0.620
-     - +0.863
-     - ``depth_data[5]``
+     - +0.407
+     - +0.758
+     - +0.942
+     - ``depth_data[7]``
    * - 
      - 
      - 
      - 
      - hold
-     - +0.526
-     - +0.678
-     - +0.788
+     - +0.501
+     - +0.662
+     - +0.779
      - ``depth_data[3]``
    * - Ring input
      - ``ring_clk``, rising
      - 40 ns input delay of 100 ns
      - input delay min 0, max 40 ns
      - setup
-     - +53.072
-     - +55.656
-     - +57.066
+     - +53.099
+     - +55.671
+     - +57.077
      - ``ring_in``
    * - 
      - 
      - 
      - 
      - hold
-     - +3.727
-     - +2.252
-     - +1.451
+     - +3.595
+     - +2.173
+     - +1.397
      - ``ring_in``
    * - Ring output
      - ``ring_clk``, rising
      - 50 ns output delay of 100 ns
      - output delay min 0, max 50 ns
      - setup
-     - +41.988
-     - +44.957
-     - +46.442
+     - +42.026
+     - +44.979
+     - +46.453
      - ``ring_out``
    * - 
      - 
      - 
      - 
      - hold
-     - +6.587
-     - +3.855
-     - +2.538
+     - +6.553
+     - +3.835
+     - +2.528
      - ``ring_out``
    * - frame_start
      - ``clk_core``, rising
      - asynchronous, each level at least 3 core cycles
      - set_max_delay 8.0 ns to its synchronizer
      - setup
-     - +0.361
-     - +3.225
-     - +4.793
+     - +0.370
+     - +3.230
+     - +4.795
      - ``frame_start``
    * - 
      - 
@@ -211,9 +211,9 @@ Functional mode
      - level, no clock relation
      - set_max_delay 8.695 ns to the pad
      - setup
-     - +3.650
-     - +5.603
-     - +6.533
+     - +3.631
+     - +5.591
+     - +6.525
      - ``frame_done``
    * - 
      - 
@@ -229,9 +229,9 @@ Functional mode
      - asynchronous assertion, at least 200 ns low
      - set_max_delay 8.0 ns to its synchronizers
      - recovery, max delay
-     - +6.157
-     - +6.880
-     - +7.300
+     - +6.155
+     - +6.878
+     - +7.297
      - ``rst_n``
    * - 
      - 
@@ -265,72 +265,72 @@ Scan shift
      - change 0 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 0, max 20 ns
      - setup
-     - +2.010
-     - +1.209
-     - +0.732
+     - +2.159
+     - +1.302
+     - +0.797
      - ``lane0_data[3]``
    * - 
      - 
      - 
      - 
      - hold
-     - +15.501
-     - +17.104
-     - +18.047
+     - +14.964
+     - +16.778
+     - +17.838
      - ``lane1_data[3]``
    * - Other tester inputs
      - ``clk_core``, rising
      - change 0 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 0, max 20 ns
      - setup
-     - +2.013
-     - +1.211
-     - +0.735
+     - +2.162
+     - +1.304
+     - +0.799
      - ``lane0_data[4]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.624
-     - +0.974
-     - +0.612
-     - ``frame_start``
+     - +1.458
+     - +0.832
+     - +0.476
+     - ``ring_in``
    * - Scan outputs
      - ``clk_core``, rising
      - strobed 20 ns after the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +8.937
-     - +13.067
-     - +15.188
-     - ``depth_data[2]``
+     - +9.310
+     - +13.279
+     - +15.286
+     - ``depth_data[3]``
    * - 
      - 
      - 
      - 
      - hold
-     - +8.225
-     - +4.916
-     - +3.281
+     - +8.241
+     - +4.925
+     - +3.289
      - ``depth_data[6]``
    * - Other tester outputs
      - ``clk_core``, rising
      - strobed 20 ns after the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +10.097
-     - +13.760
-     - +15.610
+     - +9.889
+     - +13.638
+     - +15.532
      - ``ring_out``
    * - 
      - 
      - 
      - 
      - hold
-     - +7.939
-     - +4.734
-     - +3.174
+     - +7.791
+     - +4.641
+     - +3.113
      - ``frame_done``
 
 Port paths checked against sign-off's table: 97 at slow, 97 at typ, 97 at fast.
@@ -355,37 +355,37 @@ Scan capture
      - change 10 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 10, max 20 ns
      - setup
-     - +2.010
-     - +1.209
-     - +0.732
+     - +2.159
+     - +1.302
+     - +0.797
      - ``lane0_data[3]``
    * - 
      - 
      - 
      - 
      - hold
-     - +5.910
-     - +7.386
-     - +8.186
+     - +5.321
+     - +7.039
+     - +7.968
      - ``lane1_data[3]``
    * - Tester outputs
      - ``clk_core``, rising
      - strobed within 20 ns of the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +10.010
-     - +13.715
-     - +15.591
-     - ``depth_data[5]``
+     - +9.889
+     - +13.638
+     - +15.532
+     - ``ring_out``
    * - 
      - 
      - 
      - 
      - hold
-     - +7.820
-     - +4.661
-     - +3.123
-     - ``depth_data[3]``
+     - +7.791
+     - +4.641
+     - +3.113
+     - ``frame_done``
 
 Port paths checked against sign-off's table: 145 at slow, 145 at typ, 145 at fast.
 

@@ -273,10 +273,11 @@ evidence for the targets, and the plan is unchanged.
        and failed by 0.8 ps on one. A full reroute in the ECO was later seen
        to move one path's hold by 0.09 ns, from +0.075 to -0.012 ns.
      - medium
-     - The ECO repairs hold to 0.15 ns and repeats its round while its own
-       extraction shows less than 0.05 ns, four rounds at most, since one
-       reroute in clean run r5 moved a scan link by 0.16 ns. The shift stage
-       gives the tester inputs 0.25 to 0.6 ns of extra margin. The closing
-       run keeps +0.059 ns in ``func`` and +0.056 ns in shift and capture.
-     - Record Closure by class (Hold, Margins), and the hold slack of the
-       record Closing sign-off run.
+     - The ECO routes only the nets that it changed and times ``func``,
+       ``shift`` and ``capture`` at the slow and fast corners together. Its
+       timing matches sign-off's within 0.001 ns, so a round repeats while
+       any mode lies below 0.02 ns, and the repair aims 0.03 ns higher for
+       the route of the changed nets. The shift stage gives the tester
+       inputs 0.25 to 0.6 ns of extra margin before routing.
+     - Records Incremental ECO in every mode (Margins) and Release 1.1
+       sign-off run, and the hold slack of the release run.

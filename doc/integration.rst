@@ -11,13 +11,13 @@ specification, which these notes cite by section.
 
 Unless noted, figures come from the second full sign-off run on the flow of
 commit 314e42a (run folder ``build/signoff-final``) and from the own checks of
-that run (``build/checks-final``). The closing run at commit 5733d4f (record
-Closing sign-off run) moved the headline figures a little: 70.89 mW of power
-(11.99 mW in the pad cells), static drop 7.06 mV (0.59%) on ``VDD`` and 6.1 mV
-(0.51%) on ``VSS``, and the worst shape at 45.2% of its DC limit (a ``VDD``
-Metal1 rail, with the ``VDD`` core ring at 3.1%). Its scan chains are those of
-the second run. Its sign-off verdict is ``SIGNOFF OPEN``, with one open item,
-listed under Known limitations.
+that run (``build/checks-final``). The release 1.1 run at commit 6b09fd7
+(record Release 1.1 sign-off run) moved the headline figures: 62.47 mW of
+power (19.0 mW in the clock network), static drop 5.78 mV (0.48%) on ``VDD``
+and 5.48 mV (0.46%) on ``VSS``, and the worst shape at 36.6% of its DC limit
+(a ``VSS`` Metal1 rail). Its scan chains are those of the second run. Its
+sign-off verdict is ``SIGNOFF FAIL``, with the items listed under Known
+limitations.
 
 Supplies
 --------
@@ -433,19 +433,22 @@ constraints, so no run times their changes.
 Known limitations
 -----------------
 
-The closing run (record Closing sign-off run, commit 5733d4f, from an empty
-build folder) met timing in
-every mode at every corner, and passed the routing rules, DRC, LVS, IR drop,
-power, antennas, electrical limits and the function and logic groups. Its
-verdict is ``SIGNOFF OPEN`` and not ``SIGNOFF PASS``:
+The release 1.1 run (record Release 1.1 sign-off run, commit 6b09fd7) met
+setup and hold in every mode at every corner, and passed the routing rules,
+DRC, LVS, IR drop, power, antennas, electrical limits and the function and
+logic groups. Its verdict is ``SIGNOFF FAIL`` and not ``SIGNOFF PASS``:
 
+- In ``shift`` and ``capture`` at the slow corner the lane capture registers,
+  which take ``clk_core`` through the lane clock muxes, arrive up to 1.461 ns
+  from the mean of the port registers, against 1.2 ns allowed
+  (``u_core.u_lane_rx1.fall_bits[5]`` at 5.27 ns, mean 3.808 ns). At the
+  typical and fast corners the figure is 0.934 and 0.578 ns. The tester
+  timing of the lane inputs in shift follows this skew.
 - Sign-off's routing limit counts the 45 bond pads, which are TopMetal2 pins.
   No router wire lies above Metal5 (own check ``route_layers``). The item
   stands open as a ``tool:`` row, and a release run fails on it.
-- Setup at the slow corner is met by 0.057 ns and hold in shift and capture
-  at the fast corner by 0.056 ns.
-- The kit's antenna deck made stricter finds a cumulative ratio of 200.004
-  against 200 on two gate shapes of one cell. Sign-off's antenna check passes.
+- Hold at the fast corner is met by 0.050 ns in every mode, which is the
+  ECO's repair target, and setup at the slow corner by 0.370 ns.
 - ``IOVDD`` current, the fast-corner IR drop and the supply sequence have not
   been analysed.
 
@@ -455,5 +458,5 @@ Weaker points that fail no check:
   mutants). The eight survivors change nothing at the pads in functional mode.
 - The four-state reset check cannot see an unknown value that only steers an
   ``if``.
-- Shift and capture hold are repaired before routing only. The ECO times the
-  functional mode.
+- The ECO leaves the depth outputs out of its timing, and sign-off times them
+  one corner at a time (output setup 0.407 ns at the slow corner).

@@ -517,4 +517,6 @@ The outline is fixed with the RTL.
 netlist keeps the outline. After global placement the utilization reads
 54.9% (1,018,811 um2 of cells, tie cells and placement buffers included,
 and 1,501,024 um2 of SRAMs over 4,591,720 um2 of core), inside the 50 to 56%
-band of the floorplan check.
+band of the floorplan check. With the tie cells shared by location (at most 8
+loads on one tie) the placed utilization of release 1.1 reads 53.65%
+(962,543 um2 of cells).

@@ -313,5 +313,115 @@ cells and leaves out the fillers.
      - 0
      - 1,201,514
      - Closing sign-off run
+   * - T: sg13g2_buf_4 cluster buffers on the closing run's placement
+     - c884063, 2
+     - clock tree
+     - +0.187 func, slow
+     - 0
+     - +0.056 slow, +0.046 fast
+     - not run
+     - not run
+     - 1,125,819
+     - Release 1.1 sign-off run (Cells and area)
+   * - P: two tree stages on one placement, before the fix
+     - 5733d4f, 2
+     - clock tree, twice
+     - the two databases differ from the tree buffer moves on
+     -
+     -
+     - not run
+     - not run
+     -
+     - Repeatable build from the clock tree on
+   * - F: two builds after the fix
+     - d43abf9, 2
+     - detailed route, twice
+     - the two builds equal at every stage
+     -
+     -
+     - 0
+     - 0
+     -
+     - Repeatable build from the clock tree on
+   * - shared tie cells, ECO of 5733d4f (4 threads)
+     - dd8d974, 2
+     - ECO
+     - +0.058 func, slow
+     - 0
+     - +0.291 slow, +0.061 fast
+     - 0
+     - 0
+     - 1,151,464
+     - Release 1.1 sign-off run (Cells and area)
+   * - E and F: incremental ECO on the closing run's route (6 threads), sign-off timing
+     - 1b0bed7, 2
+     - ECO, routing fix, sign-off timing
+     - +0.130 depth port, slow (run F)
+     - 0
+     - +0.122 slow, +0.038 fast in every mode (run F)
+     - 0
+     - 0
+     - 1,185,309
+     - Incremental ECO in every mode
+   * - Metal1 pin margin on the closing run's route, strict antenna deck
+     - d8e7fa1, 2
+     - antenna repair, GDS without seal ring
+     - not timed
+     -
+     -
+     - 0
+     - 0 strict antenna markers (8 before)
+     -
+     - Strict antenna deck and the cells' own pins
+   * - I and G: shared ties, repeatable tree, sg13g2_buf_4 clusters; incremental ECO
+     - f66e3d2 and 2a75680, 2
+     - routing fix
+     - +0.380 func, slow (ECO's timing, depth port not timed)
+     - 0
+     - +0.145 slow, +0.048 fast in every mode (ECO's timing)
+     - 0
+     - 0
+     - 1,077,939
+     - Incremental ECO in every mode (run G)
+   * - N: near-load repeaters and domains balanced again, on run I's placement
+     - a96a489, 2
+     - clock tree
+     - +0.106 func, slow
+     - 0
+     - +0.049 slow, +0.042 fast
+     - not run
+     - not run
+     - 1,068,201
+     - Incremental ECO in every mode (Where the hold buffers went)
+   * - the kit's extra DRC rules on the closing run's GDS
+     - d7b7350, 2
+     - DRC with the extra rules
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Release 1.1 sign-off run (The kit's extra DRC rules)
+   * - R1a and R2a: release candidate, two clean builds
+     - 7c4862c, 2
+     - GDS without fillers, seal ring stage stopped
+     - +0.370 func, slow (ECO's timing)
+     - 0
+     - +0.050 fast in every mode (ECO's timing)
+     - 0
+     - 0
+     -
+     - Release 1.1 sign-off run (No filler cells after the ECO)
+   * - R1: release run (R2: the same flow again, equal at every stage)
+     - 6b09fd7, 2
+     - sealed and filled GDS, every group, own checks
+     - +0.370 func, slow (port skew in shift and capture missed, 1.461 ns)
+     - 0
+     - +0.142 slow, +0.050 fast in every mode
+     - 0
+     - 0
+     - 1,077,764
+     - Release 1.1 sign-off run
 
 The floorplan, its derivation and the pad and SRAM arrangement are in Floorplan as built.
