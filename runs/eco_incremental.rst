@@ -428,7 +428,9 @@ What was not run or checked
 - The typical corner is not one of the ECO's scenes. Sign-off read 0.067 ns of hold there.
 - The loss from repair to route was measured on one round of run E, with the old extraction
   on the new netlist standing in for the repair's own view of the changed nets.
-- The tree change above was run through the tree stage only (run N) before the release
-  run, so its effect on the routed hold buffers comes from that run alone.
+- The tree change above was run through the tree stage alone (run N) before the release
+  run, which was its first full run. There it also moved the lane clock muxes' ``clk_core``
+  input later, and the port skew of the lane registers in ``shift`` and ``capture`` failed
+  (record Release 1.1 sign-off run).
 - The stage's time did not fall. The router's pin access of the whole die in each route
   call (about 3 minutes) is now most of it.

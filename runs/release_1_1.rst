@@ -32,15 +32,15 @@ Run R1a streamed a GDS without a single row filler, and the seal ring and fill s
      flow/seal_fill/finish.py:80
 
 The ECO's antenna loop took the fillers out, repaired, and placed them again on every pass.
-In round 1 the second pass found no net to repair, and the placer, whose grid had not been
-built again since the first pass, placed none::
+In round 1 the second pass found no net to repair, and the placer then placed no filler::
 
    ECO round 1, antenna pass 1: 6 diodes
    [INFO GRT-0012] Found 0 antenna violations.
    [INFO DPL-0001] Placed 0 filler instances.
    ECO round 1, antenna pass 2: 0 diodes
 
-A fresh session placed 154,042 fillers on the same database. The loop now checks antennas
+A fresh session placed 154,042 fillers on the same database. We did not find why the placer
+placed none in the ECO's session. The loop now checks antennas
 first and takes the fillers out only for a repair, and a round that leaves no filler stops the
 stage (FLW-86). The check stopped on R1a's ``9_eco.odb``::
 
@@ -235,12 +235,64 @@ Strict antenna deck and extra DRC rules
 ``make antenna-strict`` on run R1's ``11_final.gds`` found 0 markers in 1,686 s (8 in the
 closing run of 1.0.1).
 
-TBD_EXTRA
+Sign-off leaves the kit's extra DRC rules out at a release of over 10,000 cells. We ran its
+``drc`` check with them once on the closing run's GDS of 1.0.1 (commit d7b7350, ``-j 4``,
+5,110 s) and once on run R1's ``11_final.gds`` (``-j 2``, 6,360 s), each with ``signoff run
+signoff/phecda_extra_drc.toml --only drc`` and a folder of its own::
+
+   PASS  drc          3 of 3 items passed, 6360 s
+           note: not counted: 842 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Rule
+     - 1.0.1
+     - 1.1
+   * - extra rules (``sg13g2_maximal``)
+     - every rule
+     - 0
+     - 0
+   * - front end, wells, density
+     - every rule
+     - 0
+     - 0
+   * - back end
+     - Pad.fR_M2
+     - 487
+     - 487
+   * - back end
+     - Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1
+     - 65 each
+     - 65 each
+   * - back end
+     - Pad.fR_TM2
+     - 95
+     - 95
+
+The extra rules found nothing to fix. The 842 Pad.fR markers lie inside the kit's own cells,
+where its bond pad meets its I/O cell, and sign-off notes them and does not count them. The
+layout places those cells as the kit draws them, so we leave them as they are.
 
 Release checks
 --------------
 
-TBD_RELEASE
+Run R1's database was judged once more with ``signoff run signoff/phecda.toml -D
+flow_dir=build/flow --release`` (``-j 6``), after ``runs/signoff.csv`` held run R1's recorded
+figures::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL phecda (not signed off): 27 passed; failed: routing, clocks; not applicable: lock, frozen, rebuilt, levels, faults
+
+At a release the open ``tool:`` row of the routing limit fails, and so do the two port skew
+items. A first ``--release`` run from the second clone, whose ``runs/signoff.csv`` still held
+1.0.1's figures, had also failed ``record`` on cell area, power and setup slack.
+
+``make views`` in run R1's clone read back all 11 views with no failure, and ``make docs``
+regenerated the pad list, the board timing sheet and the round-trip sheet from run R1. CI
+(``.ci/run``) passed 6 of 6 steps from a clean clone of 6b09fd7 with an empty HOME and
+``THREADS=4``.
 
 What was not run or checked
 ---------------------------

@@ -402,7 +402,7 @@ cells and leaves out the fillers.
      -
      - 0
      -
-     - Release 1.1 sign-off run (The kit's extra DRC rules)
+     - Release 1.1 sign-off run (Strict antenna deck and extra DRC rules)
    * - R1a and R2a: release candidate, two clean builds
      - 7c4862c, 2
      - GDS without fillers, seal ring stage stopped
@@ -423,5 +423,15 @@ cells and leaves out the fillers.
      - 0
      - 1,077,764
      - Release 1.1 sign-off run
+   * - the kit's extra DRC rules on run R1's GDS
+     - 6b09fd7, 2
+     - DRC with the extra rules
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Release 1.1 sign-off run (Strict antenna deck and extra DRC rules)
 
 The floorplan, its derivation and the pad and SRAM arrangement are in Floorplan as built.

@@ -187,14 +187,17 @@ their content keys and rebuilt the ECO and every stage after it. A second clone 
   open on its `tool:` row; own checks 16 of 16 passed. A run of the clock group alone with the
   port skew items in `signoff/pending` reads `open: clocks`.
 - `signoff run signoff/phecda.toml -D flow_dir=build/flow --release` on the same database:
-  RELEASE_VERDICT
+  `SIGNOFF FAIL`, 27 passed, failed: routing (its `tool:` row, which fails at a release) and
+  clocks (the two port skew items); record 19 of 19.
 - `make views B=build/flow SIGNOFF_OUT=build/signoff/phecda` in the release run's clone: 11
   read-backs, 0 failed.
 - `make docs RUN_COMMIT=6b09fd7 ROUND_TRIP=build/checks/round_trip/table.txt` regenerated the
   pad list, the board timing sheet and the round-trip sheet, and `make picture` the layout
   picture, from the release run.
 - `make antenna-strict` on the release GDS: 0 markers (8 in 1.0.1).
-- The kit's extra DRC rules on the release GDS: EXTRA_VERDICT
+- The kit's extra DRC rules on the release GDS (`signoff run signoff/phecda_extra_drc.toml
+  --only drc`): 0 markers from the extra rules; the 842 Pad.fR markers where the kit's bond pad
+  meets its I/O cell are noted and not counted, as in 1.0.1.
 - CI (`.ci/run`) from a clean clone of 6b09fd7 with an empty HOME and `THREADS=4`: 6 steps
   passed, 0 failed, in about 30 minutes beside the release run.
 
