@@ -199,7 +199,8 @@ their content keys and rebuilt the ECO and every stage after it. A second clone 
   --only drc`): 0 markers from the extra rules; the 842 Pad.fR markers where the kit's bond pad
   meets its I/O cell are noted and not counted, as in 1.0.1.
 - CI (`.ci/run`) from a clean clone of 6b09fd7 with an empty HOME and `THREADS=4`: 6 steps
-  passed, 0 failed, in about 30 minutes beside the release run.
+  passed, 0 failed, in about 30 minutes beside the release run; and from a clean clone of the
+  release commit 1d27695 with an empty HOME and `THREADS=8`: 6 passed, 0 failed, in 23 minutes.
 
 ### Release 1.0.1
 
