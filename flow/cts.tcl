@@ -697,6 +697,199 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# LANE CLOCK MUX TAPS
+# In shift and capture the lane registers take clk_core through their lane clock mux (input
+# A1), and sign-off holds the lane port registers within 1.2 ns of the clk_core register mean.
+# The tree builder hung each mux input on a leaf, and the long-wire passes put up to six
+# repeaters after it: in the release 1.1 run the lane 1 port registers came up to 1.46 ns
+# after the mean at the slow corner. Each mux input is moved to the tap whose arrival, with a
+# chain of buf_16 repeaters every 180 um on the way to the mux, brings the mean of the lane's
+# port registers to the clk_core register mean. The lane's own delay below the mux is measured
+# from the other input (A0, the lane clock), separately for the rising and the falling edge.
+# lane_stage_delay is one buf_16 stage over 180 um at the slow corner with placement
+# parasitics, as read on the repeater chains of the release 1.1 tree (0.12 to 0.13 ns). The
+# stage stops (FLW-73) if a lane still lies more than lane_tap_tolerance from the mean.
+set lane_tap_tolerance 0.3
+set lane_stage_delay 0.125
+set clk_core_half [expr {[get_property [get_clocks clk_core] period] / 2.0}]
+
+proc pin_arrival {pin edge} {
+  return [get_property [get_pins $pin] arrival_max_$edge]
+}
+
+# Mean clk_core latency of a lane's port registers if its mux input A1 had the given rising
+# and falling latencies
+proc lane_mean_through {lane rise fall} {
+  set mux u_core.u_lane${lane}_clock_mux.u_cell
+  set a0_rise [pin_arrival $mux/A0 rise]
+  set a0_fall [pin_arrival $mux/A0 fall]
+  set sum 0.0
+  set count 0
+  foreach kind {rise fall} {
+    foreach cell [get_cells u_core.u_lane_rx${lane}.${kind}_bits*] {
+      set clock_pin [get_full_name $cell]/CLK
+      if {$kind eq "rise"} {
+        set sum [expr {$sum + $rise + [pin_arrival $clock_pin rise] - $a0_rise}]
+      } else {
+        set sum [expr {$sum + $fall + [pin_arrival $clock_pin rise] - $a0_fall}]
+      }
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 71 "No port registers found for lane $lane."
+  }
+  return [expr {$sum / $count}]
+}
+
+# The clk_core latencies of a mux input, rising and falling
+proc core_latency {pin} {
+  return [list [pin_arrival $pin rise] [expr {[pin_arrival $pin fall] - $::clk_core_half}]]
+}
+
+# The nets of the clk_core tree ahead of any clock gate, in the order of a walk from the pad
+proc ungated_nets_below {root} {
+  set pending [list $root]
+  set nets {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set core_mean [mean_arrival_below $core_root]
+foreach lane {0 1} {
+  set mux [$block findInst u_core.u_lane${lane}_clock_mux.u_cell]
+  set mux_name [$mux getName]
+  set input [$mux findITerm A1]
+  lassign [core_latency $mux_name/A1] rise fall
+  set lane_mean [lane_mean_through $lane $rise $fall]
+  set shift [expr {$core_mean - $lane_mean}]
+  puts [format "Lane %d port registers through %s: mean %.3f ns against the clk_core mean %.3f" \
+    $lane [[$input getNet] getName] $lane_mean $core_mean]
+  if {abs($shift) < 0.15} {
+    continue
+  }
+  set target [expr {$rise + $shift}]
+  set box [$input getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # The tap: a tree buffer's net with room under the fanout limit, whose arrival plus the
+  # repeater chain lies closest to the target
+  set old_net [$input getNet]
+  set best ""
+  set best_error inf
+  foreach net [ungated_nets_below $core_root] {
+    if {$net eq $old_net} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads >= 8 || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set path [detour_path $driver_x $driver_y $pin_x $pin_y]
+    set repeaters [expr {int(max(0, ([path_length $path] - $least_step) / $step))}]
+    set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] rise]
+    set error [expr {abs($arrival + $repeaters * $lane_stage_delay - $target)}]
+    if {$error < $best_error} {
+      set best [list $net $path $repeaters $arrival]
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 72 "No clk_core tap found for $mux_name/A1."
+  }
+  lassign $best tap path repeaters tap_arrival
+
+  # Repeaters from the tap toward the mux, each stopping short of an SRAM
+  set length [path_length $path]
+  set feed $tap
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set along [expr {$index * $step}]
+    lassign [point_along $path $along] x y
+    while {[on_macro $x $y] && $along >= $least_step} {
+      set along [expr {$along - $sample}]
+      lassign [point_along $path $along] x y
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clklane${lane}_$index]
+    set buffer_net [odb::dbNet_create $block clklane${lane}_net_$index]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $buffer_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set feed $buffer_net
+  }
+  $input disconnect
+  $input connect $feed
+
+  # The chain that fed the old input is left without loads and is taken out.
+  set removed 0
+  set net $old_net
+  while {1} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set next [[$buffer findITerm A] getNet]
+    $driver disconnect
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+    set net $next
+  }
+  puts [format "%s/A1 clocked from %s (%.3f ns) through %d repeaters over %.0f um; %d buffers of the old feed removed" \
+    $mux_name [$tap getName] $tap_arrival $repeaters [ord::dbu_to_microns $length] $removed]
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+set core_mean [mean_arrival_below $core_root]
+foreach lane {0 1} {
+  set mux_name u_core.u_lane${lane}_clock_mux.u_cell
+  lassign [core_latency $mux_name/A1] rise fall
+  set lane_mean [lane_mean_through $lane $rise $fall]
+  puts [format "Lane %d port registers after the taps: mean %.3f ns against the clk_core mean %.3f" $lane $lane_mean $core_mean]
+  if {abs($lane_mean - $core_mean) > $lane_tap_tolerance} {
+    utl::error FLW 73 [format "Lane %d port registers lie %.3f ns from the clk_core register mean, over %.2f." \
+      $lane [expr {$lane_mean - $core_mean}] $lane_tap_tolerance]
+  }
+}
+
 # CONSTRAINTS WITH THE TREE
 # Port budgets that follow the mean register arrival are only right once the tree exists,
 # so the constraints are read again with the tree flag set.
