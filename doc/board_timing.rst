@@ -5,10 +5,10 @@ This sheet gives the slack at the pads of every interface in each mode and corne
 is generated from one sign-off run by ``make docs`` and is not edited by hand. The
 command was::
 
-   python3 doc/gen/board_timing.py --signoff build/signoff/phecda --commit 6b09fd7 --work build/docs/board_timing --threads 4 --out doc/board_timing.rst
+   python3 doc/gen/board_timing.py --signoff build/signoff/phecda --commit dfb2b57 --work build/docs/board_timing --threads 2 --out doc/board_timing.rst
 
 - Sign-off run: ``build/signoff/phecda``
-- Flow of commit 6b09fd7
+- Flow of commit dfb2b57
 
 The figures are read by OpenSTA from the run's own database, parasitics and SDC
 (``layout/final.odb``, ``parasitics/CORNER.spef`` and ``timing/MODE/CORNER/effective.sdc``),
@@ -67,8 +67,8 @@ Functional mode
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.594
-     - +2.657
+     - +2.590
+     - +2.656
      - +2.712
      - ``lane0_data[3]``
    * - 
@@ -85,7 +85,7 @@ Functional mode
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.929
+     - +2.930
      - +2.870
      - +2.828
      - ``lane0_data[3]``
@@ -103,90 +103,90 @@ Functional mode
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.462
-     - +2.575
-     - +2.655
+     - +2.472
+     - +2.581
+     - +2.657
      - ``lane1_data[6]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.723
-     - +2.174
-     - +2.428
+     - +1.693
+     - +2.153
+     - +2.413
      - ``lane1_data[3]``
    * - Lane 1 data, falling edge
      - ``lane1_clk``, falling
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.975
-     - +2.896
-     - +2.852
+     - +2.977
+     - +2.897
+     - +2.853
      - ``lane1_data[9]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.497
-     - +2.036
-     - +2.353
+     - +1.495
+     - +2.035
+     - +2.352
      - ``lane1_data[5]``
    * - Depth port, data and valid
      - ``depth_clk``, rising
      - within 1.5 ns of depth_clk, 8 pF
      - output delay min 1.5, max -1.5 ns
      - setup
-     - +0.407
-     - +0.758
-     - +0.942
+     - +0.400
+     - +0.752
+     - +0.938
      - ``depth_data[7]``
    * - 
      - 
      - 
      - 
      - hold
-     - +0.501
-     - +0.662
-     - +0.779
+     - +0.503
+     - +0.663
+     - +0.780
      - ``depth_data[3]``
    * - Ring input
      - ``ring_clk``, rising
      - 40 ns input delay of 100 ns
      - input delay min 0, max 40 ns
      - setup
-     - +53.099
-     - +55.671
-     - +57.077
+     - +53.091
+     - +55.667
+     - +57.074
      - ``ring_in``
    * - 
      - 
      - 
      - 
      - hold
-     - +3.595
-     - +2.173
-     - +1.397
+     - +3.612
+     - +2.183
+     - +1.403
      - ``ring_in``
    * - Ring output
      - ``ring_clk``, rising
      - 50 ns output delay of 100 ns
      - output delay min 0, max 50 ns
      - setup
-     - +42.026
-     - +44.979
-     - +46.453
+     - +42.047
+     - +44.992
+     - +46.461
      - ``ring_out``
    * - 
      - 
      - 
      - 
      - hold
-     - +6.553
-     - +3.835
-     - +2.528
+     - +6.534
+     - +3.824
+     - +2.521
      - ``ring_out``
    * - frame_start
      - ``clk_core``, rising
@@ -211,7 +211,7 @@ Functional mode
      - level, no clock relation
      - set_max_delay 8.695 ns to the pad
      - setup
-     - +3.631
+     - +3.630
      - +5.591
      - +6.525
      - ``frame_done``
@@ -229,9 +229,9 @@ Functional mode
      - asynchronous assertion, at least 200 ns low
      - set_max_delay 8.0 ns to its synchronizers
      - recovery, max delay
-     - +6.155
-     - +6.878
-     - +7.297
+     - +6.200
+     - +6.903
+     - +7.312
      - ``rst_n``
    * - 
      - 
@@ -265,72 +265,72 @@ Scan shift
      - change 0 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 0, max 20 ns
      - setup
-     - +2.159
-     - +1.302
-     - +0.797
+     - +1.814
+     - +1.085
+     - +0.653
      - ``lane0_data[3]``
    * - 
      - 
      - 
      - 
      - hold
-     - +14.964
-     - +16.778
-     - +17.838
+     - +16.510
+     - +17.747
+     - +18.475
      - ``lane1_data[3]``
    * - Other tester inputs
      - ``clk_core``, rising
      - change 0 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 0, max 20 ns
      - setup
-     - +2.162
-     - +1.304
-     - +0.799
-     - ``lane0_data[4]``
+     - +1.779
+     - +1.067
+     - +0.649
+     - ``lane1_data[9]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.458
-     - +0.832
-     - +0.476
+     - +1.493
+     - +0.848
+     - +0.482
      - ``ring_in``
    * - Scan outputs
      - ``clk_core``, rising
      - strobed 20 ns after the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +9.310
-     - +13.279
-     - +15.286
-     - ``depth_data[3]``
+     - +9.338
+     - +13.298
+     - +15.294
+     - ``depth_data[2]``
    * - 
      - 
      - 
      - 
      - hold
-     - +8.241
-     - +4.925
-     - +3.289
+     - +8.237
+     - +4.924
+     - +3.290
      - ``depth_data[6]``
    * - Other tester outputs
      - ``clk_core``, rising
      - strobed 20 ns after the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +9.889
-     - +13.638
-     - +15.532
+     - +9.928
+     - +13.656
+     - +15.540
      - ``ring_out``
    * - 
      - 
      - 
      - 
      - hold
-     - +7.791
-     - +4.641
-     - +3.113
+     - +7.828
+     - +4.667
+     - +3.131
      - ``frame_done``
 
 Port paths checked against sign-off's table: 97 at slow, 97 at typ, 97 at fast.
@@ -355,36 +355,36 @@ Scan capture
      - change 10 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 10, max 20 ns
      - setup
-     - +2.159
-     - +1.302
-     - +0.797
-     - ``lane0_data[3]``
+     - +1.779
+     - +1.067
+     - +0.649
+     - ``lane1_data[9]``
    * - 
      - 
      - 
      - 
      - hold
-     - +5.321
-     - +7.039
-     - +7.968
-     - ``lane1_data[3]``
+     - +6.678
+     - +7.885
+     - +8.537
+     - ``lane0_data[9]``
    * - Tester outputs
      - ``clk_core``, rising
      - strobed within 20 ns of the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +9.889
-     - +13.638
-     - +15.532
+     - +9.928
+     - +13.656
+     - +15.540
      - ``ring_out``
    * - 
      - 
      - 
      - 
      - hold
-     - +7.791
-     - +4.641
-     - +3.113
+     - +7.828
+     - +4.667
+     - +3.131
      - ``frame_done``
 
 Port paths checked against sign-off's table: 145 at slow, 145 at typ, 145 at fast.

@@ -279,5 +279,5 @@ evidence for the targets, and the plan is unchanged.
        any mode lies below 0.02 ns, and the repair aims 0.03 ns higher for
        the route of the changed nets. The shift stage gives the tester
        inputs 0.25 to 0.6 ns of extra margin before routing.
-     - Records Incremental ECO in every mode (Margins) and Release 1.1
+     - Records Incremental ECO in every mode (Margins) and Release 1.1.1
        sign-off run, and the hold slack of the release run.

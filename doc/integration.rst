@@ -11,12 +11,12 @@ specification, which these notes cite by section.
 
 Unless noted, figures come from the second full sign-off run on the flow of
 commit 314e42a (run folder ``build/signoff-final``) and from the own checks of
-that run (``build/checks-final``). The release 1.1 run at commit 6b09fd7
-(record Release 1.1 sign-off run) moved the headline figures: 62.47 mW of
-power (19.0 mW in the clock network), static drop 5.78 mV (0.48%) on ``VDD``
-and 5.48 mV (0.46%) on ``VSS``, and the worst shape at 36.6% of its DC limit
+that run (``build/checks-final``). The release 1.1.1 run at commit dfb2b57
+(record Release 1.1.1 sign-off run) moved the headline figures: 62.68 mW of
+power (19.2 mW in the clock network), static drop 5.8 mV (0.48%) on ``VDD``
+and 5.5 mV (0.46%) on ``VSS``, and the worst shape at 36.7% of its DC limit
 (a ``VSS`` Metal1 rail). Its scan chains are those of the second run. Its
-sign-off verdict is ``SIGNOFF FAIL``, with the items listed under Known
+sign-off verdict is ``SIGNOFF OPEN``, with the item listed under Known
 limitations.
 
 Supplies
@@ -433,22 +433,20 @@ constraints, so no run times their changes.
 Known limitations
 -----------------
 
-The release 1.1 run (record Release 1.1 sign-off run, commit 6b09fd7) met
-setup and hold in every mode at every corner, and passed the routing rules,
-DRC, LVS, IR drop, power, antennas, electrical limits and the function and
-logic groups. Its verdict is ``SIGNOFF FAIL`` and not ``SIGNOFF PASS``:
+The release 1.1.1 run (record Release 1.1.1 sign-off run, commit dfb2b57)
+met setup and hold in every mode at every corner, and passed the routing rules,
+DRC, LVS, IR drop, power, antennas, electrical limits, clocks and the function
+and logic groups. Its verdict is ``SIGNOFF OPEN`` and not ``SIGNOFF PASS``:
 
-- In ``shift`` and ``capture`` at the slow corner the lane capture registers,
-  which take ``clk_core`` through the lane clock muxes, arrive up to 1.461 ns
-  from the mean of the port registers, against 1.2 ns allowed
-  (``u_core.u_lane_rx1.fall_bits[5]`` at 5.27 ns, mean 3.808 ns). At the
-  typical and fast corners the figure is 0.934 and 0.578 ns. The tester
-  timing of the lane inputs in shift follows this skew.
 - Sign-off's routing limit counts the 45 bond pads, which are TopMetal2 pins.
   No router wire lies above Metal5 (own check ``route_layers``). The item
   stands open as a ``tool:`` row, and a release run fails on it.
-- Hold at the fast corner is met by 0.050 ns in every mode, which is the
-  ECO's repair target, and setup at the slow corner by 0.370 ns.
+- Hold at the fast corner is met by 0.046 ns in every mode, just under the
+  ECO's repair target of 0.05 ns, and setup at the slow corner by 0.370 ns.
+- In ``shift`` and ``capture`` the port registers on ``clk_core`` lie within
+  0.925 ns of their mean at the slow corner (``ring_out``), against 1.2 ns
+  allowed, and the lane capture registers within 0.598 ns. The tester timing
+  of the lane inputs in shift follows this skew.
 - ``IOVDD`` current, the fast-corner IR drop and the supply sequence have not
   been analysed.
 
@@ -459,4 +457,4 @@ Weaker points that fail no check:
 - The four-state reset check cannot see an unknown value that only steers an
   ``if``.
 - The ECO leaves the depth outputs out of its timing, and sign-off times them
-  one corner at a time (output setup 0.407 ns at the slow corner).
+  one corner at a time (output setup 0.400 ns at the slow corner).

@@ -433,5 +433,35 @@ cells and leaves out the fillers.
      - 0
      -
      - Release 1.1 sign-off run (Strict antenna deck and extra DRC rules)
+   * - lane tap check with a wrong stage delay (0.5 ns), on release 1.1's placement
+     - fa80d9a, 2
+     - clock tree, check failed (FLW-73)
+     -
+     -
+     -
+     - not run
+     - not run
+     -
+     - Release 1.1.1 sign-off run (Lane clock mux taps)
+   * - S1: release 1.1.1 run (S2: the same flow again, equal at every stage)
+     - dfb2b57, 2
+     - sealed and filled GDS, every group, own checks
+     - +0.370 func, slow
+     - 0
+     - +0.198 slow, +0.046 fast in every mode
+     - 0
+     - 0
+     - 1,078,612
+     - Release 1.1.1 sign-off run
+   * - the kit's extra DRC rules on run S1's GDS
+     - dfb2b57, 2
+     - DRC with the extra rules
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Release 1.1.1 sign-off run (Release checks)
 
 The floorplan, its derivation and the pad and SRAM arrangement are in Floorplan as built.

@@ -2,17 +2,17 @@ name,figure,value
 phecda,bench_events_per_cycle,0.8695
 phecda,bench_lost_events,0
 phecda,bench_update_cycles,2138
-phecda,cell_area_um2,1.07776e+06
+phecda,cell_area_um2,1.07861e+06
 phecda,core_area_um2,4.59172e+06
 phecda,die_area_um2,8.15645e+06
 phecda,excepted_endpoints,674
 phecda,exceptions,46
-phecda,hold_slack_ns,0.050189
+phecda,hold_slack_ns,0.045741
 phecda,max_delays_ns,16.695
 phecda,multicycles,-1
 phecda,period_ns,8.695
-phecda,power_mw,62.4735
-phecda,setup_slack_ns,0.369774
+phecda,power_mw,62.684
+phecda,setup_slack_ns,0.369763
 phecda,synth_cells,33303
 phecda,timed_endpoints,72402
-phecda,wire_length_um,3.49983e+06
+phecda,wire_length_um,3.50624e+06

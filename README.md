@@ -10,75 +10,74 @@ SRAM macros and a 65-pad ring.
 
 ![Routed chip](runs/route.png)
 
-## Release 1.1
+## Release 1.1.1
 
-Release 1.1 is a new implementation of the frozen RTL of release 1.0.1: the same synthesized
+Release 1.1.1 is a new implementation of the frozen RTL of release 1.0.1: the same synthesized
 netlist, placed and routed again with shared tie cells, smaller clock-tree cluster buffers, a
 repeatable clock-tree stage, an ECO that routes only the nets that it changed and repairs the
 `func`, `shift` and `capture` modes together, and an antenna repair that matches the kit's
-stricter deck. Its release run (record Release 1.1 sign-off run) is `make signoff THREADS=8
-SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` in a clean clone at commit 6b09fd7. It ended
-`SIGNOFF FAIL` with 26 checks passed: the clock group failed on the port skew of the lane
-registers in `shift` and `capture` at the slow corner (1.461 ns against 1.2 ns, a regression
-from 1.0.1's 0.744 ns), and routing stayed open on its `tool:` row. All 16 own checks passed.
-The two port skew items now stand in `signoff/pending`, and a run of the clock group alone
-with them reads `open: clocks`. A second build of the same commit at the same thread count
-gave the same DEF and netlist at every stage.
+stricter deck. It is release 1.1 with one fix in the clock-tree stage: each lane clock mux's
+`clk_core` input now has a tap of its own, chosen so that the lane registers meet the
+`clk_core` register mean in `shift` and `capture`, where release 1.1 missed the port skew limit.
 
-| Figure | 1.0.1 (closing run, 5733d4f) | 1.1 (release run, 6b09fd7) |
-|---|---|---|
-| Cells placed and routed | 53,019 | 43,797 |
-| Cell area | 1,201,514 um2 | 1,077,764 um2 (-10.3%) |
-| Tie cells | 9,010 | 1,234 |
-| Delay cells (hold) | 2,836 | 1,384 |
-| Clock-tree sg13g2_buf_16 | 2,453 | 1,002 (and 1,612 sg13g2_buf_4) |
-| Power, sustained workload, typical | 70.9 mW (27.1 mW clock) | 62.5 mW (19.0 mW clock) |
-| Setup, `func`, slow / typ / fast | +0.057 / +0.620 / +0.863 ns | +0.370 / +0.758 / +0.942 ns |
-| Hold, `func`, slow / typ / fast | +0.327 / +0.181 / +0.059 ns | +0.142 / +0.079 / +0.050 ns |
-| Setup, `shift` and `capture`, fast | +0.732 ns | +0.797 ns |
-| Hold, `shift` / `capture`, fast | +0.0555 / +0.0556 ns | +0.0502 / +0.0502 ns |
-| Wire length, vias | 3,507,456 um, 371,194 | 3,499,833 um, 364,812 |
-| Port skew, `shift` and `capture`, slow | 0.744 ns | 1.461 ns (limit 1.2 ns, missed) |
+Its release run (record Release 1.1.1 sign-off run, run S1) is `make signoff THREADS=8
+SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` in a clean clone at commit dfb2b57 with an empty build
+folder. It ended `SIGNOFF OPEN` with 27 checks passed and routing open on its `tool:` row
+alone, as in 1.0.1, and all 16 own checks passed. A second build of the same commit at the
+same thread count (run S2) gave the same DEF and netlist at every stage.
 
-Closed in release 1.1: the area and cell targets, power, the repeatable build, shared tie
-cells, the incremental ECO in every mode with margins derived from its measured spread, the
-strict antenna deck, and a run of the kit's extra DRC rules. Open: the port skew of the lane
-registers in `shift` and `capture`, whose fix needs a new run from the tree stage, and the
-routing limit's `tool:` row, as in 1.0.1 (Status below).
+| Figure | 1.0.1 (closing run, 5733d4f) | 1.1 (release run, 6b09fd7) | 1.1.1 (run S1, dfb2b57) |
+|---|---|---|---|
+| Cells placed and routed | 53,019 | 43,797 | 43,834 |
+| Cell area | 1,201,514 um2 | 1,077,764 um2 | 1,078,612 um2 (-10.2%) |
+| Tie cells | 9,010 | 1,234 | 1,234 |
+| Delay cells (hold) | 2,836 | 1,384 | 1,412 |
+| Power, sustained workload, typical | 70.9 mW (27.1 mW clock) | 62.5 mW (19.0 mW clock) | 62.7 mW (19.2 mW clock) |
+| Setup, `func`, slow / typ / fast | +0.057 / +0.620 / +0.863 ns | +0.370 / +0.758 / +0.942 ns | +0.370 / +0.752 / +0.938 ns |
+| Hold, `func`, slow / typ / fast | +0.327 / +0.181 / +0.059 ns | +0.142 / +0.079 / +0.050 ns | +0.198 / +0.110 / +0.046 ns |
+| Setup, `shift` and `capture`, fast | +0.732 ns | +0.797 ns | +0.649 ns |
+| Hold, `shift` / `capture`, fast | +0.0555 / +0.0556 ns | +0.0502 / +0.0502 ns | +0.0457 / +0.0457 ns |
+| Wire length, vias | 3,507,456 um, 371,194 | 3,499,833 um, 364,812 | 3,506,239 um, 365,386 |
+| Port skew, `shift` and `capture`, slow (limit 1.2 ns) | 0.744 ns | 1.461 ns, missed | 0.925 ns |
+
+Closed in release 1.1.1: every target of the release on the frozen RTL. Cell area and cell
+count, power, the repeatable build, shared tie cells, the incremental ECO in every mode with
+margins derived from its measured spread, the strict antenna deck, a run of the kit's extra
+DRC rules, and the port skew of the lane registers. Open: only the routing limit's `tool:`
+row, as in 1.0.1 (Status below), so the chip is not signed off.
 
 ## Targets
 
-Every figure below comes from the release run (record Release 1.1 sign-off run) at commit
-6b09fd7, whose stages up to the routed database its clone had built from an empty folder at
-7c4862c with the same scripts. Figures marked "own check" come from the project's
-checks in `checks/` on the same database and parasitics.
+Every figure below comes from the release run (record Release 1.1.1 sign-off run, run S1) at
+commit dfb2b57, built from an empty folder. Figures marked "own check" come from the
+project's checks in `checks/` on the same database and parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate | 0.869 events per core cycle, no loss | 0.8695, 0 lost | release run |
 | Update pass | at most 2,300 cycles after frame end | 2,138 cycles (E = 2) | release run, and own check update_pass |
-| Setup, 115 MHz, 5% OCV, func | no negative slack | +0.370 / +0.758 / +0.942 ns at slow / typ / fast (depth port +0.407 ns at slow) | release run |
-| Hold, func | no negative slack | +0.142 / +0.079 / +0.050 ns | release run |
-| Shift and capture, 25 MHz | no negative slack | setup +0.797 ns, hold +0.050 ns at worst (fast) | release run |
-| ECO margins | worst slack at sign-off at least the ECO's margin of 0.02 ns (record Incremental ECO in every mode) | setup +0.370 ns, hold +0.050 ns over every mode and corner | release run |
+| Setup, 115 MHz, 5% OCV, func | no negative slack | +0.370 / +0.752 / +0.938 ns at slow / typ / fast (depth port +0.400 ns at slow) | release run |
+| Hold, func | no negative slack | +0.198 / +0.110 / +0.046 ns | release run |
+| Shift and capture, 25 MHz | no negative slack | setup +0.649 ns, hold +0.046 ns at worst (fast) | release run |
+| ECO margins | worst slack at sign-off at least the ECO's margin of 0.02 ns (record Incremental ECO in every mode) | setup +0.370 ns, hold +0.046 ns over every mode and corner | release run |
 | Depth port window | 1.5 ns of `depth_clk` at the pads | met at every corner | release run |
 | Lane inputs | 3.0 ns setup and hold at the pad, both edges | met at every corner; every port register within its skew window in `func` | release run |
-| Port skew, shift and capture | lane and port registers within 1.2 ns of their mean on `clk_core` | **missed at slow**: 1.461 ns (`u_core.u_lane_rx1.fall_bits[5]` at 5.27 ns, mean 3.808 ns); 0.934 ns at typ and 0.578 ns at fast; listed in `signoff/pending` | release run |
+| Port skew, shift and capture | lane and port registers within 1.2 ns of their mean on `clk_core` | 0.925 / 0.552 / 0.360 ns at slow / typ / fast (`u_core.u_ring.ring_out`); the lane registers within 0.598 ns (1.461 ns in release 1.1) | release run |
 | Clock pin slew | 150 ps at the typical corner | 102.6 ps at the register and SRAM pins; 127.2 ps at worst over every pin of the trees (own check clock_tree) | release run |
 | Routing | no overflow, no DRC, Metal1 to Metal5 | 0 overflow, 0 LEF rule markers, 0 DRC markers; no router wire above Metal5 (own check route_layers); sign-off's top-layer item open as a `tool:` row | release run |
 | Antennas | the kit's rules | sign-off passes; the stricter deck (`make antenna-strict`) finds 0 markers (8 in 1.0.1) | release run |
 | LVS | clean | clean | release run |
 | Bank round trip | at most 6 cycles, equal for every port and bank; positive slack | 6 cycles for all 4 ports x 8 banks (own check round_trip); every bank stage has positive setup and hold slack at every corner (own check bank_slack) | release run |
 | Static IR drop | 3% per rail | 0.48% (5.8 mV) on VDD, 0.46% (5.5 mV) on VSS | release run |
-| Current density | within the technology LEF's DC limits | 36.6% of the limit at worst (VSS, Metal1 rail) | release run (own check current_density) |
-| Power, sustained workload | not above 70.9 mW (release 1.0.1) | 62.5 mW at the typical corner, 19.0 mW of it in the clock network | release run |
-| Size | about 31,000 cells (ceiling 62,000); at most 45,500 placed and routed | 33,303 cells synthesized, 43,797 placed and routed with tie, clock, repair and hold cells | release run |
-| Cell area | at most 1,141,000 um2 (5% below release 1.0.1) | 1,077,764 um2 | release run |
+| Current density | within the technology LEF's DC limits | 36.7% of the limit at worst (VSS, Metal1 rail) | release run (own check current_density) |
+| Power, sustained workload | not above 70.9 mW (release 1.0.1) | 62.7 mW at the typical corner, 19.2 mW of it in the clock network | release run |
+| Size | about 31,000 cells (ceiling 62,000); at most 45,500 placed and routed | 33,303 cells synthesized, 43,834 placed and routed with tie, clock, repair and hold cells | release run |
+| Cell area | at most 1,141,000 um2 (5% below release 1.0.1) | 1,078,612 um2 | release run |
 | Utilization | 53% | 54.0% placed, 56.2% routed | release run |
 | Core | at least 1.73 mm wide | 1,965.60 x 2,336.04 um, die 2,676 x 3,048 um (8,156,448 um2, the goal's bound), fixed at RTL freeze | release run |
 | Coverage | 90% of lines and branches | 99.5% lines, 97.7% branches | release run, and in CI |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 15 of 20 | release run, and in CI |
-| Repeatable build | two builds at one commit and thread count equal at every stage | equal DEF and netlist at every stage from `1_synth` to `9_fix` (`make compare-builds`) | release run and run R2 |
+| Repeatable build | two builds at one commit and thread count equal at every stage | equal DEF and netlist at every stage from `1_synth` to `9_fix` (`make compare-builds`) | release run and run S2 |
 
 ## Test
 
@@ -104,10 +103,10 @@ table of cycles per port and bank, utilization of the placed scan netlist, the r
 clock-tree slew, insertion and skew at every corner in `func` and `shift`, per-bank slack of the
 SRAM round trip, current density of rails, straps, rings and supply pads against the technology
 LEF, and the update-pass count of the sustained bench run (Phecda-DSP verification, Own
-sign-off checks). In the release run the flow took 63 minutes at `THREADS=8` (42 up to the
-routed database and 21 from the ECO to the sealed GDS), sign-off 65 minutes with
+sign-off checks). In the release run the flow took 37 minutes at `THREADS=8` (25 up to the
+routed database and 12 from the ECO to the sealed GDS), sign-off 55 minutes with
 `SIGNOFF_JOBS=8` beside a second build and other runs, most of it in the DRC deck, and the own
-checks 6 minutes.
+checks 5 minutes.
 
 The own check `route_layers` stands in for sign-off's routing limit. The locked limits put the
 top signal layer at Metal5, and sign-off counts the port pins, so it lists the 45 bond pads,
@@ -120,7 +119,8 @@ Flow stages, each saved as a database under `build/flow` and keyed on the conten
 `make synth`, `floorplan`, `pdn`, `place` (with scan stitching, and tie cells shared by
 location, at most 8 loads each), `repair`, `detail`, `cts` (clock gates placed at their
 registers, the tree with sg13g2_buf_4 cluster buffers, repeaters on long clock wires with a
-stage of their own for the near loads, the gated domains balanced again), `shift-hold` (hold
+stage of their own for the near loads, the gated domains balanced again, and each lane clock
+mux's `clk_core` input on a tap of its own for the `clk_core` register mean), `shift-hold` (hold
 repair with the shift constraints), `grt`, `route` (with an antenna margin for the cells' own
 Metal1 pins), `eco`, `route-fix` (same-net marks of the router's checker filled with the net's
 own metal, and checked again in a session of its own), `gds` and `finish` (seal ring and
@@ -172,9 +172,30 @@ sign-off run and its own checks by `make docs`), and the integration notes.
 
 ## Releases
 
+### Release 1.1.1
+
+Release 1.1.1 hands off run S1's chip (record Release 1.1.1 sign-off run). Its commit is the
+one whose message starts with "Release 1.1.1" (`git log --grep '^Release 1.1.1'`). The flow,
+RTL, constraints and sign-off configuration of the release are those of commit dfb2b57, which
+run S1 built from an empty folder and judged; the release commit changes only documents and
+records.
+
+- Sign-off: `SIGNOFF OPEN`, 27 checks passed, routing open on its `tool:` row alone; own checks
+  16 of 16 passed.
+- `make views B=build/flow SIGNOFF_OUT=build/signoff/phecda` in run S1's clone: 11 read-backs,
+  0 failed.
+- `make docs RUN_COMMIT=dfb2b57 ROUND_TRIP=build/checks/round_trip/table.txt` regenerated the
+  pad list, the board timing sheet and the round-trip sheet, and `make picture` the layout
+  picture, from run S1.
+- `make antenna-strict` on run S1's GDS: 0 markers.
+- The kit's extra DRC rules on run S1's GDS (`signoff run signoff/phecda_extra_drc.toml --only
+  drc`): 0 markers from the extra rules; the 842 Pad.fR markers where the kit's bond pad meets
+  its I/O cell are noted and not counted, as in 1.0.1 and 1.1.
+
 ### Release 1.1
 
-Release 1.1 hands off the release run's chip (record Release 1.1 sign-off run). Its commit is
+Release 1.1 handed off the release run's chip (record Release 1.1 sign-off run), which
+failed the port skew of the lane registers in `shift` and `capture`; release 1.1.1 replaces it. Its commit is
 the one whose message starts with "Release 1.1" (`git log --grep '^Release 1.1'`). The flow,
 RTL, constraints and sign-off configuration of the release are those of commit 6b09fd7, which
 the release run built and judged; the release commit changes only documents and records. The
@@ -255,23 +276,20 @@ Closed:
 - The flow from RTL to a sealed, filled GDS (`make signoff`), with scan chains, shared tie
   cells, clock trees, routing, an incremental ECO in every mode, a routing fix stage and the
   seal ring and fill, and sign-off in full on its result (the release run).
-- Release 1.1 on the frozen RTL: cell area 10.3% below release 1.0.1 and 43,797 cells,
-  62.5 mW against 70.9 mW, two builds equal at every stage, 1,234 shared tie cells, 75 delay cells from the ECO, the
-  stricter antenna deck clean, and the kit's extra DRC rules run (record Release 1.1 sign-off
-  run).
+- Release 1.1.1 on the frozen RTL: cell area 10.2% below release 1.0.1 and 43,834 cells,
+  62.7 mW against 70.9 mW, two builds equal at every stage, 1,234 shared tie cells, 59 delay
+  cells from the ECO, the lane registers within the port skew limit in `shift` and `capture`,
+  the stricter antenna deck clean, and the kit's extra DRC rules run (record Release 1.1.1
+  sign-off run).
 - Hand-off views, the generated board documents and the integration notes, from the release
   run.
 
 Open:
 
-- Port skew of the lane registers in `shift` and `capture` at the slow corner: 1.461 ns against
-  1.2 ns (0.744 ns in 1.0.1). The release 1.1 tree put the lane clock mux's `clk_core` input
-  0.54 ns later and the port register mean 0.21 ns earlier (record Release 1.1 sign-off run,
-  Port skew in shift and capture). The fix, a tap of its own near the root for each lane mux,
-  needs a new run from the tree stage and was not made. Both items stand in `signoff/pending`.
 - The routing limit of the locked limits counts the 45 bond pads, which are TopMetal2 pins on
   any chip with a pad ring. It stands in `signoff/pending` as a `tool:` row, seen again with
-  signoff 1.6d, and the own check `route_layers` stands in. So the verdict cannot be
+  signoff 1.6d in run S1 and in a run of the routing group alone on release 1.1's database,
+  and the own check `route_layers` stands in. So the verdict cannot be
   `SIGNOFF PASS`, and `signoff run --release` fails on that row.
 
 Known weaknesses:
@@ -289,6 +307,10 @@ Known weaknesses:
 - The `clk_core` registers still arrive over a range of about 3 ns at the slow corner, because
   bank 1's gated domain ends about 2 ns after the mean after the long-wire repeaters
   (record Incremental ECO in every mode, Where the hold buffers went).
+- The lane clock mux taps are chosen on placement parasitics with a fixed stage delay of
+  0.125 ns for each 180 um repeater, and the lane 1 tap feeds its mux through nine buf_16
+  repeaters over 1,756 um from near the root. Sign-off put the lane registers within 0.6 ns
+  of the mean, but nothing in the flow checks the figure after routing.
 - Stage keys hold the path of each stage's input, so a build folder seeded by copying another
   one rebuilds from the floorplan on.
 - Mutant scores stand one above each bar (27 of 30 and 15 of 20). The eight survivors change
