@@ -188,3 +188,38 @@ Release checks
 - ``make antenna-strict`` on run S1's ``11_final.gds``: 0 markers, in 1,509 s.
 - The routing check was tried again on release 1.1's database with signoff 1.6d (``--only
   routing``): the top-layer item still counts the 45 bond pads, so its ``tool:`` row stays.
+- The kit's extra DRC rules on run S1's ``11_final.gds`` (``signoff run
+  signoff/phecda_extra_drc.toml --only drc``, ``-j 4``, 2,507 s): 0 markers from the extra
+  rules, and the same 842 Pad.fR markers inside the kit's pad cells as in 1.0.1 and 1.1, noted
+  and not counted::
+
+     PASS  drc          3 of 3 items passed, 2507 s
+             note: not counted: 842 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+- ``make views B=build/flow SIGNOFF_OUT=build/signoff/phecda`` in run S1's clone: 11
+  read-backs, 0 failed.
+- ``make docs RUN_COMMIT=dfb2b57 ROUND_TRIP=build/checks/round_trip/table.txt`` regenerated
+  the pad list, the board timing sheet and the round-trip sheet, and ``make picture`` the
+  layout picture, from run S1.
+- ``signoff run signoff/phecda.toml -D flow_dir=build/flow --release`` on run S1's database
+  (``-j 8``), with ``runs/signoff.csv`` holding run S1's recorded figures::
+
+     PASS  record       19 of 19 items passed, 0 s
+     SIGNOFF FAIL phecda (not signed off): 28 passed; failed: routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+  At a release the open ``tool:`` row of the routing limit fails, and nothing else does.
+- CI (``.ci/run``) from a clean clone of dfb2b57 with an empty HOME and ``THREADS=4``: 6 of 6
+  steps passed, in 22 minutes.
+
+What was not run or checked
+---------------------------
+
+- The lane taps are chosen on placement parasitics with a fixed stage delay. The flow does
+  not measure the lane registers' skew after routing, and only sign-off does.
+- The tap with the smallest predicted error was taken. Taps nearer the mux with a slightly
+  larger error, which would need fewer than nine repeaters for lane 1, were not tried.
+- Run S2 ran beside run S1 at ``THREADS=8`` on 15 cores, and the strict antenna deck and the
+  extra DRC rules beside the sign-off. The equal digests show that the load did not change
+  the result.
+- The typical corner is not among the ECO's scenes, and the depth outputs are not timed in
+  the ECO, as in 1.1.

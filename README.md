@@ -182,6 +182,9 @@ records.
 
 - Sign-off: `SIGNOFF OPEN`, 27 checks passed, routing open on its `tool:` row alone; own checks
   16 of 16 passed.
+- `signoff run signoff/phecda.toml -D flow_dir=build/flow --release` on the same database:
+  `SIGNOFF FAIL`, 28 passed, failed: routing alone (its `tool:` row, which fails at a release);
+  record 19 of 19.
 - `make views B=build/flow SIGNOFF_OUT=build/signoff/phecda` in run S1's clone: 11 read-backs,
   0 failed.
 - `make docs RUN_COMMIT=dfb2b57 ROUND_TRIP=build/checks/round_trip/table.txt` regenerated the
@@ -191,6 +194,8 @@ records.
 - The kit's extra DRC rules on run S1's GDS (`signoff run signoff/phecda_extra_drc.toml --only
   drc`): 0 markers from the extra rules; the 842 Pad.fR markers where the kit's bond pad meets
   its I/O cell are noted and not counted, as in 1.0.1 and 1.1.
+- CI (`.ci/run`) from a clean clone of dfb2b57 with an empty HOME and `THREADS=4`: 6 steps
+  passed, 0 failed, in 22 minutes beside the release checks.
 
 ### Release 1.1
 
