@@ -195,13 +195,15 @@ records.
   drc`): 0 markers from the extra rules; the 842 Pad.fR markers where the kit's bond pad meets
   its I/O cell are noted and not counted, as in 1.0.1 and 1.1.
 - CI (`.ci/run`) from a clean clone of dfb2b57 with an empty HOME and `THREADS=4`: 6 steps
-  passed, 0 failed, in 22 minutes beside the release checks.
+  passed, 0 failed, in 22 minutes beside the release checks; and from a clean clone of the
+  release commit 999a538 with an empty HOME and `THREADS=8`: 6 passed, 0 failed, in 15 minutes.
 
 ### Release 1.1
 
 Release 1.1 handed off the release run's chip (record Release 1.1 sign-off run), which
-failed the port skew of the lane registers in `shift` and `capture`; release 1.1.1 replaces it. Its commit is
-the one whose message starts with "Release 1.1" (`git log --grep '^Release 1.1'`). The flow,
+failed the port skew of the lane registers in `shift` and `capture`, and release 1.1.1
+replaces it. Its commit is 1d27695, whose message starts with "Release 1.1:" (`git log
+--grep '^Release 1.1:'`). The flow,
 RTL, constraints and sign-off configuration of the release are those of commit 6b09fd7, which
 the release run built and judged; the release commit changes only documents and records. The
 release run's clone had built every stage up to the ECO from an empty folder at commit
