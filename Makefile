@@ -293,6 +293,7 @@ early: $(EARLY_ODB)
 # checks on the database and parasitics that sign-off judged. Like sign-off itself, the target
 # passes while every miss stands in signoff/pending: an own check under the key own:NAME.
 include flow/finish.mk
+include eco/eco.mk
 include flow/views.mk
 include doc/gen/docs.mk
 include checks/checks.mk

@@ -479,6 +479,11 @@ Registers
      - 0x00000304
      - bits 7:0 ``peak``, bits 11:8 ``vote`` (0 to 8; a larger value
        means no hypothesis gains confidence), bits 15:12 ``finest_zoom``
+   * - 0x05
+     - ``REVISION``
+     - R
+     - 0x00000001
+     - implementation revision, 1 from release 1.2 on
    * - 0x08
      - ``ACCEPTED``
      - R
@@ -488,7 +493,8 @@ Registers
      - ``DROPPED``
      - R
      - 0
-     - events dropped at a full lane FIFO, both lanes
+     - events dropped at a full lane FIFO, both lanes (the lane is in
+       ``STATUS.lane_overflow``)
    * - 0x0A
      - ``OUTSIDE``
      - R
@@ -510,11 +516,41 @@ Registers
      - 0
      - bit 0 ``stream_overrun``, bit 1 ``start_ignored`` (both sticky until a
        core reset), bit 2 ``ready`` (init and configuration done), bit 3
-       ``frame_done``
+       ``frame_done``, bit 4 ``lane_overflow[0]``, bit 5
+       ``lane_overflow[1]`` (both sticky until a core reset)
 
 Unused bits read 0 and ignore writes. A read of an unused address returns 0
 and a write to one is ignored. Counters are 32 bits, wrap, and clear on any
 reset of the core.
+
+``REVISION`` and the two ``lane_overflow`` bits are fields of the part from
+release 1.2 on. On release 1.1.1 address 0x05 is unused and reads 0, and
+``STATUS`` bits 5:4 read 0.
+
+Lane overflow flags
+~~~~~~~~~~~~~~~~~~~
+
+``STATUS.lane_overflow[i]`` is set by every event that lane ``i`` drops at its
+full FIFO, which are exactly the drops of lane ``i`` that ``DROPPED`` counts.
+Once set it stays set until a reset of the core (``rst_n`` or
+``CONTROL.core_reset``), like bits 0 and 1. A lane reset alone does not clear
+it, and a lane that is disabled or in reset drops nothing, so it sets nothing.
+
+A drop reaches the core through the lane's Gray-coded drop count. The flag is
+set in the core cycle in which the drop enters the lane's own count, two core
+cycles before the core's ``DROPPED`` count includes it. Both then reach the
+ring registers with the next status snapshot, so the bit reads 1 in every
+``STATUS`` read whose data field starts 2.1 us or more after the lane clock
+edge that dropped the event.
+
+A snapshot whose ``DROPPED`` includes a drop of lane ``i`` always has bit
+``i`` set. Snapshots only move forward, so once a ``DROPPED`` read has counted
+a drop of lane ``i``, every later ``STATUS`` read returns bit ``i`` set until
+the next reset of the core. The reverse order can occur: one snapshot can
+carry the bit while its ``DROPPED`` does not count the drop yet, and the next
+snapshot counts it. A drop that the core sees in the first cycles after a
+core reset is counted in ``DROPPED`` and sets the flag, since ``DROPPED``
+takes its zero before that cycle.
 
 Configuration and status crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

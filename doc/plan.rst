@@ -204,7 +204,7 @@ specification.
 lane's reset bit ORed with the core reset bit in a ring-domain flop so that no
 gate sits in front of the lane's synchronizer. It takes the status words ``status_accepted``,
 ``status_dropped``, ``status_outside``, ``status_gated``,
-``status_pass_cycles`` (32 bits each) and ``status_flags[3:0]``.
+``status_pass_cycles`` (32 bits each) and ``status_flags[3:0]`` (``status_flags[5:0]`` from release 1.2 on).
 
 Clocking
 --------
@@ -520,3 +520,57 @@ and 1,501,024 um2 of SRAMs over 4,591,720 um2 of core), inside the 50 to 56%
 band of the floorplan check. With the tie cells shared by location (at most 8
 loads on one tie) the placed utilization of release 1.1 reads 53.65%
 (962,543 um2 of cells).
+
+Release 1.2 change
+------------------
+
+Release 1.2 adds the per-lane overflow flags (``STATUS`` bits 5:4) and the
+``REVISION`` register (0x05) of the interface specification to the frozen
+design of release 1.1.1. It is made as an ECO on the routed database of that
+release, so the RTL change is kept to the registers that the new fields need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Clock and reset
+   * - ``lane_rx``
+     - new output ``drop_taken``, high in each core cycle in which
+       ``drop_step`` is nonzero, which is the cycle before ``dropped`` steps
+     - core clock, combinational from ``drop_step``
+   * - ``frame_ctrl``
+     - new register ``lane_overflow[1:0]``, ORed with ``lane_drop_taken`` every
+       cycle; ``status_flags`` grows to 6 bits with it on top
+     - ``clk_core``, core reset (the reset of ``stream_overrun`` and
+       ``start_ignored``)
+   * - ``ring_regs``
+     - ``status_bundle`` grows to 166 bits and ``flags_copy`` to 6;
+       ``STATUS`` reads ``flags_copy``; address 0x05 reads the constant 1
+     - bundle on the ``clk_core`` status handshake, copy on the ``ring_clk``
+       side, as the other flags
+
+The flags take the drop from the same register that steps the lane's
+``dropped`` count, so they see exactly the drops that ``DROPPED`` counts,
+and the core reset that clears ``DROPPED`` clears them. A lane reset holds
+the lane's drop accumulator in its HOLD and RELEASE states, where
+``drop_step`` is zero, so the reset itself sets no flag.
+
+The flags cross into the ring clock inside the existing status bundle, so
+they need no synchronizer of their own. The bundle is loaded only while the
+handshake's request is low and is held from the request until the
+acknowledge returns. The two new bundle bits and the two new copy bits are
+covered by the crossing entry of the bundle, which names the whole register.
+
+The six new flops are scan flops in existing chains. Each is clocked from a
+leaf of its own domain's clock tree, as its neighbours in the RTL are:
+``lane_overflow`` and the two bundle bits from the ungated ``clk_core``
+tree, and the two copy bits from the ``ring_clk`` tree behind the ring's
+clock mux, which ``clk_core`` drives in test mode. No unit of the change has
+a clock gate. Shift and capture treat the new flops like their neighbours,
+and in capture they take their functional inputs.
+
+The ECO adds these six flops, the logic in front of them and the changes in
+the ring's read data path, which ``REVISION`` and the wider ``STATUS`` feed.
+It adds no cell where the base logic already computes a signal that the
+patched netlist needs, and it removes no base cell.
