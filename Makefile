@@ -181,13 +181,18 @@ GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/bondpad_7
             $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM_NAME).gds
 GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(B)/10_final.gds: $(B)/10_final.def
+# stream_gds FOLDER streams FOLDER/10_final.def to FOLDER/10_final.gds.
+define stream_gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	  --output $(B)/klayout.lyt --reference-dir $(B) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  --output $(1)/klayout.lyt --reference-dir $(1) --map-files $(PLATFORM_DIR)/sg13g2.map \
 	  --lef-files $(TECH_LEF) $(CELL_LEF) $(PAD_LEF) $(BONDPAD_LEF) $(SRAM_LEF)
-	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' $(TIMED) klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$< -rd in_files="$(GDS_CELLS)" \
-	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt \
-	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(B)/10_final.gds.log
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' $(TIMED) klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(1)/10_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(1)/10_final.gds -rd tech_file=$(1)/klayout.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(1)/10_final.gds.log
+endef
+
+$(B)/10_final.gds: $(B)/10_final.def
+	$(call stream_gds,$(B))
 
 .PHONY: cts shift-hold grt route eco route-fix gds
 cts: $(B)/7_cts.odb
@@ -319,7 +324,7 @@ signoff: finish
 # Every step runs, so one failure does not hide the next
 ci:
 	@passed=0; failed=0; \
-	for step in ci-lock ci-bench round-trip ci-flow ci-early xcheck; do \
+	for step in ci-lock ci-bench ci-eco-bench round-trip ci-flow ci-early xcheck; do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
@@ -334,6 +339,11 @@ ci-bench:
 	signoff run signoff/phecda.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(THREADS)
 
 ci-early: early
+
+# The release 1.2 design and bench, on the patched copy of the tree
+.PHONY: ci-eco-bench
+ci-eco-bench: eco-tree
+	signoff run signoff/phecda_eco.toml --only design,bench --out build/signoff-eco-ci -j $(THREADS)
 
 clean-flow:
 	rm -rf $(B)

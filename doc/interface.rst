@@ -530,8 +530,8 @@ release 1.2 on. On release 1.1.1 address 0x05 is unused and reads 0, and
 Lane overflow flags
 ~~~~~~~~~~~~~~~~~~~
 
-``STATUS.lane_overflow[i]`` is set by every event that lane ``i`` drops at its
-full FIFO, which are exactly the drops of lane ``i`` that ``DROPPED`` counts.
+``STATUS.lane_overflow[i]`` is set by every drop of lane ``i`` that
+``DROPPED`` counts, and by nothing else.
 Once set it stays set until a reset of the core (``rst_n`` or
 ``CONTROL.core_reset``), like bits 0 and 1. A lane reset alone does not clear
 it, and a lane that is disabled or in reset drops nothing, so it sets nothing.
@@ -548,9 +548,27 @@ A snapshot whose ``DROPPED`` includes a drop of lane ``i`` always has bit
 a drop of lane ``i``, every later ``STATUS`` read returns bit ``i`` set until
 the next reset of the core. The reverse order can occur: one snapshot can
 carry the bit while its ``DROPPED`` does not count the drop yet, and the next
-snapshot counts it. A drop that the core sees in the first cycles after a
-core reset is counted in ``DROPPED`` and sets the flag, since ``DROPPED``
-takes its zero before that cycle.
+snapshot counts it, unless a reset of the core comes first. A drop that the
+core sees in the first cycles after a core reset is counted in ``DROPPED`` and
+sets the flag, since ``DROPPED`` takes its zero before that cycle.
+
+A lane reset stops the lane's drop count about two core cycles after the
+reset reaches the core. An event that the lane drops at its pads in those
+cycles is neither counted in ``DROPPED`` nor flagged.
+
+Status reads around a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears the core's side of the status handshake at once, while the
+ring registers keep their copy. From the ring write that sets
+``CONTROL.core_reset`` until 2 us after the write that clears it, a read of
+``ACCEPTED``, ``DROPPED``, ``OUTSIDE``, ``GATED``, ``PASS_CYCLES`` or
+``STATUS`` may return the last snapshot taken before the reset, zeros, or a
+mix of the two, and the ordering of the flags against ``DROPPED`` above does
+not hold for it. Even ``STATUS.ready`` can read 1 there from the snapshot
+before the reset. A read whose data field starts 2 us or more after the write
+that clears ``core_reset`` returns a snapshot taken after the reset. This
+applies to release 1.1.1 as well.
 
 Configuration and status crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

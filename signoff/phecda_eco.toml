@@ -10,8 +10,8 @@ eco_dir = "build/eco"
 # The patched RTL, synthesized by the frozen script, and the ECO's routed database
 [files]
 synth = "$eco_dir/synth/1_synth.v"
-odb = "$eco_dir/flow/eco_final.odb"
-gds = "$eco_dir/flow/eco_final.gds"
+odb = "$eco_dir/flow/9_fix.odb"
+gds = "$eco_dir/flow/11_final.gds"
 
 # The ECO starts from release 1.1.1's routed database, which the frozen flow rebuilds
 [frozen]
