@@ -281,3 +281,85 @@ evidence for the targets, and the plan is unchanged.
        inputs 0.25 to 0.6 ns of extra margin before routing.
      - Records Incremental ECO in every mode (Margins) and Release 1.1.1
        sign-off run, and the hold slack of the release run.
+
+Release 1.2 change
+------------------
+
+The register map change of release 1.2 (``REVISION`` and the lane overflow
+flags, plan section Release 1.2 change) was reviewed before its testbench and
+ECO were written, by a reviewer who had no part in it and was given the
+requirements, the plan, the interface specification and the RTL patch. The
+review worked the flags through the status handshake into the ring clock,
+through each reset alone and together, and through scan shift and capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 26 8 26 20
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The bench fails on the patched RTL and never reads the new flags.
+     - Run ``test=ring`` reads 0x05 and expects 0, the value of an unused
+       address, and fails on packet 8. The ``protocol`` run drops 211 events
+       on both lanes but reads no ``STATUS`` bit above 3, so a flag tied to 0
+       would pass every other run.
+     - high
+     - The bench patch of the ECO teaches the register model ``REVISION`` and
+       ``STATUS`` bits 5:4, makes every counter check hold the flags against
+       ``DROPPED``, and adds two directed runs: each lane alone and both,
+       the 2.1 us bound, flags held through either lane reset, cleared by
+       ``rst_n``, ``CONTROL.core_reset`` and all ring resets together, early
+       drops after each reset, and disabled or held lanes.
+     - Bench runs ``test=lane_flags`` and ``test=flag_resets`` and the
+       ``ring`` run on the patched RTL; mutants and coverage of the ECO's
+       sign-off configuration (record Release 1.2 ECO run).
+   * - E2
+     - Status reads around a core reset can return a stale, zero or torn
+       snapshot.
+     - A core reset clears the status bundle and request at once, while the
+       ring keeps its copy and can still take a request that it has already
+       synchronized. A ``STATUS`` read 5 us after the write that sets
+       ``core_reset`` returned the snapshot from before the reset in seven
+       of eight phases, and zeros in one. A reset edge inside the copy's
+       capture window can leave the old ``DROPPED`` beside cleared flags.
+     - medium
+     - Specification only: status reads from the write that sets
+       ``core_reset`` until 2 us after the write that clears it are
+       undefined (interface specification, Status reads around a core
+       reset). The behaviour is that of release 1.1.1 for every status
+       register. The RTL fix, the bundle on the chip reset, moves the reset
+       pins of 166 base flops and their reset tree, which this ECO leaves to
+       a full-layer release.
+     - Interface specification; the bench reads status only after
+       ``wait_ready`` has seen a reset complete (runs ``test=resets``,
+       ``test=flag_resets``).
+   * - E3
+     - A flagged drop can escape ``DROPPED``.
+     - The flag is set two cycles before ``DROPPED`` counts the drop. A
+       snapshot taken in between carries the flag alone, and a core reset
+       before the next snapshot clears the count.
+     - low
+     - Specification: the next snapshot counts the drop unless a reset of
+       the core comes first. No RTL change.
+     - Interface specification, Lane overflow flags.
+   * - E4
+     - Drops just before a lane reset are neither counted nor flagged.
+     - A lane clock edge in the two core cycles before the read side leaves
+       RUN drops an event whose count step is never taken, and the write
+       reset then clears the Gray count. If it is the lane's first drop, the
+       flag stays clear.
+     - low
+     - Specification: a drop in those cycles is counted by neither. The flag
+       and ``DROPPED`` still agree. No RTL change.
+     - Interface specification, Lane overflow flags; the bench treats the
+       window around each lane reset as uncertain (runs ``test=lane_flags``,
+       ``test=reset_phases``).
+
+The review found no fault in the 2.1 us bound (worst case about 1.25 us), in
+reads of ``REVISION`` through the other chips of the ring, in writes to it, or
+in the new flops in scan shift and capture.

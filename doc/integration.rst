@@ -249,6 +249,22 @@ The lane enables act when the copy arrives, within 2 us of the write. The
 status counters reach the ring by a second handshake and are at most 2 us old
 when read, with all counters of one read taken in the same core cycle.
 
+Release detection
+~~~~~~~~~~~~~~~~~
+
+Software tells the releases apart by a read of ``REVISION`` (0x05). Release
+1.2 returns 1. Release 1.1.1 returns 0, since 0x05 is an unused address there,
+and its ``STATUS`` bits 5:4 read 0. ``ID`` is the same on both. Software that
+finds revision 0 must not read the lane overflow flags and uses ``DROPPED``
+alone.
+
+On release 1.2, ``STATUS.lane_overflow[i]`` tells which lane dropped events
+since the last reset of the core. It is set for exactly the drops that
+``DROPPED`` counts, and a lane reset does not clear it. Status reads from the
+write that sets ``CONTROL.core_reset`` until 2 us after the write that clears
+it are undefined on both releases (interface specification, Status reads
+around a core reset).
+
 Frame cycle
 -----------
 

@@ -28,6 +28,15 @@ proc base_net {name} {
   return $net
 }
 
+proc new_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet [odb_name $name]]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [odb_name $name]]
+  }
+  return $net
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -47,9 +56,17 @@ proc load_count {net} {
   return $count
 }
 
-# A base net and the nets behind plain buffers on it carry the same value. The new pin takes
-# the copy whose driver is nearest, so that it adds no long wire to a buffered net.
+# A base net and every net above or below it through plain buffers carry the same value. The
+# new pin takes the copy whose driver is nearest among those with fewer than eight loads,
+# the Liberty fanout limit, counting the pins that the patch has already added.
 proc buffered_copies {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
   set copies [list $net]
   for {set index 0} {$index < [llength $copies]} {incr index} {
     foreach iterm [[lindex $copies $index] getITerms] {
@@ -65,12 +82,14 @@ proc buffered_copies {net} {
   return $copies
 }
 
+set ::added_loads {}
 proc nearest_copy {net x y} {
-  set best $net
+  set best ""
   set best_distance ""
   foreach copy [buffered_copies $net] {
     set driver [driver_of $copy]
-    if {$driver eq ""} {
+    set added [expr {[dict exists $::added_loads [$copy getName]] ? [dict get $::added_loads [$copy getName]] : 0}]
+    if {$driver eq "" || [load_count $copy] + $added >= 8} {
       continue
     }
     lassign [pin_center $driver] dx dy
@@ -80,7 +99,52 @@ proc nearest_copy {net x y} {
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    set best [clone_driver $net $x $y]
+  }
+  dict incr ::added_loads [$best getName]
   return $best
+}
+
+# Where every copy of a net is full, its driver is cloned beside the new pin, with each input
+# taken from a copy that has room. Only single-output logic cells are cloned.
+set ::clone_names {}
+proc clone_driver {net x y} {
+  set block [ord::get_db_block]
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    utl::error FLW 111 "Every copy of [$net getName] has eight loads, and it has no driver to clone."
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  if {$outputs != 1 || [$master isSequential] || ![string match sg13g2_* [$master getName]]} {
+    utl::error FLW 112 "Every copy of [$net getName] has eight loads, and its driver [$inst getName] cannot be cloned."
+  }
+  set clone [odb::dbInst_create $block $master eco_clone_[llength $::clone_names]]
+  lappend ::clone_names [$clone getName]
+  place_on_fillers $clone $x $y
+  foreach iterm [$inst getITerms] {
+    set pin_net [$iterm getNet]
+    if {$pin_net eq "NULL" || [$pin_net isSpecial]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      set copy [odb::dbNet_create $block [$clone getName]_out]
+    } else {
+      set copy [nearest_copy $pin_net $x $y]
+    }
+    [$clone findITerm $pin] connect $copy
+    dict set ::touched_nets [$copy getName] $copy
+  }
+  puts "ECO clone: [$inst getName] ([$master getName]) as [$clone getName] for a load of [$net getName]"
+  return [[$clone findITerm [[$driver getMTerm] getName]] getNet]
 }
 
 # NEW CELLS
@@ -172,9 +236,11 @@ for {set pass 0} {$pass < 8} {incr pass} {
 # CLOCKS
 # Each new flop takes a leaf of the tree that clocks its sibling in the base: a net that
 # drives flop clock pins, reached from the same root with as many inversions, with fewer than
-# eight loads. Of those, the leaf whose sinks lie nearest to the flop's logic is taken, and
-# the flop is placed among those sinks, so that its clock arrives as theirs does.
+# eight loads once the new flops that it already took are counted. Of those, the leaf whose
+# sinks lie nearest to the flop's logic is taken, and the flop is placed among those sinks,
+# so that its clock arrives as theirs does.
 set leaves {}
+set leaf_loads {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [load_count $net] >= 8} {
     continue
@@ -191,6 +257,7 @@ foreach net [$block getNets] {
   }
   if {$flops > 0} {
     dict lappend leaves [clock_root $net] [list $net {*}[mean_point $points]]
+    dict set leaf_loads [$net getName] [load_count $net]
   }
 }
 
@@ -211,13 +278,20 @@ foreach name $new_flops {
   set best_distance ""
   foreach leaf [dict get $leaves $root] {
     lassign $leaf net lx ly
+    if {[dict get $leaf_loads [$net getName]] >= 8} {
+      continue
+    }
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$best_distance eq "" || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    utl::error FLW 110 "Every clock leaf under root $root is full for $name."
+  }
   lassign $best net lx ly
+  dict incr leaf_loads [$net getName]
   dict set clock_leaf $name $net
   dict set targets $name [list $lx $ly]
   lappend clock_links [list $name [$net getName] [lindex $root 0] [format %.1f [ord::dbu_to_microns $best_distance]]]
@@ -262,68 +336,13 @@ foreach name [lsort [dict keys $new_cells]] {
   place_on_fillers $inst {*}[dict get $targets $name]
 }
 
-# CONNECTIONS
-# New nets first, then each pin of a new cell. A base input takes the copy of its net nearest
-# to the cell, and a constant the nearest tie cell with a free load.
-proc new_net {name} {
-  set block [ord::get_db_block]
-  set net [$block findNet [odb_name $name]]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block [odb_name $name]]
-  }
-  return $net
-}
-
-proc tie_net {value x y} {
-  set master [lindex [expr {$value ? $::env(TIE_HI) : $::env(TIE_LO)}] 0]
-  set best ""
-  set best_distance ""
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $master} {
-      continue
-    }
-    set output [[$inst findITerm [lindex [expr {$value ? $::env(TIE_HI) : $::env(TIE_LO)}] 1]] getNet]
-    if {$output eq "NULL" || [load_count $output] >= 8} {
-      continue
-    }
-    lassign [inst_center $inst] tx ty
-    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $output
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 104 "No tie cell ($master) with a free load."
-  }
-  return $best
-}
-
-set touched_nets {}
-dict for {name cell} $new_cells {
-  set inst [$block findInst [odb_name $name]]
-  lassign [inst_center $inst] x y
-  dict for {pin ref} [dict get $cell pins] {
-    if {[dict exists $ref base]} {
-      set net [nearest_copy [base_net [dict get $ref base]] $x $y]
-    } elseif {[dict exists $ref new]} {
-      set net [new_net [dict get $ref new]]
-    } else {
-      set net [tie_net [dict get $ref const] $x $y]
-    }
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-      utl::error FLW 105 "Cell $name has no pin $pin."
-    }
-    $iterm connect $net
-    dict set touched_nets [$net getName] $net
-  }
-}
-
 # REWIRES
 # A changed register's pin may sit behind hold delay cells or buffers that the base flow put
 # on its net. The pin that leaves the patch's old net toward it is moved, so those cells stay
-# in front of the register.
+# in front of the register. The rewires come before the new cells' inputs are joined, so that
+# the nets behind a moved pin no longer count as copies of the old net, which would close a
+# loop through the new logic.
+set ::touched_nets {}
 foreach rewire [dict get $patch rewires] {
   set inst [$block findInst [odb_name [dict get $rewire instance]]]
   set iterm [$inst findITerm [dict get $rewire pin]]
@@ -341,15 +360,65 @@ foreach rewire [dict get $patch rewires] {
   set net [new_net [dict get $rewire new new]]
   $iterm disconnect
   $iterm connect $net
-  dict set touched_nets [$old_net getName] $old_net
-  dict set touched_nets [$net getName] $net
+  dict set ::touched_nets [$old_net getName] $old_net
+  dict set ::touched_nets [$net getName] $net
   puts "ECO rewire: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$old_net getName] to [$net getName] ($steps cells in front of the register)"
+}
+
+# CONNECTIONS
+# A base input takes the copy of its net nearest to the cell, and a constant the nearest tie
+# cell with a free load.
+proc tie_net {value x y} {
+  set master [lindex [expr {$value ? $::env(TIE_HI) : $::env(TIE_LO)}] 0]
+  set best ""
+  set best_distance ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set output [[$inst findITerm [lindex [expr {$value ? $::env(TIE_HI) : $::env(TIE_LO)}] 1]] getNet]
+    set added [expr {[dict exists $::added_loads [$output getName]] ? [dict get $::added_loads [$output getName]] : 0}]
+    if {$output eq "NULL" || [load_count $output] + $added >= 8} {
+      continue
+    }
+    lassign [inst_center $inst] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $output
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 104 "No tie cell ($master) with a free load."
+  }
+  dict incr ::added_loads [$best getName]
+  return $best
+}
+
+dict for {name cell} $new_cells {
+  set inst [$block findInst [odb_name $name]]
+  lassign [inst_center $inst] x y
+  dict for {pin ref} [dict get $cell pins] {
+    if {[dict exists $ref base]} {
+      set net [nearest_copy [base_net [dict get $ref base]] $x $y]
+    } elseif {[dict exists $ref new]} {
+      set net [new_net [dict get $ref new]]
+    } else {
+      set net [tie_net [dict get $ref const] $x $y]
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 105 "Cell $name has no pin $pin."
+    }
+    $iterm connect $net
+    dict set ::touched_nets [$net getName] $net
+  }
 }
 
 foreach name $new_flops {
   set net [dict get $clock_leaf $name]
   [[$block findInst [odb_name $name]] findITerm CLK] connect $net
-  dict set touched_nets [$net getName] $net
+  dict set ::touched_nets [$net getName] $net
 }
 
 # SCAN
@@ -407,14 +476,14 @@ foreach name $new_flops {
   }
   lassign $best chain index second_inst
   set scan_in [[$second_inst findITerm SCD] getNet]
-  set scan_enable [[$second_inst findITerm SCE] getNet]
+  set scan_enable [nearest_copy [[$second_inst findITerm SCE] getNet] $x $y]
   set output [[$inst findITerm Q] getNet]
   [$inst findITerm SCD] connect $scan_in
   [$inst findITerm SCE] connect $scan_enable
   [$second_inst findITerm SCD] disconnect
   [$second_inst findITerm SCD] connect $output
   foreach net [list $scan_in $scan_enable $output] {
-    dict set touched_nets [$net getName] $net
+    dict set ::touched_nets [$net getName] $net
   }
   dict set chains $chain [linsert [dict get $chains $chain] $index [list flop [odb_name $name]]]
   lappend scan_links [list $name $chain [lindex [dict get $chains $chain] [expr {$index - 1}] 1] [$second_inst getName]]
@@ -458,13 +527,13 @@ close $table_out
 global_connect
 check_placement -verbose
 set destroyed 0
-dict for {name net} $touched_nets {
+dict for {name net} $::touched_nets {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-puts "ECO: [dict size $new_cells] cells added, [llength $::removed_fillers] fillers removed, [dict size $touched_nets] nets touched, $destroyed wires taken out"
+puts "ECO: [dict size $new_cells] cells added, [llength $::clone_names] drivers cloned, [llength $::removed_fillers] fillers removed, [dict size $::touched_nets] nets touched, $destroyed wires taken out"
 global_route -end_incremental -congestion_report_file $report.congestion.rpt
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 5 -save_guide_updates -verbose 1
@@ -472,7 +541,7 @@ fix_antennas $report eco_apply
 
 # RECORD
 set cell_names [lmap name [dict keys $new_cells] {odb_name $name}]
-lappend cell_names {*}$::diode_names
+lappend cell_names {*}$::clone_names {*}$::diode_names
 foreach {suffix lines} [list cells $cell_names fillers $::removed_fillers clocks $clock_links scan_links $scan_links] {
   set channel [open $report.$suffix.txt w]
   foreach line $lines {

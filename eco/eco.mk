@@ -103,8 +103,9 @@ eco-fix: $(ECO_FLOW)/9_fix.odb
 eco-finish: $(ECO_FLOW)/11_final.gds
 
 # TIMING BEFORE AND AFTER
-# Each mode and corner of the base and of the ECO, one corner loaded per session, on an
-# extraction of each database made as the ECO makes its own.
+# Each mode and corner of the base and of the ECO, one corner loaded per session (the three
+# corners of a mode side by side), on an extraction of each database made as the ECO makes
+# its own. The new flops' clock arrivals are then held to their domains at every corner.
 ECO_REPORTS := $(ECO_DIR)/reports
 
 define scene_reports
@@ -115,17 +116,32 @@ define scene_reports
 	  for corner in slow typ fast; do \
 	    SDC_FILE=constraints/$$mode.sdc REPORT_CORNER=$$corner REPORT_ODB=$(2) \
 	    REPORT_PREFIX=$(ECO_REPORTS)/$(1).$$mode REPORT_SPEF=$(ECO_REPORTS)/$(1)_$$corner.spef \
-	    $(OPENROAD) -log $(ECO_REPORTS)/$(1).$$mode.$$corner.log flow/report_corner.tcl || exit 1; \
+	    $(OPENROAD) -log $(ECO_REPORTS)/$(1).$$mode.$$corner.log flow/report_corner.tcl > /dev/null & \
+	  done; \
+	  wait; \
+	done
+	for mode in func shift capture; do \
+	  for corner in slow typ fast; do \
+	    test -s $(ECO_REPORTS)/$(1).$$mode.$$corner.summary.txt || { echo "no summary for $(1) $$mode $$corner"; exit 1; }; \
 	  done; \
 	done
 endef
 
+# Like the pictures, the reports build nothing: a stage key names THREADS, so a call at another
+# thread count would otherwise rebuild the flow.
 .PHONY: eco-reports
-eco-reports: $(ECO_FLOW)/9_fix.odb
+eco-reports:
+	@test -s $(ECO_BASE)/9_fix.odb -a -s $(ECO_FLOW)/9_fix.odb || { echo "eco-reports: run make eco-fix first"; exit 1; }
 	$(call scene_reports,base,$(ECO_BASE)/9_fix.odb)
 	$(call scene_reports,eco,$(ECO_FLOW)/9_fix.odb)
 	python3 eco/scene_table.py $(ECO_REPORTS) > $(ECO_REPORTS)/scenes.txt
 	cat $(ECO_REPORTS)/scenes.txt
+	for corner in slow typ fast; do \
+	  REPORT_CORNER=$$corner REPORT_ODB=$(ECO_FLOW)/9_fix.odb REPORT_SPEF=$(ECO_REPORTS)/eco_$$corner.spef \
+	  ECO_CELLS=$(ECO_FLOW)/9_eco.cells.txt $(OPENROAD) -log $(ECO_REPORTS)/clock_check.$$corner.log \
+	    eco/clock_check.tcl > /dev/null || exit 1; \
+	  grep -A8 "^flop " $(ECO_REPORTS)/clock_check.$$corner.log; \
+	done
 
 # SIGN-OFF OF THE ECO
 # Rebuilds the base and its stage digests, applies the patches and the ECO, makes the sealed
@@ -154,3 +170,14 @@ eco-signoff: eco-base $(ECO_FLOW)/11_final.gds
 	test -s $(ECO_SUMMARY) || status=1; \
 	$(MAKE) --no-print-directory eco-reports || status=1; \
 	exit $$status
+
+# PICTURES
+# The whole chip after the ECO, and a close view with the ECO's cells highlighted
+.PHONY: eco-picture
+eco-picture:
+	@test -s $(ECO_FLOW)/9_fix.odb || { echo "eco-picture: run make eco-fix first"; exit 1; }
+	PICTURE_ODB=$(ECO_FLOW)/9_fix.odb PICTURE_PNG=runs/route_eco.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+	convert runs/route_eco.png -colors 64 PNG8:runs/route_eco.png
+	PICTURE_ODB=$(ECO_FLOW)/9_fix.odb PICTURE_PNG=runs/eco_cells.png ECO_CELLS=$(ECO_FLOW)/9_eco.cells.txt \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/picture.tcl
+	convert runs/eco_cells.png -colors 64 PNG8:runs/eco_cells.png

@@ -63,6 +63,14 @@ source $::env(RC_SCRIPT)
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
+# A patch that closes a combinational loop stops here, before any repair.
+sta::redirect_string_begin
+check_setup -loops
+set loops [sta::redirect_string_end]
+if {[string match -nocase *loop* $loops]} {
+  utl::error FLW 135 "The patched database has combinational loops:\n$loops"
+}
+
 # Only the cells that the ECO adds may change. Every base cell keeps its size and place, and
 # the repair can only add buffers and delay cells on the nets between them.
 set patch_cells {}

@@ -132,7 +132,7 @@ reason = "request and acknowledge of the configuration and status four-phase han
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_ring.cfg_bundle", "u_core.u_ring.status_bundle"]
-reason = "handshake data, held from the request until the acknowledge returns"
+reason = "handshake data, held from the request until the acknowledge returns; a core reset clears the status bundle under a pending request, and the interface specification makes status reads in that window undefined (Status reads around a core reset)"
 
 # SCAN
 [[inserted]]
