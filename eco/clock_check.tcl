@@ -22,10 +22,14 @@ set block [ord::get_db_block]
 # flops under the same root, at this corner.
 set new_flops {}
 set channel [open $::env(ECO_CELLS)]
+# The list holds the netlist's names, which the database keeps with escaped brackets.
 foreach name [split [string trim [read $channel]] \n] {
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
   if {$inst ne "NULL" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    lappend new_flops $name
+    lappend new_flops [$inst getName]
   }
 }
 close $channel

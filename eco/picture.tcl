@@ -8,6 +8,10 @@ close $channel
 set x_min ""
 foreach name $names {
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  set name [$inst getName]
   set box [$inst getBBox]
   if {$x_min eq ""} {
     lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
