@@ -38,9 +38,19 @@ if {[llength $new_flops] == 0} {
   exit 1
 }
 
+# Arrival at every register clock pin, by the pin's name without escapes
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set arrivals [string map {\\ {}} [get_full_name $pin]] [get_property $pin arrival_max_rise]
+}
+
 proc clock_arrival {inst} {
-  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
-  return [get_property $pin arrival_max_rise]
+  set name [string map {\\ {}} [$inst getName]]/CLK
+  if {![dict exists $::arrivals $name]} {
+    puts "FAIL: no clock arrival at $name"
+    exit 1
+  }
+  return [dict get $::arrivals $name]
 }
 
 set roots {}
@@ -67,9 +77,9 @@ puts [format "%-48s %-32s %8s %8s %8s" flop root earliest arrival latest]
 foreach name $new_flops {
   set inst [$block findInst $name]
   set root [clock_root [[$inst findITerm CLK] getNet]]
-  set arrivals [lsort -real [dict get $roots $root]]
-  set earliest [lindex $arrivals 0]
-  set latest [lindex $arrivals end]
+  set domain [lsort -real [dict get $roots $root]]
+  set earliest [lindex $domain 0]
+  set latest [lindex $domain end]
   set arrival [clock_arrival $inst]
   set verdict ok
   if {$arrival < $earliest || $arrival > $latest} {

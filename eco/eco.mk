@@ -136,6 +136,10 @@ eco-reports:
 	$(call scene_reports,eco,$(ECO_FLOW)/9_fix.odb)
 	python3 eco/scene_table.py $(ECO_REPORTS) > $(ECO_REPORTS)/scenes.txt
 	cat $(ECO_REPORTS)/scenes.txt
+	$(MAKE) --no-print-directory eco-clock-check
+
+.PHONY: eco-clock-check
+eco-clock-check:
 	for corner in slow typ fast; do \
 	  REPORT_CORNER=$$corner REPORT_ODB=$(ECO_FLOW)/9_fix.odb REPORT_SPEF=$(ECO_REPORTS)/eco_$$corner.spef \
 	  ECO_CELLS=$(ECO_FLOW)/9_eco.cells.txt $(OPENROAD) -log $(ECO_REPORTS)/clock_check.$$corner.log \
