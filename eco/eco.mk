@@ -176,12 +176,13 @@ eco-signoff: eco-base $(ECO_FLOW)/11_final.gds
 	exit $$status
 
 # PICTURES
-# The whole chip after the ECO, and a close view with the ECO's cells highlighted
+# The whole chip after the ECO, and a close view of the ECO's cells (flops red, logic yellow)
+# among the base cells (grey) and fillers (dark)
 .PHONY: eco-picture
 eco-picture:
 	@test -s $(ECO_FLOW)/9_fix.odb || { echo "eco-picture: run make eco-fix first"; exit 1; }
 	PICTURE_ODB=$(ECO_FLOW)/9_fix.odb PICTURE_PNG=runs/route_eco.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 	convert runs/route_eco.png -colors 64 PNG8:runs/route_eco.png
-	PICTURE_ODB=$(ECO_FLOW)/9_fix.odb PICTURE_PNG=runs/eco_cells.png ECO_CELLS=$(ECO_FLOW)/9_eco.cells.txt \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/picture.tcl
-	convert runs/eco_cells.png -colors 64 PNG8:runs/eco_cells.png
+	python3 eco/close_view.py --def $(ECO_FLOW)/10_final.def --lef $(CELL_LEF) $(SRAM_LEF) \
+	  --cells $(ECO_FLOW)/9_eco.cells.txt --out $(ECO_DIR)/eco_cells.ppm
+	convert $(ECO_DIR)/eco_cells.ppm -colors 64 PNG8:runs/eco_cells.png
