@@ -463,5 +463,35 @@ cells and leaves out the fillers.
      - 0
      -
      - Release 1.1.1 sign-off run (Release checks)
+   * - release 1.2 ECO, development run: new loads on buffered nets with eight loads
+     - 8cd92e1, 2
+     - ECO repair stopped (RSZ-3006)
+     - +0.370 func, slow
+     - 0
+     - +0.046 fast
+     - not run
+     - not run
+     -
+     - Release 1.2 ECO run (Timing and repair)
+   * - release 1.2 ECO, development run: a loop through ``ring_out``'s placement buffer
+     - before 3862d36, 2
+     - sealed and filled GDS, every group; structure, equiv and rtl failed
+     - +0.370 func, slow
+     - 0
+     - +0.046 fast in every mode
+     - 0
+     - 0
+     - 1,079,185
+     - Release 1.2 ECO run (Placement, clocks and scan)
+   * - E1: release 1.2 ECO run on the rebuilt release 1.1.1 base
+     - 3862d36, 2
+     - sealed and filled GDS, every group, own checks
+     - +0.370 func, slow
+     - 0
+     - +0.198 slow, +0.046 fast in every mode
+     - 0
+     - 0
+     - 1,079,185
+     - Release 1.2 ECO run
 
 The floorplan, its derivation and the pad and SRAM arrangement are in Floorplan as built.

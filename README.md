@@ -8,7 +8,62 @@ windows. Two 24-bit depth hypotheses per pixel leave on a byte-wide port with a 
 It is one flat chip (level `phecda`, top `phecda_chip`) on a 115 MHz core clock, with ten 512x64
 SRAM macros and a 65-pad ring.
 
-![Routed chip](runs/route.png)
+![Routed chip, release 1.2](runs/route_eco.png)
+
+## Release 1.2
+
+Release 1.2 is release 1.1.1 with two register-map fields, made as a functional ECO on release
+1.1.1's routed database. `STATUS` bits 4 and 5 (`lane_overflow[1:0]`) tell which lane dropped
+events since the last reset of the core, and `REVISION` (0x05) reads 1, where release 1.1.1
+reads 0 (interface specification, Registers and Lane overflow flags). The frozen RTL, scripts
+and constraints still build release 1.1.1. The change is an RTL patch and a bench patch in
+`eco/`, which make applies to a copy of the tree, and the ECO scripts in `eco/` move the
+difference between the two synthesized netlists into the routed base. Every base cell keeps
+its place, and 21 cells took the place of fillers beside their logic.
+
+![ECO cells: flops red, logic yellow, base cells grey, fillers dark](runs/eco_cells.png)
+
+Its run (record Release 1.2 ECO run, run E1) is `make eco-signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_ARGS=--record` in a clean clone at commit 3862d36 with an empty build folder. It ended
+`SIGNOFF OPEN` with 28 checks passed and routing open on its `tool:` row alone, as in 1.1.1, and
+all 16 own checks passed on the ECO's database.
+
+| Target | Bound | Measured (run E1) |
+|---|---|---|
+| Sign-off, `signoff/phecda_eco.toml` | every check passes but the routing `tool:` row | `SIGNOFF OPEN`, 28 passed, routing open on its `tool:` row; `frozen`, `equiv` and `rtl` against the patched RTL pass |
+| Own checks on the ECO's database | 16 of 16 | 16 of 16, the scan shift simulation through all eight chains with the new flops |
+| Cells added | at most 100 | 21 |
+| Cells removed, moved | 0 | 0 and 0 |
+| Nets rerouted | at most 500 | 88 |
+| Setup and hold, every mode and corner | at least 0.02 ns, and within 0.02 ns of 1.1.1 | setup +0.370 ns, hold +0.046 ns at worst; no scene moved by more than 0.001 ns |
+| Power, sustained workload, typical | at most 63.0 mW | 62.71 mW (19.21 mW clock) |
+| Bench figures | 0.8695 events per cycle, 0 lost, 2,138 update cycles | 0.8695, 0, 2,138 |
+| Bank round trip | 6 cycles for every port and bank | 6 cycles, 32 of 32 pairs |
+| Rebuilt base | equal to release 1.1.1's database | every stage from `1_synth` to `9_fix` equal to run S1; `10_final.def` SHA-256 `0e145bbc...`, run S1's |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.46% lines, 97.70% branches; 27 of 30, 15 of 20 |
+
+| Figure | 1.1.1 (run S1, dfb2b57) | 1.2 (run E1, 3862d36) |
+|---|---|---|
+| Cells placed and routed | 43,834 | 43,855 |
+| Cell area | 1,078,612 um2 | 1,079,185 um2 |
+| Cells added by kind | | 6 sg13g2_sdfrbpq_1, 4 mux2, 3 a21o, 2 or4, 2 or2, and2, and3, inv, nor2 (a cloned driver) |
+| Nets rerouted | | 88 |
+| Scan chain lengths | 1,378, 1,381, 1,381, 1,381, 1,376, 1,381, 1,381, 1,379 | chain 7 1,385, the others unchanged |
+| Power, typical | 62.68 mW | 62.71 mW |
+| Setup, `func`, slow / typ / fast | +0.370 / +0.752 / +0.938 ns | +0.370 / +0.752 / +0.938 ns |
+| Hold, `func`, slow / typ / fast | +0.198 / +0.110 / +0.046 ns | +0.198 / +0.110 / +0.046 ns |
+| Setup, `shift` and `capture`, slow / typ / fast | +1.779 / +1.067 / +0.649 ns | +1.779 / +1.067 / +0.649 ns |
+| Hold, `shift` and `capture`, slow / typ / fast | +0.148 / +0.082 / +0.046 ns | +0.149 / +0.082 / +0.046 ns |
+| Wire length, vias | 3,506,239 um, 365,386 | 3,510,727 um, 365,684 |
+
+Closed in release 1.2: the two fields, their specification and integration notes, a review of
+the change with four findings (Phecda-DSP design review, Release 1.2 change), the bench patch
+with two new runs, the ECO with its own sign-off configuration, and every target above. Open:
+the routing limit's `tool:` row, as in 1.1.1, so the chip is not signed off. A status read
+from a core reset until 2 us after it is undefined on both releases (review finding E2), and
+the fix in the RTL is left to a full-layer release.
+
+`signoff run signoff/phecda_eco.toml --release` on run E1's database: see Releases below.
 
 ## Release 1.1.1
 
@@ -46,7 +101,7 @@ margins derived from its measured spread, the strict antenna deck, a run of the 
 DRC rules, and the port skew of the lane registers. Open: only the routing limit's `tool:`
 row, as in 1.0.1 (Status below), so the chip is not signed off.
 
-## Targets
+## Release 1.1.1 targets
 
 Every figure below comes from the release run (record Release 1.1.1 sign-off run, run S1) at
 commit dfb2b57, built from an empty folder. Figures marked "own check" come from the
@@ -87,8 +142,9 @@ runs what CI runs (`.ci/run` calls it): `signoff lock`; `signoff run signoff/phe
 lock,design,bench,mutants,coverage`; the bank round-trip bench; the flow through global
 placement with its checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, and the floorplan check against the plan); `signoff run --early`
-on the placed database; and the four-state reset check. It ends with a line `ci: N passed, N
-failed`. CI from a clean clone with an empty HOME: see the release section for the commit,
+on the placed database; the four-state reset check; and `signoff run signoff/phecda_eco.toml
+--only design,bench` on the patched copy of release 1.2 (`make ci-eco-bench`, whose bench build
+takes about 8 minutes). It ends with a line `ci: N passed, N failed`. CI from a clean clone with an empty HOME: see the release section for the commit,
 thread count and figures of the last such run.
 
 ## Sign-off
@@ -142,6 +198,31 @@ DRC rules, which sign-off leaves out at a release of this size, run with `signof
 signoff/phecda_extra_drc.toml -D flow_dir=build/flow --only drc --out DIR` on a finished GDS,
 outside CI (about 85 minutes).
 
+### Release 1.2 ECO
+
+`make eco-signoff` rebuilds the base (`build/flow`, up to `10_final.def`, with `make
+stage-digests`), lays the patched copy of the tree in `build/eco/tree` (`make eco-tree`),
+synthesizes it there with the frozen script (`make eco-synth`), and runs the ECO stages in
+`build/eco`, each keyed on the content of its inputs:
+
+- `eco-patch`: `eco/netlist_diff.py` finds the registers whose next state differs, by SAT,
+  builds the smallest patch over nets that the base already computes, and proves the patched
+  base netlist equal to the patched netlist (ABC `&cec`) before anything else runs.
+- `eco-apply`: `eco/apply.tcl` places the patch cells on exact runs of fillers beside their
+  logic, clocks each new flop from a leaf of its sibling's tree with a free load, stitches it
+  into the nearest chain link of its own clock root, routes only the nets that it changed, and
+  mends antennas with diodes on fillers.
+- `eco-repair`: `eco/repair.tcl` times `func`, `shift` and `capture` at all three corners on its
+  own extraction, with every base cell held, and repairs any scene below the ECO margins.
+- `eco-fix` and `eco-finish`: the frozen routing fix, the hand-off DEF and the GDS with seal
+  ring and fill, in `build/eco/flow`.
+
+It then runs `signoff run signoff/phecda_eco.toml` in full, the own checks on its database
+(`build/eco/checks`), and `make eco-reports`: the worst setup and hold path of every mode and
+corner before and after the ECO, and the new flops' clock arrivals against their domains.
+`make signoff` still builds and judges release 1.1.1. `make eco-picture` draws the layout and
+the close view.
+
 ## Hand-off
 
     make views B=build/flow SIGNOFF_OUT=build/signoff/phecda
@@ -165,6 +246,9 @@ PASS or FAIL, and `build/views/readback/summary.txt` lists them.
 The timing models are written from a copy of `constraints/func.sdc` without `set_driving_cell`,
 and with `depth_clk` timed from `clk_core` rather than as a generated clock on its own port,
 because a model whose arcs start at its own output port is dropped by OpenSTA on reading.
+
+For release 1.2, `make views B=build/eco/flow SIGNOFF_OUT=build/signoff/phecda_eco` writes the
+same views from the ECO's run.
 
 The board and integration documents in `doc/` are the pad list (generated from the routed
 database), the board timing sheet and the round-trip and update-pass sheet (generated from the
@@ -267,6 +351,7 @@ ImageMagick's `convert`.
 | `tests/cases/` | generated bench cases (regenerate with `make cases`) |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the hand-off views |
+| `eco/` | release 1.2: RTL and bench patches, netlist difference and ECO scripts |
 | `checks/` | the project's own sign-off checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, plan, integration notes, pad list, timing sheets, verification, review table |
@@ -290,6 +375,9 @@ Closed:
   sign-off run).
 - Hand-off views, the generated board documents and the integration notes, from the release
   run.
+- Release 1.2 as a functional ECO on release 1.1.1's routed database: the lane overflow flags
+  and `REVISION`, reviewed, specified and tested, 21 cells added and none moved, and every
+  target of the release met in run E1 (record Release 1.2 ECO run).
 
 Open:
 
@@ -300,6 +388,29 @@ Open:
   `SIGNOFF PASS`, and `signoff run --release` fails on that row.
 
 Known weaknesses:
+
+- A status read from the write that sets `CONTROL.core_reset` until 2 us after the write that
+  clears it is undefined on both releases (review finding E2). The RTL fix, the status bundle
+  on the chip reset, moves the reset pins of 166 base flops and is left to a full-layer
+  release.
+- All six new flops of release 1.2 went into chain 7, the nearest, which now holds 1,385 flops
+  against at most 1,381 in the others, so every scan pattern takes four more shift cycles.
+- The base has no spare cells, so release 1.2 changes the base layers. The record Release 1.2
+  ECO run gives the spare cells that a later full-layer release would need for a metal-only
+  change of this size.
+- The ECO's repair holds every base cell: a miss that needs a base cell resized or a buffer in
+  front of a base pin stops the stage (RSZ-3006) instead of being repaired. In run E1 the
+  repair had nothing to do.
+- The netlist difference builds a changed register's new input as its old input ORed with a
+  new term only where the change adds ones; any other change copies the patched netlist's
+  cone above the nets that the base already computes.
+- The ECO's clock check of the new flops was seen to fail on a wrong cell list, not on a flop
+  outside its domain. The kit's extra DRC rules and the strict antenna deck were not run on the
+  release 1.2 GDS.
+- The release 1.2 bench takes about 8 minutes to build, since Verilator inlines every task call
+  of the two new runs.
+- A lane drop in the first core cycles after a core reset cannot be made from the pads, so the
+  bench makes the earliest one in the first exposure.
 
 - The ECO leaves the depth outputs out of its `func` scenes, because a session of several
   corners gives `depth_clk` another corner's latency than its data. Sign-off times them one
