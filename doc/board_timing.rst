@@ -5,10 +5,10 @@ This sheet gives the slack at the pads of every interface in each mode and corne
 is generated from one sign-off run by ``make docs`` and is not edited by hand. The
 command was::
 
-   python3 doc/gen/board_timing.py --signoff build/signoff/phecda --commit dfb2b57 --work build/docs/board_timing --threads 2 --out doc/board_timing.rst
+   python3 doc/gen/board_timing.py --signoff build/signoff/phecda_eco --commit 3862d36 --work build/docs/board_timing --threads 4 --out doc/board_timing.rst
 
-- Sign-off run: ``build/signoff/phecda``
-- Flow of commit dfb2b57
+- Sign-off run: ``build/signoff/phecda_eco``
+- Flow of commit 3862d36
 
 The figures are read by OpenSTA from the run's own database, parasitics and SDC
 (``layout/final.odb``, ``parasitics/CORNER.spef`` and ``timing/MODE/CORNER/effective.sdc``),
@@ -157,18 +157,18 @@ Functional mode
      - 40 ns input delay of 100 ns
      - input delay min 0, max 40 ns
      - setup
-     - +53.091
-     - +55.667
-     - +57.074
+     - +52.864
+     - +55.620
+     - +57.067
      - ``ring_in``
    * - 
      - 
      - 
      - 
      - hold
-     - +3.612
-     - +2.183
-     - +1.403
+     - +3.613
+     - +2.184
+     - +1.404
      - ``ring_in``
    * - Ring output
      - ``ring_clk``, rising
@@ -229,9 +229,9 @@ Functional mode
      - asynchronous assertion, at least 200 ns low
      - set_max_delay 8.0 ns to its synchronizers
      - recovery, max delay
-     - +6.200
-     - +6.903
-     - +7.312
+     - +6.197
+     - +6.901
+     - +7.311
      - ``rst_n``
    * - 
      - 
@@ -302,7 +302,7 @@ Scan shift
      - output delay min 0, max 20 ns
      - setup
      - +9.338
-     - +13.298
+     - +13.297
      - +15.294
      - ``depth_data[2]``
    * - 
@@ -319,7 +319,7 @@ Scan shift
      - strobed 20 ns after the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +9.928
+     - +9.927
      - +13.656
      - +15.540
      - ``ring_out``
@@ -373,7 +373,7 @@ Scan capture
      - strobed within 20 ns of the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +9.928
+     - +9.927
      - +13.656
      - +15.540
      - ``ring_out``
