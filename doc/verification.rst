@@ -1617,3 +1617,33 @@ A step whose input is missing fails with a line of its own, for example with
 
    current_density  -          FAIL CHECK_ODB is not set or does not exist
    update_pass      -          FAIL no update_cycles figure under build/nonexistent
+
+Release 1.2 bench
+-----------------
+
+Release 1.2 keeps the bench above unchanged and adds its own as a patch
+(``eco/tb.patch``), which make applies with the RTL patch to a copy of the tree.
+Sign-off's ECO configuration runs it on the patched RTL and netlists.
+
+- The register model knows ``REVISION`` (1) and ``STATUS`` bits 5:4. The ``ring``
+  run writes 0x05 and reads 0x00 to 0x0F back, reads 0x05 at every hop from 0 to
+  15 with a read of the chip after each, and sends the same reads marked done.
+- Every counter check also reads ``STATUS`` with traffic stopped. A set flag
+  needs ``DROPPED`` above 0 and a lane that the bench ran over its FIFO since the
+  last reset of the core, and ``DROPPED`` above 0 needs a set flag.
+- Runs ``test=lane_flags`` and ``test=flag_resets`` flood one or both lanes with
+  traffic to one bank inside an exposure until their FIFOs drop. They check each
+  lane alone and both, the flag against ``DROPPED`` read by read, the flag
+  within 2.1 us of the last drop, flags held through a reset of either lane,
+  cleared by ``rst_n`` at 200 ns, by ``CONTROL.core_reset`` and by all ring
+  resets together, drops in the first exposure after each reset of the core and
+  in mid-flood after a lane reset, and lanes that are disabled or held in reset.
+
+The patched bench has 11 runs and 8.9 s of simulation. On the patched RTL it
+reaches 99.46% of lines and 97.70% of branches, and catches 27 of 30 mutants
+and 15 of 20 control mutants (record Release 1.2 ECO run). No mutant was drawn
+in the new logic. The two new runs were seen to fail on three faults made by
+hand in copies of the RTL: a flag that is not sticky, the two flags swapped,
+and lane 0 drops that also set bit 5. A drop in the first core cycles after a
+core reset cannot be made from the pads, because both lanes are reset with the
+core and the core reads every event outside an exposure.
