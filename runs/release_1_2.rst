@@ -237,9 +237,40 @@ a flop needs six touching fillers.
 ``make eco-clock-check`` puts every new flop inside its domain's arrivals at the slow, typical
 and fast corners. It was seen to fail on a bad input, the cell list looked up by plain names
 (above), but not on a flop outside its domain. The scan chain nearest to all six flops is
-chain 7, which grows from 1,379 to 1,385 flops (1,384 shift cycles), now the longest of the
-eight (1,376 to 1,381 for the others). The scan shift simulation passed through every chain
-with the ECO's chain table.
+chain 7, which grows from 1,379 to 1,385 flops (1,384 shift cycles) and is now the longest of
+the eight. The scan shift simulation passed through every chain with the ECO's chain table
+(``eco_apply.scan.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Flops in 1.1.1
+     - 1,378
+     - 1,381
+     - 1,381
+     - 1,381
+     - 1,376
+     - 1,381
+     - 1,381
+     - 1,379
+   * - Flops in 1.2
+     - 1,378
+     - 1,381
+     - 1,381
+     - 1,381
+     - 1,376
+     - 1,381
+     - 1,381
+     - 1,385
 
 Where every buffered copy of a base net already had eight loads, the driver was cloned beside
 the new pin (one ``sg13g2_nor2_1``, for the read path's address term).
