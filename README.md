@@ -63,7 +63,9 @@ the routing limit's `tool:` row, as in 1.1.1, so the chip is not signed off. A s
 from a core reset until 2 us after it is undefined on both releases (review finding E2), and
 the fix in the RTL is left to a full-layer release.
 
-`signoff run signoff/phecda_eco.toml --release` on run E1's database: see Releases below.
+`signoff run signoff/phecda_eco.toml --release` on run E1's database ends `SIGNOFF FAIL` on the
+routing `tool:` row alone, which fails at a release, with 29 checks passed and the record 19 of
+19 (Releases below).
 
 ## Release 1.1.1
 
@@ -255,6 +257,31 @@ database), the board timing sheet and the round-trip and update-pass sheet (gene
 sign-off run and its own checks by `make docs`), and the integration notes.
 
 ## Releases
+
+### Release 1.2
+
+Release 1.2 hands off run E1's chip (record Release 1.2 ECO run). Its commit is the one whose
+message starts with "Release 1.2" (`git log --grep '^Release 1.2'`). The RTL and bench patches,
+ECO scripts, constraints and sign-off configuration are those of commit 3862d36, which run E1
+built from an empty folder and judged. Later commits change only documents, records, the
+close-view picture and the new flops' clock check, which ran again on run E1's databases after
+a fix to its name lookup. Release 1.1.1 builds as before with `make signoff`.
+
+- Sign-off (`make eco-signoff`): `SIGNOFF OPEN`, 28 checks passed, routing open on its `tool:`
+  row alone; own checks 16 of 16 passed on the ECO's database.
+- `signoff run signoff/phecda_eco.toml -D flow_dir=build/flow -D eco_dir=build/eco --release`
+  on the same databases: `SIGNOFF FAIL`, 29 passed, failed: routing alone (its `tool:` row,
+  which fails at a release); record 19 of 19.
+- `make views B=build/eco/flow SIGNOFF_OUT=build/signoff/phecda_eco` in run E1's clone: 11
+  read-backs, 0 failed.
+- `make docs RUN_COMMIT=3862d36 SIGNOFF_OUT=build/signoff/phecda_eco CHECKS_DIR=build/eco/checks
+  ROUND_TRIP=build/eco/checks/round_trip/table.txt PAD_ODB=build/eco/flow/9_fix.odb` regenerated
+  the pad list, the board timing sheet and the round-trip sheet, and `make eco-picture` the
+  layout pictures, from run E1.
+- `make eco-reports` and `make eco-clock-check` on run E1's databases: no scene moved by more
+  than 0.001 ns, and the 6 new flops lie inside their domains' clock arrivals at every corner.
+- CI (`.ci/run`) from a clean clone of b808897 with an empty HOME and `THREADS=4`, beside run
+  E1's sign-off: 7 steps passed, 0 failed, in 35 minutes.
 
 ### Release 1.1.1
 
