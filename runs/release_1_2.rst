@@ -355,6 +355,25 @@ Liberty fanout limit, and left four of them at 9 and 10 loads. Its repair stoppe
 RSZ-3006, since a base load pin held by ``set_dont_touch`` takes no buffer. The new pins now
 take a copy of the net with a free load, or a clone of its driver.
 
+Release checks
+--------------
+
+All in run E1's clone, on its databases:
+
+- ``signoff run signoff/phecda_eco.toml -D flow_dir=build/flow -D eco_dir=build/eco --release``::
+
+     PASS  record       19 of 19 items passed, 0 s
+     SIGNOFF FAIL phecda_eco (not signed off): 29 passed; failed: routing; not applicable: lock, rebuilt, levels, faults
+
+  Routing fails on its ``tool:`` row, which a release does not accept.
+- ``make views B=build/eco/flow SIGNOFF_OUT=build/signoff/phecda_eco``: ``views: 11
+  read-backs, 0 failed``.
+- ``make docs`` from the ECO's sign-off run and own checks: the board timing sheet moves only
+  ``ring_in`` setup at the slow corner (+52.864 ns against +53.091), through the new gate in
+  front of ``ring_out``, and every other figure by at most 0.003 ns.
+- CI (``.ci/run``) from a clean clone of b808897 with an empty HOME and ``THREADS=4``, beside
+  the sign-off of run E1: ``ci: 7 passed, 0 failed`` in 35 minutes.
+
 Spare cells for a metal-only change
 -----------------------------------
 
