@@ -371,8 +371,12 @@ All in run E1's clone, on its databases:
 - ``make docs`` from the ECO's sign-off run and own checks: the board timing sheet moves only
   ``ring_in`` setup at the slow corner (+52.864 ns against +53.091), through the new gate in
   front of ``ring_out``, and every other figure by at most 0.003 ns.
+- ``make antenna-strict STRICT_GDS=build/eco/flow/11_final.gds``: ``antenna-strict: 0
+  markers`` in 29 minutes.
 - CI (``.ci/run``) from a clean clone of b808897 with an empty HOME and ``THREADS=4``, beside
-  the sign-off of run E1: ``ci: 7 passed, 0 failed`` in 35 minutes.
+  the sign-off of run E1: ``ci: 7 passed, 0 failed`` in 35 minutes; and from a clean clone of
+  the release commit 92605be with an empty HOME and ``THREADS=8``: ``ci: 7 passed, 0 failed``
+  in 26 minutes.
 
 Spare cells for a metal-only change
 -----------------------------------
@@ -394,7 +398,7 @@ shared tie cells, and the clusters keep a few fillers free for diodes.
 Checks that were not run
 ------------------------
 
-- The kit's extra DRC rules and the strict antenna deck were not run on the ECO's GDS.
+- The kit's extra DRC rules were not run on the ECO's GDS.
 - The clock check of the new flops was not seen to fail on a flop outside its domain.
 - A drop in the first core cycles after a core reset cannot be made from the pads, so the
   bench makes the earliest drop after ``rst_n`` and ``CONTROL.core_reset`` in the first

@@ -260,8 +260,8 @@ sign-off run and its own checks by `make docs`), and the integration notes.
 
 ### Release 1.2
 
-Release 1.2 hands off run E1's chip (record Release 1.2 ECO run). Its commit is the one whose
-message starts with "Release 1.2" (`git log --grep '^Release 1.2'`). The RTL and bench patches,
+Release 1.2 hands off run E1's chip (record Release 1.2 ECO run). Its commit is 92605be, whose
+message starts with "Release 1.2:" (`git log --grep '^Release 1.2:'`). The RTL and bench patches,
 ECO scripts, constraints and sign-off configuration are those of commit 3862d36, which run E1
 built from an empty folder and judged. Later commits change only documents, records, the
 close-view picture and the new flops' clock check, which ran again on run E1's databases after
@@ -280,8 +280,10 @@ a fix to its name lookup. Release 1.1.1 builds as before with `make signoff`.
   layout pictures, from run E1.
 - `make eco-reports` and `make eco-clock-check` on run E1's databases: no scene moved by more
   than 0.001 ns, and the 6 new flops lie inside their domains' clock arrivals at every corner.
+- `make antenna-strict STRICT_GDS=build/eco/flow/11_final.gds` on run E1's GDS: 0 markers.
 - CI (`.ci/run`) from a clean clone of b808897 with an empty HOME and `THREADS=4`, beside run
-  E1's sign-off: 7 steps passed, 0 failed, in 35 minutes.
+  E1's sign-off: 7 steps passed, 0 failed, in 35 minutes; and from a clean clone of the release
+  commit 92605be with an empty HOME and `THREADS=8`: 7 passed, 0 failed, in 26 minutes.
 
 ### Release 1.1.1
 
@@ -432,8 +434,8 @@ Known weaknesses:
   new term only where the change adds ones; any other change copies the patched netlist's
   cone above the nets that the base already computes.
 - The ECO's clock check of the new flops was seen to fail on a wrong cell list, not on a flop
-  outside its domain. The kit's extra DRC rules and the strict antenna deck were not run on the
-  release 1.2 GDS.
+  outside its domain. The kit's extra DRC rules were not run on the release 1.2 GDS; the
+  stricter antenna deck found 0 markers there.
 - The release 1.2 bench takes about 8 minutes to build, since Verilator inlines every task call
   of the two new runs.
 - A lane drop in the first core cycles after a core reset cannot be made from the pads, so the
