@@ -324,7 +324,7 @@ signoff: finish
 # Every step runs, so one failure does not hide the next
 ci:
 	@passed=0; failed=0; \
-	for step in ci-lock ci-bench ci-eco-bench round-trip ci-flow ci-early xcheck; do \
+	for step in ci-lock ci-bench round-trip ci-flow ci-early xcheck; do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
@@ -339,11 +339,6 @@ ci-bench:
 	signoff run signoff/phecda.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(THREADS)
 
 ci-early: early
-
-# The release 1.2 design and bench, on the patched copy of the tree
-.PHONY: ci-eco-bench
-ci-eco-bench: eco-tree
-	signoff run signoff/phecda_eco.toml --only design,bench --out build/signoff-eco-ci -j $(THREADS)
 
 clean-flow:
 	rm -rf $(B)

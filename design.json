@@ -72,7 +72,9 @@
       "+test=resets +seed=3",
       "+test=reset_phases +seed=7",
       "+test=ring +seed=11",
-      "+test=protocol +seed=5"
+      "+test=protocol +seed=5",
+      "+test=lane_flags +seed=13",
+      "+test=flag_resets +seed=17"
     ]
   },
   "spec": "doc/interface.rst",

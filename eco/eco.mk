@@ -1,11 +1,12 @@
-# RELEASE 1.2 ECO
-# The frozen design of release 1.1.1 builds in $(B) as before. Its patched copy, with the RTL
-# and bench changes of eco/, is laid out under $(ECO_DIR)/tree and synthesized there by the
-# frozen synthesis script.
+# FUNCTIONAL ECO
+# The released design builds in $(B) as before. Its patched copy, with the RTL and bench
+# patches of the change (eco/*.patch), is laid out under $(ECO_DIR)/tree and synthesized there
+# by the frozen synthesis script. ECO_CONFIG is the change's own sign-off configuration.
 ECO_DIR     ?= build/eco
 ECO_TREE    := $(ECO_DIR)/tree
 ECO_SYNTH   := $(ECO_DIR)/synth
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_PATCHES ?= $(wildcard eco/*.patch)
+ECO_CONFIG  ?= signoff/phecda_eco.toml
 
 .PHONY: eco-tree eco-synth
 eco-tree: $(ECO_DIR)/design.json
@@ -162,7 +163,7 @@ eco-base: $(B)/10_final.def
 
 eco-signoff: eco-base $(ECO_FLOW)/11_final.gds
 	@status=0; \
-	signoff run signoff/phecda_eco.toml -D flow_dir=$(B) -D eco_dir=$(ECO_DIR) --out $(ECO_SIGNOFF_OUT) \
+	signoff run $(ECO_CONFIG) -D flow_dir=$(B) -D eco_dir=$(ECO_DIR) --out $(ECO_SIGNOFF_OUT) \
 	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	  SCAN_CHAINS=$(ECO_FLOW)/eco_apply.scan.txt ROUND_TRIP_RTL=$(ECO_TREE)/rtl XCHECK_RTL=$(ECO_TREE)/rtl || true; \

@@ -36,13 +36,14 @@ module frame_ctrl (
   input  logic [1:0]  count_gated,
   input  logic [31:0] lane0_dropped,
   input  logic [31:0] lane1_dropped,
+  input  logic [1:0]  lane_drop_taken,
 
   output logic [31:0] status_accepted,
   output logic [31:0] status_dropped,
   output logic [31:0] status_outside,
   output logic [31:0] status_gated,
   output logic [31:0] status_pass_cycles,
-  output logic [3:0]  status_flags
+  output logic [5:0]  status_flags
 );
 
   typedef enum logic [2:0] {
@@ -75,6 +76,7 @@ module frame_ctrl (
 
   logic        stream_overrun;
   logic        start_ignored;
+  logic [1:0]  lane_overflow;
 
   // START SYNCHRONIZER
   // The inverted pin is synchronized so the reset value reads as high, and a
@@ -204,11 +206,15 @@ module frame_ctrl (
   end
 
   // FLAGS
+  // A lane's flag is set in the cycle in which its drop enters the lane count, two
+  // cycles before status_dropped counts it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_overrun <= 1'b0;
       start_ignored  <= 1'b0;
+      lane_overflow  <= 2'b00;
     end else begin
+      lane_overflow <= lane_overflow | lane_drop_taken;
       if (state == Drain && drain_done && stream_busy) begin
         stream_overrun <= 1'b1;
       end
@@ -218,7 +224,7 @@ module frame_ctrl (
     end
   end
 
-  assign status_flags = {frame_done, ready, start_ignored, stream_overrun};
+  assign status_flags = {lane_overflow, frame_done, ready, start_ignored, stream_overrun};
 
   // PASS LENGTH
   always_ff @(posedge clk or negedge rst_n) begin

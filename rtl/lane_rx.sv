@@ -11,7 +11,8 @@ module lane_rx (
   output logic [9:0]  event_pixel,
   output logic [12:0] event_timestamp,
   input  logic        event_pop,
-  output logic [31:0] dropped
+  output logic [31:0] dropped,
+  output logic        drop_taken
 );
 
   typedef enum logic [1:0] {
@@ -263,6 +264,8 @@ module lane_rx (
       dropped <= dropped + 32'(drop_step);
     end
   end
+
+  assign drop_taken = drop_step != 4'd0;
 
   // ASSERTIONS
   // Resets are sampled here only in the disable conditions

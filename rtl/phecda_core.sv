@@ -72,7 +72,7 @@ module phecda_core (
   logic [31:0] status_outside;
   logic [31:0] status_gated;
   logic [31:0] status_pass_cycles;
-  logic [3:0]  status_flags;
+  logic [5:0]  status_flags;
 
   ring_regs u_ring (
     .ring_clk           (ring_clock),
@@ -107,6 +107,7 @@ module phecda_core (
   logic [1:0]       event_pop;
   logic [31:0]      lane0_dropped;
   logic [31:0]      lane1_dropped;
+  logic [1:0]       lane_drop_taken;
 
   // A core reset also resets both lanes
 
@@ -122,7 +123,8 @@ module phecda_core (
     .event_pixel     (event_pixel[0]),
     .event_timestamp (event_timestamp[0]),
     .event_pop       (event_pop[0]),
-    .dropped         (lane0_dropped)
+    .dropped         (lane0_dropped),
+    .drop_taken      (lane_drop_taken[0])
   );
 
   lane_rx u_lane_rx1 (
@@ -137,7 +139,8 @@ module phecda_core (
     .event_pixel     (event_pixel[1]),
     .event_timestamp (event_timestamp[1]),
     .event_pop       (event_pop[1]),
-    .dropped         (lane1_dropped)
+    .dropped         (lane1_dropped),
+    .drop_taken      (lane_drop_taken[1])
   );
 
   // FRAME CONTROL
@@ -191,6 +194,7 @@ module phecda_core (
     .count_gated           (count_gated),
     .lane0_dropped         (lane0_dropped),
     .lane1_dropped         (lane1_dropped),
+    .lane_drop_taken       (lane_drop_taken),
     .status_accepted       (status_accepted),
     .status_dropped        (status_dropped),
     .status_outside        (status_outside),

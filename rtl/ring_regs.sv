@@ -25,16 +25,18 @@ module ring_regs (
   input  logic [31:0] status_outside,
   input  logic [31:0] status_gated,
   input  logic [31:0] status_pass_cycles,
-  input  logic [3:0]  status_flags
+  input  logic [5:0]  status_flags
 );
 
-  localparam logic [31:0] PART_ID = 32'h5048_4344;
+  localparam logic [31:0] PART_ID  = 32'h5048_4344;
+  localparam logic [31:0] REVISION = 32'd1;
 
   localparam logic [5:0] ADDR_ID          = 6'h00;
   localparam logic [5:0] ADDR_CONTROL     = 6'h01;
   localparam logic [5:0] ADDR_EXPOSURE    = 6'h02;
   localparam logic [5:0] ADDR_TOLERANCE   = 6'h03;
   localparam logic [5:0] ADDR_THRESHOLDS  = 6'h04;
+  localparam logic [5:0] ADDR_REVISION    = 6'h05;
   localparam logic [5:0] ADDR_ACCEPTED    = 6'h08;
   localparam logic [5:0] ADDR_DROPPED     = 6'h09;
   localparam logic [5:0] ADDR_OUTSIDE     = 6'h0A;
@@ -52,7 +54,7 @@ module ring_regs (
   localparam logic [5:0] BIT_LAST       = 6'd44;
 
   localparam int CFG_WIDTH    = 62;
-  localparam int STATUS_WIDTH = 164;
+  localparam int STATUS_WIDTH = 166;
 
   logic                    ring_rst_n;
   logic                    clk_rst_n;
@@ -79,7 +81,7 @@ module ring_regs (
   logic [31:0]             outside_copy;
   logic [31:0]             gated_copy;
   logic [31:0]             pass_cycles_copy;
-  logic [3:0]              flags_copy;
+  logic [5:0]              flags_copy;
 
   logic                    cfg_request;
   logic                    cfg_request_sync;
@@ -120,12 +122,13 @@ module ring_regs (
       ADDR_EXPOSURE:    read_word = {8'd0, exposure};
       ADDR_TOLERANCE:   read_word = {12'd0, tolerance};
       ADDR_THRESHOLDS:  read_word = {16'd0, thresholds};
+      ADDR_REVISION:    read_word = REVISION;
       ADDR_ACCEPTED:    read_word = accepted_copy;
       ADDR_DROPPED:     read_word = dropped_copy;
       ADDR_OUTSIDE:     read_word = outside_copy;
       ADDR_GATED:       read_word = gated_copy;
       ADDR_PASS_CYCLES: read_word = pass_cycles_copy;
-      ADDR_STATUS:      read_word = {28'd0, flags_copy};
+      ADDR_STATUS:      read_word = {26'd0, flags_copy};
       default:          read_word = 32'd0;
     endcase
   end
@@ -334,7 +337,7 @@ module ring_regs (
       outside_copy <= status_bundle[95:64];
       gated_copy <= status_bundle[127:96];
       pass_cycles_copy <= status_bundle[159:128];
-      flags_copy <= status_bundle[163:160];
+      flags_copy <= status_bundle[165:160];
     end else if (!status_request_sync) begin
       status_ack <= 1'b0;
     end

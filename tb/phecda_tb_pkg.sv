@@ -9,6 +9,7 @@ package phecda_tb_pkg;
   localparam logic [5:0] REG_EXPOSURE    = 6'h02;
   localparam logic [5:0] REG_TOLERANCE   = 6'h03;
   localparam logic [5:0] REG_THRESHOLDS  = 6'h04;
+  localparam logic [5:0] REG_REVISION    = 6'h05;
   localparam logic [5:0] REG_ACCEPTED    = 6'h08;
   localparam logic [5:0] REG_DROPPED     = 6'h09;
   localparam logic [5:0] REG_OUTSIDE     = 6'h0A;
@@ -17,11 +18,13 @@ package phecda_tb_pkg;
   localparam logic [5:0] REG_STATUS      = 6'h0D;
 
   localparam logic [31:0] PART_ID = 32'h50484344;
+  localparam logic [31:0] PART_REVISION = 32'h0000_0001;
 
   localparam int STATUS_OVERRUN     = 0;
   localparam int STATUS_IGNORED     = 1;
   localparam int STATUS_READY       = 2;
   localparam int STATUS_FRAME_DONE  = 3;
+  localparam int STATUS_OVERFLOW    = 4;   // lane_overflow[i] is bit 4 + i
 
   // FRAME AND PORT FIGURES
   localparam int STREAM_BYTES = 6144;
@@ -51,6 +54,7 @@ package phecda_tb_pkg;
       REG_EXPOSURE:   return 32'h0000_2000;
       REG_TOLERANCE:  return 32'h0000_0200;
       REG_THRESHOLDS: return 32'h0000_0304;
+      REG_REVISION:   return PART_REVISION;
       default:        return 32'h0000_0000;
     endcase
   endfunction
