@@ -1,6 +1,7 @@
 THREADS     ?= 8
 DESIGN_JSON ?= design.json
-SDC_FILE    ?= constraints/func.sdc
+GRADE       ?= 125
+SDC_FILE    ?= constraints/grade_$(GRADE).sdc constraints/func.sdc
 BUILD_DIR   ?= build/flow
 
 include flow/config.mk

@@ -86,6 +86,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
+      "constraints/grade_125.sdc",
       "constraints/func.sdc"
     ]
   },

@@ -5,7 +5,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # CORE CLOCK
-create_clock -name clk_core -period 8.695 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # LANE CLOCKS
 create_clock -name lane0_clk -period 20.0 [get_ports lane0_clk]
@@ -56,7 +56,7 @@ set_multicycle_path -1 -hold -start -from [get_clocks clk_core] -to $depth_outpu
 # FRAME CONTROL
 # The host reads frame_done as a level with no clock relation, and the specification gives it
 # no port budget, so the path from its register to the pad is bounded to one core period.
-set_max_delay 8.695 -ignore_clock_latency -to [get_ports frame_done]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports frame_done]
 # No hold relation exists for an output that the host samples without a clock.
 set_false_path -hold -to [get_ports frame_done]
 
@@ -67,10 +67,10 @@ set_output_delay -clock ring_clk -min 0.0 [get_ports ring_out]
 set_output_delay -clock ring_clk -max 50.0 [get_ports ring_out]
 
 # ASYNCHRONOUS INPUTS
-# Every asynchronous input and clock crossing is bounded to 8.0 ns, under one core period,
-# so the bits of a Gray pointer or of a held word land within one destination cycle of each
-# other. Hold has no meaning without a common clock and is cut on the same paths.
-set crossing_bound 8.0
+# Every asynchronous input and clock crossing is bounded to crossing_bound (speed grade
+# file), at most one core period, so the bits of a Gray pointer or of a held word land within
+# one destination cycle of each other. Hold has no meaning without a common clock and is cut
+# on the same paths.
 
 # The chip reset is asserted without a clock and released through a synchronizer in each
 # domain, so only its delay to the synchronizers is bounded.

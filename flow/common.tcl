@@ -9,7 +9,7 @@ foreach lib $::env(MACRO_LIBS_SLOW) {
 
 # CONSTRAINTS
 # While the SDC is read, an object query that matches nothing is an error, not a warning.
-proc read_constraints {file} {
+proc read_constraints {files} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename $query loose_$query
@@ -21,7 +21,13 @@ proc read_constraints {file} {
       return $found
     }]
   }
-  set failed [catch {read_sdc $file} message]
+  set failed 0
+  foreach file $files {
+    set failed [catch {read_sdc $file} message]
+    if {$failed} {
+      break
+    }
+  }
   foreach query $queries {
     rename $query ""
     rename loose_$query $query

@@ -18,9 +18,9 @@ export RC_SCRIPT      = $(PLATFORM_DIR)/setRC.tcl
 
 # SYNTHESIS
 # ABC's own delay-driven script maps to this target. ABC sees no wires, derates or uncertainty,
-# so the target is the 8,695 ps period less the 0.26 ns setup uncertainty, the 5% late derate
-# (0.43 ns) and about 1 ns of wire and flop overhead.
-export ABC_DELAY_PS    = 7000
+# so the target is the 8,000 ps period of the 125 MHz grade less the 0.26 ns setup uncertainty,
+# the 5% late derate (0.40 ns) and about 1 ns of wire and flop overhead.
+export ABC_DELAY_PS    = 6300
 export DONT_USE_CELLS  = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export TIE_HI          = sg13g2_tiehi L_HI
 export TIE_LO          = sg13g2_tielo L_LO
