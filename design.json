@@ -64,17 +64,18 @@
     ],
     "seconds": 7,
     "plusargs": [
-      "+test=sustained",
-      "+test=tracking",
-      "+test=window_edges",
-      "+test=hot_pixel",
-      "+test=frames",
-      "+test=resets +seed=3",
-      "+test=reset_phases +seed=7",
-      "+test=ring +seed=11",
-      "+test=protocol +seed=5",
-      "+test=lane_flags +seed=13",
-      "+test=flag_resets +seed=17"
+      "+test=sustained +period_ns=8.695",
+      "+test=sustained_125 +period_ns=8.0",
+      "+test=tracking +period_ns=8.695",
+      "+test=window_edges +period_ns=8.695",
+      "+test=hot_pixel +period_ns=8.695",
+      "+test=frames +period_ns=8.695",
+      "+test=resets +seed=3 +period_ns=8.695",
+      "+test=reset_phases +seed=7 +period_ns=8.695",
+      "+test=ring +seed=11 +period_ns=8.695",
+      "+test=protocol +seed=5 +period_ns=8.695",
+      "+test=lane_flags +seed=13 +period_ns=8.695",
+      "+test=flag_resets +seed=17 +period_ns=8.695"
     ]
   },
   "spec": "doc/interface.rst",

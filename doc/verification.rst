@@ -92,11 +92,18 @@ any folder. The folder name is the run name in the testbench.
    * - ``sustained``
      - 3
      - 9,400
-     - 36,320
-     - 53,700
+     - 36,728
+     - 54,100
      - Both lanes valid in every slot, frame period 130 us. A smooth depth
        map moving 12 codes a frame, a block of pixels with a second return and
        15% uniform background. Confidence reaches 3 and zoom 6.
+   * - ``sustained_125``
+     - 3
+     - 9,400
+     - 35,888
+     - 56,700
+     - The ``sustained`` design made at a core period of 8.0 ns, with its own
+       seed (125 MHz workload below).
    * - ``tracking``
      - 5
      - 12,000
@@ -355,6 +362,8 @@ shortest reset the ring can give (46 ring cycles at the dut). A read of
      - Checks
    * - ``sustained``
      - case playback, both lanes in every slot, the three figures
+   * - ``sustained_125``
+     - the same at 8.0 ns, the three figures of the 125 MHz grade
    * - ``tracking``, ``window_edges``, ``hot_pixel``, ``frames``
      - case playback of the other generated cases
    * - ``resets``
@@ -1647,3 +1656,168 @@ hand in copies of the RTL: a flag that is not sticky, the two flags swapped,
 and lane 0 drops that also set bit 5. A drop in the first core cycles after a
 core reset cannot be made from the pads, because both lanes are reset with the
 core and the core reads every event outside an exposure.
+
+125 MHz workload
+----------------
+
+The 125 MHz grade (``phecda_125``) is judged on the same RTL and testbench as
+the 115 MHz grade (``phecda``), with ``clk_core`` at 8.0 ns. The sensor still
+offers 100 M events/s, which is 0.8 events per core cycle at 125 MHz. The case
+``sustained_125`` measures that rate, the lost events and the update pass at
+8.0 ns, and its run gives the activity for the grade's power, which sign-off
+computes at the period of the grade's SDC.
+
+Core period of a run
+~~~~~~~~~~~~~~~~~~~~
+
+The counter ranges and depth bytes of a generated case hold at one core period
+only, because the exposure is counted in core cycles while the lanes run on
+their own clocks. Played at 8.0 ns, ``sustained`` fails at its first depth
+stream, and with ``+max_failures`` raised it ends with these lines::
+
+   case sustained: ACCEPTED 22555 GATED 6 OUTSIDE 14167 DROPPED 0 of 36728 sent
+   BENCH FAIL at 514856.928 ns: case sustained: ACCEPTED 22555 outside [24442, 24583]
+
+Sign-off appends ``+period_ns`` of the first clock in ``design.json``
+(8.695 ns) after the plusargs of every run, and the testbench takes the first
+``+period_ns`` it finds. Every run in ``design.json`` therefore states its own
+period. The generated and directed runs keep 8.695 ns at both grades, and
+``sustained_125`` runs at 8.0 ns. A run is named after its plusargs (for
+example ``test=sustained,period_ns=8.695``), and ``[power] workload`` of each
+grade names its sustained run that way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``[power] workload``
+     - Core period of the run
+   * - ``phecda``
+     - ``test=sustained,period_ns=8.695``
+     - 8.695 ns
+   * - ``phecda_125``
+     - ``test=sustained_125,period_ns=8.0``
+     - 8.0 ns
+
+The case
+~~~~~~~~
+
+``sustained_125`` keeps the stimulus of ``sustained``. Both lanes are valid in
+every slot over evenly spread pixels, and three frames start 130 us apart with
+traffic in the gaps. The scene and the setup writes are the same (``EXPOSURE``
+9,400 cycles, ``TOLERANCE`` 0x6000, ``THRESHOLDS`` 0x303). Only the core period
+and the seed (606) differ. At 8.0 ns the exposure lasts 75.2 us and the frame
+period is 16,250 cycles. A pass of up to about 3,800 cycles still ends its
+depth stream before the next exposure ends, so no frame of the case waits for
+a stream.
+
+Each case carries its core period (``period_ps`` in ``model/gen_cases.py``,
+8,695 ps unless the case sets it). The generator works out membership, the
+uncertain events, the frame start checks and the counter ranges at that
+period, and the ``notes.txt`` of a case at another period names it.
+``--check`` takes the period of the case with the folder's name, or
+``--period-ns`` for a folder of another name. A full regeneration
+(``python3 model/gen_cases.py``, 12 s) rewrote the files of every other case
+unchanged, and ``git diff`` on ``tests/cases`` was empty.
+
+A case played at the wrong period fails. ``sustained_125`` at 8.695 ns ends
+with ``ACCEPTED 24514 outside [22486, 22625]`` after 635 failures, and
+``python3 model/gen_cases.py --check tests/cases/sustained_125 --period-ns
+8.695`` fails with ``uncertain events change the result``.
+
+Results
+~~~~~~~
+
+We ran both grades on one tree (commit b312a5e with this change), side by
+side on four threads each:
+
+- ``signoff run signoff/phecda_125.toml --only lock,design,bench,coverage,mutants --out build/h_case/s125 -j 4``
+- ``signoff run signoff/phecda.toml --only lock,design,bench,coverage,mutants --out build/h_case/s115 -j 4``
+
+Both end in ``SIGNOFF PARTIAL`` with lock, design, bench (18 of 18 items),
+coverage and mutants passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``phecda_125``
+     - Target
+     - ``phecda``
+     - Target
+   * - ``bench_events_per_cycle``
+     - 0.8000
+     - at least 0.799
+     - 0.8695
+     - at least 0.869
+   * - ``bench_lost_events``
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``bench_update_cycles``
+     - 2,138
+     - at most 2,300
+     - 2,138
+     - at most 2,300
+   * - lines, branches
+     - 99.46%, 97.70%
+     -
+     - 99.46%, 97.70%
+     -
+   * - mutants, control mutants
+     - 27 of 30, 15 of 20
+     -
+     - 27 of 30, 15 of 20
+     -
+
+The 2,138 cycles at 125 MHz take 17.1 us of the 18.4 us that the laser
+re-arm gap allows. Sign-off counted 9.76 s (``phecda_125``) and 9.89 s
+(``phecda``) of RTL simulation for the twelve runs, against its limit of
+40 s. The processor times below are those of ``build/h_case/s125/bench``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated time (us)
+     - Run time (s)
+   * - ``test=sustained,period_ns=8.695``
+     - 531
+     - 0.51
+   * - ``test=sustained_125,period_ns=8.0``
+     - 515
+     - 0.57
+   * - ``test=tracking,period_ns=8.695``
+     - 793
+     - 0.86
+   * - ``test=window_edges,period_ns=8.695``
+     - 786
+     - 0.81
+   * - ``test=hot_pixel,period_ns=8.695``
+     - 383
+     - 0.37
+   * - ``test=frames,period_ns=8.695``
+     - 567
+     - 0.48
+   * - ``test=resets,seed=3,period_ns=8.695``
+     - 1,339
+     - 1.22
+   * - ``test=reset_phases,seed=7,period_ns=8.695``
+     - 1,369
+     - 1.23
+   * - ``test=ring,seed=11,period_ns=8.695``
+     - 1,819
+     - 1.46
+   * - ``test=protocol,seed=5,period_ns=8.695``
+     - 674
+     - 0.55
+   * - ``test=lane_flags,seed=13,period_ns=8.695``
+     - 862
+     - 1.12
+   * - ``test=flag_resets,seed=17,period_ns=8.695``
+     - 657
+     - 0.58
+
+Gate simulation and power were not run, since these runs had no netlist or
+layout of the grade. Both repeat the twelve runs and take the workloads above.

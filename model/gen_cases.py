@@ -15,7 +15,7 @@ CASES_DIRECTORY = os.path.join(REPOSITORY, "tests", "cases")
 
 # TIMING OF THE BENCH AND THE CORE
 
-CORE_PERIOD_PS = 8695
+BASE_PERIOD_PS = 8695  # clk_core at 115 MHz
 SYNC_PS = 80_000
 ARRIVAL_PS = 120_000
 START_HIGH_NS = 200
@@ -25,7 +25,7 @@ FIXED_PARAMS = 16
 
 # Two extra core cycles on each exposure boundary cover the unknown phase of
 # the core clock against t0.
-MARGIN_PS = 2 * CORE_PERIOD_PS
+MARGIN_CYCLES = 2
 
 # The specification bounds neither the pass after a stream wait nor the pauses
 # of the depth stream. Frame starts assume the 2,300-cycle pass limit after the
@@ -41,22 +41,23 @@ OUT = "out"
 UNCERTAIN = "uncertain"
 
 
-def cycles_ps(cycles):
-    return cycles * CORE_PERIOD_PS
+def cycles_ps(cycles, period_ps):
+    return cycles * period_ps
 
 
 def arrival_ps(lane, slot, periods=LANE_PERIODS_PS, first_edges=FIRST_EDGES_PS):
     return first_edges[lane] + (slot + 1) * periods[lane]
 
 
-def classify(arrival, starts_ps, exposure_ps):
+def classify(arrival, starts_ps, exposure_ps, period_ps):
     latest = arrival + ARRIVAL_PS
+    margin = cycles_ps(MARGIN_CYCLES, period_ps)
     for frame, start in enumerate(starts_ps):
-        sure_start = start + SYNC_PS + MARGIN_PS
-        sure_end = start + exposure_ps - MARGIN_PS
+        sure_start = start + SYNC_PS + margin
+        sure_end = start + exposure_ps - margin
         if arrival >= sure_start and latest <= sure_end:
             return IN, frame
-        if latest >= start - MARGIN_PS and arrival <= start + SYNC_PS + exposure_ps + MARGIN_PS:
+        if latest >= start - margin and arrival <= start + SYNC_PS + exposure_ps + margin:
             return UNCERTAIN, frame
     return OUT, None
 
@@ -68,51 +69,51 @@ class FrameTiming(NamedTuple):
     stream_wait: str
 
 
-def frame_timing(starts_ps, exposure):
-    exposure_ps = cycles_ps(exposure)
+def frame_timing(starts_ps, exposure, period_ps):
+    exposure_ps = cycles_ps(exposure, period_ps)
     timings = []
     stream_end_min = None
     stream_end_max = None
     for start in starts_ps:
         end_min = start + exposure_ps
-        end_max = start + SYNC_PS + exposure_ps + CORE_PERIOD_PS
+        end_max = start + SYNC_PS + exposure_ps + period_ps
         if stream_end_max is None or stream_end_max <= end_min:
             wait = "no"
-        elif end_max + cycles_ps(DRAIN_CYCLES) < stream_end_min:
+        elif end_max + cycles_ps(DRAIN_CYCLES, period_ps) < stream_end_min:
             wait = "yes"
         else:
             wait = "maybe"
-        done_min = max(end_min, stream_end_min or 0) + cycles_ps(PASS_MIN_CYCLES)
-        done_max = max(end_max, stream_end_max or 0) + cycles_ps(PASS_MAX_CYCLES)
+        done_min = max(end_min, stream_end_min or 0) + cycles_ps(PASS_MIN_CYCLES, period_ps)
+        done_max = max(end_max, stream_end_max or 0) + cycles_ps(PASS_MAX_CYCLES, period_ps)
         timings.append(FrameTiming(start, done_min, done_max, wait))
-        stream_end_min = done_min + cycles_ps(STREAM_CYCLES)
-        stream_end_max = done_max + cycles_ps(STREAM_CYCLES + STREAM_PAUSE_CYCLES)
+        stream_end_min = done_min + cycles_ps(STREAM_CYCLES, period_ps)
+        stream_end_max = done_max + cycles_ps(STREAM_CYCLES + STREAM_PAUSE_CYCLES, period_ps)
     return timings
 
 
-def check_frame_timing(starts_ps, exposure):
+def check_frame_timing(starts_ps, exposure, period_ps):
     problems = []
     if exposure < 16:
         problems.append("exposure below 16 cycles")
-    timings = frame_timing(starts_ps, exposure)
+    timings = frame_timing(starts_ps, exposure, period_ps)
     for frame in range(1, len(timings)):
-        earliest = timings[frame - 1].done_max_ps + CORE_PERIOD_PS * 4
+        earliest = timings[frame - 1].done_max_ps + cycles_ps(4, period_ps)
         if starts_ps[frame] < earliest:
             problems.append(f"frame {frame} starts before frame {frame - 1} is surely done")
-        if starts_ps[frame] - starts_ps[frame - 1] < START_HIGH_NS * 1000 + 4 * CORE_PERIOD_PS:
+        if starts_ps[frame] - starts_ps[frame - 1] < START_HIGH_NS * 1000 + cycles_ps(4, period_ps):
             problems.append(f"frame {frame} starts inside the previous start pulse")
     return timings, problems
 
 
-def after_done(starts_ps, exposure, gap_cycles):
-    done = frame_timing(starts_ps, exposure)[-1].done_max_ps + cycles_ps(gap_cycles)
+def after_done(starts_ps, exposure, gap_cycles, period_ps):
+    done = frame_timing(starts_ps, exposure, period_ps)[-1].done_max_ps + cycles_ps(gap_cycles, period_ps)
     return starts_ps + [-(-done // 1000) * 1000]
 
 
-def schedule(first_ns, exposure, gaps_cycles):
+def schedule(first_ns, exposure, gaps_cycles, period_ps):
     starts_ps = [first_ns * 1000]
     for gap in gaps_cycles:
-        starts_ps = after_done(starts_ps, exposure, gap)
+        starts_ps = after_done(starts_ps, exposure, gap, period_ps)
     return starts_ps
 
 
@@ -183,6 +184,7 @@ class Case(NamedTuple):
     exposure: int
     writes: list
     scene: object
+    period_ps: int = BASE_PERIOD_PS
     flags: int = 0
     occupancy: float = 1.0
     hot_pixel: int = -1
@@ -209,26 +211,30 @@ def case_list():
     cases.append(Case("sustained", 101, starts, exposure,
                       setup_writes(exposure, 0x6000, 0x303), sustained_scene, flags=1))
 
+    # 125 MHz grade, played with +period_ns=8.0
+    cases.append(Case("sustained_125", 606, starts, exposure,
+                      setup_writes(exposure, 0x6000, 0x303), sustained_scene, period_ps=8000, flags=1))
+
     exposure = 12000
-    starts = schedule(1_000, exposure, [200] * 4)
+    starts = schedule(1_000, exposure, [200] * 4, BASE_PERIOD_PS)
     cases.append(Case("tracking", 202, starts, exposure,
                       setup_writes(exposure, 0x4000), tracking_scene, occupancy=0.9))
 
     exposure = 11000
-    starts = schedule(1_000, exposure, [200] * 4)
+    starts = schedule(1_000, exposure, [200] * 4, BASE_PERIOD_PS)
     cases.append(Case("window_edges", 303, starts, exposure,
                       setup_writes(exposure, 0x4000, 0x303), window_edges_scene))
 
     exposure = 9000
-    starts = schedule(1_500, exposure, [200])
+    starts = schedule(1_500, exposure, [200], BASE_PERIOD_PS)
     cases.append(Case("hot_pixel", 404, starts, exposure,
                       setup_writes(exposure, 0x6000), hot_pixel_scene,
                       hot_pixel=16 * 32 + 20, hot_codes=(3100, 3100 + 512)))
 
     exposure = 16
-    starts = schedule(0, exposure, [40])
-    starts = after_done(starts, exposure, STREAM_CYCLES + STREAM_PAUSE_CYCLES + 2000)
-    starts = after_done(starts, exposure, 40)
+    starts = schedule(0, exposure, [40], BASE_PERIOD_PS)
+    starts = after_done(starts, exposure, STREAM_CYCLES + STREAM_PAUSE_CYCLES + 2000, BASE_PERIOD_PS)
+    starts = after_done(starts, exposure, 40, BASE_PERIOD_PS)
     cases.append(Case("frames", 505, starts, exposure, setup_writes(exposure), frames_scene))
     return cases
 
@@ -242,8 +248,8 @@ class Slot(NamedTuple):
 
 
 def lane_slots(case):
-    timings = frame_timing(case.starts_ps, case.exposure)
-    end_ps = timings[-1].done_max_ps + cycles_ps(case.tail_cycles)
+    timings = frame_timing(case.starts_ps, case.exposure, case.period_ps)
+    end_ps = timings[-1].done_max_ps + cycles_ps(case.tail_cycles, case.period_ps)
     count = min((end_ps - FIRST_EDGES_PS[lane]) // LANE_PERIODS_PS[lane] for lane in (0, 1))
     return count
 
@@ -352,14 +358,14 @@ class Ledger:
 def generate(case):
     rng = random.Random(case.seed)
     config = model.config_from_writes(case.writes)
-    exposure_ps = cycles_ps(case.exposure)
+    exposure_ps = cycles_ps(case.exposure, case.period_ps)
     length = lane_slots(case)
 
     slots = [Slot(arrival_ps(lane, index), lane, index) for lane in (0, 1) for index in range(length)]
     slots.sort()
     kinds = {}
     for slot in slots:
-        kinds[slot] = classify(slot.arrival, case.starts_ps, exposure_ps)
+        kinds[slot] = classify(slot.arrival, case.starts_ps, exposure_ps, case.period_ps)
 
     events = {}
     pixels = pixel_schedule(rng)
@@ -446,9 +452,9 @@ def run_frames(config, frames):
     return bytes(depth), accepted, gated, states
 
 
-def expected_results(starts_ps, exposure, writes, lanes, subsets=2, seed=0):
+def expected_results(starts_ps, exposure, period_ps, writes, lanes, subsets=2, seed=0):
     config = model.config_from_writes(writes)
-    exposure_ps = cycles_ps(exposure)
+    exposure_ps = cycles_ps(exposure, period_ps)
     frames = len(starts_ps)
     certain = [[] for _ in range(frames)]
     uncertain = [[] for _ in range(frames)]
@@ -460,7 +466,7 @@ def expected_results(starts_ps, exposure, writes, lanes, subsets=2, seed=0):
                 continue
             sent += 1
             event = ((word >> 13) & 0x3FF, word & 0x1FFF)
-            kind, frame = classify(arrival_ps(lane, index), starts_ps, exposure_ps)
+            kind, frame = classify(arrival_ps(lane, index), starts_ps, exposure_ps, period_ps)
             if kind == IN:
                 certain[frame].append(event)
             elif kind == UNCERTAIN:
@@ -532,10 +538,14 @@ def write_case(case, lanes, expected):
     for lane in (0, 1):
         write_lines(os.path.join(folder, f"lane{lane}.hex"), [f"{word:06x}" for word in lanes[lane]])
     write_lines(os.path.join(folder, "depth.hex"), [f"{byte:02x}" for byte in expected.depth])
-    write_lines(os.path.join(folder, "notes.txt"), [
+    notes = [
         "Generated by python3 model/gen_cases.py from the Phecda-DSP frame model.",
         "Change the generator or the model and rerun it, never these files.",
-    ])
+    ]
+    if case.period_ps != BASE_PERIOD_PS:
+        notes.append(f"The counter ranges hold for a core clock of {case.period_ps / 1000} ns "
+                     f"(+period_ns={case.period_ps / 1000}).")
+    write_lines(os.path.join(folder, "notes.txt"), notes)
 
 
 def read_hex(path):
@@ -543,7 +553,7 @@ def read_hex(path):
         return [int(line, 16) for line in handle if line.strip()]
 
 
-def check_folder(folder):
+def check_folder(folder, period_ps):
     params = read_hex(os.path.join(folder, "params.hex"))
     frames = params[0]
     length = params[1]
@@ -560,10 +570,10 @@ def check_folder(folder):
         problems.append("params.hex length or write count")
     if any(len(lane) != length for lane in lanes):
         problems.append("lane file length")
-    _, timing_problems = check_frame_timing(starts_ps, config.exposure)
+    _, timing_problems = check_frame_timing(starts_ps, config.exposure, period_ps)
     problems += timing_problems
     try:
-        expected = expected_results(starts_ps, config.exposure, writes, lanes, subsets=4, seed=1)
+        expected = expected_results(starts_ps, config.exposure, period_ps, writes, lanes, subsets=4, seed=1)
     except AssertionError as error:
         return None, problems + [str(error)]
     if expected.depth != depth:
@@ -576,7 +586,7 @@ def check_folder(folder):
 # REPORT
 
 def describe(case, lanes, expected):
-    timings = frame_timing(case.starts_ps, case.exposure)
+    timings = frame_timing(case.starts_ps, case.exposure, case.period_ps)
     lines = [f"{case.name}: {len(case.starts_ps)} frames, exposure {case.exposure} cycles, "
              f"{len(lanes[0])} slots a lane, {expected.sent} events"]
     for frame, (timing, counts) in enumerate(zip(timings, expected.frame_events)):
@@ -589,7 +599,7 @@ def describe(case, lanes, expected):
             f"  frame {frame}: start {timing.start_ps // 1000} ns, certain {counts[0]}, uncertain {counts[1]}, "
             f"stream wait {timing.stream_wait}, peaks {peaks}, valid {valid}, zoom0 {zooms}, max conf {confidence}")
     lines.append(f"  accepted {expected.accepted}, gated {expected.gated}, outside {expected.outside}")
-    end_cycles = timings[-1].done_max_ps // CORE_PERIOD_PS + STREAM_CYCLES
+    end_cycles = timings[-1].done_max_ps // case.period_ps + STREAM_CYCLES
     lines.append(f"  about {end_cycles} core cycles to the last depth byte")
     return "\n".join(lines)
 
@@ -598,12 +608,24 @@ def main():
     parser = argparse.ArgumentParser(description="write the testbench cases from the frame model")
     parser.add_argument("--only", nargs="*", help="case names to write")
     parser.add_argument("--check", nargs="*", help="case folders to check against the model")
+    parser.add_argument("--period-ns", type=float,
+                        help="core clock of the checked folders; default: that of the case of the same name")
     arguments = parser.parse_args()
 
     if arguments.check is not None:
+        periods = {case.name: case.period_ps for case in case_list()}
         failed = False
         for folder in arguments.check:
-            _, problems = check_folder(folder)
+            name = os.path.basename(os.path.normpath(folder))
+            if arguments.period_ns is not None:
+                period_ps = round(arguments.period_ns * 1000)
+            elif name in periods:
+                period_ps = periods[name]
+            else:
+                print(f"FAIL {folder} no case named {name}, so give its core clock with --period-ns")
+                failed = True
+                continue
+            _, problems = check_folder(folder, period_ps)
             print(f"{'FAIL' if problems else 'PASS'} {folder} {'; '.join(problems)}")
             failed |= bool(problems)
         return 1 if failed else 0
@@ -612,18 +634,18 @@ def main():
     for case in case_list():
         if arguments.only and case.name not in arguments.only:
             continue
-        _, problems = check_frame_timing(case.starts_ps, case.exposure)
+        _, problems = check_frame_timing(case.starts_ps, case.exposure, case.period_ps)
         if problems:
             print(f"FAIL {case.name}: {'; '.join(problems)}")
             failed = True
             continue
         lanes, moved = generate(case)
-        expected = expected_results(case.starts_ps, case.exposure, case.writes, lanes)
+        expected = expected_results(case.starts_ps, case.exposure, case.period_ps, case.writes, lanes)
         write_case(case, lanes, expected)
         print(describe(case, lanes, expected))
         if moved:
             print(f"  {moved} uncertain events moved to another pixel")
-        _, problems = check_folder(os.path.join(CASES_DIRECTORY, case.name))
+        _, problems = check_folder(os.path.join(CASES_DIRECTORY, case.name), case.period_ps)
         print(f"{'FAIL' if problems else 'PASS'} {case.name} {'; '.join(problems)}")
         failed |= bool(problems)
     return 1 if failed else 0

@@ -28,5 +28,5 @@ sdc = ["constraints/capture.sdc"]
 
 # POWER
 [power]
-workload = "test=sustained"
+workload = "test=sustained,period_ns=8.695"
 mode = "func"

@@ -28,5 +28,5 @@ sdc = ["constraints/capture.sdc"]
 
 # POWER
 [power]
-workload = "test=sustained_125"
+workload = "test=sustained_125,period_ns=8.0"
 mode = "func"
