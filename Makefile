@@ -30,7 +30,7 @@ FLOORPLAN_VARS = $(KIT_VARS) TECH_LEF CELL_LEF PAD_LEF BONDPAD_LEF SRAM_NAME SRA
                  MACRO_HALO CORE_RING_WIDTH CORE_RING_SPACING CORE_RING_OFFSET
 PDN_VARS       = $(KIT_VARS) SRAM_NAME MACRO_HALO CORE_RING_WIDTH CORE_RING_SPACING CORE_RING_OFFSET \
                  STRAP_WIDTH STRAP_PITCH MACRO_STRIPE_WIDTH MACRO_STRIPE_PITCH
-TIMING_VARS    = $(KIT_VARS) SDC_FILE RC_SCRIPT DONT_USE_CELLS SIGNAL_LAYERS
+TIMING_VARS    = $(KIT_VARS) SDC_FILE RC_SCRIPT DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS
 PLACE_VARS     = $(TIMING_VARS) PLACE_DENSITY CELL_PADDING TIE_HI TIE_LO
 REPAIR_VARS    = $(TIMING_VARS) SETUP_MARGIN MAX_BUFFER_PERCENT
 DETAIL_VARS    = $(TIMING_VARS)
@@ -114,7 +114,8 @@ export ECO_HOLD_ROUTE_LOSS  = 0.03
 export ECO_ELECTRICAL_MARGIN = 0.12
 
 CTS_VARS   = $(TIMING_VARS) CELL_LIB_FAST MACRO_LIBS_FAST CELL_LIB_TYP MACRO_LIBS_TYP SRAM_NAME MACRO_HALO \
-             CTS_SETUP_MARGIN HOLD_MARGIN MAX_BUFFER_PERCENT
+             CTS_SETUP_MARGIN HOLD_MARGIN MAX_BUFFER_PERCENT CLOCK_LINE_STAGE CLOCK_REGION_PITCH \
+             CLOCK_REGION_SPAN CLOCK_STAGE_DELAY CLOCK_SPREAD_LIMIT
 
 # Timing is judged with one corner loaded at a time, because a session that holds several
 # gives the forwarded depth_clk another corner's latency than its data.
@@ -145,7 +146,7 @@ $(B)/8_grt.odb: $(B)/8_grt.key
 	$(call corner_reports,8_grt,spef)
 
 $(B)/9_route.key: $(B)/8_grt.odb FORCE
-	$(call write_key,flow/common.tcl flow/antenna_margin.tcl flow/detail_route.tcl $<,$(KIT_VARS) SIGNAL_LAYERS CELL_LEF)
+	$(call write_key,flow/common.tcl flow/antenna_margin.tcl flow/detail_route.tcl $<,$(KIT_VARS) SIGNAL_LAYERS CLOCK_LAYERS CELL_LEF)
 
 $(B)/9_route.odb: $(B)/9_route.key
 	$(TIMED) $(OPENROAD) -log $(B)/9_route.log flow/detail_route.tcl

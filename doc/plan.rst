@@ -574,3 +574,145 @@ The ECO adds these six flops, the logic in front of them and the changes in
 the ring's read data path, which ``REVISION`` and the wider ``STATUS`` feed.
 It adds no cell where the base logic already computes a signal that the
 patched netlist needs, and it removes no base cell.
+
+Release 2.0 change
+------------------
+
+Release 2.0 is release 1.2's function, register map, pinout, outline, pad ring
+and macros, laid out again in every layer and closed at 125 MHz. One database
+is signed off twice: at level ``phecda`` with ``clk_core`` at 8.695 ns and at
+level ``phecda_125`` with 8.0 ns. The RTL is release 1.2's with its patch
+folded in, and no change to it has been needed so far.
+
+Speed grades
+~~~~~~~~~~~~
+
+Each grade has a file of its own that sets the core period and the crossing
+bound, and the functional constraints take both from it. ``depth_clk`` is
+generated from ``clk_core`` and follows the period, as does the bound on
+``frame_done``. Every crossing keeps the 8.0 ns bound at both grades, since
+one layout serves both. Shift and capture run at 40 ns in either grade and
+have no grade file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - ``phecda``
+     - ``phecda_125``
+   * - ``clk_core`` in ``func``
+     - 8.695 ns
+     - 8.0 ns
+   * - ``depth_clk``
+     - 17.39 ns
+     - 16.0 ns
+   * - crossing bound
+     - 8.0 ns
+     - 8.0 ns
+   * - ``frame_done`` bound
+     - 8.695 ns
+     - 8.0 ns
+
+The flow closes to the 125 MHz files. Synthesis maps to 6.3 ns, which is the
+8.0 ns period less the setup uncertainty, the 5% late derate and about 1 ns
+of wire and flop overhead.
+
+The bench's case files hold count windows worked out at 8.695 ns, so every
+existing run names that period ahead of the one that sign-off appends. A
+sustained case made by the model at 8.0 ns is the 125 MHz level's workload
+for its rate figures and its power.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk_core`` tree is built to a plan instead of by the tree builder. Its
+parts are repeated lines of ``sg13g2_buf_16`` and subtrees of fanout 8.
+
+- The spine runs from a head buffer just inside the core below the pad,
+  down through the gap of the top SRAM row, to the root.
+- The root stands at the middle of the extent of the clock gates and the
+  ungated registers, which makes the longest line from it the shortest. The
+  far ends of the top and bottom pin channels lie about 2 mm of wire away.
+- A domain wider than 700 um is cut into regions on a 600 um grid. Each
+  region has a subtree of fanout 8 (leaves ``sg13g2_buf_4``, then
+  ``sg13g2_buf_8`` and ``sg13g2_buf_16``) whose top buffer ends a line.
+- The ungated registers and the two compact gated domains take lines from
+  the root's fan-out. The clock gates of the wide domains (the vote unit,
+  the banks, engine 0, ``gate_bin1`` and ``depth_tx``) stand beside the
+  root, so their lines start there.
+- Lines are balanced by padding stages at their heads, one ``buf_16`` beside
+  another, until the register means below them meet. Each wide domain is
+  balanced first, then every line from the root.
+- The lane and ring clock muxes take their test input from the spine head.
+  Their lines are padded until the lane port registers and the ring
+  registers meet the ``clk_core`` register mean in test mode.
+
+The lane and ring trees below the muxes are left to the tree builder, as
+in release 1.2, since they carry their own clocks in ``func``.
+
+The budget below counts the stages to a register of a wide gated domain,
+which is the longest branch. A stage is about 0.15 ns at the slow corner
+with placement parasitics, as measured over the first lines built at
+125 MHz, and a 650 um line stage slightly more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Stages
+     - Arrival at its end (ns, slow)
+   * - ``clk_core`` port and pad cell
+     -
+     - 0.43
+   * - spine head, one repeater, root (1.2 mm)
+     - 3
+     - 0.90
+   * - root fan-out
+     - 0 or 1
+     - 1.05
+   * - clock gate and its head
+     - 2
+     - 1.45
+   * - line to a region, up to 1.9 mm (head, two repeaters, subtree top)
+     - 4
+     - 2.05
+   * - subtree below the top
+     - 2
+     - 2.35
+   * - margin for extraction, padding steps and the hub of a wide domain
+     -
+     - 0.6
+   * - register arrival limit
+     -
+     - 3.5
+
+The ungated regions reach their registers about three stages earlier and
+are padded to the gated domains. The spread limit of 0.6 ns covers one
+padding step (about 0.12 ns) and the spread inside a subtree.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+At 8.0 ns the SRAM read (6.52 ns at slow, with 5% derate, 0.26 ns
+uncertainty and the 0.33 ns setup of the DOUT scan flop) needs the SRAM
+clock ahead of its DOUT registers. Each bank SRAM takes a line from its gate
+output, beside the head that feeds the bank's registers, and the two state
+SRAMs take lines from the root itself. Both are therefore one stage or more
+ahead of the registers before balancing. The balance pads an SRAM line, or
+the registers of its domain, until the SRAM pin leads the mean of its DOUT
+registers by 0.55 ns, the middle of the 0.4 to 1.0 ns allowed with room for
+routing.
+
+Input hold in shift
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 put ten delay cells (6 ns at slow) on ``frame_start`` and six on
+``ring_in``. They were asked for by hold in ``shift``, where the tester's
+input delay of 0 ns counts from the pad edge while the registers see the
+clock about 4 ns later. Both inputs reach only functional D pins, and
+``scan_en`` deselects every one of them in shift, so those checks stand for
+no capture. The shift constraints now cut hold from these two inputs. The
+scan shift simulation drives both with random values on every shift cycle
+and checks every chain bit, which would fail if any flop took its D pin in
+shift. The lane inputs keep their hold checks, since their scan inputs lead
+the chains.

@@ -52,7 +52,7 @@ ECO_ENV = BUILD_DIR=$(ECO_FLOW) ECO_BASE_ODB=$(ECO_BASE)/9_fix.odb ECO_PATCH=$(E
           ECO_SCAN_ORDER=$(ECO_BASE)/4_place.scan_order.txt ECO_SCAN_TABLE=$(ECO_BASE)/4_place.scan.txt
 
 $(ECO_FLOW)/eco_apply.key: $(ECO_PATCH) $(ECO_BASE)/9_fix.odb FORCE
-	$(call write_key,flow/common.tcl eco/apply.tcl eco/layout.tcl $(filter-out FORCE,$^),$(KIT_VARS) SIGNAL_LAYERS TIE_HI TIE_LO)
+	$(call write_key,flow/common.tcl eco/apply.tcl eco/layout.tcl $(filter-out FORCE,$^),$(KIT_VARS) SIGNAL_LAYERS CLOCK_LAYERS TIE_HI TIE_LO)
 
 $(ECO_FLOW)/eco_apply.odb: $(ECO_FLOW)/eco_apply.key
 	$(ECO_ENV) $(TIMED) $(OPENROAD) -log $(ECO_FLOW)/eco_apply.log eco/apply.tcl

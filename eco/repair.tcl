@@ -61,7 +61,7 @@ in_mode func {
 }
 source $::env(RC_SCRIPT)
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # A patch that closes a combinational loop stops here, before any repair.
 sta::redirect_string_begin

@@ -89,7 +89,8 @@ proc setup_timing {} {
   read_constraints $::env(SDC_FILE)
   source $::env(RC_SCRIPT)
   set_dont_use $::env(DONT_USE_CELLS)
-  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  set_wire_rc -clock -layers [split $::env(CLOCK_LAYERS) -]
 }
 
 # FORWARDED CLOCK BEFORE THE TREE

@@ -39,8 +39,10 @@ export PAD_SPACER       = sg13g2_Filler400
 # The 1 um filler alone breaks the latch-up rule LU.d, and the 5 um one would leave the
 # largest-first fill an odd micron, so gaps on the 2 um pad grid take only these.
 export PAD_FILLERS      = sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler400
-# Metal1 carries only pins and rails.
+# Metal1 carries only pins and rails. Clock nets take the two upper layers, whose
+# resistance is a quarter of the average, and are estimated on them before routing.
 export SIGNAL_LAYERS    = Metal2-Metal5
+export CLOCK_LAYERS     = Metal4-Metal5
 
 # MACROS
 export MACRO_HALO  = 20
@@ -63,3 +65,14 @@ export CELL_PADDING  = 1
 # REPAIR
 export SETUP_MARGIN       = 0.0
 export MAX_BUFFER_PERCENT = 20
+
+# CLOCK TREE
+# Line repeaters stand 650 um apart. A domain wider than 700 um is cut into regions of
+# 600 um, each with a subtree of fanout 8 (three levels for up to 512 registers). A padding
+# stage is one buf_16 beside another. The spread limit holds with placement parasitics,
+# short of the 0.6 ns allowed on the routed chip.
+export CLOCK_LINE_STAGE   = 650
+export CLOCK_REGION_PITCH = 600
+export CLOCK_REGION_SPAN  = 700
+export CLOCK_STAGE_DELAY  = 0.12
+export CLOCK_SPREAD_LIMIT = 0.45

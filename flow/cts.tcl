@@ -114,17 +114,591 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "Clock gates placed at their registers: $gates_moved"
 
-# CLOCK TREE
-# Liberty's fanout limit of 8 binds clock nets too, so clusters hold at most 8 sinks.
-# The tree builder drives each cluster with its strongest buffer unless told otherwise. A
-# buf_16 on eight flops within 100 um cost 111,268 um2 of leaf buffers in the closing run,
-# and a buf_4 there kept the worst clock slew at the typical corner at 123 ps (137 before).
-set instances_before_tree {}
+
+# TREE SETTINGS
+# A line is a chain of buf_16 repeaters, one every line_stage um along its way. Regions
+# hold the registers that one subtree serves, and a domain smaller than region_span in both
+# directions is one region. The lead is that of the SRAM clock pins before their DOUT
+# registers, within the 0.4 to 1.0 ns allowed.
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set line_stage [expr {$::env(CLOCK_LINE_STAGE) * $dbu}]
+set region_pitch [expr {$::env(CLOCK_REGION_PITCH) * $dbu}]
+set region_span [expr {$::env(CLOCK_REGION_SPAN) * $dbu}]
+set sram_lead 0.55
+set buffer_count 0
+
+# SRAM KEEP-OUT
+# Lines go round the SRAMs and their halos, and no tree buffer is placed on one.
+set sample [expr {5 * $dbu}]
+set halo [expr {$::env(MACRO_HALO) * $dbu}]
+set macro_boxes {}
 foreach inst [$block getInsts] {
-  dict set instances_before_tree [$inst getName] 1
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
 }
-# Non-default rules are left off, since timing repair on such trees can stop with ODB-0445.
+
+proc on_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The nearest point off the SRAM keep-outs and inside the core, searched outward in steps of
+# 5 um, for a buffer whose place falls on one
+proc off_macro {x y} {
+  if {![on_macro $x $y]} {
+    return [list $x $y]
+  }
+  set core [$::block getCoreArea]
+  for {set distance $::sample} {$distance < 1000 * $::dbu} {incr distance $::sample} {
+    foreach {dx dy} {-1 0 1 0 0 -1 0 1} {
+      set new_x [expr {$x + $dx * $distance}]
+      set new_y [expr {$y + $dy * $distance}]
+      if {$new_x > [$core xMin] && $new_x < [$core xMax] && $new_y > [$core yMin] && $new_y < [$core yMax] &&
+          ![on_macro $new_x $new_y]} {
+        return [list $new_x $new_y]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+proc path_is_clear {path} {
+  for {set index 2} {$index < [llength $path]} {incr index 2} {
+    lassign [lrange $path [expr {$index - 2}] [expr {$index - 1}]] x0 y0
+    lassign [lrange $path $index [expr {$index + 1}]] x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    for {set step 1} {$step * $::sample < $leg} {incr step} {
+      set along [expr {double($step) * $::sample / $leg}]
+      if {[on_macro [expr {$x0 + $along * ($x1 - $x0)}] [expr {$y0 + $along * ($y1 - $y0)}]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc path_length {path} {
+  set total 0
+  for {set index 2} {$index < [llength $path]} {incr index 2} {
+    lassign [lrange $path [expr {$index - 2}] [expr {$index - 1}]] x0 y0
+    lassign [lrange $path $index [expr {$index + 1}]] x1 y1
+    set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $total
+}
+
+# The way of a line: straight, or round the SRAMs by the shortest clear path of one or two
+# bends through a channel beside one of them
+proc line_path {from_x from_y to_x to_y} {
+  set straight [list $from_x $from_y $to_x $to_y]
+  if {[path_is_clear $straight]} {
+    return $straight
+  }
+  set core [$::block getCoreArea]
+  set margin [expr {5 * $::dbu}]
+  set candidates [list [list $from_x $from_y $from_x $to_y $to_x $to_y] [list $from_x $from_y $to_x $from_y $to_x $to_y]]
+  foreach box $::macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    foreach side [list [expr {$x_min - $margin}] [expr {$x_max + $margin}]] {
+      if {$side > [$core xMin] && $side < [$core xMax]} {
+        lappend candidates [list $from_x $from_y $side $from_y $side $to_y $to_x $to_y]
+      }
+    }
+    foreach side [list [expr {$y_min - $margin}] [expr {$y_max + $margin}]] {
+      if {$side > [$core yMin] && $side < [$core yMax]} {
+        lappend candidates [list $from_x $from_y $from_x $side $to_x $side $to_x $to_y]
+      }
+    }
+  }
+  set best ""
+  foreach path $candidates {
+    if {[path_is_clear $path] && ($best eq "" || [path_length $path] < [path_length $best])} {
+      set best $path
+    }
+  }
+  if {$best eq ""} {
+    return $straight
+  }
+  return $best
+}
+
+proc point_along {path length} {
+  for {set index 2} {$index < [llength $path]} {incr index 2} {
+    lassign [lrange $path [expr {$index - 2}] [expr {$index - 1}]] x0 y0
+    lassign [lrange $path $index [expr {$index + 1}]] x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$leg >= $length && $leg > 0} {
+      set along [expr {double($length) / $leg}]
+      return [list [expr {round($x0 + $along * ($x1 - $x0))}] [expr {round($y0 + $along * ($y1 - $y0))}]]
+    }
+    set length [expr {$length - $leg}]
+  }
+  return [lrange $path end-1 end]
+}
+
+# BUILDING BLOCKS
+# A buffer at a place, fed by a net, with a new clock net on its output
+proc new_buffer {master prefix x y input_net} {
+  incr ::buffer_count
+  set name ${prefix}_$::buffer_count
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set net [odb::dbNet_create $::block clknet_$name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  lassign [off_macro $x $y] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc output_net {inst} {
+  return [[$inst findITerm X] getNet]
+}
+
+proc iterm_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc move_pin {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Recursive halving along the longer side, into groups of at most size items. An item is
+# a list of x, y and a payload.
+proc split_groups {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis [lsort -dictionary -index 2 $items]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_groups [lrange $sorted $half end] $size]]
+}
+
+proc centre {items} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $items {
+    incr sum_x [lindex $item 0]
+    incr sum_y [lindex $item 1]
+  }
+  return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+# Subtree of fanout 8 from a driving net to its sinks: leaf buffers on groups of up to eight
+# sinks, then groups of up to eight buffers, until eight or fewer hang on the driving net.
+# The leaves are buf_4, which holds clock-pin slew at the typical corner at about 120 ps
+# on eight flops, and the levels above are buf_8 and buf_16.
+proc build_subtree {root_net sinks prefix} {
+  set items {}
+  foreach iterm $sinks {
+    lappend items [list {*}[iterm_place $iterm] $iterm]
+  }
+  set level 0
+  while {[llength $items] > 8} {
+    set master [lindex {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [expr {min($level, 2)}]]
+    set next {}
+    foreach group [split_groups $items 8] {
+      lassign [centre $group] x y
+      set buffer [new_buffer $master ${prefix}_l$level $x $y $root_net]
+      foreach item $group {
+        move_pin [lindex $item 2] [output_net $buffer]
+      }
+      lappend next [list {*}[iterm_place [$buffer findITerm A]] [$buffer findITerm A]]
+    }
+    set items $next
+    incr level
+  }
+  foreach item $items {
+    move_pin [lindex $item 2] $root_net
+  }
+  return $level
+}
+
+# Fan-out at one place: a net for each of count loads, from a driving net that may already
+# have loads, with as few hub buffers as the fanout limit of 8 allows. The driving net comes
+# first in the list, so that the longest lines can skip the hub.
+proc hub_nets {net x y count prefix} {
+  set free [expr {8 - [llength [$net getITerms]] + 1}]
+  if {$count <= $free} {
+    return [lrepeat $count $net]
+  }
+  set hubs [expr {int(ceil(double($count - $free) / 7))}]
+  set direct [expr {$free - $hubs}]
+  set nets [lrepeat $direct $net]
+  set left [expr {$count - $direct}]
+  for {set index 0} {$index < $hubs} {incr index} {
+    set buffer [new_buffer sg13g2_buf_16 ${prefix}_hub $x $y $net]
+    set load_count [expr {min(8, $left)}]
+    lappend nets {*}[lrepeat $load_count [output_net $buffer]]
+    incr left -$load_count
+  }
+  return $nets
+}
+
+# Regions and pins ordered by their distance from a place, farthest first
+proc by_distance {x y places} {
+  set keyed {}
+  foreach place $places {
+    lassign [lindex $place 0] place_x place_y
+    lappend keyed [list [expr {abs($place_x - $x) + abs($place_y - $y)}] $place]
+  }
+  return [lmap entry [lsort -integer -decreasing -index 0 $keyed] {lindex $entry 1}]
+}
+
+# A line from a net at a place to a sink: a head repeater at the source, then one every
+# line_stage um along the way. Returns the repeaters, head first.
+proc build_line {source_net from_x from_y sink prefix} {
+  lassign [iterm_place $sink] to_x to_y
+  set path [line_path $from_x $from_y $to_x $to_y]
+  set length [path_length $path]
+  set count [expr {max(1, int(ceil(double($length) / $::line_stage)))}]
+  set repeaters {}
+  set feed $source_net
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [point_along $path [expr {$index * $length / $count}]] x y
+    set repeater [new_buffer sg13g2_buf_16 $prefix $x $y $feed]
+    lappend repeaters $repeater
+    set feed [output_net $repeater]
+  }
+  move_pin $sink $feed
+  return $repeaters
+}
+
+# A line to the middle of a region whose last repeater drives the region's subtree. Returns
+# the line and its last repeater.
+proc build_region_line {source_net from_x from_y region subtree_prefix line_prefix} {
+  lassign [centre [lmap iterm $region {list {*}[iterm_place $iterm] $iterm}]] x y
+  set driver [new_buffer sg13g2_buf_16 $line_prefix $x $y $source_net]
+  [$driver findITerm A] disconnect
+  build_subtree [output_net $driver] $region $subtree_prefix
+  set line [build_line $source_net $from_x $from_y [$driver findITerm A] $line_prefix]
+  return [list [concat $line [list $driver]] $driver]
+}
+
+# Extra stages at the head of a line, to delay everything below it
+proc pad_line {line stages prefix} {
+  set head [lindex $line 0]
+  set loads [lmap iterm [[output_net $head] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [$head getLocation] x y
+  set feed [output_net $head]
+  set added {}
+  for {set index 0} {$index < $stages} {incr index} {
+    set buffer [new_buffer sg13g2_buf_16 ${prefix}_pad $x $y $feed]
+    lappend added $buffer
+    set feed [output_net $buffer]
+  }
+  foreach iterm $loads {
+    move_pin $iterm $feed
+  }
+  return [concat [list $head] $added [lrange $line 1 end]]
+}
+
+# ARRIVALS
+proc arrival {iterm} {
+  set pin [sta::find_pin [iterm_name $iterm]]
+  if {$pin eq "NULL"} {
+    utl::error FLW 76 "No timing pin for [iterm_name $iterm]."
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# Register clock pins below a net, through tree buffers and clock gates
+proc registers_below {net} {
+  set pending [list $net]
+  set found {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        if {[output_net $inst] ne "NULL"} {
+          lappend pending [output_net $inst]
+        }
+      } elseif {[string match sg13g2_*lgcp_* $master]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# The flops that register an SRAM's read data, through any buffers on DOUT
+proc dout_registers {sram} {
+  set found {}
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pending [list [$iterm getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend pending [output_net $inst]
+        } elseif {[[$inst getMaster] isSequential]} {
+          lappend found [$inst findITerm CLK]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# CLOCK DOMAINS
+# The pad net feeds the ungated registers, the clock gates and the test inputs of the lane
+# and ring clock muxes. Each gate feeds one gated domain.
+set pad_net [[[$block findInst u_pad_clk_core.u_cell] findITerm p2c] getNet]
+set gates {}
+set mux_inputs {}
+set ungated {}
+foreach iterm [lsort -command {apply {{a b} {string compare [iterm_name $a] [iterm_name $b]}}} [$pad_net getITerms]] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_*lgcp_* $master]} {
+    lappend gates $inst
+  } elseif {[string match sg13g2_mux2_* $master]} {
+    lappend mux_inputs $iterm
+  } elseif {[[$inst getMaster] isSequential]} {
+    lappend ungated $iterm
+  } else {
+    utl::error FLW 74 "Unexpected load [iterm_name $iterm] on the clk_core pad net."
+  }
+}
+puts "clk_core pad net: [llength $ungated] registers, [llength $gates] clock gates, [llength $mux_inputs] clock mux inputs"
+
+proc domain_name {gate} {
+  set name [string map {\\ ""} [$gate getName]]
+  regsub {^u_core\.} $name "" name
+  regsub {\.u_clock_gate\.u_cell$} $name "" name
+  regsub {u_xbar\.g_bank\[(\d+)\]\.u_bank} $name {bank\1} name
+  regsub {g_engine\[(\d+)\]\.u_engine} $name {engine\1} name
+  regsub {^u_} $name "" name
+  return $name
+}
+
+# Regions: the whole domain when it is compact, else squares of region_pitch on the core grid
+proc regions_of {sinks} {
+  set items [lmap iterm $sinks {list {*}[iterm_place $iterm] $iterm}]
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $::region_span &&
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $::region_span} {
+    return [list $sinks]
+  }
+  set core [$::block getCoreArea]
+  set tiles {}
+  foreach item $items {
+    set column [expr {([lindex $item 0] - [$core xMin]) / $::region_pitch}]
+    set row [expr {([lindex $item 1] - [$core yMin]) / $::region_pitch}]
+    dict lappend tiles [format "%02d_%02d" $row $column] [lindex $item 2]
+  }
+  set regions {}
+  foreach key [lsort [dict keys $tiles]] {
+    lappend regions [dict get $tiles $key]
+  }
+  return $regions
+}
+
+# SRAM clock pins by domain
+set sram_by_net {}
+foreach entry $sram_clocks {
+  lassign $entry pin net_name
+  dict lappend sram_by_net $net_name $pin
+}
+
+# ROOT
+# The root stands where the longest line from it is shortest, at the middle of the extent
+# of the ungated regions and the clock gates.
+set core_regions [regions_of $ungated]
+set tap_places {}
+foreach region $core_regions {
+  lappend tap_places [centre [lmap iterm $region {list {*}[iterm_place $iterm] $iterm}]]
+}
+foreach gate $gates {
+  lappend tap_places [$gate getLocation]
+}
+set xs [lmap place $tap_places {lindex $place 0}]
+set ys [lmap place $tap_places {lindex $place 1}]
+lassign [off_macro [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+  [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]] root_x root_y
+
+# GATED DOMAINS
+# Each gate drives a buf_16 head beside it. A compact domain without an SRAM hangs its
+# subtree on the head. A wide one has its gate moved beside the root, on the root's fan-out,
+# and gets a line from the head to the top of each region's subtree. An SRAM of the domain
+# takes a line from the gate output itself, one stage ahead of the registers, for its lead.
+set lines {}
+set root_gates {}
+foreach gate $gates {
+  set name [domain_name $gate]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks [registers_below $gated_net]
+  set regions [regions_of $sinks]
+  if {[llength $regions] > 1} {
+    $gate setLocation $root_x $root_y
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set srams {}
+  if {[dict exists $sram_by_net [$gated_net getName]]} {
+    set srams [dict get $sram_by_net [$gated_net getName]]
+  }
+  foreach pin $srams {
+    set line [build_line $gated_net $gate_x $gate_y $pin clkline_$name]
+    lappend lines [list $name sram $line [$pin getInst] 1]
+  }
+  set head [new_buffer sg13g2_buf_16 clkhead_$name $gate_x $gate_y $gated_net]
+  set head_net [output_net $head]
+  if {[llength $regions] == 1 && [llength $srams] == 0} {
+    set levels [build_subtree $head_net $sinks clk_$name]
+    puts "[$gate getName]: [llength $sinks] registers in one region, $levels levels"
+    continue
+  }
+  if {[llength $regions] > 1} {
+    lappend root_gates [list $gate $head [llength $regions]]
+  }
+  set places [lmap region $regions {list [centre [lmap iterm $region {list {*}[iterm_place $iterm] $iterm}]] $region}]
+  set places [by_distance $gate_x $gate_y $places]
+  set feeds [hub_nets $head_net $gate_x $gate_y [llength $places] clk_$name]
+  set index 0
+  foreach place $places {
+    set top [build_region_line [lindex $feeds $index] $gate_x $gate_y [lindex $place 1] clk_${name}_r$index clkline_$name]
+    lappend lines [list $name region {*}$top [llength [lindex $place 1]]]
+    incr index
+  }
+  puts "[$gate getName]: [llength $sinks] registers in [llength $regions] regions, [llength $srams] SRAM"
+}
+
+# TRUNK
+# The spine is a line from the pad down through the gap of the top SRAM row to the root.
+# Its head stands just inside the core below the pad, since the pad cannot drive a long wire.
+set pad_pin [[$block findInst u_pad_clk_core.u_cell] findITerm p2c]
+lassign [$pad_pin getAvgXY] found pad_x pad_y
+set core [$block getCoreArea]
+set top_y [expr {min($pad_y, [$core yMax]) - 10 * $dbu}]
+foreach iterm [concat $ungated $mux_inputs [lmap gate $gates {$gate findITerm CLK}]] {
+  $iterm disconnect
+}
+set root [new_buffer sg13g2_buf_16 clkroot $root_x $root_y $pad_net]
+[$root findITerm A] disconnect
+set spine [build_line $pad_net $pad_x $top_y [$root findITerm A] clkspine]
+set root_net [output_net $root]
+puts [format "Root at %.1f %.1f um, spine of %d repeaters" [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y] [llength $spine]]
+
+# The SRAMs on the pad net take their lines from the root itself, one stage ahead of the
+# lines to the registers.
+foreach entry $sram_clocks {
+  lassign $entry pin net_name
+  if {$net_name eq [$pad_net getName]} {
+    set line [build_line $root_net $root_x $root_y $pin clkline_core]
+    lappend lines [list core sram $line [$pin getInst] 1]
+  }
+}
+
+# The root's fan-out takes the clock pins of the gates beside it, the widest domain first,
+# then the lines to the ungated regions and to the compact domains' gates, the longest first.
+# A gate beside the root is padded after its head, which delays its registers and not its
+# SRAM.
+set places {}
+foreach region $core_regions {
+  lappend places [list [centre [lmap iterm $region {list {*}[iterm_place $iterm] $iterm}]] region $region]
+}
+foreach gate $gates {
+  if {[lsearch -index 0 $root_gates $gate] < 0} {
+    lappend places [list [$gate getLocation] gate $gate]
+  }
+}
+set widest [lsort -integer -decreasing -index 3 [lmap entry $root_gates {list {} root [lindex $entry 0] [lindex $entry 2]}]]
+set places [concat [lmap entry $widest {lrange $entry 0 2}] [by_distance $root_x $root_y $places]]
+set feeds [hub_nets $root_net $root_x $root_y [llength $places] clkroot]
+set index 0
+foreach place $places {
+  lassign $place where kind item
+  set feed [lindex $feeds $index]
+  if {$kind eq "region"} {
+    set top [build_region_line $feed $root_x $root_y $item clk_core_r$index clkline_core]
+    lappend lines [list core region {*}$top [llength $item]]
+  } elseif {$kind eq "gate"} {
+    set line [build_line $feed $root_x $root_y [$item findITerm CLK] clkline_gate]
+    lappend lines [list core gate $line $item [llength [registers_below [[$item findITerm GCLK] getNet]]]]
+  } else {
+    [$item findITerm CLK] connect $feed
+    set head [lindex [lsearch -inline -index 0 $root_gates $item] 1]
+    lappend lines [list core gate [list $head] $item [llength [registers_below [[$item findITerm GCLK] getNet]]]]
+  }
+  incr index
+}
+
+# The lane and ring muxes take their test input from the head of the spine, since the lane
+# and ring trees below them are built from their own clocks and take about 1.2 ns.
+set mux_lines {}
+set spine_head [output_net [lindex $spine 0]]
+set feeds [hub_nets $spine_head $pad_x $top_y [llength $mux_inputs] clkspine]
+set index 0
+foreach pin $mux_inputs {
+  lappend mux_lines [list [[$pin getInst] getName] [build_line [lindex $feeds $index] $pad_x $top_y $pin clkline_mux]]
+  incr index
+}
+puts "Tree buffers placed: $buffer_count"
+detailed_placement
+
+# LANE AND RING TREES
+# The trees below the lane and ring clock muxes are left to the tree builder.
+set mux_nets {}
+foreach name {u_core.u_lane0_clock_mux.u_cell u_core.u_lane1_clock_mux.u_cell u_core.u_ring_clock_mux.u_cell} {
+  lappend mux_nets [[[$block findInst $name] findITerm X] getNet]
+}
 clock_tree_synthesis \
+  -clk_nets [lmap net $mux_nets {$net getName}] \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable \
@@ -132,121 +706,8 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 100 \
   -sink_clustering_buffer sg13g2_buf_4 \
   -distance_between_buffers 100 \
-  -apply_ndr none \
-  -repair_clock_nets
-
+  -apply_ndr none
 set_propagated_clock [all_clocks]
-
-# CORE CLOCK PAD DRIVER
-# The input pad drove both tree roots over a long wire, with 1 ns of slew at the typical
-# corner. A strong buffer is placed just inside the core below the pad.
-set pad_pin [[$block findInst u_pad_clk_core.u_cell] findITerm p2c]
-lassign [$pad_pin getAvgXY] found pad_x pad_y
-set core [$block getCoreArea]
-set buffer_y [expr {min($pad_y, [$core yMax]) - 10 * [$block getDbUnitsPerMicron]}]
-insert_buffer -buffer_cell sg13g2_buf_16 -net [[$pad_pin getNet] getName] \
-  -location [list [ord::dbu_to_microns $pad_x] [ord::dbu_to_microns $buffer_y]] \
-  -buffer_name clkbuf_pad_clk_core -net_name clk_core_pad
-estimate_parasitics -placement
-
-# TREE TAPS
-# Moves a clock pin to the net below root whose driver arrival lies closest to target, among
-# tree buffers within reach that still have room under the fanout limit of 8. Gates and pads
-# are too weak to drive a further wire.
-proc move_to_tap {pin root target reach} {
-  set pin_box [$pin getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set pending [list $root]
-  set best_net $root
-  set best_error inf
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-        continue
-      }
-      incr loads
-      set output [$inst findITerm X]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
-      }
-    }
-    if {$driver eq "" || $loads >= 8 || $net eq [$pin getNet]} {
-      continue
-    }
-    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
-    set error [expr {abs($arrival - $target)}]
-    if {$distance <= $reach && $error < $best_error} {
-      set best_net $net
-      set best_error $error
-    }
-  }
-  if {[$pin getNet] ne "NULL"} {
-    $pin disconnect
-  }
-  $pin connect $best_net
-  return $best_net
-}
-
-# Mean arrival at the clock pins of the registers below a net, through the tree buffers
-proc mean_arrival_below {root} {
-  set pending [list $root]
-  set sum 0.0
-  set count 0
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set output [$inst findITerm X]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
-      } elseif {[[$inst getMaster] isSequential] && ![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-        set sum [expr {$sum + [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
-        incr count
-      }
-    }
-  }
-  if {$count == 0} {
-    return ""
-  }
-  return [expr {$sum / $count}]
-}
-
-# GATED DOMAINS
-# The tree builder balances the clock gates as sinks and not the trees below them, and the
-# vote unit tree (3,381 registers) ends about 0.75 ns after the rest. A gate whose domain
-# is off the core mean by more than 0.25 ns is moved to a tap that cancels the offset.
-set core_root [[[$block findInst u_pad_clk_core.u_cell] findITerm p2c] getNet]
-set core_mean [mean_arrival_below $core_root]
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gate_mean [mean_arrival_below [[$inst findITerm GCLK] getNet]]
-  if {$gate_mean eq "" || abs($gate_mean - $core_mean) < 0.25} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-  set tap [move_to_tap $clock_pin $core_root [expr {$arrival - ($gate_mean - $core_mean)}] 400.0]
-  puts [format "%s domain mean %.3f against %.3f, clocked from %s" [$inst getName] $gate_mean $core_mean [$tap getName]]
-}
-estimate_parasitics -placement
 
 # FALLING-EDGE LANE CAPTURE
 # The falling-edge lane flops see the pad's slow falling edge, about 0.6 ns behind its rising
@@ -344,550 +805,183 @@ foreach lane {0 1} {
 }
 estimate_parasitics -placement
 
-# SRAM CLOCK ADVANCE
-# Each macro clock pin is joined to the tree of its own domain, at the tap closest to the
-# register mean less the lead. The lead buys read time for the DOUT registers and covers the
-# macro input hold at the slow corner. The pin sits midway along the macro, up to 700 um from
-# the bank registers, so the reach is twice that of the gates.
-set sram_lead 0.8
-set core_mean [mean_arrival_below $core_root]
-puts [format "clk_core register mean arrival %.3f ns, SRAM clock target %.3f ns" $core_mean [expr {$core_mean - $sram_lead}]]
-foreach entry $sram_clocks {
-  lassign $entry pin root_name
-  set tap [move_to_tap $pin [$block findNet $root_name] [expr {$core_mean - $sram_lead}] 800.0]
-  puts "[[$pin getInst] getName] clocked from [$tap getName]"
-}
-estimate_parasitics -placement
 
-# CLOCK WIRES
-# Leaf nets up to 550 um long gave 0.54 ns of clock slew at the typical corner with route
-# parasitics, against a limit of 150 ps. Clock wires are buffered every 250 um.
-repair_clock_nets -max_wire_length 250
+# BALANCE
+# Lines are padded at their heads, one buf_16 a stage, until the register means below them
+# meet. Within a wide gated domain the regions meet first, then every domain and ungated
+# region meets the latest at the root. An SRAM line is padded to its lead before the mean of
+# its DOUT registers, and the regions of its domain wait for it where the lead needs more
+# time than the domain has. Pads are only added, and a stage is added where it takes away
+# more than a third of the difference, so the rounds settle.
+set stage_delay $::env(CLOCK_STAGE_DELAY)
 
-# The tree and wire repair placed buf_2 repeaters on clock wires of up to 250 um, with 0.8 ns
-# of slew on the longest and up to 1.1 ns of extra insertion on a vote register leaf.
-# Every repeater that the tree stage added is made a buf_8.
-set repeaters 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $instances_before_tree $name] || ![regexp {^(wire|max_length)[0-9]+$} $name]} {
-    continue
-  }
-  if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
-    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-    incr repeaters
-  }
-}
-puts "Clock repeaters made buf_8: $repeaters"
-
-# LONG CLOCK WIRES
-# The tree builder left wires of up to 800 um inside the tree, between levels of the bank
-# and vote trees and to the gate and SRAM taps. A buf_8 into 474 um gave 250 ps at the
-# typical corner after extraction, against 150 ps allowed. Every clock net is walked from
-# the pad, and the loads of a net that lie more than 200 um from its driver get a buf_16
-# repeater 180 um along the way, until none is left.
-# Nets are returned in the order of the walk from the pad. Sorted as SWIG handles, they came
-# in the order of their memory addresses, which changes from run to run, and the buffer moves
-# and repeater numbers below followed it.
-proc clock_nets_below {roots} {
-  set pending $roots
-  set nets {}
-  set seen {}
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $seen [$net getId]]} {
-      continue
-    }
-    dict set seen [$net getId] 1
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-        set output [$inst findITerm X]
-        if {$output eq "NULL"} {
-          set output [$inst findITerm Y]
-        }
-        if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      } elseif {[string match sg13g2_*lgcp_* $master] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
-        lappend pending [[$inst findITerm GCLK] getNet]
-      }
-    }
-  }
-  return $nets
+proc settle {} {
+  detailed_placement
+  estimate_parasitics -placement
 }
 
-# The tree builder places its buffers over the SRAMs, and legalization moved some of them
-# 200 to 450 um, so the wires are measured on legal places and legalized again after each pass.
-detailed_placement
-# Only the clk_core tree is walked, up to the lane and ring clock muxes. The lane trees
-# hold the lane port registers within 0.6 ns of their mean, and repeaters on their branches
-# had put six of them up to 6 ps over it.
-set clock_roots [list [[[$block findInst u_pad_clk_core.u_cell] findITerm p2c] getNet]]
-set reach [expr {200 * [$block getDbUnitsPerMicron]}]
-set step [expr {180 * [$block getDbUnitsPerMicron]}]
-
-# A repeater stops short of an SRAM and its halo on the way, and none is placed within 20 um
-# of its driver.
-set sample [expr {5 * [$block getDbUnitsPerMicron]}]
-set least_step [expr {20 * [$block getDbUnitsPerMicron]}]
-set halo [expr {$::env(MACRO_HALO) * [$block getDbUnitsPerMicron]}]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(SRAM_NAME)} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+proc line_registers {entry} {
+  lassign $entry domain kind line target count
+  if {$kind eq "region"} {
+    return [registers_below [output_net $target]]
   }
-}
-proc on_macro {x y} {
-  foreach box $::macro_boxes {
-    lassign $box x_min y_min x_max y_max
-    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
-      return 1
-    }
-  }
-  return 0
-}
-# Legalization also put some tree buffers on the far side of an SRAM pair from both their
-# driver and most of their loads, so that the tree crossed the pair twice (channel A to B
-# and back, 440 um each way). A tree buffer moves to the median of its driver and loads
-# where that saves more than 200 um of wire and lies off the SRAMs.
-set buffers_moved 0
-foreach net [clock_nets_below $clock_roots] {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-    continue
-  }
-  set buffer [$driver getInst]
-  set input_driver ""
-  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set input_driver $iterm
-    }
-  }
-  if {$input_driver eq ""} {
-    continue
-  }
-  set points {}
-  foreach iterm [concat [list $input_driver] [$net getITerms]] {
-    if {$iterm ne $driver} {
-      lassign [$iterm getAvgXY] found x y
-      lappend points [list $x $y]
-    }
-  }
-  set middle [expr {([llength $points] - 1) / 2}]
-  set median_x [lindex [lsort -integer -index 0 $points] $middle 0]
-  set median_y [lindex [lsort -integer -index 1 $points] $middle 1]
-  lassign [$buffer getLocation] old_x old_y
-  set now 0
-  set then 0
-  foreach point $points {
-    lassign $point x y
-    set now [expr {$now + abs($x - $old_x) + abs($y - $old_y)}]
-    set then [expr {$then + abs($x - $median_x) + abs($y - $median_y)}]
-  }
-  if {$now - $then > $reach && ![on_macro $median_x $median_y]} {
-    $buffer setLocation $median_x $median_y
-    incr buffers_moved
-  }
-}
-detailed_placement
-puts "Tree buffers moved back to their loads: $buffers_moved"
-
-# A repeater's place is measured along the wire's way. Where the straight line crosses an
-# SRAM (with its halo), the way goes round it, by the shortest detour beside one of its four
-# sides that stays inside the core and crosses no other SRAM.
-proc path_is_clear {path} {
-  for {set index 2} {$index < [llength $path]} {incr index 2} {
-    lassign [lrange $path [expr {$index - 2}] [expr {$index - 1}]] x0 y0
-    lassign [lrange $path $index [expr {$index + 1}]] x1 y1
-    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    for {set step 1} {$step * $::sample < $leg} {incr step} {
-      set along [expr {double($step) * $::sample / $leg}]
-      if {[on_macro [expr {$x0 + $along * ($x1 - $x0)}] [expr {$y0 + $along * ($y1 - $y0)}]]} {
-        return 0
-      }
-    }
-  }
-  return 1
+  return [registers_below [[$target findITerm GCLK] getNet]]
 }
 
-proc detour_path {from_x from_y to_x to_y} {
-  set straight [list $from_x $from_y $to_x $to_y]
-  if {[path_is_clear $straight]} {
-    return $straight
-  }
-  set core [[ord::get_db_block] getCoreArea]
-  set margin [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set best ""
-  foreach box $::macro_boxes {
-    lassign $box x_min y_min x_max y_max
-    set candidates {}
-    foreach side [list [expr {$x_min - $margin}] [expr {$x_max + $margin}]] {
-      if {$side > [$core xMin] && $side < [$core xMax]} {
-        lappend candidates [list $from_x $from_y $side $from_y $side $to_y $to_x $to_y]
-      }
-    }
-    foreach side [list [expr {$y_min - $margin}] [expr {$y_max + $margin}]] {
-      if {$side > [$core yMin] && $side < [$core yMax]} {
-        lappend candidates [list $from_x $from_y $from_x $side $to_x $side $to_x $to_y]
-      }
-    }
-    foreach path $candidates {
-      if {[path_is_clear $path] && ($best eq "" || [path_length $path] < [path_length $best])} {
-        set best $path
-      }
-    }
-  }
-  if {$best eq ""} {
-    return $straight
-  }
-  return $best
+proc stages_for {difference} {
+  return [expr {int(floor($difference / $::stage_delay + 0.33))}]
 }
 
-# The point at a given length along a path of straight legs
-proc point_along {path length} {
-  for {set index 2} {$index < [llength $path]} {incr index 2} {
-    lassign [lrange $path [expr {$index - 2}] [expr {$index - 1}]] x0 y0
-    lassign [lrange $path $index [expr {$index + 1}]] x1 y1
-    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    if {$leg >= $length && $leg > 0} {
-      set along [expr {double($length) / $leg}]
-      return [list [expr {round($x0 + $along * ($x1 - $x0))}] [expr {round($y0 + $along * ($y1 - $y0))}]]
+proc balance {entries} {
+  set latest -inf
+  set means {}
+  foreach entry $entries {
+    lassign $entry domain kind line target
+    if {$kind eq "sram"} {
+      set dout [mean_arrival [dout_registers $target]]
+      set pin [arrival [$target findITerm A_CLK]]
+      lappend means [list $dout $pin]
+      set latest [expr {max($latest, $pin + $::sram_lead)}]
+    } else {
+      set mean [mean_arrival [line_registers $entry]]
+      lappend means $mean
+      set latest [expr {max($latest, $mean)}]
     }
-    set length [expr {$length - $leg}]
   }
-  return [lrange $path end-1 end]
-}
-
-proc path_length {path} {
-  set total 0
-  for {set index 2} {$index < [llength $path]} {incr index 2} {
-    lassign [lrange $path [expr {$index - 2}] [expr {$index - 1}]] x0 y0
-    lassign [lrange $path $index [expr {$index + 1}]] x1 y1
-    set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
-  }
-  return $total
-}
-
-set long_repeaters 0
-for {set pass 1} {$pass <= 12} {incr pass} {
+  set padded {}
   set added 0
-  foreach net [clock_nets_below $clock_roots] {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
+  foreach entry $entries mean $means {
+    lassign $entry domain kind line target count
+    if {$kind eq "sram"} {
+      lassign $mean dout pin
+      set stages [stages_for [expr {max($dout, $latest) - $::sram_lead - $pin}]]
+    } else {
+      set stages [stages_for [expr {$latest - $mean}]]
     }
-    if {$driver eq "" || [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
-      continue
+    if {$stages > 0} {
+      set line [pad_line $line $stages clkline_$domain]
+      incr added $stages
     }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set far {}
-    set near ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
-        lappend far [list $iterm $x $y]
-      } else {
-        append near " [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-    # The near loads of a net with far loads get a repeater of their own beside the driver,
-    # so that every load passes the same number of stages. With repeaters on the far loads
-    # alone, vote registers sat behind 5 to 17 of them and arrived 4.45 to 6.07 ns at the
-    # slow corner, and most hold buffers of the closing run sat on the paths between them.
-    if {[llength $far] && $near ne ""} {
-      incr long_repeaters
-      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $near] \
-        -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
-        -buffer_name clkrep_$long_repeaters -net_name clkrep_net_$long_repeaters
-      incr added
-    }
-    # Far loads within 100 um of each other share a repeater.
-    set groups {}
-    while {[llength $far]} {
-      lassign [lindex $far 0] first first_x first_y
-      set members {}
-      set rest {}
-      foreach entry $far {
-        lassign $entry iterm x y
-        if {abs($x - $first_x) + abs($y - $first_y) <= $reach / 2} {
-          lappend members $iterm
-        } else {
-          lappend rest $entry
-        }
-      }
-      lappend groups [llength $groups] $members
-      set far $rest
-    }
-    dict for {group loads} $groups {
-      set sum_x 0
-      set sum_y 0
-      # Names are joined into one string, not a list, so that their escaped brackets reach
-      # get_pins as they do elsewhere in this script.
-      set pins ""
-      foreach iterm $loads {
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-        append pins " [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
-      set target_x [expr {$sum_x / [llength $loads]}]
-      set target_y [expr {$sum_y / [llength $loads]}]
-      set path [detour_path $driver_x $driver_y $target_x $target_y]
-      set length [path_length $path]
-      set along [expr {$length > $step ? $step : $length / 2}]
-      lassign [point_along $path $along] x y
-      while {[on_macro $x $y] && $along >= $least_step} {
-        set along [expr {$along - $sample}]
-        lassign [point_along $path $along] x y
-      }
-      if {$along < $least_step} {
-        continue
-      }
-      incr long_repeaters
-      set name clkrep_$long_repeaters
-      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name $name -net_name clkrep_net_$long_repeaters
-      [[lindex $loads 0] getNet] setSigType CLOCK
-      incr added
+    puts [format "  %-10s %-6s %-50s %s, %d stages added" $domain $kind [$target getName] \
+      [join [lmap value $mean {format %.3f $value}] /] $stages]
+    lappend padded [list $domain $kind $line $target $count]
+  }
+  return [list $added $padded]
+}
+
+settle
+for {set round 1} {$round <= 4} {incr round} {
+  set added 0
+  set domains [lsort -unique [lmap entry $lines {lindex $entry 0}]]
+  set balanced {}
+  foreach domain [concat [lsearch -all -inline -not $domains core] core] {
+    set entries [lsearch -all -inline -index 0 $lines $domain]
+    lassign [balance $entries] count entries
+    incr added $count
+    lappend balanced {*}$entries
+    if {$domain ne "core"} {
+      settle
     }
   }
-  puts "Long clock wires, pass $pass: $added repeaters"
+  set lines $balanced
+  settle
+  puts "Balance round $round: $added stages added"
   if {$added == 0} {
     break
   }
-  detailed_placement
 }
-estimate_parasitics -placement
 
-# The repeaters moved the gated domains off the core mean again, by up to 2.4 ns (bank 1), so
-# they are balanced once more on the repeated tree.
-set core_mean [mean_arrival_below $core_root]
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gate_mean [mean_arrival_below [[$inst findITerm GCLK] getNet]]
-  if {$gate_mean eq "" || abs($gate_mean - $core_mean) < 0.25} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-  set tap [move_to_tap $clock_pin $core_root [expr {$arrival - ($gate_mean - $core_mean)}] 400.0]
-  puts [format "%s domain mean %.3f against %.3f after the repeaters, clocked from %s" [$inst getName] $gate_mean $core_mean [$tap getName]]
-}
-estimate_parasitics -placement
-
-# LANE CLOCK MUX TAPS
-# In shift and capture the lane registers take clk_core through their lane clock mux (input
-# A1), and sign-off holds the lane port registers within 1.2 ns of the clk_core register mean.
-# The tree builder hung each mux input on a leaf, and the long-wire passes put up to six
-# repeaters after it: in the release 1.1 run the lane 1 port registers came up to 1.46 ns
-# after the mean at the slow corner. Each mux input is moved to the tap whose arrival, with a
-# chain of buf_16 repeaters every 180 um on the way to the mux, brings the mean of the lane's
-# port registers to the clk_core register mean. The lane's own delay below the mux is measured
-# from the other input (A0, the lane clock), separately for the rising and the falling edge.
-# lane_stage_delay is one buf_16 stage over 180 um at the slow corner with placement
-# parasitics, as read on the repeater chains of the release 1.1 tree (0.12 to 0.13 ns). The
-# stage stops (FLW-73) if a lane still lies more than lane_tap_tolerance from the mean.
-set lane_tap_tolerance 0.3
-set lane_stage_delay 0.125
+# MUX TEST INPUTS
+# In shift and capture the lane and ring registers take clk_core through their muxes. Each
+# mux line is padded until the lane's port registers, or the ring registers, meet the mean
+# of the clk_core registers. The delay below a mux is measured from its own clock (A0).
 set clk_core_half [expr {[get_property [get_clocks clk_core] period] / 2.0}]
+set core_registers [registers_below $pad_net]
+set core_mean [mean_arrival $core_registers]
 
 proc pin_arrival {pin edge} {
   return [get_property [get_pins $pin] arrival_max_$edge]
 }
 
-# Mean clk_core latency of a lane's port registers if its mux input A1 had the given rising
-# and falling latencies
-proc lane_mean_through {lane rise fall} {
-  set mux u_core.u_lane${lane}_clock_mux.u_cell
+proc test_mean {mux} {
+  set a1_rise [pin_arrival $mux/A1 rise]
+  set a1_fall [expr {[pin_arrival $mux/A1 fall] - $::clk_core_half}]
   set a0_rise [pin_arrival $mux/A0 rise]
   set a0_fall [pin_arrival $mux/A0 fall]
+  if {[regexp {lane(\d)} $mux -> lane]} {
+    set groups [list rise [get_cells u_core.u_lane_rx${lane}.rise_bits*] fall [get_cells u_core.u_lane_rx${lane}.fall_bits*]]
+  } else {
+    set mux_output [[[$::block findInst $mux] findITerm X] getNet]
+    set groups [list rise [lmap iterm [registers_below $mux_output] {iterm_name $iterm}]]
+  }
   set sum 0.0
   set count 0
-  foreach kind {rise fall} {
-    foreach cell [get_cells u_core.u_lane_rx${lane}.${kind}_bits*] {
-      set clock_pin [get_full_name $cell]/CLK
-      if {$kind eq "rise"} {
-        set sum [expr {$sum + $rise + [pin_arrival $clock_pin rise] - $a0_rise}]
+  foreach {kind cells} $groups {
+    foreach cell $cells {
+      if {$kind eq "rise" && [string match */* $cell]} {
+        set pin [get_pins $cell]
       } else {
-        set sum [expr {$sum + $fall + [pin_arrival $clock_pin rise] - $a0_fall}]
+        set pin [get_pins -quiet [get_full_name $cell]/CLK]
       }
+      if {[llength $pin] == 0} {
+        continue
+      }
+      set latency [expr {[get_property $pin arrival_max_rise] - [set a0_$kind]}]
+      set sum [expr {$sum + [set a1_$kind] + $latency}]
       incr count
     }
   }
   if {$count == 0} {
-    utl::error FLW 71 "No port registers found for lane $lane."
+    utl::error FLW 71 "No registers found below $mux."
   }
   return [expr {$sum / $count}]
 }
 
-# The clk_core latencies of a mux input, rising and falling
-proc core_latency {pin} {
-  return [list [pin_arrival $pin rise] [expr {[pin_arrival $pin fall] - $::clk_core_half}]]
+set padded {}
+foreach entry $mux_lines {
+  lassign $entry mux line
+  set mean [test_mean $mux]
+  set stages [stages_for [expr {$core_mean - $mean}]]
+  if {$stages > 0} {
+    set line [pad_line $line $stages clkline_mux]
+  }
+  lappend padded [list $mux $line]
+  puts [format "%s test input: registers at %.3f ns against the clk_core mean %.3f, %d stages added" $mux $mean $core_mean $stages]
 }
+set mux_lines $padded
+settle
 
-# The nets of the clk_core tree ahead of any clock gate, in the order of a walk from the pad
-proc ungated_nets_below {root} {
-  set pending [list $root]
-  set nets {}
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      }
+# TREE REPORT
+# Slow corner, placement parasitics. The stage stops if the registers spread over more than
+# the limit here, since routing only adds to it.
+set spread_limit $::env(CLOCK_SPREAD_LIMIT)
+set summary {}
+foreach gate [concat [list ""] $gates] {
+  if {$gate eq ""} {
+    set name ungated
+    set pins {}
+    foreach entry [lsearch -all -inline -index 1 [lsearch -all -inline -index 0 $lines core] region] {
+      lappend pins {*}[line_registers $entry]
     }
+  } else {
+    set name [domain_name $gate]
+    set pins [registers_below [[$gate findITerm GCLK] getNet]]
   }
-  return $nets
+  set arrivals [lmap pin $pins {arrival $pin}]
+  puts [format "%-12s %5d registers  %.3f to %.3f ns, mean %.3f" $name [llength $pins] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_arrival $pins]]
+  lappend summary {*}$arrivals
 }
-
-set core_mean [mean_arrival_below $core_root]
-foreach lane {0 1} {
-  set mux [$block findInst u_core.u_lane${lane}_clock_mux.u_cell]
-  set mux_name [$mux getName]
-  set input [$mux findITerm A1]
-  lassign [core_latency $mux_name/A1] rise fall
-  set lane_mean [lane_mean_through $lane $rise $fall]
-  set shift [expr {$core_mean - $lane_mean}]
-  puts [format "Lane %d port registers through %s: mean %.3f ns against the clk_core mean %.3f" \
-    $lane [[$input getNet] getName] $lane_mean $core_mean]
-  if {abs($shift) < 0.15} {
-    continue
-  }
-  set target [expr {$rise + $shift}]
-  set box [$input getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-  # The tap: a tree buffer's net with room under the fanout limit, whose arrival plus the
-  # repeater chain lies closest to the target
-  set old_net [$input getNet]
-  set best ""
-  set best_error inf
-  foreach net [ungated_nets_below $core_root] {
-    if {$net eq $old_net} {
-      continue
-    }
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$driver eq "" || $loads >= 8 || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set path [detour_path $driver_x $driver_y $pin_x $pin_y]
-    set repeaters [expr {int(max(0, ([path_length $path] - $least_step) / $step))}]
-    set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] rise]
-    set error [expr {abs($arrival + $repeaters * $lane_stage_delay - $target)}]
-    if {$error < $best_error} {
-      set best [list $net $path $repeaters $arrival]
-      set best_error $error
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 72 "No clk_core tap found for $mux_name/A1."
-  }
-  lassign $best tap path repeaters tap_arrival
-
-  # Repeaters from the tap toward the mux, each stopping short of an SRAM
-  set length [path_length $path]
-  set feed $tap
-  for {set index 1} {$index <= $repeaters} {incr index} {
-    set along [expr {$index * $step}]
-    lassign [point_along $path $along] x y
-    while {[on_macro $x $y] && $along >= $least_step} {
-      set along [expr {$along - $sample}]
-      lassign [point_along $path $along] x y
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clklane${lane}_$index]
-    set buffer_net [odb::dbNet_create $block clklane${lane}_net_$index]
-    $buffer_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm X] connect $buffer_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set feed $buffer_net
-  }
-  $input disconnect
-  $input connect $feed
-
-  # The chain that fed the old input is left without loads and is taken out.
-  set removed 0
-  set net $old_net
-  while {1} {
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads > 0 || $driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set buffer [$driver getInst]
-    set next [[$buffer findITerm A] getNet]
-    $driver disconnect
-    [$buffer findITerm A] disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    incr removed
-    set net $next
-  }
-  puts [format "%s/A1 clocked from %s (%.3f ns) through %d repeaters over %.0f um; %d buffers of the old feed removed" \
-    $mux_name [$tap getName] $tap_arrival $repeaters [ord::dbu_to_microns $length] $removed]
-  estimate_parasitics -placement
+set earliest [tcl::mathfunc::min {*}$summary]
+set latest [tcl::mathfunc::max {*}$summary]
+puts [format "clk_core registers: %d, %.3f to %.3f ns, spread %.3f ns" [llength $summary] $earliest $latest [expr {$latest - $earliest}]]
+foreach entry $sram_clocks {
+  set sram [[lindex $entry 0] getInst]
+  set lead [expr {[mean_arrival [dout_registers $sram]] - [arrival [$sram findITerm A_CLK]]}]
+  puts [format "%s clock %.3f ns ahead of its DOUT registers" [$sram getName] $lead]
 }
-detailed_placement
-estimate_parasitics -placement
-set core_mean [mean_arrival_below $core_root]
-foreach lane {0 1} {
-  set mux_name u_core.u_lane${lane}_clock_mux.u_cell
-  lassign [core_latency $mux_name/A1] rise fall
-  set lane_mean [lane_mean_through $lane $rise $fall]
-  puts [format "Lane %d port registers after the taps: mean %.3f ns against the clk_core mean %.3f" $lane $lane_mean $core_mean]
-  if {abs($lane_mean - $core_mean) > $lane_tap_tolerance} {
-    utl::error FLW 73 [format "Lane %d port registers lie %.3f ns from the clk_core register mean, over %.2f." \
-      $lane [expr {$lane_mean - $core_mean}] $lane_tap_tolerance]
-  }
+if {$latest - $earliest > $spread_limit} {
+  utl::error FLW 75 [format "clk_core registers spread over %.3f ns, over %.2f." [expr {$latest - $earliest}] $spread_limit]
 }
 
 # CONSTRAINTS WITH THE TREE

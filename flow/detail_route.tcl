@@ -11,7 +11,7 @@ check_placement -verbose
 
 # DETAILED ROUTE
 set report [file join $build 9_route]
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set route_options [list -output_drc $report.drc.rpt -drc_report_iter_step 5 -save_guide_updates \
   -verbose 1]
 detailed_route {*}$route_options

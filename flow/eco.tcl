@@ -58,7 +58,7 @@ in_mode func {
 # only the first scene, and the resizer stopped on an index out of range.
 source $::env(RC_SCRIPT)
 set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # EXTRACTION
 # Each database is extracted in a session of its own. Extraction orders every net's wire

@@ -27,14 +27,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
 
-# Only this stage times shift, and the routes and the ECO after it took up to 0.22 ns from
-# the ring_in path at the fast corner, which then missed by 0.108 ns at sign-off. The tester
-# inputs get extra margin by a lower minimum input delay in this session: 0.6 ns on ring_in
-# and frame_start, whose functional budgets (40 ns, and the 8 ns crossing bound) leave room
-# for the delay cells, and 0.25 ns on the lane inputs, whose setup window is 2.6 ns. The
-# same margin on every path put more than 10,000 delay cells on the scan links and stopped
-# the repair (RSZ-0060).
-set_input_delay -clock clk_core -min -0.6 [get_ports {frame_start ring_in}]
+# Only this stage times shift, and the routes and the ECO after it can take a few tenths of
+# a nanosecond from an input's hold at the fast corner. The lane inputs get 0.25 ns of extra
+# margin by a lower minimum input delay in this session, which their 2.6 ns setup window
+# leaves room for. The same margin on every path put more than 10,000 delay cells on the
+# scan links and stopped the repair (RSZ-0060).
 set_input_delay -clock clk_core -min -0.25 [get_ports {lane0_data[*] lane1_data[*]}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
 report_worst_slack -min -digits 3
