@@ -8,6 +8,11 @@ set_case_analysis 1 [get_ports scan_en]
 # reset directly and a low level would clear the chains. Reset timing in test mode belongs to
 # the capture cycle.
 set_case_analysis 1 [get_ports rst_n]
+# The tester also holds frame_start and ring_in low through a shift. Both reach only
+# functional D pins, which scan_en deselects, and timed against the pad edge their hold
+# asked for 4 ns of delay cells that then sat on the functional paths. The scan shift
+# simulation drives both with random values on every shift cycle and checks every chain bit.
+set_case_analysis 0 [get_ports {frame_start ring_in}]
 
 # CORE CLOCK
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
@@ -27,11 +32,6 @@ set_load 8.0 [all_outputs]
 set tester_inputs [get_ports {lane0_data[*] lane1_data[*] rst_n frame_start ring_in}]
 set_input_delay -clock clk_core -min 0.0 $tester_inputs
 set_input_delay -clock clk_core -max 20.0 $tester_inputs
-# frame_start and ring_in reach only functional D pins, which scan_en deselects in every
-# flop, so their hold checks stand for no capture. Timed against the pad edge they asked for
-# 4 ns of delay cells, which then sat on the functional paths. The scan shift simulation
-# drives both with random values on every shift cycle and checks every chain bit.
-set_false_path -hold -from [get_ports {frame_start ring_in}]
 
 # TESTER OUTPUTS
 set tester_outputs [get_ports {depth_data[*] depth_valid depth_clk frame_done ring_out}]

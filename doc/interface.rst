@@ -649,4 +649,5 @@ The tester runs ``clk_core`` at 25 MHz in both shift and capture. It changes
 its inputs 10 to 20 ns after a rising edge in capture, and within 20 ns in
 shift, and strobes the outputs within 20 ns. The test protocol holds
 ``rst_n`` high through shift and capture, because a low level would clear
-every flop directly.
+every flop directly. It holds ``frame_start`` and ``ring_in`` low through
+shift, where neither reaches a scan input.

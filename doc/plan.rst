@@ -711,8 +711,10 @@ Release 1.2 put ten delay cells (6 ns at slow) on ``frame_start`` and six on
 input delay of 0 ns counts from the pad edge while the registers see the
 clock about 4 ns later. Both inputs reach only functional D pins, and
 ``scan_en`` deselects every one of them in shift, so those checks stand for
-no capture. The shift constraints now cut hold from these two inputs. The
-scan shift simulation drives both with random values on every shift cycle
-and checks every chain bit, which would fail if any flop took its D pin in
-shift. The lane inputs keep their hold checks, since their scan inputs lead
-the chains.
+no capture. The test protocol now holds both low through shift, as it holds
+``rst_n`` high, and the shift constraints hold them there by case analysis.
+Cutting their hold alone is not enough, since sign-off keeps the hold check
+of every clocked port. The scan shift simulation drives both with random
+values on every shift cycle and checks every chain bit, which would fail if
+any flop took its D pin in shift. The lane inputs keep their hold checks,
+since their scan inputs lead the chains.
