@@ -46,7 +46,7 @@ must be driven. Directions are seen from the chip.
      - in
      - north
      - own
-     - 115 MHz core clock (25 MHz in scan shift)
+     - core clock, 115 MHz or 125 MHz by grade (25 MHz in scan shift)
    * - ``rst_n``
      - in
      - north
@@ -113,24 +113,35 @@ describes that functional mode.
 Clocks
 ------
 
+The part comes in two speed grades, which are one layout signed off at two
+core clock rates. The grade sets the frequency of ``clk_core`` and with it
+that of ``depth_clk``. The other clocks, every count in core cycles and the
+register map are the same in both. Each part is marked with its grade, and
+its ``clk_core`` must not run faster than that grade.
+
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Frequency
+     - 115 MHz grade
+     - 125 MHz grade
      - Relation
    * - ``clk_core``
      - 115 MHz (8.695 ns)
+     - 125 MHz (8.0 ns)
      - reference of the core, the histogram and state memories and the
        depth port
    * - ``lane0_clk``, ``lane1_clk``
      - 50 MHz, 50% duty
+     - 50 MHz, 50% duty
      - asynchronous to ``clk_core`` and to each other
    * - ``ring_clk``
+     - 10 MHz
      - 10 MHz
      - asynchronous to all others
    * - ``depth_clk``
      - 57.5 MHz
+     - 62.5 MHz
      - ``clk_core`` divided by two, launched by the chip
 
 A lane clock may stop only while its lane is disabled or in reset.
@@ -164,15 +175,18 @@ Either lane may carry any pixel. Each lane writes its valid events into a
 counted in ``DROPPED``. A lane that is disabled (``CONTROL.lane_enable``) or in
 reset writes nothing and counts nothing.
 
-The core takes at most one event per lane per core cycle, so each lane has
-about 2.3 times the headroom of a full-rate lane (50 M events/s against
-115 M).
+The core takes at most one event per lane per core cycle. A full-rate lane
+carries 50 M events/s, so the core can take about 2.3 times that rate from
+each lane at 115 MHz (115 M events/s) and 2.5 times at 125 MHz (125 M).
 
 Frame protocol
 --------------
 
 A frame is an exposure of ``EXPOSURE.cycles`` core cycles followed by the
-update pass. The core's sequence is:
+update pass. The exposure is counted in core cycles at both grades, so one
+register value gives an exposure 8% shorter at 125 MHz. The reset value of
+8,192 cycles lasts 71.2 us at 115 MHz and 65.5 us at 125 MHz. The core's
+sequence is:
 
 1. **Init.** After any reset of the core the histogram banks are cleared and
    every pixel's state is set to the default (both hypotheses invalid,
@@ -215,7 +229,8 @@ The depth stream of frame N takes 12,288 core cycles and runs during the
 exposure of frame N+1. The pass of frame N+1 waits for it. So without a stream
 wait the frame period (``frame_start`` to ``frame_start``) must be at least the
 stream, the pass and the start synchronization, 12,288 + 2,150 + 10 = 14,448
-core cycles (125.6 us). A shorter period is legal and only delays the pass.
+core cycles (125.6 us at 115 MHz, 115.6 us at 125 MHz). A shorter period is
+legal and only delays the pass.
 The exposure must be at least 16 cycles.
 
 Gating and binning
@@ -586,6 +601,10 @@ The status registers are snapshots, refreshed from the core by a second
 handshake that also repeats without pause. All counters of one snapshot are
 from one core cycle, and a snapshot is at most 2 us old when it is read.
 
+Both handshakes are paced mainly by ``ring_clk``, so the bounds in this
+section, in Lane overflow flags and in Status reads around a core reset are
+the same at both grades.
+
 Resets
 ------
 
@@ -645,9 +664,16 @@ synchronizers. ``scan_en`` high shifts the eight scan chains (scan inputs on
 ``depth_data[7:0]``), and ``scan_en`` low captures the functional inputs of
 every flop.
 
-The tester runs ``clk_core`` at 25 MHz in both shift and capture. It changes
-its inputs 10 to 20 ns after a rising edge in capture, and within 20 ns in
-shift, and strobes the outputs within 20 ns. The test protocol holds
-``rst_n`` high through shift and capture, because a low level would clear
-every flop directly. It holds ``frame_start`` and ``ring_in`` low through
-shift, where neither reaches a scan input.
+The tester runs ``clk_core`` at 25 MHz in both shift and capture, at either
+grade, and strobes the outputs within 20 ns of a rising edge. The test
+protocol holds ``rst_n`` high through shift and capture, because a low level
+would clear every flop directly. It holds ``frame_start`` and ``ring_in`` low
+through shift, where neither reaches a scan input.
+
+The tester changes its inputs within 20 ns of a rising edge of ``clk_core``.
+After a capture edge (the rising edge with ``scan_en`` low) it changes no
+input earlier than 10 ns. This holds for the lane data pins and for
+``frame_start`` and ``ring_in``, whose return to low for the next shift also
+comes 10 ns or more after the capture edge. Hold at the capture edge is
+timed against these 10 ns. After a shift edge an input may change at any
+time within the 20 ns.

@@ -218,7 +218,8 @@ Clocking
      - Drives
    * - ``clk_core``
      - ``clk_core`` pad, north
-     - 8.695 ns (``func``), 40 ns (``shift``, ``capture``)
+     - 8.0 ns (``func`` at 125 MHz), 8.695 ns (``func`` at 115 MHz),
+       40 ns (``shift``, ``capture``)
      - all core logic and the ten SRAMs, and in test mode the lane and ring
        domains
    * - ``lane0_clk``, ``lane1_clk``
@@ -231,17 +232,18 @@ Clocking
      - ring side of ``ring_regs``
    * - ``depth_clk``
      - toggle register on ``clk_core``, generated on the ``depth_clk`` port
-     - 17.39 ns
+     - 16.0 ns at 125 MHz, 17.39 ns at 115 MHz
      - nothing on chip, forwarded with ``depth_data``
 
 ``clk_core`` enters through the gap between the two top-row macros and runs to
 a root at the centre of the logic column, with a branch into each pin channel.
-We plan the SRAM clock pins 0.5 to 1 ns ahead of the register tree. The read
-takes 6.52 ns of the 8.695 ns period at the slow corner, and the lead is
-gained in full by the DOUT register. The same lead covers the macro input
-hold of up to 1.05 ns at the slow corner, which a register clocked together
-with the macro could not meet without delay cells. The address and data
-inputs have several nanoseconds to spare and give up the lead easily.
+We plan the SRAM clock pins 0.4 to 1.0 ns ahead of their DOUT registers. The
+read takes 6.52 ns of the 8.0 ns period at the slow corner (of 8.695 ns at
+115 MHz), and the lead is gained in full by the DOUT register. The same lead
+covers most of the macro input hold of up to 1.05 ns at the slow corner,
+which a register clocked together with the macro could not meet without
+delay cells. The address and data inputs have nearly 3 ns to spare at 8.0 ns
+and give up the lead easily.
 
 Each lane clock pad sits in the middle of its twelve data pads. Its tree is
 local to the lane receiver, and its insertion delay to the capture flops is
@@ -272,41 +274,57 @@ Timing budgets
 
 Every budget below includes the clock uncertainty (0.26 ns setup, 0.05 ns
 hold) and the 5% derate on cells and nets. Library figures are from the slow
-corner unless noted.
+corner unless noted. Every register is a scan flop (``sg13g2_sdfrbpq_1``,
+or ``sg13g2_sdfrbpq_2`` where upsized), whose D setup is about 0.33 ns at the
+slow corner. Budgets that depend on the core period are worked at the 8.0 ns
+of the 125 MHz grade, with the figure at 8.695 ns in parentheses where it
+differs. The others hold at both grades.
 
 **SRAM read.** The DOUT register sits at the macro pins with no logic in
 front of it.
 
 - Clock to DOUT is 6.52 ns, or 6.85 ns with the 5% derate.
-- Adding 0.26 ns of uncertainty and 0.13 ns of register setup gives
-  7.24 ns.
-- This leaves 1.46 ns of the 8.695 ns period for the DOUT wire and clock skew.
-  With the SRAM clock 0.5 to 1 ns early the margin is 1.96 to 2.46 ns.
+- Adding 0.26 ns of uncertainty and 0.33 ns of setup gives 7.44 ns.
+- This leaves 0.56 ns of the period (1.26 ns) for the DOUT wire, the derate
+  on the clock paths and the skew. The SRAM line and its registers' branch
+  part at the bank's clock gate or at the root, and the derate on the 1 to
+  2 ns of tree below that point takes about 0.15 ns. At 8.0 ns the
+  remaining 0.41 ns is too little for the skew of a tree whose spread limit
+  is 0.6 ns.
+- The SRAM clock pin therefore leads the mean of its DOUT registers by 0.4
+  to 1.0 ns, planned at 0.55 ns. At 0.55 ns the margin is about 0.96 ns
+  (1.66 ns) less the DOUT wire. The 125 MHz trial measured 0.98 ns on the
+  worst read with leads of 0.54 to 0.68 ns (run record 125 MHz trial).
 
 **Crossbar cycle.** Arbitration at the crossbar centre and transport to the
 farthest bank request register take one cycle.
 
-- The period less uncertainty, 0.13 ns of setup and 0.5 ns of clock to Q
-  leaves 7.81 ns, or 7.43 ns of nominal delay after the derate.
-- We plan 3.7 ns for arbitration and 2.3 mm of buffered wire. This is an
-  estimate until placed timing is available, and it leaves about 3.7 ns for
-  detours and repair.
+- The period less uncertainty, 0.33 ns of setup and 0.5 ns of clock to Q
+  leaves 6.91 ns (7.61 ns).
+- The launch and capture clocks part at the root, and the derate on the
+  2 ns of tree below it on each side takes about 0.2 ns. The derate on the
+  data path then leaves 6.39 ns of nominal delay (7.05 ns).
+- We plan 3.7 ns for arbitration and 2.3 mm of buffered wire, which leaves
+  about 2.7 ns (3.4 ns) for detours and repair. In the 125 MHz trial, after
+  placement and the clock tree, the request registers of the farthest banks
+  kept 1.27 ns of slack.
 
 **SRAM hold.** The worst input hold of the macro is 1.05 ns at the slow
 corner and 0.41 ns at the fast corner, and 0.05 ns of uncertainty comes on
 top. A register clocked together with the macro has only its clock to Q
-(about 0.3 ns slow, 0.12 ns fast) against it. A lead of 0.8 ns at the slow
-corner closes the gap without delay cells. At the fast corner the lead
-shrinks with the tree to about 0.4 ns, which still covers the
-0.46 - 0.12 = 0.34 ns needed there. Any remaining miss is repaired with delay
-cells.
+(about 0.3 ns slow, 0.12 ns fast) against it, so it falls short by 0.8 ns
+at the slow corner and by 0.46 - 0.12 = 0.34 ns at the fast corner. The
+planned lead of 0.55 ns covers most of it, and at the fast corner the lead
+shrinks with the tree to about 0.28 ns. The rest, up to 0.25 ns slow and
+0.06 ns fast, comes from the wire and logic in front of the pin, and any
+remaining miss is repaired with delay cells.
 
 **Lane window.** Each data pin is stable from 3.0 ns before to 3.0 ns after
 each lane clock edge at the pad, so the input delay is 3.0 ns minimum and
 7.0 ns maximum against both edges of the 10 ns half period.
 
 - Setup allows the data path from pad to flop to be at most
-  3.0 - 0.26 - 0.13 = 2.61 ns longer than the clock path.
+  3.0 - 0.26 - 0.33 = 2.41 ns longer than the clock path.
 - Hold allows the clock path to be at most 3.0 - 0.05 = 2.95 ns longer than
   the data path, less the flop hold time.
 - The local lane tree keeps the two within a few hundred picoseconds. The
@@ -326,13 +344,13 @@ each lane clock edge at the pad, so the input delay is 3.0 ns minimum and
 **Ring.** ``ring_in`` has a 40 ns input delay and ``ring_out`` a 50 ns output
 delay on the 100 ns period.
 
-- The input path has 100 - 40 - 0.26 - 0.13 = 59.6 ns, and the output path
+- The input path has 100 - 40 - 0.26 - 0.33 = 59.4 ns, and the output path
   (tree, clock to Q and pad) has 100 - 50 - 0.26 = 49.7 ns. Neither binds.
 - The minimum delays are 0 ns, so the pad and wire in front of the first ring
   flop must cover the ring tree insertion delay plus hold.
 
 **Shift.** Scan inputs and outputs are at 20 ns of the 40 ns period. This
-gives 19.6 ns for a scan input path and 19.7 ns for a scan output path. The
+gives 19.4 ns for a scan input path and 19.7 ns for a scan output path. The
 minimum input delay is 0 ns, while ``clk_core`` reaches the lane registers
 about 4 ns after its pad at the slow corner, through the core tree and the
 lane clock mux.
@@ -341,7 +359,7 @@ lane clock mux.
   it, so hold at the chain heads needs no delay cells, and the head adds no
   shift cycle.
 - The rising-edge lane capture flops share their pads with the heads. Their D
-  pins would need about 4 ns of delay for hold in shift, which the 2.6 ns
+  pins would need about 4 ns of delay for hold in shift, which the 2.4 ns
   lane setup margin cannot give, so the flow holds them low in shift with a
   NOR gate on ``scan_en``. With ``scan_en`` low the gate passes the lane data,
   which the ``[[inserted]]`` entry of the sign-off configuration states.
@@ -364,7 +382,8 @@ input and the lane and ring domains run on ``clk_core``.
   capture flops (recovery -1.98 ns at the slow corner when it was timed as a
   tester input). Reset is timed in the functional mode.
 - Paths between the functional clock domains become single-cycle paths at
-  40 ns, four and a half times the functional period.
+  40 ns, five times the functional period at 125 MHz (4.6 times at
+  115 MHz).
 
 Floorplan
 ---------
@@ -702,6 +721,45 @@ ahead of the registers before balancing. The balance pads an SRAM line, or
 the registers of its domain, until the SRAM pin leads the mean of its DOUT
 registers by 0.55 ns, the middle of the 0.4 to 1.0 ns allowed with room for
 routing.
+
+Spare cells
+~~~~~~~~~~~
+
+A later change should be possible in metal alone, so the chip carries spare
+cells from its first build. They stand in clusters at the centres of equal
+grid cells of at most 180 um over the core. The corners of such a cell lie
+127 um from its centre, which leaves 23 um of the 150 um reach for the
+cluster's own size and for clusters moved off the SRAMs and their halos. A
+grid point that falls on an SRAM goes to the nearest free spot, and is
+dropped where a cluster already stands within half a pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells a cluster
+     - Inputs
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - D tied low, ``RESET_B`` tied high, clock on the ungated ``clk_core``
+   * - ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - tied low
+   * - ``sg13g2_nor4_1``
+     - 1
+     - tied low
+
+Each cluster fills two rows, with a locked filler at both ends of each row,
+whose sites are kept for the diodes of a later change, and one free site
+after each flop. Tie cells are shared with their neighbours as for the
+reset-less registers. The spare gates are held from every repair once
+connected. The spare flops stay free, because the tree builder moves their
+clock pins. They are sinks of the ungated ``clk_core`` regions and members
+of the scan chains like any register, so a spare flop holds state only
+through scan. The floorplan check fails where a placed standard-cell site
+lies more than 150 um from a spare flop or from a spare gate. The list of
+spare cells (name, kind, place and, for a flop, its clock leaf) is written
+from the signed-off database as a hand-off view.
 
 Input hold in shift
 ~~~~~~~~~~~~~~~~~~~
