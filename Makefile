@@ -291,14 +291,27 @@ cases:
 bench:
 	signoff run signoff/phecda.toml --only lock,design,bench --out build/signoff-bench -j $(THREADS)
 
+# Both levels hold the placed database to their own constraints.
 EARLY_ODB ?= $(B)/4_place.odb
+EARLY_DIR ?= build/signoff
 early: $(EARLY_ODB)
-	signoff run signoff/phecda.toml --early $(EARLY_ODB) -j $(THREADS)
+	status=0; \
+	$(foreach grade,$(GRADES),signoff run signoff/$(LEVEL_$(grade)).toml --early $(EARLY_ODB) \
+	  --out $(EARLY_DIR)/$(LEVEL_$(grade)).early -j $(THREADS) || status=1;) \
+	exit $$status
 
 # SIGN-OFF
-# Rebuilds the chip to the sealed and filled GDS, runs every sign-off check, and then the own
-# checks on the database and parasitics that sign-off judged. Like sign-off itself, the target
-# passes while every miss stands in signoff/pending: an own check under the key own:NAME.
+# Rebuilds the chip to the sealed and filled GDS, runs every sign-off check at both speed
+# grades, and then the own checks on the databases and parasitics that sign-off judged. Like
+# sign-off itself, the target passes while every miss stands in signoff/pending: an own check
+# under the key own:NAME.
+GRADES          = 115 125
+LEVEL_115       = phecda
+LEVEL_125       = phecda_125
+SIGNOFF_OUT_115 ?= build/signoff/$(LEVEL_115)
+SIGNOFF_OUT_125 ?= build/signoff/$(LEVEL_125)
+SIGNOFF_OUT     ?= $(SIGNOFF_OUT_$(GRADE))
+
 include flow/finish.mk
 include eco/eco.mk
 include flow/views.mk
@@ -309,11 +322,19 @@ include checks/checks.mk
 # flow's routes repeat exactly only at a fixed THREADS.
 SIGNOFF_JOBS ?= $(THREADS)
 
+# The sign-off runs and the own checks sit on separate recipe lines, because make -n starts
+# every line that calls $(MAKE). Their status passes through a file.
+SIGNOFF_STATUS = $(CHECKS_DIR)/signoff.status
+
 .PHONY: signoff
 signoff: finish
+	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
-	signoff run signoff/phecda.toml -D flow_dir=$(B) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || true; \
+	$(foreach grade,$(GRADES),signoff run signoff/$(LEVEL_$(grade)).toml -D flow_dir=$(B) --out $(SIGNOFF_OUT_$(grade)) \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1;) \
+	echo $$status > $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory own-checks || true
+	@status=$$(cat $(SIGNOFF_STATUS)); \
 	missed=$$(awk '$$3 != "PASS" {print $$1}' $(SUMMARY) | sort -u); \
 	for name in $$missed; do \
 	  if grep -q "^own:$$name " signoff/pending; then echo "own check $$name: open, listed"; \
@@ -323,7 +344,9 @@ signoff: finish
 	exit $$status
 
 # CI
-# Every step runs, so one failure does not hide the next
+# Every step runs, so one failure does not hide the next. The bench, its mutants and its
+# coverage are run at phecda only, because both levels share design.json and so run the same
+# bench. The early runs judge both levels.
 ci:
 	@passed=0; failed=0; \
 	for step in ci-lock ci-bench round-trip ci-flow ci-early xcheck; do \

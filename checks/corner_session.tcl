@@ -38,8 +38,8 @@ proc ns {value} {
 # FAIL line in the table.
 if {[catch {
   set corner [need CHECK_CORNER]
-  set sdc [need CHECK_SDC]
-  set mode [file rootname [file tail $sdc]]
+  set sdc_files [need CHECK_SDC]
+  set mode [file rootname [file tail [lindex $sdc_files end]]]
   file mkdir [need CHECK_OUT]
   set table_file [file join $::env(CHECK_OUT) $mode.$corner.txt]
   set stream [open $table_file w]
@@ -58,7 +58,7 @@ if {[catch {
   set corner_name [dict get $spef_names $corner]
   set odb [need CHECK_ODB]
   set spef [file join [need CHECK_SPEF_DIR] $corner_name.spef]
-  foreach file [list $odb $spef $sdc] {
+  foreach file [concat $odb $spef $sdc_files] {
     if {![file readable $file]} {
       error "$file cannot be read"
     }
@@ -73,7 +73,11 @@ if {[catch {
   set top [[ord::get_db_block] getName]
 
   # CONSTRAINTS
-  read_sdc $sdc
+  # A speed grade file sets the period that the mode's file then uses, so the files are read
+  # in their given order.
+  foreach file $sdc_files {
+    read_sdc $file
+  }
   set_propagated_clock [all_clocks]
   sta::set_analysis_type_cmd on_chip_variation
   sta::set_recovery_removal_checks_enabled 1

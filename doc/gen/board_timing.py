@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import shlex
@@ -46,15 +47,15 @@ ROWS = [
          setup={"output setup"}, hold={"output hold"}),
     dict(mode="func", interface="frame_start", ports=r"frame_start", clock="clk_core", edge="rise",
          budget="asynchronous, each level at least 3 core cycles", delays=None,
-         constraint="set_max_delay 8.0 ns to its synchronizer",
+         constraint="set_max_delay {bound} ns to its synchronizer",
          setup={"setup"}, hold=CUT_SYNCHRONIZED),
     dict(mode="func", interface="frame_done", ports=r"frame_done", clock="-", edge="-",
          budget="level, no clock relation", delays=None,
-         constraint="set_max_delay 8.695 ns to the pad",
+         constraint="set_max_delay {bound} ns to the pad",
          setup={"setup"}, hold=CUT_LEVEL),
     dict(mode="func", interface="rst_n", ports=r"rst_n", clock=None, edge=None,
          budget="asynchronous assertion, at least 200 ns low", delays=None,
-         constraint="set_max_delay 8.0 ns to its synchronizers",
+         constraint="set_max_delay {bound} ns to its synchronizers",
          setup={"setup", "recovery"}, hold=CUT_SYNCHRONIZED),
     dict(mode="shift", interface="Scan inputs", ports=SCAN_IN, clock="clk_core", edge=None,
          budget="change 0 to 20 ns after the clk_core edge, 40 ns period", delays=(0.0, 20.0),
@@ -152,6 +153,33 @@ def board_model(commands):
     if not cells or not loads:
         raise Failure("the SDC sets no driving cell or no load")
     return cells, loads
+
+
+# The bound of each asynchronous port follows the speed grade, so it is read from the run.
+def port_bounds(commands):
+    bounds = {}
+    for command in commands:
+        if not command.startswith("set_max_delay "):
+            continue
+        value = float(command.split()[-1])
+        for port in re.findall(r"\[get_ports \{(\S+?)\}\]", command):
+            bounds.setdefault(port, set()).add(value)
+    return bounds
+
+
+# SPEED GRADE
+# The grade of a run is that of its functional core clock, which sign-off reports as a figure.
+def run_grade(report_path, grade):
+    try:
+        with open(report_path) as stream:
+            period = json.load(stream).get("figures", {}).get("period_clk_core_ns")
+    except (OSError, json.JSONDecodeError) as error:
+        raise Failure(f"{report_path} unreadable: {error}")
+    if period is None:
+        raise Failure(f"{report_path} has no period_clk_core_ns figure")
+    if round(1000.0 / period) != grade:
+        raise Failure(f"{report_path} times clk_core at {period} ns, not at the {grade} MHz grade")
+    return period
 
 
 # SIGN-OFF'S OWN TABLE
@@ -263,9 +291,14 @@ def slack_text(value):
     return f"{value:+.3f}"
 
 
+def ns_text(value):
+    return f"{value:.1f}" if value == round(value, 1) else f"{value:g}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", required=True, help="sign-off run folder")
+    parser.add_argument("--grade", required=True, type=int, help="speed grade of the run in MHz")
     parser.add_argument("--commit", required=True, help="commit whose flow the run judged")
     parser.add_argument("--out", required=True)
     parser.add_argument("--work", required=True, help="folder for the timing sessions")
@@ -278,6 +311,7 @@ def main():
     for name in ("layout/final.odb", "report.json"):
         if not os.path.isfile(os.path.join(args.signoff, name)):
             raise Failure(f"{os.path.join(args.signoff, name)} not found")
+    period = run_grade(os.path.join(args.signoff, "report.json"), args.grade)
 
     timed = [mode for mode in MODES if os.path.isdir(os.path.join(args.signoff, "timing", mode))]
     for mode in MODES:
@@ -288,6 +322,7 @@ def main():
     results = {}
     models = {}
     compared = {}
+    bounds = {}
     for mode in timed:
         for corner in CORNERS:
             folder = os.path.join(args.signoff, "timing", mode, corner)
@@ -299,6 +334,8 @@ def main():
                 if row["mode"] == mode:
                     check_delays(row, delays, mode)
             models[(mode, corner)] = board_model(commands)
+            for port, values in port_bounds(commands).items():
+                bounds.setdefault((mode, port), set()).update(values)
             slacks = signoff_slacks(os.path.join(folder, "sta.tsv"))
             paths = run_session(args.signoff, mode, corner, args.work, args.threads)
             compared[(mode, corner)] = cross_check(paths, slacks, mode, corner)
@@ -307,13 +344,15 @@ def main():
 
     # DOCUMENT
     run_name = os.path.normpath(args.signoff)
+    title = f"Phecda-DSP board timing at {args.grade} MHz"
     lines = [
-        "Phecda-DSP board timing",
-        "=======================",
+        title,
+        "=" * len(title),
         "",
-        "This sheet gives the slack at the pads of every interface in each mode and corner. It",
-        "is generated from one sign-off run by ``make docs`` and is not edited by hand. The",
-        "command was::",
+        "This sheet gives the slack at the pads of every interface in each mode and corner for",
+        f"the {args.grade} MHz grade, at which ``clk_core`` runs at {ns_text(period)} ns in the functional",
+        "mode. It is generated from one sign-off run by ``make docs`` and is not edited by hand.",
+        "The command was::",
         "",
         "   python3 " + shlex.join(sys.argv),
         "",
@@ -366,7 +405,13 @@ def main():
         rows = []
         for row in [row for row in ROWS if row["mode"] == mode]:
             if row["delays"] is None:
-                constraint = row["constraint"]
+                found = set()
+                for port in [port for (where, port) in bounds if where == mode]:
+                    if re.fullmatch(row["ports"], port):
+                        found |= bounds[(mode, port)]
+                if len(found) != 1:
+                    raise Failure(f"{mode}: {row['interface']} has the bounds {sorted(found)} in the run's SDC")
+                constraint = row["constraint"].format(bound=ns_text(found.pop()))
             else:
                 kind = "output" if row["setup"] & {"output setup"} else "input"
                 constraint = f"{kind} delay min {row['delays'][0]:g}, max {row['delays'][1]:g} ns"

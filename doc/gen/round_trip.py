@@ -12,7 +12,6 @@ STAGES = ("request", "bank", "sram_in", "sram_read", "return")
 BANKS = 8
 PORTS = 4
 ROUND_TRIP = 6
-LIMITS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "signoff", "phecda.limits.toml")
 
 STAGE_CYCLES = {
     "request": "0 to 1",
@@ -32,6 +31,10 @@ def read_lines(path):
         raise Failure(f"{path} not found")
     with open(path) as stream:
         return stream.read().splitlines()
+
+
+def ns_text(value):
+    return f"{value:.1f}" if value == round(value, 1) else f"{value:g}"
 
 
 def table(header, rows):
@@ -111,18 +114,35 @@ def measured(path):
     return counts
 
 
-def update_limit():
-    with open(LIMITS, "rb") as stream:
-        for goal in tomllib.load(stream).get("goal", []):
-            if goal.get("figure") == "bench_update_cycles" and "max" in goal:
-                return goal["max"]
-    raise Failure(f"{LIMITS} has no bench_update_cycles goal")
+# A level's configuration names its workload run and includes the limits file that holds the
+# cycle bound. Its paths count from the project's root.
+def level_settings(config):
+    root = os.path.dirname(os.path.dirname(os.path.abspath(config)))
+    try:
+        with open(config, "rb") as stream:
+            level = tomllib.load(stream)
+        includes = level.get("include", [])
+        goals = []
+        for name in [includes] if isinstance(includes, str) else includes:
+            with open(os.path.join(root, name), "rb") as stream:
+                goals += tomllib.load(stream).get("goal", [])
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Failure(f"{config} unreadable: {error}")
+    run = level.get("power", {}).get("workload")
+    if not run:
+        raise Failure(f"{config} names no workload run")
+    for goal in goals:
+        if goal.get("figure") == "bench_update_cycles" and "max" in goal:
+            return run, goal["max"]
+    raise Failure(f"the limits of {config} have no bench_update_cycles goal")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", required=True, help="sign-off run folder")
-    parser.add_argument("--checks", required=True, help="own-check folder of the same run")
+    parser.add_argument("--grade", required=True, type=int, help="speed grade of the run in MHz")
+    parser.add_argument("--bank-slack", required=True, help="bank_slack tables of the same run")
+    parser.add_argument("--level", required=True, help="the level's sign-off configuration")
     parser.add_argument("--round-trip", required=True,
                         help="table of the round-trip bench, or 'none' while it has not run")
     parser.add_argument("--commit", required=True, help="commit whose flow the run judged")
@@ -130,7 +150,7 @@ def main():
     args = parser.parse_args()
 
     # INPUTS
-    tables = {corner: bank_slack(os.path.join(args.checks, "bank_slack"), corner) for corner in CORNERS}
+    tables = {corner: bank_slack(args.bank_slack, corner) for corner in CORNERS}
     counts = None if args.round_trip == "none" else measured(args.round_trip)
     report_path = os.path.join(args.signoff, "report.json")
     if not os.path.isfile(report_path):
@@ -139,33 +159,40 @@ def main():
         report = json.load(open(report_path))
     except json.JSONDecodeError as error:
         raise Failure(f"{report_path} unreadable: {error}")
+    period = report.get("figures", {}).get("period_clk_core_ns")
+    if period is None:
+        raise Failure(f"{report_path} has no period_clk_core_ns figure")
+    if round(1000.0 / period) != args.grade:
+        raise Failure(f"{report_path} times clk_core at {period} ns, not at the {args.grade} MHz grade")
     update_cycles = report.get("figures", {}).get("bench_update_cycles")
     if update_cycles is None:
         raise Failure(f"{report_path} has no bench_update_cycles figure")
     bench_items = {item["name"]: item for item in report.get("checks", {}).get("bench", {}).get("items", [])}
-    sustained = bench_items.get("run/test=sustained")
+    run, limit = level_settings(args.level)
+    sustained = bench_items.get(f"run/{run}")
     if sustained is None:
-        raise Failure(f"{report_path} has no result of the sustained bench run")
-    limit = update_limit()
+        raise Failure(f"{report_path} has no result of the bench run {run}")
 
     # DOCUMENT
     run_name = os.path.normpath(args.signoff)
-    checks_name = os.path.normpath(args.checks)
+    checks_name = os.path.normpath(args.bank_slack)
+    title = f"Phecda-DSP round trip and update pass at {args.grade} MHz"
     lines = [
-        "Phecda-DSP round trip and update pass",
-        "=====================================",
+        title,
+        "=" * len(title),
         "",
         "An RDCLR from any crossbar port to any histogram bank must return in exactly",
         f"{ROUND_TRIP} core cycles on an idle crossbar, and the update pass must end within",
         f"{limit:,.0f} core cycles of the end of the exposure. This sheet gives the timing slack",
         "behind every stage of the round trip, the cycle counts measured in simulation and the",
-        "update-pass count of the sustained run. It is generated by ``make docs`` and is not",
-        "edited by hand. The command was::",
+        f"update-pass count of the workload run, for the {args.grade} MHz grade (``clk_core`` at",
+        f"{ns_text(period)} ns). It is generated by ``make docs`` and is not edited by hand. The command",
+        "was::",
         "",
         "   python3 " + shlex.join(sys.argv),
         "",
         f"- Sign-off run: ``{run_name}``, flow of commit {args.commit}",
-        f"- Own checks of that run: ``{checks_name}``",
+        f"- Bank slack tables of that run: ``{checks_name}``",
         f"- Round-trip bench table: {'not yet run' if counts is None else '``' + args.round_trip + '``'}",
         "",
         "Stage slack",
@@ -231,12 +258,12 @@ def main():
         "Update pass",
         "-----------",
         "",
-        "The sustained bench run keeps both lanes at full rate over three frames and reports",
-        "the longest ``PASS_CYCLES`` it read, from the end of the exposure to the end of the",
-        "pass, as sign-off's figure ``bench_update_cycles``.",
+        f"The workload run ``{run}`` keeps both lanes at full rate over three frames and",
+        "reports the longest ``PASS_CYCLES`` it read, from the end of the exposure to the end of",
+        "the pass, as sign-off's figure ``bench_update_cycles``.",
         "",
     ]
-    lines += table(["Figure", "Measured", "Limit", "Sustained run"], [
+    lines += table(["Figure", "Measured", "Limit", "Workload run"], [
         ["``bench_update_cycles``", f"{update_cycles:,.0f} cycles", f"{limit:,.0f} cycles",
          f"{sustained['status']} ({sustained.get('text', '')})"],
     ]) + [""]
