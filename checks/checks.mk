@@ -16,7 +16,7 @@ CLOCK_STEPS   = $(foreach grade,$(GRADES),$(foreach corner,$(CHECK_CORNERS),func
 OWN_STEPS = scan xcheck round_trip utilization route_layers \
             $(addprefix clock_tree-,$(CLOCK_STEPS)) $(addprefix clock_arrival-,$(CLOCK_STEPS)) \
             $(foreach grade,$(GRADES),$(foreach corner,$(CHECK_CORNERS),bank_slack-$(grade)-$(corner))) \
-            current_density $(addprefix update_pass-,$(GRADES))
+            current_density $(addprefix update_pass-,$(GRADES)) $(addprefix power-,$(GRADES))
 
 # The corner tables of a check share one folder, where the bank check joins them, so the
 # tables of an earlier run are removed first.
@@ -117,3 +117,12 @@ own-check-current_density:
 # sustained case that the model made at 8.0 ns.
 own-check-update_pass-%:
 	$(call own_check,update_pass,$*MHz,$(CHECKS_DIR)/update_pass/$*.log,python3 checks/update_pass.py --level signoff/$(LEVEL_$*).toml $(SIGNOFF_OUT_$*))
+
+# Power of each level's sustained workload at the typical corner. Release 1.2 drew 62.71 mW
+# at 115 MHz, and the bounds are that plus 2%, and at 125 MHz the per-cycle part (mainly the
+# clock network) scaled by the clock.
+POWER_BOUND_115 = 63.9
+POWER_BOUND_125 = 67.0
+
+own-check-power-%:
+	$(call own_check,power,$*MHz,$(CHECKS_DIR)/power/$*.log,python3 checks/power_bound.py --report $(SIGNOFF_OUT_$*)/report.json --max-mw $(POWER_BOUND_$*))
