@@ -51,7 +51,7 @@ $(B)/2_floorplan.key: $(B)/1_synth.v FORCE
 $(B)/3_pdn.key: $(B)/2_floorplan.odb FORCE
 	$(call write_key,flow/common.tcl flow/pdn.tcl $<,$(PDN_VARS))
 $(B)/4_place.key: $(B)/3_pdn.odb FORCE
-	$(call write_key,flow/common.tcl flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/tie_share.tcl flow/report_placed.tcl flow/measure_utilization.tcl $(SDC_FILE) $<,$(PLACE_VARS))
+	$(call write_key,flow/common.tcl flow/place.tcl flow/port_registers.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_share.tcl flow/report_placed.tcl flow/measure_utilization.tcl $(SDC_FILE) $<,$(PLACE_VARS) SPARE_PITCH)
 $(B)/5_repair.key: $(B)/4_place.odb FORCE
 	$(call write_key,flow/common.tcl flow/repair.tcl flow/report_placed.tcl flow/measure_utilization.tcl $(SDC_FILE) $<,$(REPAIR_VARS))
 $(B)/6_detail.key: $(B)/5_repair.odb FORCE

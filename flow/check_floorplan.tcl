@@ -277,6 +277,94 @@ foreach inst [$block getInsts] {
 }
 check {$plain_flops == 0} "$scan_flops scan flops, $plain_flops flops without scan"
 
+# SPARE CELLS
+# Distances run from a site centre to a spare cell's centre. Along a row the squared distance
+# to each spare, less x squared, is a straight line, so the nearest spare changes only where
+# two of the lowest lines cross. The worst site of a row then lies at such a crossing or at
+# a row end, and the row is judged exactly, not by samples.
+set spare_centres {flop {} gate {}}
+set spares_unlocked 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match spare_* [$inst getName]] || [string match sg13g2_fill* $master]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set kind [expr {[string match sg13g2_sdf* $master] ? "flop" : "gate"}]
+  dict lappend spare_centres $kind [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  if {[$inst getPlacementStatus] ne "LOCKED"} {
+    incr spares_unlocked
+  }
+}
+set spare_flops [llength [dict get $spare_centres flop]]
+set spare_gates [llength [dict get $spare_centres gate]]
+check {$spare_flops > 0 && $spare_gates > 0 && $spares_unlocked == 0} \
+  "$spare_flops spare flops and $spare_gates spare gates, $spares_unlocked of them not LOCKED"
+
+dict for {kind centres} $spare_centres {
+  set lines {}
+  foreach centre [lsort -real -index 0 $centres] {
+    lappend lines [list [expr {-2.0 * [lindex $centre 0]}] [lindex $centre 0] [lindex $centre 1]]
+  }
+  set worst 0.0
+  set worst_place ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set half_site [expr {[microns [[$row getSite] getWidth]] / 2}]
+    set row_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set row_x0 [expr {[microns [$box xMin]] + $half_site}]
+    set row_x1 [expr {[microns [$box xMax]] - $half_site}]
+
+    # Lower envelope of the lines, by falling slope
+    set hull {}
+    foreach line $lines {
+      lassign $line slope spare_x spare_y
+      set offset [expr {$spare_x * $spare_x + ($spare_y - $row_y) ** 2}]
+      if {[llength $hull] && [lindex $hull end 0] == $slope} {
+        if {[lindex $hull end 1] <= $offset} {
+          continue
+        }
+        set hull [lrange $hull 0 end-1]
+      }
+      while {[llength $hull] >= 2} {
+        lassign [lindex $hull end-1] slope_1 offset_1
+        lassign [lindex $hull end] slope_2 offset_2
+        if {($offset - $offset_1) / ($slope_1 - $slope) > ($offset_2 - $offset_1) / ($slope_1 - $slope_2)} {
+          break
+        }
+        set hull [lrange $hull 0 end-1]
+      }
+      lappend hull [list $slope $offset]
+    }
+
+    set left -inf
+    for {set index 0} {$index < [llength $hull]} {incr index} {
+      lassign [lindex $hull $index] slope offset
+      set right inf
+      if {$index + 1 < [llength $hull]} {
+        lassign [lindex $hull [expr {$index + 1}]] next_slope next_offset
+        set right [expr {($next_offset - $offset) / ($slope - $next_slope)}]
+      }
+      set low [expr {max($left, $row_x0)}]
+      set high [expr {min($right, $row_x1)}]
+      set left $right
+      if {$low > $high} {
+        continue
+      }
+      foreach x [list $low $high] {
+        set distance [expr {sqrt(max(0.0, $slope * $x + $offset + $x * $x))}]
+        if {$distance > $worst} {
+          set worst $distance
+          set worst_place [format "(%.2f, %.2f)" $x $row_y]
+        }
+      }
+    }
+  }
+  check {$worst <= $::env(SPARE_REACH)} [format "every site within %.1f um of a spare %s, at most %d um (worst at %s)" \
+    $worst $kind $::env(SPARE_REACH) $worst_place]
+}
+
 # CONSTRAINTS
 set read_failed [catch {setup_timing} message]
 check {!$read_failed} "constraints read with every query matched"

@@ -62,6 +62,12 @@ export MACRO_STRIPE_PITCH = 20
 export PLACE_DENSITY = 0.60
 export CELL_PADDING  = 1
 
+# SPARE CELLS
+# A grid cell of 180 um has its corners 127 um from its centre, which leaves 23 um of the
+# 150 um reach for the cluster's own size and for clusters moved off the SRAMs.
+export SPARE_PITCH = 180
+export SPARE_REACH = 150
+
 # REPAIR
 export SETUP_MARGIN       = 0.0
 export MAX_BUFFER_PERCENT = 20

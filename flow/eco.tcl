@@ -131,23 +131,24 @@ proc eco_round {round} {
   repair_timing -hold -hold_margin $hold_target -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
   set ::repaired [scene_slacks "ECO round $round repaired"]
 
-  # Only new and resized cells move.
+  # Only new and resized cells move. The cells locked here are released again afterwards,
+  # and the spare cells, locked from placement on, stay locked.
   set changed {}
+  set locked_here {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked_here $inst
       }
     } else {
       lappend changed $name
     }
   }
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells_before [$inst getName]]} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $locked_here {
+    $inst setPlacementStatus PLACED
   }
   check_placement -verbose
 

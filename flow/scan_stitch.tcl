@@ -128,7 +128,8 @@ foreach inst $scan_flops {
   lappend units [list {*}[inst_center $inst] $members [dict get $domain $name]]
 }
 set flop_count [llength $scan_flops]
-puts "Scan flops $flop_count, falling-edge [dict size $falling], synchronizer first stages [dict size $second_stage]"
+set spare_flops [llength [lsearch -all -glob [lmap inst $scan_flops {$inst getName}] spare_*]]
+puts "Scan flops $flop_count, spare $spare_flops, falling-edge [dict size $falling], synchronizer first stages [dict size $second_stage]"
 
 # A scan input belongs to the lane clock of the capture flops on its pad
 set input_domain {}

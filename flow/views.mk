@@ -28,7 +28,7 @@ view_sdcs     = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sdc/$(mode).sdc)
 
 VIEW_INPUTS = $(SIGNOFF_OUT)/report.json $(VIEW_ODB) $(B)/9_fix.odb $(VIEW_GDS) \
               $(foreach corner,$(VIEW_CORNERS),$(VIEW_SPEF_DIR)/$(corner).spef) \
-              $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc \
+              constraints/grade_$(GRADE).sdc $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc \
                 $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT)/timing/$(mode)/$(corner)/effective.sdc))
 
 # INPUTS
@@ -41,7 +41,7 @@ views-inputs:
 	  if [ ! -s $$file ]; then echo "views: $$file is missing, run make signoff first" >&2; missing=1; fi; \
 	done; \
 	test $$missing -eq 0
-	@for file in $(B)/9_fix.odb $(VIEW_GDS) $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc); do \
+	@for file in $(B)/9_fix.odb $(VIEW_GDS) constraints/grade_$(GRADE).sdc $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc); do \
 	  hash=$$(sha256sum < $$file | cut -c1-64); \
 	  if ! grep -q "\"$$hash\"" $(SIGNOFF_OUT)/report.json; then \
 	    echo "views: $$file is not the file that the sign-off run in $(SIGNOFF_OUT) read" >&2; exit 1; \
@@ -58,9 +58,14 @@ $(VIEWS_DIR)/gds/$(DESIGN_TOP).gds: views-inputs
 $(VIEWS_DIR)/spef/$(DESIGN_TOP)_%.spef: views-inputs
 	cp $(VIEW_SPEF_DIR)/$*.spef $@
 
+# The functional view takes the values of the speed grade (GRADE) in place of the grade file's
+# variables, so that it reads alone.
+GRADE_VALUES = 'FNR == NR {if ($$1 == "set") value[$$2] = $$3; next} {for (name in value) gsub("\\$$" name, value[name]); print}'
+view_sdc     = $(if $(filter func,$(1)),awk $(GRADE_VALUES) constraints/grade_$(GRADE).sdc constraints/func.sdc,cat constraints/$(1).sdc)
+
 # Sign-off leaves the constraints as its timer read them for each mode and corner.
 $(call view_sdcs): $(VIEWS_DIR)/sdc/%.sdc: views-inputs
-	cp constraints/$*.sdc $@
+	$(call view_sdc,$*) > $@
 
 $(foreach corner,$(VIEW_CORNERS),$(call view_as_read,$(corner))): $(VIEWS_DIR)/sdc/as_read/%.sdc: views-inputs
 	@mkdir -p $(@D)
@@ -83,8 +88,8 @@ $(VIEW_NETLIST) $(VIEW_PG) $(VIEW_LVS) &: views-inputs
 VIEW_MODEL_SDC = $(VIEW_WORK)/func.model.sdc
 
 $(VIEW_MODEL_SDC): views-inputs
-	sed -e '/^set_driving_cell/d' -e '/^create_generated_clock -name depth_clk /d' \
-	  -e 's/-clock depth_clk /-clock clk_core /' constraints/func.sdc > $@
+	$(call view_sdc,func) | sed -e '/^set_driving_cell/d' -e '/^create_generated_clock -name depth_clk /d' \
+	  -e 's/-clock depth_clk /-clock clk_core /' > $@
 	echo 'set_output_delay 0 -clock clk_core [get_ports depth_clk]' >> $@
 
 $(VIEWS_DIR)/lib/$(DESIGN_TOP)_%.lib: $(VIEW_MODEL_SDC)
@@ -98,6 +103,23 @@ VIEW_WRAPPER = $(VIEW_WORK)/$(DESIGN_TOP)_wrapper.v
 $(VIEW_WRAPPER): $(VIEW_PG)
 	python3 flow/views/wrapper.py $< $(DESIGN_TOP) > $@
 
+# SPARE CELLS
+# The list of spare cells can be written from any database of the flow and read back against
+# it (make spare-list SPARE_ODB=FILE). The view is written from the database that sign-off
+# judged, where each spare flop's clock net is its leaf of the tree.
+VIEW_SPARES = $(VIEWS_DIR)/spares/$(DESIGN_TOP).spares.txt
+SPARE_ODB  ?= $(B)/4_place.odb
+SPARE_LIST ?= $(basename $(SPARE_ODB)).spares.txt
+
+.PHONY: spare-list
+spare-list: $(SPARE_ODB)
+	SPARE_ODB=$< SPARE_LIST=$(SPARE_LIST) $(OPENROAD) -log $(basename $(SPARE_LIST)).log flow/spare_list.tcl
+	VIEW_ODB=$< VIEW_SPARES=$(SPARE_LIST) $(OPENROAD) flow/views/readback_spares.tcl
+
+$(VIEW_SPARES): views-inputs
+	@mkdir -p $(@D)
+	SPARE_ODB=$(VIEW_ODB) SPARE_LIST=$@ $(OPENROAD) -log $(VIEW_WORK)/spares.log flow/spare_list.tcl
+
 # READ-BACK
 # view_readback NAME,COMMAND runs COMMAND into NAME.log, whose last line must be PASS.
 define view_readback
@@ -109,9 +131,9 @@ define view_readback
 endef
 
 VIEW_READBACKS = gds lef $(foreach kind,signal pg lvs,netlist-$(kind)) \
-                 $(foreach corner,$(VIEW_CORNERS),sta-$(corner) model-$(corner))
+                 $(foreach corner,$(VIEW_CORNERS),sta-$(corner) model-$(corner)) spares
 
-.PHONY: views-readback-gds views-readback-lef
+.PHONY: views-readback-gds views-readback-lef views-readback-spares
 views-readback-gds: $(VIEWS_DIR)/gds/$(DESIGN_TOP).gds
 	$(call view_readback,gds,klayout -zz -r flow/views/readback_gds.py -rd gds=$< \
 	  -rd report=$(SIGNOFF_OUT)/report.json -rd top=$(DESIGN_TOP))
@@ -138,16 +160,19 @@ views-readback-sta-%: $(VIEW_NETLIST) $(VIEWS_DIR)/spef/$(DESIGN_TOP)_%.spef $(c
 	  VIEW_TOP=$(DESIGN_TOP) VIEW_BONDPAD_LEF=$(BONDPAD_LEF) VIEW_WORK=$(VIEW_WORK) \
 	  sta -no_init -no_splash -exit flow/views/readback_sta.tcl)
 
-views-readback-model-%: $(VIEWS_DIR)/lib/$(DESIGN_TOP)_%.lib $(VIEW_WRAPPER)
+views-readback-model-%: $(VIEWS_DIR)/lib/$(DESIGN_TOP)_%.lib $(VIEW_WRAPPER) $(VIEWS_DIR)/sdc/func.sdc
 	$(call view_readback,model-$*,VIEW_CORNER=$* VIEW_MODEL=$< VIEW_WRAPPER=$(VIEW_WRAPPER) \
-	  VIEW_TOP=$(DESIGN_TOP) VIEW_SDC=constraints/func.sdc VIEW_WORK=$(VIEW_WORK) \
+	  VIEW_TOP=$(DESIGN_TOP) VIEW_SDC=$(VIEWS_DIR)/sdc/func.sdc VIEW_WORK=$(VIEW_WORK) \
 	  sta -no_init -no_splash -exit flow/views/readback_model.tcl)
+
+views-readback-spares: $(VIEW_SPARES)
+	$(call view_readback,spares,VIEW_ODB=$(VIEW_ODB) VIEW_SPARES=$< $(OPENROAD) flow/views/readback_spares.tcl)
 
 # SUMMARY
 VIEW_FILES = $(VIEWS_DIR)/gds/$(DESIGN_TOP).gds $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PG) $(VIEW_LVS) \
              $(foreach corner,$(VIEW_CORNERS),$(call view_model,$(corner)) $(call view_spef,$(corner)) \
                $(call view_as_read,$(corner))) \
-             $(call view_sdcs)
+             $(call view_sdcs) $(VIEW_SPARES)
 
 .PHONY: views
 views: $(VIEW_FILES) $(addprefix views-readback-,$(VIEW_READBACKS))

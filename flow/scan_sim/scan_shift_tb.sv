@@ -11,6 +11,8 @@ module scan_shift_tb;
   logic        rst_n = 1'b1;
   logic        scan_en = 1'b1;
   logic        test_mode = 1'b1;
+  logic        frame_start = 1'b0;
+  logic        ring_in = 1'b0;
   logic [11:0] lane0_data = '0;
   logic [11:0] lane1_data = '0;
   wire  [7:0]  depth_data;
@@ -26,10 +28,10 @@ module scan_shift_tb;
     .lane1_data  (lane1_data),
     .clk_core    (clk_core),
     .rst_n       (rst_n),
-    .frame_start (1'b0),
+    .frame_start (frame_start),
     .frame_done  (frame_done),
     .ring_clk    (1'b0),
-    .ring_in     (1'b0),
+    .ring_in     (ring_in),
     .ring_out    (ring_out),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -110,6 +112,10 @@ module scan_shift_tb;
 
     // SHIFT
     // Inputs change and outputs are strobed at the falling edge, halfway between shift clocks.
+    // The shift constraints hold frame_start and ring_in low and leave them untimed, because
+    // they reach only D pins that scan_en deselects. They and the lane bits that carry no scan
+    // input take new random values on every cycle, so a flop that still takes D in shift
+    // corrupts its chain.
     repeat (4) @(negedge clk_core);
     watching = 1'b1;
     for (int cycle = 0; cycle <= cycles; cycle++) begin
@@ -119,6 +125,10 @@ module scan_shift_tb;
           stream_out[chain][cycle - 1] = depth_data[chain];
         end
       end
+      frame_start = $urandom;
+      ring_in = $urandom;
+      lane0_data[11:4] = $urandom;
+      lane1_data[11:4] = $urandom;
       if (cycle < cycles) begin
         for (int chain = 0; chain < 4; chain++) begin
           lane0_data[chain] = stream_in[chain][cycle];
