@@ -557,9 +557,23 @@ foreach entry $sram_clocks {
 }
 
 # ROOT
-# The root stands where the longest line from it is shortest, at the middle of the extent
-# of the ungated regions and the clock gates.
-set core_regions [regions_of $ungated]
+# The root stands at the middle of the extent of the ungated regions and the clock gates,
+# which keeps the longest line from it short. The ten depth port registers (depth_clk,
+# depth_valid and depth_data) are a region of their own, so that data and forwarded clock
+# leave two leaves of one subtree at the same time.
+set depth_registers {}
+set others {}
+foreach iterm $ungated {
+  if {[regexp {^u_core\.u_depth_tx\.depth_(clk|valid|data)} [[$iterm getInst] getName]]} {
+    lappend depth_registers $iterm
+  } else {
+    lappend others $iterm
+  }
+}
+if {[llength $depth_registers] != 10} {
+  utl::error FLW 77 "Found [llength $depth_registers] depth port registers on the clk_core pad net, not 10."
+}
+set core_regions [concat [regions_of $others] [list $depth_registers]]
 set tap_places {}
 foreach region $core_regions {
   lappend tap_places [centre [lmap iterm $region {list {*}[iterm_place $iterm] $iterm}]]
@@ -706,7 +720,8 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 100 \
   -sink_clustering_buffer sg13g2_buf_4 \
   -distance_between_buffers 100 \
-  -apply_ndr none
+  -apply_ndr none \
+  -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # FALLING-EDGE LANE CAPTURE
@@ -949,6 +964,13 @@ foreach entry $mux_lines {
   puts [format "%s test input: registers at %.3f ns against the clk_core mean %.3f, %d stages added" $mux $mean $core_mean $stages]
 }
 set mux_lines $padded
+settle
+
+# ELECTRICAL REPAIR
+# The wide domains' gates now stand beside the root, up to 2 mm from the logic of their
+# enables, whose nets were buffered for the gates' old places.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
 settle
 
 # TREE REPORT
