@@ -650,64 +650,74 @@ parts are repeated lines of ``sg13g2_buf_16`` and subtrees of fanout 8.
 - The spine runs from a head buffer just inside the core below the pad,
   down through the gap of the top SRAM row, to the root.
 - The root stands at the middle of the extent of the clock gates and the
-  ungated registers, which makes the longest line from it the shortest. The
-  far ends of the top and bottom pin channels lie about 2 mm of wire away.
+  ungated registers, which keeps the longest line from it short. The far
+  ends of the top and bottom pin channels lie about 2 mm of wire away.
 - A domain wider than 700 um is cut into regions on a 600 um grid. Each
   region has a subtree of fanout 8 (leaves ``sg13g2_buf_4``, then
-  ``sg13g2_buf_8`` and ``sg13g2_buf_16``) whose top buffer ends a line.
+  ``sg13g2_buf_8`` and ``sg13g2_buf_16``) whose top buffer ends a line. The
+  ten depth port registers (``depth_clk``, ``depth_valid``, ``depth_data``)
+  are a region of their own, so that data and forwarded clock leave two
+  leaves of one subtree together.
 - The ungated registers and the two compact gated domains take lines from
   the root's fan-out. The clock gates of the wide domains (the vote unit,
   the banks, engine 0, ``gate_bin1`` and ``depth_tx``) stand beside the
-  root, so their lines start there.
+  root, so their lines start there. Their enable nets, which now cross up to
+  2 mm, are repaired for slew once the gates have moved.
 - Lines are balanced by padding stages at their heads, one ``buf_16`` beside
   another, until the register means below them meet. Each wide domain is
-  balanced first, then every line from the root.
+  balanced first, then every line from the root, in up to four rounds. The
+  stage stops if the registers still spread over more than 0.45 ns.
 - The lane and ring clock muxes take their test input from the spine head.
   Their lines are padded until the lane port registers and the ring
   registers meet the ``clk_core`` register mean in test mode.
 
 The lane and ring trees below the muxes are left to the tree builder, as
-in release 1.2, since they carry their own clocks in ``func``.
+in release 1.2, since they carry their own clocks in ``func``. Clock nets
+are routed on Metal4 and Metal5 and estimated on those layers before
+routing, so that the balance holds after routing.
 
-The budget below counts the stages to a register of a wide gated domain,
-which is the longest branch. A stage is about 0.15 ns at the slow corner
-with placement parasitics, as measured over the first lines built at
-125 MHz, and a 650 um line stage slightly more.
+The budget below follows the longest branch, a register of the vote unit,
+through each stage as the tree stage of run R1 measured it at the slow
+corner with placement parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Stages
-     - Arrival at its end (ns, slow)
+     - Delay (ns)
+     - Arrival at its end (ns)
    * - ``clk_core`` port and pad cell
+     - 0.44
+     - 0.44
+   * - spine head, two repeaters and the root (1.2 mm)
+     - 0.64
+     - 1.08
+   * - clock gate beside the root
+     - 0.32
+     - 1.40
+   * - gate head
+     - 0.20
+     - 1.60
+   * - line to the farthest region (head and two 650 um repeaters)
+     - 0.50
+     - 2.10
+   * - region top buffer, eight loads over the region
+     - 0.19
+     - 2.29
+   * - subtree below the top (``buf_8``, ``buf_4``)
+     - 0.36
+     - 2.65
+   * - padding to the latest branch, routing and extraction
+     - up to 0.85
      -
-     - 0.43
-   * - spine head, one repeater, root (1.2 mm)
-     - 3
-     - 0.90
-   * - root fan-out
-     - 0 or 1
-     - 1.05
-   * - clock gate and its head
-     - 2
-     - 1.45
-   * - line to a region, up to 1.9 mm (head, two repeaters, subtree top)
-     - 4
-     - 2.05
-   * - subtree below the top
-     - 2
-     - 2.35
-   * - margin for extraction, padding steps and the hub of a wide domain
-     -
-     - 0.6
    * - register arrival limit
      -
      - 3.5
 
-The ungated regions reach their registers about three stages earlier and
-are padded to the gated domains. The spread limit of 0.6 ns covers one
-padding step (about 0.12 ns) and the spread inside a subtree.
+An ungated region has no gate and no head, so it reaches its registers
+about 0.5 ns earlier and is padded to the gated domains. The spread limit of
+0.6 ns covers one padding step (about 0.12 ns), the spread inside a subtree
+and what routing moves.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
@@ -719,8 +729,12 @@ output, beside the head that feeds the bank's registers, and the two state
 SRAMs take lines from the root itself. Both are therefore one stage or more
 ahead of the registers before balancing. The balance pads an SRAM line, or
 the registers of its domain, until the SRAM pin leads the mean of its DOUT
-registers by 0.55 ns, the middle of the 0.4 to 1.0 ns allowed with room for
-routing.
+registers by 0.55 ns. That is near the low end of the 0.4 to 1.0 ns
+allowed, because the lead takes from the SRAM's input hold what it gives to
+the read. At the fast corner the same stages give a lead of about 0.25 ns,
+against an input hold of 0.41 ns there, and the wire and logic in front of
+the SRAM pins and the flow's hold repair cover the rest. The own clock check
+holds the lead of every SRAM at the slow corner and reports it at the others.
 
 Spare cells
 ~~~~~~~~~~~
@@ -757,7 +771,8 @@ connected. The spare flops stay free, because the tree builder moves their
 clock pins. They are sinks of the ungated ``clk_core`` regions and members
 of the scan chains like any register, so a spare flop holds state only
 through scan. The floorplan check fails where a placed standard-cell site
-lies more than 150 um from a spare flop or from a spare gate. The list of
+lies more than 150 um in a straight line from a spare flop or from a spare
+gate. The list of
 spare cells (name, kind, place and, for a flop, its clock leaf) is written
 from the signed-off database as a hand-off view.
 
