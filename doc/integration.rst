@@ -126,7 +126,7 @@ Clocks
      - Source on the board
      - Note
    * - ``clk_core``
-     - 115 MHz
+     - 115 MHz, or 125 MHz on a part of the 125 MHz grade
      - oscillator
      - 25 MHz in scan test
    * - ``lane0_clk``, ``lane1_clk``
@@ -138,7 +138,7 @@ Clocks
      - ring host
      - common to every chip of the ring
    * - ``depth_clk``
-     - 57.5 MHz
+     - 57.5 MHz, or 62.5 MHz
      - this chip, ``clk_core`` / 2
      - runs whenever the core is out of reset
 
@@ -157,7 +157,7 @@ We bring the chip up in this order:
 3. Keep ``rst_n`` low for at least 200 ns with every clock running, then
    release it. Each domain leaves reset on its own clock edge.
 4. The core clears the histogram banks and writes the default state of every
-   pixel (512 core cycles, 4.5 us), and waits for a full copy of the ring
+   pixel (512 core cycles, 4.5 us at 115 MHz and 4.1 us at 125 MHz), and waits for a full copy of the ring
    configuration. ``STATUS.ready`` then rises.
 5. Program ``EXPOSURE``, ``TOLERANCE`` and ``THRESHOLDS`` over the ring, and read
    ``STATUS`` until ``ready`` is set.
@@ -252,17 +252,18 @@ when read, with all counters of one read taken in the same core cycle.
 Release detection
 ~~~~~~~~~~~~~~~~~
 
-Software tells the releases apart by a read of ``REVISION`` (0x05). Release
-1.2 returns 1. Release 1.1.1 returns 0, since 0x05 is an unused address there,
-and its ``STATUS`` bits 5:4 read 0. ``ID`` is the same on both. Software that
-finds revision 0 must not read the lane overflow flags and uses ``DROPPED``
-alone.
+Software tells the releases apart by a read of ``REVISION`` (0x05). Releases
+1.2 and 2.0 return 1, since release 2.0 has release 1.2's register map. Release
+1.1.1 returns 0, since 0x05 is an unused address there, and its ``STATUS`` bits
+5:4 read 0. ``ID`` is the same on all. Software that finds revision 0 must not
+read the lane overflow flags and uses ``DROPPED`` alone. The speed grade of a
+release 2.0 part is marked on the part and is not readable over the ring.
 
-On release 1.2, ``STATUS.lane_overflow[i]`` tells which lane dropped events
+On releases 1.2 and 2.0, ``STATUS.lane_overflow[i]`` tells which lane dropped events
 since the last reset of the core. It is set for exactly the drops that
 ``DROPPED`` counts, and a lane reset does not clear it. Status reads from the
 write that sets ``CONTROL.core_reset`` until 2 us after the write that clears
-it are undefined on both releases (interface specification, Status reads
+it are undefined on every release (interface specification, Status reads
 around a core reset).
 
 Frame cycle
@@ -270,29 +271,35 @@ Frame cycle
 
 A rising edge on ``frame_start`` starts a frame. The input is synchronized to
 ``clk_core``, so both of its levels must last at least three core cycles
-(26 ns). The core then runs:
+(26 ns at 115 MHz, 24 ns at 125 MHz). The core then runs:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Core cycles
-     - Time
+     - Time at 115 MHz
+     - Time at 125 MHz
    * - exposure
      - ``EXPOSURE.cycles``, at least 16
+     - set by the host
      - set by the host
    * - drain
      - at most 40
      - 0.35 us
+     - 0.32 us
    * - wait for the previous depth stream
      - only if it has not ended
+     -
      -
    * - update pass
      - 2,138 measured, at most 2,300
      - 18.6 us
+     - 17.1 us
    * - depth stream, during the next exposure
      - 12,288 (6,144 bytes)
      - 106.8 us
+     - 98.3 us
 
 ``frame_done`` rises at the end of the update pass and falls when the next
 ``frame_start`` is accepted. The depth stream of the frame starts at the same
@@ -307,7 +314,7 @@ Minimum frame period
 
 The pass of a frame waits for the depth stream of the previous frame. To avoid
 that wait, the period from ``frame_start`` to ``frame_start`` must be at least
-14,448 core cycles (125.6 us), which covers the stream, the pass and the start
+14,448 core cycles (125.6 us at 115 MHz, 115.6 us at 125 MHz), which covers the stream, the pass and the start
 synchronization (interface specification, Minimum frame period). A shorter
 period is legal. It delays the pass and sets ``STATUS.stream_overrun``. An edge
 that arrives before the core is back in idle is ignored and sets
