@@ -1174,7 +1174,8 @@ path that sign-off also reports.
 
 To see a setup failure where none is today, we ran the fast corner with a copy
 of ``constraints/func.sdc`` whose ``clk_core`` period was cut to 3.0 ns
-(``sed 's/-period 8.695/-period 3.0/'``)::
+(``sed 's/-period 8.695/-period 3.0/'``, from before the period moved into
+the grade files)::
 
    5     return     setup   -0.199  u_core.u_xbar.g_bank[5].u_bank.rsp_valid[1]$_DFF_PN0_/Q -> u_core.u_xbar.return_data[108]$_DFF_P_/D
    2     bank       setup   -0.159  u_core.u_xbar.g_bank[2].u_bank.modify_word[8]$_DFF_P_/Q -> u_core.u_xbar.g_bank[2].u_bank.write_value[4]$_SDFF_PP0_/D
@@ -1821,3 +1822,80 @@ re-arm gap allows. Sign-off counted 9.76 s (``phecda_125``) and 9.89 s
 
 Gate simulation and power were not run, since these runs had no netlist or
 layout of the grade. Both repeat the twelve runs and take the workloads above.
+
+Checks of release 2.0
+---------------------
+
+``make signoff`` runs the own checks once on the 125 MHz sign-off run, and
+again at 115 MHz where a check times or counts cycles. The summary names the
+grade of each step (``125MHz/slow-func``, ``115MHz``). Bank slack, update
+pass, power and the two clock checks in ``func`` run at both grades. The
+clock checks in ``shift`` and ``capture``, the scan shift simulation, the
+four-state check, the round trip, utilization, routing layers and current
+density run once.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+``checks/clock_arrival.tcl`` reads the late arrival of every ``clk_core``
+register clock pin, gated domains included, without the derate, since the
+budgets count OCV apart. At the slow corner in ``func`` it fails when a
+register arrives after 3.5 ns, when the registers spread over more than
+0.6 ns, or when an SRAM clock pin does not lead the mean of its own DOUT
+registers (the flops whose D pin an ``A_DOUT`` pin drives) by 0.4 to 1.0 ns.
+At the other corners and modes it reports the same figures without limits.
+On release 1.2's signed-off database (run E1) with the 125 MHz constraints it
+failed as it should::
+
+   FAIL clock_arrival func slow: latest register 6.162 ns (limit 3.5), spread 3.025 ns (limit 0.6)
+
+Those figures are release 1.2's column in the comparison with release 2.0.
+With the lead window narrowed to 0.4 to 0.6 ns on a scratch copy, it failed
+on five of the ten SRAMs.
+
+Power
+~~~~~
+
+``checks/power_bound.py`` reads the workload power of one sign-off run and
+holds it to 63.9 mW at 115 MHz and 67.0 mW at 125 MHz, printing the clock
+network's share beside it. On run E1's report it passed at 63.9 mW
+(62.71 mW), failed with the bound set to 60 mW, and failed on a missing
+report. ``checks/update_pass.py`` takes its workload run and limit from the
+level's configuration, and failed at 125 MHz on run E1, which has no such
+run.
+
+Scan shift with random functional inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift constraints hold ``frame_start`` and ``ring_in`` low by case
+analysis, as the test protocol does. The scan shift simulation instead
+drives both, and the lane data bits that carry no scan input, with new random
+values on every shift cycle, so that a flop that still takes its D pin in
+shift corrupts its chain. On a placed database with the spare flops in the
+chains it passed on all eight chains. It failed on a copy of that netlist
+with ``SCE`` of ``u_frame_start_sync.stage1`` tied low (chain 3, 2,138 of
+4,279 bits wrong), and on a copy with ``frame_start`` XORed into the same
+flop's scan input (2,194 bits wrong), which the bench with quiet inputs had
+passed.
+
+Spare cells
+~~~~~~~~~~~
+
+The floorplan check measures the straight-line distance from every placed
+standard-cell site to the nearest spare flop and spare gate, exactly along
+each row. It failed on a scratch run with a 300 um grid (229.9 and 218.9 um)
+and on a database with one cluster deleted (177.7 and 165.2 um, against
+150 um). The read-back of the spare list failed on that database (``spare_3_6_a21oi_0 is
+listed, and the database has no such cell``) and on a list with one cell
+moved by a site.
+
+ECO clock check
+~~~~~~~~~~~~~~~
+
+The new-flop clock check of the ECO flow had not been seen to fail. On release
+1.2's ECO database, with ``u_core.u_frame_ctrl.exposure_active`` (the
+earliest flop of the pad domain) added to a copy of the ECO's cell list, it
+failed::
+
+   u_core.u_frame_ctrl.exposure_active$_DFFE_PN0P_  u_pad_clk_core.u_cell  3.640  3.569  4.856 outside
+   FAIL: 1 new flops outside their domain's arrivals at the slow corner
