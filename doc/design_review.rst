@@ -363,3 +363,183 @@ through each reset alone and together, and through scan shift and capture.
 The review found no fault in the 2.1 us bound (worst case about 1.25 us), in
 reads of ``REVISION`` through the other chips of the ring, in writes to it, or
 in the new flops in scan shift and capture.
+
+Release 2.0 change
+------------------
+
+The speed grade of release 2.0 was reviewed in two steps. Findings S1 to S6
+came from a review of the plan's speed grade before the work, and the plan
+and the 125 MHz limits were fixed before anything was built. Findings G1 to
+G12 came from a review of the plan of the change (grades, clock tree and its
+budget, SRAM lead, spare cells, input hold in shift) with the interface
+specification and the flow as written, by a reviewer who had no part in
+them. The review of G1 to G12 was made before the release run, and its rows
+name that run as R2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 26 8 26 20
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The bench's case files fail at 8.0 ns.
+     - Sign-off appends the first clock's period to every run, and the
+       sustained case's ``ACCEPTED`` window was worked out at 8.695 ns. At
+       8.0 ns it ends 1,890 events under the window.
+     - high
+     - Every run names ``+period_ns=8.695`` ahead of the appended period. A
+       sustained case made by the model at 8.0 ns is the 125 MHz level's
+       workload, for its figures and its power.
+     - Bench, coverage and mutants at both levels (verification notes, 125
+       MHz workload); sign-off of run R2 at both levels.
+   * - S2
+     - The SRAM read needs the clock lead at 8.0 ns.
+     - The read takes 7.43 ns before clock OCV with the DOUT scan flop's
+       0.33 ns setup, and release 1.2 measured 7.64 ns in a bank without a
+       lead.
+     - high
+     - Every SRAM clock pin leads its DOUT registers by 0.4 to 1.0 ns at slow
+       (plan, SRAM clock lead).
+     - Own check ``clock_arrival`` at every corner and mode of run R2; the
+       read paths in sign-off's setup slack at slow.
+   * - S3
+     - A register arrival of 3.0 ns cannot be reached from the north pad.
+     - About 4 mm of repeated clock wire, the pad, a clock gate and two
+       fanout levels give 3.5 to 3.7 ns.
+     - medium
+     - The root shortens the longest branch and the limit is 3.5 ns, from
+       the plan's budget. The 0.6 ns spread stays.
+     - Own check ``clock_arrival`` at slow in run R2.
+   * - S4
+     - Nothing holds the crossing bound under the faster period.
+     - Release 1.2's constraints with only the period changed keep an
+       8.695 ns bound on ``frame_done``.
+     - low
+     - The grade files set every bound, and ``phecda_125`` locks the longest
+       ``set_max_delay`` at 8.0 ns.
+     - Sign-off's ``sdc`` check at ``phecda_125`` (early runs in CI, run R2).
+   * - S5
+     - A 200 um spare grid misses the 150 um reach.
+     - The corner of a 200 um square lies 141 um from its centre, which
+       leaves 9 um for the cluster and for clusters moved off the SRAMs.
+     - low
+     - Grid pitch at most 180 um (178.7 by 179.7 um as built).
+     - Floorplan check on the placed chip (CI, run R2).
+   * - S6
+     - The 125 MHz power bound is loose.
+     - Only the per-cycle part of the power, mainly the clock network,
+       scales with the clock.
+     - low
+     - Bounds of 67.0 mW at 125 MHz and 63.9 mW at 115 MHz.
+     - Own check ``power`` at both grades in run R2.
+   * - G1
+     - Hold at a capture edge against ``frame_start`` and ``ring_in`` looked
+       untimed.
+     - The shift constraints hold both low, and the specification let the
+       tester change any input within 20 ns of an edge. A change 0 ns after
+       the capture edge would reach the synchronizer before the clock.
+     - medium
+     - The specification's test protocol holds every input for 10 ns after a
+       capture edge, including the return of both inputs to low for the next
+       shift. The capture constraints time hold against those 10 ns.
+     - Interface specification, Test mode; sign-off hold in ``capture`` at
+       the fast corner in run R2.
+   * - G2
+     - The interface specification described only 115 MHz.
+     - ``clk_core`` 8.695 ns, ``depth_clk`` 57.5 MHz, a minimum frame period
+       of 125.6 us and lane headroom of 2.3 times, where 125 MHz gives
+       62.5 MHz, 115.6 us and 2.5 times.
+     - medium
+     - The specification gives both grades for every figure that follows the
+       core clock.
+     - Interface specification, Clocks and Frame protocol.
+   * - G3
+     - The tree's arrival budget did not add up.
+     - Its rows reached 2.35 ns and left 0.55 ns of the 3.5 ns limit
+       unexplained, while the trial measured 2.81 to 3.11 ns.
+     - medium
+     - The budget is recounted from the stages that run R1 measured (2.65 ns
+       unpadded on the longest branch).
+     - Plan, Clock tree; own check ``clock_arrival`` in run R2.
+   * - G4
+     - The depth port registers were not on one leaf.
+     - The ten registers landed on the leaves of their region among other
+       ungated registers, and the trial's only failing class was the depth
+       window (-0.095 ns at placement).
+     - medium
+     - The ten registers are a region of their own, two leaves of one
+       subtree.
+     - Sign-off's depth window at every corner in run R2.
+   * - G5
+     - The 0.4 to 1.0 ns SRAM lead was not checked against the SRAM input
+       hold.
+     - At fast the lead is about 0.25 ns against 0.41 ns of input hold.
+     - low
+     - The plan derives the lead from both the read and the input hold. The
+       hold repair covers the rest, and sign-off judges it.
+     - Sign-off's hold at the fast corner on the SRAM inputs in run R2.
+   * - G6
+     - The plan's timing budgets were written for 8.695 ns and a 0.13 ns
+       register setup.
+     - The crossbar cycle at 8.0 ns with the scan flop's 0.33 ns setup has
+       0.9 ns less than the plan gave.
+     - low
+     - Budgets restated at 8.0 ns with the 115 MHz figures beside them.
+     - Plan, Timing budgets; worst paths by class in the 125 MHz trial.
+   * - G7
+     - The enables of the gates moved beside the root were left unrepaired
+       until the ECO.
+     - An enable crosses up to about 2 mm, on nets buffered for the gate's
+       old place.
+     - low
+     - The tree stage repairs slew and capacitance once the gates have
+       moved.
+     - Sign-off's electrical check and gating slack in run R2.
+   * - G8
+     - The designed tree had not been built with the spare flops.
+     - 230 spare flops hang on the ungated clock everywhere.
+     - medium
+     - The release run builds the tree with the spares in it.
+     - Own check ``clock_arrival`` in run R2.
+   * - G9
+     - The 150 um spare reach was not defined as a straight line or as a
+       wire length.
+     - A 180 um grid has its corners 127 um away in a straight line and
+       179 um along the axes.
+     - low
+     - The reach is a straight-line distance, as the grid of at most 180 um
+       and the 150 um limit together imply, and the floorplan check measures
+       it so.
+     - Plan, Spare cells; floorplan check.
+   * - G10
+     - No check compared the power with its bounds.
+     - Neither limits file carries a power bound, and release 1.2 scaled by
+       the clock gives 64.4 to 68.2 mW.
+     - medium
+     - Own check ``power`` at both grades.
+     - Own check ``power`` in run R2.
+   * - G11
+     - Only one bench run is at 8.0 ns.
+     - The resets, ring, protocol and flag runs see only the 8.695 ns phase
+       relations between the core and the lane clocks.
+     - low
+     - None in this release. The bench is locked and its case windows hold
+       at 8.695 ns. Listed as a weakness.
+     - Run ``test=sustained_125`` alone.
+   * - G12
+     - The root placement was worded as optimal, and the balance rounds
+       could end without settling.
+     - The middle of the extent does not always minimise the longest line.
+     - low
+     - Worded as keeping the longest line short. The stage stops (FLW-75)
+       if the registers spread over more than 0.45 ns after balancing.
+     - Tree stage log of run R2.
+
+The review also expected ``ring_in`` to need hold delay in ``func`` at the
+fast corner without the shift delay cells of release 1.2. The flow's hold
+repair covers it, and sign-off judges it.

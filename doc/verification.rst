@@ -1897,5 +1897,6 @@ The new-flop clock check of the ECO flow had not been seen to fail. On release
 earliest flop of the pad domain) added to a copy of the ECO's cell list, it
 failed::
 
+   flop                                             root                   earliest arrival latest
    u_core.u_frame_ctrl.exposure_active$_DFFE_PN0P_  u_pad_clk_core.u_cell  3.640  3.569  4.856 outside
    FAIL: 1 new flops outside their domain's arrivals at the slow corner
