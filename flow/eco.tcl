@@ -343,6 +343,7 @@ proc route_changed_nets {label} {
 # after repair_design takes the next drive strength of its own function, whose limit is
 # higher (sg13g2_buf_1 300 fF, sg13g2_buf_2 600 fF), and is legalized with the other changed
 # cells. Only standard cells are resized; the pads' board pins are left out.
+set split_buffers 0
 proc upsize_overloaded_drivers {} {
   sta::redirect_string_begin
   # The report lists each check's pins by slack, the worst first; every pin that the margin
@@ -405,8 +406,17 @@ proc upsize_overloaded_drivers {} {
         }
       }
     }
+    # A driver without a larger size keeps only a buf_4 beside it, which takes its loads.
+    # Two nand4 drivers of run R1 stayed over their slew limit through four rounds otherwise.
     if {$next eq ""} {
-      puts "ECO: $name ($master) lies within the margin of its limit and has no larger size"
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      set net [get_full_name [get_nets -of_objects $output]]
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      incr ::split_buffers
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_split_$::split_buffers -net_name eco_split_net_$::split_buffers
+      puts "ECO: $name ($master) has no larger size, its loads moved behind eco_split_$::split_buffers"
       continue
     }
     replace_cell $cell [lindex $next 0]
