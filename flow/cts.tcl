@@ -126,6 +126,7 @@ set line_stage [expr {$::env(CLOCK_LINE_STAGE) * $dbu}]
 set region_pitch [expr {$::env(CLOCK_REGION_PITCH) * $dbu}]
 set region_span [expr {$::env(CLOCK_REGION_SPAN) * $dbu}]
 set sram_lead 0.55
+set gate_offset [expr {120 * $dbu}]
 set buffer_count 0
 
 # SRAM KEEP-OUT
@@ -588,8 +589,10 @@ lassign [off_macro [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}
 
 # GATED DOMAINS
 # Each gate drives a buf_16 head beside it. A compact domain without an SRAM hangs its
-# subtree on the head. A wide one has its gate moved beside the root, on the root's fan-out,
-# and gets a line from the head to the top of each region's subtree. An SRAM of the domain
+# subtree on the head. A wide one has its gate moved beside the root, 120 um from it toward
+# the domain's registers, and gets a line from the head to the top of each region's subtree.
+# With twelve gates, their heads and the root's hubs on one point, legalization had spread
+# them so far that a gate drove its head with 0.42 ns of slew at the slow corner (run R2). An SRAM of the domain
 # takes a line from the gate output itself, one stage ahead of the registers, for its lead.
 set lines {}
 set root_gates {}
@@ -599,7 +602,11 @@ foreach gate $gates {
   set sinks [registers_below $gated_net]
   set regions [regions_of $sinks]
   if {[llength $regions] > 1} {
-    $gate setLocation $root_x $root_y
+    lassign [centre [lmap iterm $sinks {list {*}[iterm_place $iterm] $iterm}]] sink_x sink_y
+    set distance [expr {hypot($sink_x - $root_x, $sink_y - $root_y)}]
+    set step [expr {min(1.0, $::gate_offset / max($distance, 1.0))}]
+    $gate setLocation {*}[off_macro [expr {round($root_x + $step * ($sink_x - $root_x))}] \
+      [expr {round($root_y + $step * ($sink_y - $root_y))}]]
   }
   lassign [$gate getLocation] gate_x gate_y
   set srams {}
@@ -723,6 +730,45 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# FAR SINKS
+# The tree builder clustered the ring_out register, placed by its pad, with ring registers
+# 1,400 um away, and its clock pin saw 0.55 ns of slew at the typical corner (run R2). A sink
+# of the lane and ring trees that lies more than 300 um from its driver gets a line of its own.
+set far_reach [expr {300 * $dbu}]
+set pending $mux_nets
+set far_lines 0
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [iterm_place $driver] driver_x driver_y
+  foreach iterm [lsort -command {apply {{a b} {string compare [iterm_name $a] [iterm_name $b]}}} [$net getITerms]] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
+      if {[$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+      continue
+    }
+    lassign [iterm_place $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_reach} {
+      build_line $net $driver_x $driver_y $iterm clkfar
+      incr far_lines
+    }
+  }
+}
+puts "Far sinks of the lane and ring trees given lines: $far_lines"
+estimate_parasitics -placement
 
 # FALLING-EDGE LANE CAPTURE
 # The falling-edge lane flops see the pad's slow falling edge, about 0.6 ns behind its rising

@@ -51,18 +51,22 @@ foreach port {depth_clk depth_valid depth_data_0 depth_data_1 depth_data_2 depth
 
 # The data pads still lag depth_clk by 1.8 ns at the slow corner against the 1.24 ns that
 # setup allows: a scan mux, a longer load on the data registers and the 5% derate on 3.9 ns of
-# pad delay, while hold had 1.1 ns to spare. A delay cell in front of the depth_clk pad driver
-# moves the clock about 0.55 ns later at the slow corner, towards the middle of the window.
-set pad_driver_input [[$block findInst depth_clk_pad_driver] findITerm A]
-set source_net [$pad_driver_input getNet]
-set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] depth_clk_pad_delay]
-set delay_net [odb::dbNet_create $block depth_clk_delayed]
-$pad_driver_input disconnect
-[$delay findITerm A] connect $source_net
-[$delay findITerm X] connect $delay_net
-$pad_driver_input connect $delay_net
-$delay setLocation {*}[[$block findInst depth_clk_pad_driver] getLocation]
-$delay setPlacementStatus PLACED
+# pad delay, while hold had 1.1 ns to spare. Two delay cells in front of the depth_clk pad
+# driver move the clock about 0.85 ns later at the slow corner, towards the middle of the
+# window. With the first alone, runs R1 and R2 at 125 MHz missed setup by 0.10 and 0.13 ns
+# at the slow corner with 0.53 ns of hold to spare.
+foreach {master name} {sg13g2_dlygate4sd3_1 depth_clk_pad_delay sg13g2_dlygate4sd1_1 depth_clk_pad_delay_2} {
+  set pad_driver_input [[$block findInst depth_clk_pad_driver] findITerm A]
+  set source_net [$pad_driver_input getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set delay_net [odb::dbNet_create $block ${name}_out]
+  $pad_driver_input disconnect
+  [$delay findITerm A] connect $source_net
+  [$delay findITerm X] connect $delay_net
+  $pad_driver_input connect $delay_net
+  $delay setLocation {*}[[$block findInst depth_clk_pad_driver] getLocation]
+  $delay setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # SETUP REPAIR
