@@ -1,0 +1,82 @@
+Closure at 125 MHz
+==================
+
+Three runs took the new tree through routing before the release run. Each was a clean clone
+with ``build/`` linked to an empty folder, at ``THREADS=8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - End
+   * - R1
+     - da8dd58 (the committed tree, no spare cells)
+     - ``make finish``, then ``signoff run signoff/phecda_125.toml --only
+       slack,clocks,electrical`` on its database with the constraints of 2942ecb
+     - flow complete in 70 minutes, sign-off FAIL on two items
+   * - R2
+     - 94da2b6 (spare cells, depth port region, lane and ring clock repair)
+     - ``make signoff``
+     - stopped in detailed routing, once its tree and global-route reports showed the
+       faults below
+   * - R3
+     - ad0eba3 (R2 and the ECO's split buffers)
+     - ``make signoff``
+     - stopped in setup repair, for the same faults
+
+Run R1
+------
+
+The tree stage balanced 9,852 ``clk_core`` registers to 2.81 to 3.10 ns at the slow corner
+with placement parasitics, and global routing put them at 2.91 to 3.21 ns. The ECO of the
+routed chip started from a setup miss of 0.426 ns in ``func`` at the slow corner and hold
+misses of 0.054 ns in ``shift`` and ``capture`` at the fast corner, and repaired both in its
+first round::
+
+   ECO before: func_slow     setup  -0.426 ns, hold   0.085 ns
+   ECO before: shift_fast    setup   0.267 ns, hold  -0.054 ns
+   ECO round 1 routed: func_slow     setup   0.113 ns, hold   0.154 ns
+   ECO round 1 routed: shift_fast    setup   0.267 ns, hold   0.047 ns
+   ECO round 4: setup 0.112 ns, hold 0.051 ns, electrical misses 4, antenna violations 0
+
+It then ran all four rounds on four slew misses that it could not mend, which cost 35
+minutes. Sign-off at ``phecda_125`` on the finished database gave::
+
+   FAIL  electrical   25 of 28 items passed
+           fail slew/func/slow_1p08V_125C: 4 pins over; worst u_core.u_xbar.return_data[22]$_DFF_P_/D 2.691 ns (at most 2.507), _27087_/Y 2.689 ns (at most 2.507)
+   FAIL  slack        50 of 51 items passed
+           fail output_setup/func/slow_1p08V_125C: -0.097177 ns (at least 0), u_core.u_depth_tx.depth_data[7]$_DFFE_PN0N_/Q to depth_data[7]
+   PASS  clocks       24 of 24 items passed
+
+Every other slack item passed, with setup at least +0.267 ns and hold at least +0.051 ns in
+every mode and corner. The own clock check on sign-off's database and parasitics passed::
+
+   PASS clock_arrival func slow: latest register 3.242 ns, spread 0.407 ns, SRAM mean leads 0.597 to 0.780 ns
+
+Causes and fixes
+----------------
+
+- The two slew misses were ``sg13g2_nand4_1`` drivers on long crossbar return wires. The
+  ECO only resized drivers, and a ``nand4`` has no larger size. It now puts a ``buf_4``
+  beside such a driver to take its loads (ad0eba3).
+- The depth window is not repaired by the flow, since a session with several corners
+  times ``depth_clk`` with another corner's latency. The window is set by the pad paths:
+  ``depth_data[7]`` drives 95 fF from its register with 0.6 ns of slew, then a scan mux
+  and the pad driver, against the forwarded clock's delay cell and pad, with 5% derate on
+  about 5 ns of each. Run R1 missed setup by 0.10 ns at the slow corner. Run R2, with the
+  ten depth port registers on two leaves of one subtree (94da2b6), still missed by 0.13 ns
+  at its tree stage, with 0.53 ns of hold to spare. A second delay cell in front of the
+  ``depth_clk`` pad driver now moves the clock about 0.25 ns later at slow (4b80cef).
+- In run R2's tree the ring_out register, placed by its pad, sat on a ring tree cluster
+  1,400 um away, with 0.55 ns of clock slew at the typical corner. The tree builder's own
+  clock-net repair did not mend it, and a sink more than 300 um from its driver now gets a
+  line of its own (4b80cef).
+- In run R2 the twelve gates of the wide domains, their heads and the root's hub buffers
+  stood on one point, and legalization spread them far enough that a bank gate drove its
+  head with 0.42 ns of slew at slow. The gates now stand 120 um from the root toward their
+  registers (4b80cef).
+
+Runs R2 and R3 were stopped to leave the cores to the release run, since both carried the
+last three faults.
