@@ -5,8 +5,9 @@ IHP SG13G2. It takes photon events from a stacked 32x32 sensor on two 50 MHz dou
 lanes, histograms every pixel's photons in two tracking windows of 16 bins, finds each window's
 peak and centroid after the frame, lets the eight neighbours vote, and sets the next frame's
 windows. Two 24-bit depth hypotheses per pixel leave on a byte-wide port with a forwarded clock.
-It is one flat chip (level `phecda`, top `phecda_chip`) on a 115 MHz core clock, with ten 512x64
-SRAM macros and a 65-pad ring.
+It is one flat chip (level `phecda`, top `phecda_chip`) with ten 512x64 SRAM macros and a 65-pad
+ring. Since release 2.0 one layout is signed off at two speed grades: level `phecda` with the
+core clock at 115 MHz and level `phecda_125` at 125 MHz.
 
 ![Routed chip, release 1.2](runs/route_eco.png)
 
@@ -141,99 +142,108 @@ project's checks in `checks/` on the same database and parasitics.
     make ci
 
 runs what CI runs (`.ci/run` calls it): `signoff lock`; `signoff run signoff/phecda.toml --only
-lock,design,bench,mutants,coverage`; the bank round-trip bench; the flow through global
-placement with its checks (unconstrained endpoints, constraints that match nothing, macro
-legality, supply connections, and the floorplan check against the plan); `signoff run --early`
-on the placed database; the four-state reset check; and `signoff run signoff/phecda_eco.toml
---only design,bench` on the patched copy of release 1.2 (`make ci-eco-bench`, whose bench build
-takes about 8 minutes). It ends with a line `ci: N passed, N failed`. CI from a clean clone with an empty HOME: see the release section for the commit,
-thread count and figures of the last such run.
+lock,design,bench,mutants,coverage` (the bench is the same at both levels, since they share
+`design.json`); the bank round-trip bench; the flow through global placement with the 125 MHz
+constraints and its checks (unconstrained endpoints, constraints that match nothing, macro
+legality, supply connections, and the floorplan check against the plan, the spare cells'
+reach included); `signoff run --early` on the placed database at both levels; and the
+four-state reset check. It ends with a line `ci: N passed, N failed`. CI from a clean clone
+with an empty HOME: see the release section for the commit, thread count and figures of the
+last such run.
 
 ## Sign-off
 
 `make signoff` rebuilds the chip to the sealed and filled GDS (`build/flow/11_final.gds`), runs
-`signoff run signoff/phecda.toml` in full (modes `func`, `shift` and `capture`, every corner,
-every group) and then the project's own checks (`make own-checks`, `checks/`) on the database
-and parasitics that sign-off judged. Like sign-off, it passes while every miss stands in
-`signoff/pending`, where an own check has the key `own:NAME`. The own checks are the scan shift
-simulation through every chain, the four-state reset check, the bank round-trip bench with its
-table of cycles per port and bank, utilization of the placed scan netlist, the routing layers,
-clock-tree slew, insertion and skew at every corner in `func` and `shift`, per-bank slack of the
-SRAM round trip, current density of rails, straps, rings and supply pads against the technology
-LEF, and the update-pass count of the sustained bench run (Phecda-DSP verification, Own
-sign-off checks). In the release run the flow took 37 minutes at `THREADS=8` (25 up to the
-routed database and 12 from the ECO to the sealed GDS), sign-off 55 minutes with
-`SIGNOFF_JOBS=8` beside a second build and other runs, most of it in the DRC deck, and the own
-checks 5 minutes.
+`signoff run signoff/phecda.toml` and `signoff run signoff/phecda_125.toml` in full on that one
+build (modes `func`, `shift` and `capture`, every corner, every group; `build/signoff/phecda`
+and `build/signoff/phecda_125`), and then the project's own checks (`make own-checks`,
+`checks/`) on the databases and parasitics that sign-off judged. Like sign-off, it passes
+while every miss stands in `signoff/pending`, where an own check has the key `own:NAME`. The
+two configurations share `signoff/phecda_common.toml`, and each includes its own locked limits
+and the constraints of its grade (`constraints/grade_115.sdc` or `grade_125.sdc` ahead of
+`constraints/func.sdc`).
+
+The 40 own checks are the scan shift simulation through every chain, the spare flops
+included, with random values on the functional inputs; the four-state reset check; the bank
+round-trip bench; utilization of the placed scan netlist; the routing layers; clock-pin slew
+and `clk_core` arrival, spread and SRAM clock lead at every corner in `func` at each grade and
+in `shift` and `capture`; per-bank slack of the SRAM round trip at each grade; current density
+of rails, straps, rings and supply pads; the update-pass count and the workload power of each
+level (Phecda-DSP verification, Own sign-off checks and Checks of release 2.0).
 
 The own check `route_layers` stands in for sign-off's routing limit. The locked limits put the
 top signal layer at Metal5, and sign-off counts the port pins, so it lists the 45 bond pads,
 which are TopMetal2 pins on any chip with a pad ring. That row of `signoff/pending` starts with
-`tool:`. The own check reads every router wire and special wire of a signal net and fails on any
-above Metal5, and it requires each port pin above Metal5 to lie on a bond pad whose pad cell is
-on the port's net.
+`tool:` at each level. The own check reads every router wire and special wire of a signal net
+and fails on any above Metal5, and it requires each port pin above Metal5 to lie on a bond pad
+whose pad cell is on the port's net.
 
 Flow stages, each saved as a database under `build/flow` and keyed on the content of its inputs:
-`make synth`, `floorplan`, `pdn`, `place` (with scan stitching, and tie cells shared by
-location, at most 8 loads each), `repair`, `detail`, `cts` (clock gates placed at their
-registers, the tree with sg13g2_buf_4 cluster buffers, repeaters on long clock wires with a
-stage of their own for the near loads, the gated domains balanced again, and each lane clock
-mux's `clk_core` input on a tap of its own for the `clk_core` register mean), `shift-hold` (hold
-repair with the shift constraints), `grt`, `route` (with an antenna margin for the cells' own
-Metal1 pins), `eco`, `route-fix` (same-net marks of the router's checker filled with the net's
-own metal, and checked again in a session of its own), `gds` and `finish` (seal ring and
-fill). The ECO times `func`, `shift` and `capture` at the slow and fast corners in one session
-on its own extraction (made as sign-off makes it, in a session of its own), repairs electrical
-limits, setup and hold, legalizes only the new and resized cells, and routes only the nets that
-it changed, keeping every other wire. A round repeats while any mode lies below the margin of
-0.02 ns (record Incremental ECO in every mode, Margins). Each stage repeats exactly at a fixed
-`THREADS`: `make stage-digests` writes every stage's database of a build folder as DEF and
-Verilog with their SHA-256, and `make compare-builds FIRST=... SECOND=...` names the first stage
-where two folders differ.
+`make synth` (mapped to 6.3 ns), `floorplan`, `pdn`, `place` (with the spare cells, scan
+stitching by location and tie cells shared by location), `repair`, `detail`, `cts` (the
+designed `clk_core` tree: a spine from the pad to a root, buf_16 lines to 600 um regions and
+to the clock gates, fanout-8 subtrees, padding until the register means meet, SRAM lines for
+their lead, and the lane and ring mux test inputs from the spine head; plan, Release 2.0
+change), `shift-hold` (hold repair with the shift constraints), `grt`, `route` (with an
+antenna margin for the cells' own Metal1 pins), `eco`, `route-fix` (same-net marks of the
+router's checker filled with the net's own metal, and checked again in a session of its own),
+`gds` and `finish` (seal ring and fill). Clock nets are routed on Metal4 and Metal5. The ECO
+times `func`, `shift` and `capture` at the slow and fast corners in one session on its own
+extraction, repairs electrical limits, setup and hold, legalizes only the new and resized
+cells, and routes only the nets that it changed, keeping every other wire. A round repeats
+while any mode lies below the margin of 0.02 ns, four rounds at most. Each stage repeats
+exactly at a fixed `THREADS`: `make stage-digests` writes every stage's database of a build
+folder as DEF and Verilog with their SHA-256, and `make compare-builds FIRST=... SECOND=...`
+names the first stage where two folders differ.
 
 Other targets: `make round-trip` (the bank round-trip bench), `make scan` (scan shift
 simulation), `make xcheck`, `make picture`, `make units` (per-unit cell counts), `make cases`
 (regenerates the bench cases from the reference model), `make antenna-strict` (the kit's antenna
 deck made stricter, run once on a finished GDS), `make docs` (the generated sheets in `doc/`),
-`make views` (below) and `make model` (the Murphi protocol models, outside CI). The kit's extra
-DRC rules, which sign-off leaves out at a release of this size, run with `signoff run
+`make views` (below), `make spare-list SPARE_ODB=FILE` (the spare cell list of any database,
+read back against it), `flow/path_classes.tcl` (the worst setup path of every class) and
+`make model` (the Murphi protocol models, outside CI). The kit's extra DRC rules, which
+sign-off leaves out at a release of this size, run with `signoff run
 signoff/phecda_extra_drc.toml -D flow_dir=build/flow --only drc --out DIR` on a finished GDS,
-outside CI (about 85 minutes).
+outside CI.
 
-### Release 1.2 ECO
+### Functional ECO
 
-`make eco-signoff` rebuilds the base (`build/flow`, up to `10_final.def`, with `make
-stage-digests`), lays the patched copy of the tree in `build/eco/tree` (`make eco-tree`),
-synthesizes it there with the frozen script (`make eco-synth`), and runs the ECO stages in
-`build/eco`, each keyed on the content of its inputs:
+The scripts of release 1.2's ECO stay as the project's flow for a functional change on a
+routed database. `make eco-signoff` rebuilds the base, lays a patched copy of the tree in
+`build/eco/tree` with the RTL and bench patches of the change (`eco/*.patch`, none today),
+synthesizes it there with the frozen script, and runs the ECO stages in `build/eco`, each keyed
+on the content of its inputs:
 
 - `eco-patch`: `eco/netlist_diff.py` finds the registers whose next state differs, by SAT,
   builds the smallest patch over nets that the base already computes, and proves the patched
   base netlist equal to the patched netlist (ABC `&cec`) before anything else runs.
 - `eco-apply`: `eco/apply.tcl` places the patch cells on exact runs of fillers beside their
-  logic, clocks each new flop from a leaf of its sibling's tree with a free load, stitches it
-  into the nearest chain link of its own clock root, routes only the nets that it changed, and
-  mends antennas with diodes on fillers.
+  logic, clocks each new flop from a leaf of
+  its sibling's tree with a free load, stitches it into the nearest chain link of its own clock
+  root, routes only the nets that it changed, and mends antennas with diodes on fillers.
 - `eco-repair`: `eco/repair.tcl` times `func`, `shift` and `capture` at all three corners on its
   own extraction, with every base cell held, and repairs any scene below the ECO margins.
 - `eco-fix` and `eco-finish`: the frozen routing fix, the hand-off DEF and the GDS with seal
   ring and fill, in `build/eco/flow`.
 
-It then runs `signoff run signoff/phecda_eco.toml` in full, the own checks on its database
-(`build/eco/checks`), and `make eco-reports`: the worst setup and hold path of every mode and
-corner before and after the ECO, and the new flops' clock arrivals against their domains.
-`make signoff` still builds and judges release 1.1.1. `make eco-picture` draws the layout and
-the close view.
+It then runs the change's own sign-off configuration (`ECO_CONFIG`), the own checks on its
+database, and `make eco-reports`: the worst setup and hold path of every mode and corner
+before and after the ECO, and the new flops' clock arrivals against their domains. A change
+that uses the spare cells instead reconnects them by metal alone, with the spare list of the
+hand-off as its map.
 
 ## Hand-off
 
-    make views B=build/flow SIGNOFF_OUT=build/signoff/phecda
+    make views B=build/flow SIGNOFF_OUT=build/signoff/phecda_125 GRADE=125
 
 writes the views for chip integration into `build/views` from a finished sign-off run and the
 flow folder that it judged. It builds nothing of the flow and stops if an input is missing or
 differs from the file that sign-off hashed, so `make signoff` runs first. Every call rewrites
 all views, and each is read back by the tool that uses it. The last line of each read-back is
-PASS or FAIL, and `build/views/readback/summary.txt` lists them.
+PASS or FAIL, and `build/views/readback/summary.txt` lists them. `GRADE=115` with
+`SIGNOFF_OUT=build/signoff/phecda` writes the timing views of the base grade from the same
+database.
 
 | View | File under `build/views` | Made from |
 |---|---|---|
@@ -243,20 +253,29 @@ PASS or FAIL, and `build/views/readback/summary.txt` lists them.
 | Netlist | `netlist/phecda_chip.v`, `.pg.v` | `write_verilog` without and with supplies |
 | LVS netlist | `netlist/phecda_chip.lvs.v` | `write_verilog -include_pwr_gnd` of every instance, as LVS compared |
 | SPEF | `spef/phecda_chip_<corner>.spef` | copy of sign-off's extraction |
-| SDC | `sdc/<mode>.sdc`, `sdc/as_read/<mode>/<corner>.sdc` | the committed constraints, and the constraints as sign-off read them |
+| SDC | `sdc/<mode>.sdc`, `sdc/as_read/<mode>/<corner>.sdc` | the committed constraints, the functional one with the grade's values in place, and the constraints as sign-off read them |
+| Spare cells | `spares/phecda_chip.spares.txt` | `flow/spare_list.tcl` on sign-off's database: each spare cell's name, kind, place, orientation and, for a flop, its clock leaf |
 
-The timing models are written from a copy of `constraints/func.sdc` without `set_driving_cell`,
+The timing models are written from the functional constraints without `set_driving_cell`,
 and with `depth_clk` timed from `clk_core` rather than as a generated clock on its own port,
 because a model whose arcs start at its own output port is dropped by OpenSTA on reading.
 
-For release 1.2, `make views B=build/eco/flow SIGNOFF_OUT=build/signoff/phecda_eco` writes the
-same views from the ECO's run.
-
 The board and integration documents in `doc/` are the pad list (generated from the routed
-database), the board timing sheet and the round-trip and update-pass sheet (generated from the
-sign-off run and its own checks by `make docs`), and the integration notes.
+database), the board timing sheets and the round-trip and update-pass sheets of each grade
+(generated from that grade's sign-off run and its own checks by `make docs`), and the
+integration notes.
 
 ## Releases
+
+Each release builds from its own commit in a clean clone with `build/` empty.
+
+| Release | Commit | Build and sign-off |
+|---|---|---|
+| 2.0 | the commit whose message starts with "Release 2.0" | `make signoff THREADS=8` |
+| 1.2 | 92605be | `make eco-signoff THREADS=8` (release 1.1.1's base, then the ECO) |
+| 1.1.1 | 999a538 | `make signoff THREADS=8` |
+| 1.1 | 1d27695 | `make signoff THREADS=8` |
+| 1.0.1 | 724788b | `make signoff THREADS=8` |
 
 ### Release 1.2
 
@@ -363,7 +382,7 @@ Hand-off items, all rebuilt from committed files:
 ## Tools
 
 The project needs these installed tools: `signoff` (the project's sign-off, configured in
-`signoff/phecda.toml`), Yosys with read_slang, OpenROAD, Verilator, Python 3 with NumPy, the IHP
+`signoff/phecda.toml` and `signoff/phecda_125.toml`), Yosys with read_slang, OpenROAD, Verilator, Python 3 with NumPy, the IHP
 SG13G2 PDK in `$PDK_ROOT` and the OpenROAD flow scripts' ihp-sg13g2 platform in `$FLOW_HOME`
 (read in place for its technology LEF and Liberty copies), and KLayout with the kit's PCell
 library for the seal ring and fill. `make model` also needs Debian's `rumur`. `make picture` uses
@@ -378,11 +397,11 @@ ImageMagick's `convert`.
 | `tests/round_trip/` | bank round-trip bench of the crossbar and banks |
 | `model/` | bit-exact frame model, case generator, Murphi protocol models |
 | `tests/cases/` | generated bench cases (regenerate with `make cases`) |
-| `constraints/` | SDC by mode |
+| `constraints/` | SDC by mode, and a file for each speed grade |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the hand-off views |
-| `eco/` | release 1.2: RTL and bench patches, netlist difference and ECO scripts |
+| `eco/` | functional ECO flow: netlist difference and ECO scripts |
 | `checks/` | the project's own sign-off checks |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations of both levels, locked limits, open items |
 | `doc/` | specification, plan, integration notes, pad list, timing sheets, verification, review table |
 | `runs/` | run table, run records and layout pictures |
 
