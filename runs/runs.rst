@@ -494,37 +494,37 @@ cells and leaves out the fillers.
      - 1,079,185
      - Release 1.2 ECO run
    * - 125 MHz trial: placement at 8.0 ns and the designed tree
-     - b312a5e and da8dd58, 8
+     - b312a5e and da8dd58, 2
      - clock tree, worst paths by class
      - -0.095 depth port, +0.120 elsewhere (slow, placement parasitics)
-     - 0
+     - -0.095
      - not run
      - not run
      - not run
      - 981,429 at detailed placement
      - 125 MHz trial
    * - R1: closure of the designed tree at 125 MHz, no spare cells
-     - da8dd58, 8
+     - da8dd58, 2
      - sealed and filled GDS; sign-off of slack, clocks and electrical at ``phecda_125``
      - -0.097 depth port, +0.267 elsewhere
-     - 0
+     - -0.097
      - +0.051 fast
      - 0
      - 0
      -
      - Closure at 125 MHz
    * - R2: spare cells, the depth port region, lane and ring clock repair
-     - 94da2b6, 8
+     - 94da2b6, 2
      - stopped in detailed routing
      - -0.153 depth port at global route
-     - 0
+     - -0.153
      - +0.008 fast at global route
      - 0
      - not run
      -
      - Closure at 125 MHz
    * - R3: R2 with the ECO's split buffers
-     - ad0eba3, 8
+     - ad0eba3, 2
      - stopped in setup repair
      - not run
      - not run
