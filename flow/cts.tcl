@@ -111,6 +111,21 @@ foreach inst [$block getInsts] {
     [ord::dbu_to_microns [expr {abs($new_x - $old_x) + abs($new_y - $old_y)}]] $count]
   incr gates_moved
 }
+
+# CLOCK MUXES AT THEIR PADS
+# The placer left the ring clock mux 1,040 um from its pad, whose input cell then drove the
+# wire with 0.32 ns of slew at the typical corner (run R4). Each lane and ring clock mux is
+# moved just inside the core beside its clock pad.
+set core [$block getCoreArea]
+set edge [expr {10 * [$block getDbUnitsPerMicron]}]
+foreach {mux pad} {u_core.u_lane0_clock_mux.u_cell u_pad_lane0_clk.u_cell
+                   u_core.u_lane1_clock_mux.u_cell u_pad_lane1_clk.u_cell
+                   u_core.u_ring_clock_mux.u_cell u_pad_ring_clk.u_cell} {
+  lassign [[[$block findInst $pad] findITerm p2c] getAvgXY] found pad_x pad_y
+  set x [expr {max([$core xMin] + $edge, min($pad_x, [$core xMax] - $edge))}]
+  set y [expr {max([$core yMin] + $edge, min($pad_y, [$core yMax] - $edge))}]
+  [$block findInst $mux] setLocation $x $y
+}
 detailed_placement
 puts "Clock gates placed at their registers: $gates_moved"
 
