@@ -323,15 +323,20 @@ include checks/checks.mk
 SIGNOFF_JOBS ?= $(THREADS)
 
 # The sign-off runs and the own checks sit on separate recipe lines, because make -n starts
-# every line that calls $(MAKE). Their status passes through a file.
+# every line that calls $(MAKE). Their status passes through a file. The two levels run side
+# by side, each with SIGNOFF_JOBS cores, and their logs are printed once both have ended.
 SIGNOFF_STATUS = $(CHECKS_DIR)/signoff.status
 
 .PHONY: signoff
 signoff: finish
 	@mkdir -p $(CHECKS_DIR)
-	@status=0; \
-	$(foreach grade,$(GRADES),signoff run signoff/$(LEVEL_$(grade)).toml -D flow_dir=$(B) --out $(SIGNOFF_OUT_$(grade)) \
-	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1;) \
+	@$(foreach grade,$(GRADES),signoff run signoff/$(LEVEL_$(grade)).toml -D flow_dir=$(B) --out $(SIGNOFF_OUT_$(grade)) \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(CHECKS_DIR)/signoff.$(grade).log 2>&1 & echo $$! > $(CHECKS_DIR)/signoff.$(grade).pid;) \
+	status=0; \
+	for grade in $(GRADES); do \
+	  wait $$(cat $(CHECKS_DIR)/signoff.$$grade.pid) || status=1; \
+	  cat $(CHECKS_DIR)/signoff.$$grade.log; \
+	done; \
 	echo $$status > $(SIGNOFF_STATUS)
 	@$(MAKE) --no-print-directory own-checks || true
 	@status=$$(cat $(SIGNOFF_STATUS)); \
