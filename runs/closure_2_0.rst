@@ -1,7 +1,7 @@
 Closure at 125 MHz
 ==================
 
-Three runs took the new tree through routing before the release run. Each was a clean clone
+Five runs took the new tree through routing before the release run. Each was a clean clone
 with ``build/`` linked to an empty folder, at ``THREADS=8``.
 
 .. list-table::
@@ -25,6 +25,15 @@ with ``build/`` linked to an empty folder, at ``THREADS=8``.
      - ad0eba3 (R2 and the ECO's split buffers)
      - ``make signoff``
      - stopped in setup repair, for the same faults
+   * - R4
+     - 4b80cef (R3, gates beside the root spread, far sinks of the lane and ring trees, a
+       second depth_clk delay cell)
+     - ``make signoff`` (the two levels one after the other)
+     - ``phecda``: SIGNOFF OPEN, 27 passed, routing open on its ``tool:`` row
+   * - R5
+     - 4b80cef
+     - ``make finish``, a second build for the stage digests
+     - stopped once run R4 had shown the ring clock mux fault below
 
 Run R1
 ------
@@ -80,3 +89,54 @@ Causes and fixes
 
 Runs R2 and R3 were stopped to leave the cores to the release run, since both carried the
 last three faults.
+
+Run R4
+------
+
+The flow took 46 minutes beside other runs. The tree stage balanced 10,082 ``clk_core``
+registers, the 230 spare flops among them, to 2.59 to 2.84 ns at the slow corner with
+placement parasitics, and the ECO needed one round::
+
+   ECO before: func_slow     setup   0.460 ns, hold   0.176 ns
+   ECO before: shift_fast    setup   0.167 ns, hold  -0.033 ns
+   ECO round 1: setup 0.167 ns, hold 0.047 ns, electrical misses 0, antenna violations 0
+
+Sign-off at ``phecda`` passed every check but routing's ``tool:`` row::
+
+   SIGNOFF OPEN phecda (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: bench_events_per_cycle=0.8695 bench_lost_events=0 bench_update_cycles=2138 synth_cells=33018 cell_area_um2=1.0797e+06 wire_length_um=3.568e+06 power_mw=61.829 setup_slack_ns=0.065806 hold_slack_ns=0.04732
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at ``phecda``
+     - Release 1.2 (run E1)
+     - Run R4
+   * - Cells placed and routed, cell area
+     - 43,855, 1,079,185 um2
+     - 44,577, 1,079,662 um2 (115 spare clusters)
+   * - Power, typical (clock network)
+     - 62.71 mW (19.21 mW)
+     - 61.83 mW (17.16 mW)
+   * - ``clk_core`` mean arrival at slow, sign-off's figure
+     - 3.77 ns
+     - 2.64 ns
+   * - Setup, ``func``, slow / typ / fast
+     - +0.370 / +0.752 / +0.938 ns
+     - +0.066 / +0.571 / +0.848 ns
+   * - Hold, ``func``, slow / typ / fast
+     - +0.198 / +0.110 / +0.046 ns
+     - +0.207 / +0.115 / +0.047 ns
+   * - Setup / hold, ``shift`` and ``capture``, fast
+     - +0.649 / +0.046 ns
+     - +0.167 / +0.047 ns
+   * - Wire length, vias
+     - 3,510,727 um, 365,684
+     - 3,567,986 um, 373,310
+
+The worst setup path at ``phecda`` is the depth window at the slow corner, which does not
+follow the core period. At global route the tree stage's own report showed the ring clock
+mux 1,040 um from its pad, whose input cell drove that wire with 0.32 ns of slew at the
+typical corner, over the 150 ps that the own clock check holds every pin of the trees to.
+The mux now moves beside its pad (55b1ade), and run R5, the second build of R4's commit, was
+stopped for it.
