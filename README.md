@@ -9,7 +9,53 @@ It is one flat chip (level `phecda`, top `phecda_chip`) with ten 512x64 SRAM mac
 ring. Since release 2.0 one layout is signed off at two speed grades: level `phecda` with the
 core clock at 115 MHz and level `phecda_125` at 125 MHz.
 
-![Routed chip, release 1.2](runs/route_eco.png)
+![Routed chip, release 2.0 candidate (run R4)](runs/route.png)
+
+## Release 2.0
+
+Release 2.0 is release 1.2's chip (function, register map with `REVISION` reading 1, pinout,
+outline, pad ring and ten SRAMs) laid out again in every layer and closed at 125 MHz. One
+database is signed off at two levels: `phecda` with `clk_core` at 8.695 ns and `phecda_125`
+at 8.0 ns (Phecda-DSP implementation plan, Release 2.0 change). What changed:
+
+- The RTL holds release 1.2's patch, and no other RTL change was needed (record 125 MHz trial).
+- Constraints by grade: `constraints/grade_115.sdc` and `grade_125.sdc` set the core period
+  and the crossing bound, and the functional constraints take both. The flow closes to the
+  125 MHz grade. In shift the tester holds `frame_start` and `ring_in` low, which takes the
+  4 to 6 ns of hold delay cells of release 1.2 off their functional paths.
+- A designed `clk_core` tree: a spine from the pad to a root, buf_16 lines to 600 um regions
+  and to the clock gates, fanout-8 subtrees, lines padded until their register means meet,
+  SRAM clock lines for a lead of about 0.55 ns, and the lane and ring mux test inputs from the
+  spine head. Clock nets are routed on Metal4 and Metal5.
+- 115 spare clusters (230 scan flops with D tied low, 1,265 gates) on a 178.7 x 179.7 um
+  grid, every site within 125.3 um of a spare flop and 115.6 um of a spare gate, in eight
+  scan chains of 1,406 to 1,411 flops; the spare list is a hand-off view.
+- The bench runs its existing cases at 8.695 ns at both levels, and a sustained case made by
+  the model at 8.0 ns is the 125 MHz level's workload.
+
+Status: not yet released. The release run (run R7, `make signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_ARGS=--record` in a clean clone at commit 9f04e2b, both levels side by side) was in
+sign-off when this was written, beside a second build of the same commit (run R8) for the
+stage digests. The last complete run is run R4 at commit 4b80cef (record Closure at 125 MHz),
+whose 115 MHz sign-off ended `SIGNOFF OPEN` with 27 checks passed and routing open on its
+`tool:` row alone. Its one fault found since, the ring clock mux 1,040 um from its pad, is
+fixed in run R7's commit.
+
+| Figure | 1.2 (run E1, 3862d36) | 2.0 candidate (run R4, 4b80cef) |
+|---|---|---|
+| Cells placed and routed | 43,855 | 44,577 |
+| Cell area | 1,079,185 um2 | 1,079,662 um2 (bound 1,141,000), with the spare cells |
+| Spare cells | none | 115 clusters, 1,495 cells, 26,708 um2 |
+| `clk_core` registers at slow, tree stage | 3.35 to 6.41 ns | 2.59 to 2.84 ns (placement parasitics) |
+| `clk_core` arrival and spread at slow, sign-off parasitics | latest 6.162 ns, spread 3.025 ns (own check) | mean 2.64 ns (sign-off); the own check's run was not finished |
+| SRAM clock lead at slow | 0.478 to 0.806 ns (means) | 0.50 to 0.60 ns at the tree stage |
+| Clock network power, 115 MHz workload | 19.21 mW | 17.16 mW |
+| Power, typical, 115 MHz workload | 62.71 mW | 61.83 mW (bound 63.9) |
+| Setup, `func`, slow / typ / fast at 115 MHz | +0.370 / +0.752 / +0.938 ns | +0.066 / +0.571 / +0.848 ns (the depth window at slow) |
+| Hold, `func`, slow / typ / fast at 115 MHz | +0.198 / +0.110 / +0.046 ns | +0.207 / +0.115 / +0.047 ns |
+| Setup / hold, `shift` and `capture`, fast | +0.649 / +0.046 ns | +0.167 / +0.047 ns |
+| Wire length, vias | 3,510,727 um, 365,684 | 3,567,986 um, 373,310 |
+| Scan chain lengths | 1,376 to 1,385 | 1,406 to 1,411 |
 
 ## Release 1.2
 
