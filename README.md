@@ -57,7 +57,9 @@ fixed in run R7's commit.
 | Wire length, vias | 3,510,727 um, 365,684 | 3,567,986 um, 373,310 |
 | Scan chain lengths | 1,376 to 1,385 | 1,406 to 1,411 |
 
-## Release 1.2
+## Earlier releases
+
+### Release 1.2
 
 Release 1.2 is release 1.1.1 with two register-map fields, made as a functional ECO on release
 1.1.1's routed database. `STATUS` bits 4 and 5 (`lane_overflow[1:0]`) tell which lane dropped
@@ -114,7 +116,7 @@ the fix in the RTL is left to a full-layer release.
 routing `tool:` row alone, which fails at a release, with 29 checks passed and the record 19 of
 19 (Releases below).
 
-## Release 1.1.1
+### Release 1.1.1
 
 Release 1.1.1 is a new implementation of the frozen RTL of release 1.0.1: the same synthesized
 netlist, placed and routed again with shared tie cells, smaller clock-tree cluster buffers, a
@@ -150,7 +152,7 @@ margins derived from its measured spread, the strict antenna deck, a run of the 
 DRC rules, and the port skew of the lane registers. Open: only the routing limit's `tool:`
 row, as in 1.0.1 (Status below), so the chip is not signed off.
 
-## Release 1.1.1 targets
+### Release 1.1.1 targets
 
 Every figure below comes from the release run (record Release 1.1.1 sign-off run, run S1) at
 commit dfb2b57, built from an empty folder. Figures marked "own check" come from the
@@ -323,7 +325,7 @@ Each release builds from its own commit in a clean clone with `build/` empty.
 | 1.1 | 1d27695 | `make signoff THREADS=8` |
 | 1.0.1 | 724788b | `make signoff THREADS=8` |
 
-### Release 1.2
+### Release 1.2 hand-off
 
 Release 1.2 hands off run E1's chip (record Release 1.2 ECO run). Its commit is 92605be, whose
 message starts with "Release 1.2:" (`git log --grep '^Release 1.2:'`). The RTL and bench patches,
@@ -350,7 +352,7 @@ a fix to its name lookup. Release 1.1.1 builds as before with `make signoff`.
   E1's sign-off: 7 steps passed, 0 failed, in 35 minutes; and from a clean clone of the release
   commit 92605be with an empty HOME and `THREADS=8`: 7 passed, 0 failed, in 26 minutes.
 
-### Release 1.1.1
+### Release 1.1.1 hand-off
 
 Release 1.1.1 hands off run S1's chip (record Release 1.1.1 sign-off run). Its commit is the
 one whose message starts with "Release 1.1.1" (`git log --grep '^Release 1.1.1'`). The flow,
@@ -376,7 +378,7 @@ records.
   passed, 0 failed, in 22 minutes beside the release checks; and from a clean clone of the
   release commit 999a538 with an empty HOME and `THREADS=8`: 6 passed, 0 failed, in 15 minutes.
 
-### Release 1.1
+### Release 1.1 hand-off
 
 Release 1.1 handed off the release run's chip (record Release 1.1 sign-off run), which
 failed the port skew of the lane registers in `shift` and `capture`, and release 1.1.1
@@ -408,7 +410,7 @@ their content keys and rebuilt the ECO and every stage after it. A second clone 
   passed, 0 failed, in about 30 minutes beside the release run; and from a clean clone of the
   release commit 1d27695 with an empty HOME and `THREADS=8`: 6 passed, 0 failed, in 23 minutes.
 
-### Release 1.0.1
+### Release 1.0.1 hand-off
 
 Release 1.0.1 (commit 724788b) handed off the closing run of commit 5733d4f (record Closing
 sign-off run): `SIGNOFF OPEN` with 28 checks passed and routing open on its `tool:` row alone,
@@ -456,84 +458,51 @@ ImageMagick's `convert`.
 Closed:
 
 - Specification, protocol model check, reference model, RTL and testbench. The bench passes all
-  nine runs, with coverage and mutants above their bars, in CI. The bank round trip has its
-  own bench and an RTL assertion.
+  twelve runs at both levels, with coverage and mutants above their bars, in CI. The bank
+  round trip has its own bench and an RTL assertion.
 - RTL freeze at commit a31071a, with the die and core outline fixed from 53% utilization.
-- The flow from RTL to a sealed, filled GDS (`make signoff`), with scan chains, shared tie
-  cells, clock trees, routing, an incremental ECO in every mode, a routing fix stage and the
-  seal ring and fill, and sign-off in full on its result (the release run).
-- Release 1.1.1 on the frozen RTL: cell area 10.2% below release 1.0.1 and 43,834 cells,
-  62.7 mW against 70.9 mW, two builds equal at every stage, 1,234 shared tie cells, 59 delay
-  cells from the ECO, the lane registers within the port skew limit in `shift` and `capture`,
-  the stricter antenna deck clean, and the kit's extra DRC rules run (record Release 1.1.1
-  sign-off run).
-- Hand-off views, the generated board documents and the integration notes, from the release
-  run.
-- Release 1.2 as a functional ECO on release 1.1.1's routed database: the lane overflow flags
-  and `REVISION`, reviewed, specified and tested, 21 cells added and none moved, and every
-  target of the release met in run E1 (record Release 1.2 ECO run).
+- The flow from RTL to a sealed, filled GDS (`make signoff`), with spare cells, scan chains,
+  shared tie cells, the designed `clk_core` tree, routing, an incremental ECO in every mode, a
+  routing fix stage and the seal ring and fill, and sign-off in full at both levels.
+- Releases 1.1.1 and 1.2 (Earlier releases, below).
+- Release 2.0 work, each part with its record: the constraints by grade and the sign-off
+  configuration of both levels; the 8.0 ns workload; the 125 MHz trial and its worst paths by
+  class; the designed tree, which met the 3.5 ns arrival, 0.6 ns spread and 0.4 to 1.0 ns
+  SRAM lead at the slow corner on sign-off's parasitics of run R1 (3.242 ns, 0.407 ns, 0.597 to
+  0.780 ns); the spare cells and chains; the input hold in shift; own checks at both grades;
+  the reviews S1 to S6 and G1 to G12; and `phecda` signed off as in 1.2 on run R4.
 
 Open:
 
 - The routing limit of the locked limits counts the 45 bond pads, which are TopMetal2 pins on
-  any chip with a pad ring. It stands in `signoff/pending` as a `tool:` row, seen again with
-  signoff 1.6d in run S1 and in a run of the routing group alone on release 1.1's database,
-  and the own check `route_layers` stands in. So the verdict cannot be
-  `SIGNOFF PASS`, and `signoff run --release` fails on that row.
+  any chip with a pad ring. It stands in `signoff/pending` as a `tool:` row at both levels,
+  seen again with signoff 1.6d in every run of release 2.0, and the own check `route_layers`
+  stands in. So the verdict cannot be `SIGNOFF PASS`, and `signoff run --release` fails on that
+  row.
+- Release 2.0 itself: the release run R7 with both levels, its own checks, `signoff run
+  --release` at both levels, the views with the spare list, the documents of each grade, the
+  stricter antenna deck and the kit's extra DRC rules on its GDS, the stage digests of its
+  second build (run R8), and CI from a clean clone of the release commit.
 
 Known weaknesses:
 
 - A status read from the write that sets `CONTROL.core_reset` until 2 us after the write that
-  clears it is undefined on both releases (review finding E2). The RTL fix, the status bundle
-  on the chip reset, moves the reset pins of 166 base flops and is left to a full-layer
-  release.
-- All six new flops of release 1.2 went into chain 7, the nearest, which now holds 1,385 flops
-  against at most 1,381 in the others, so every scan pattern takes four more shift cycles.
-- The base has no spare cells, so release 1.2 changes the base layers. The record Release 1.2
-  ECO run gives the spare cells that a later full-layer release would need for a metal-only
-  change of this size.
+  clears it is undefined on every release (review finding E2). The locked bench holds release
+  1.2's function, so release 2.0 keeps it.
+- Only one bench run is at 8.0 ns (review finding G11).
+- The flow never repairs the depth window, which a session of several corners misreads. Two
+  delay cells of fixed size centre it, so a placement that lengthens a depth data path can
+  still miss it, as runs R1 and R2 did by 0.10 and 0.13 ns at the slow corner.
+- The tree is balanced on placement parasitics. Routing moved the spread of run R1 from 0.29
+  to 0.41 ns at the slow corner, within the 0.6 ns limit.
+- The lane and ring trees below the clock muxes are still the tree builder's, with far sinks
+  given lines of their own afterwards.
 - The ECO's repair holds every base cell: a miss that needs a base cell resized or a buffer in
-  front of a base pin stops the stage (RSZ-3006) instead of being repaired. In run E1 the
-  repair had nothing to do.
-- The netlist difference builds a changed register's new input as its old input ORed with a
-  new term only where the change adds ones; any other change copies the patched netlist's
-  cone above the nets that the base already computes.
-- The ECO's clock check of the new flops was seen to fail on a wrong cell list, not on a flop
-  outside its domain. The kit's extra DRC rules were not run on the release 1.2 GDS; the
-  stricter antenna deck found 0 markers there.
-- The release 1.2 bench takes about 8 minutes to build, since Verilator inlines every task call
-  of the two new runs.
+  front of a base pin stops the stage (RSZ-3006) instead of being repaired.
+- The ECO leaves the depth outputs out of its `func` scenes and times the slow and fast
+  corners only; sign-off's typical corner is not among its scenes.
+- The ECO's Metal1 pin margin for antennas (3.9) is one figure for every pin, taken from the
+  worst cell. Pad and SRAM pins are not covered by it, and the routing fix stage adds metal
+  after the last antenna check.
 - A lane drop in the first core cycles after a core reset cannot be made from the pads, so the
   bench makes the earliest one in the first exposure.
-
-- The ECO leaves the depth outputs out of its `func` scenes, because a session of several
-  corners gives `depth_clk` another corner's latency than its data. Sign-off times them one
-  corner at a time, and nothing in the ECO guards their setup.
-- The ECO times the slow and fast corners only; sign-off's typical corner is not among its
-  scenes.
-- The route loss that the ECO's repair allows for (0.03 ns of hold) was measured on one round;
-  the release run's first round lost 0.039 ns and needed a second round.
-- The ECO's Metal1 pin margin for antennas (3.9) is one figure for every pin, taken from the
-  worst cell, so some diodes go on nets that the kit's deck passes. Pad and SRAM pins are not
-  covered by it, and the routing fix stage adds metal after the last antenna check.
-- The `clk_core` registers still arrive over a range of about 3 ns at the slow corner, because
-  bank 1's gated domain ends about 2 ns after the mean after the long-wire repeaters
-  (record Incremental ECO in every mode, Where the hold buffers went).
-- The lane clock mux taps are chosen on placement parasitics with a fixed stage delay of
-  0.125 ns for each 180 um repeater, and the lane 1 tap feeds its mux through nine buf_16
-  repeaters over 1,756 um from near the root. Sign-off put the lane registers within 0.6 ns
-  of the mean, but nothing in the flow checks the figure after routing.
-- Stage keys hold the path of each stage's input, so a build folder seeded by copying another
-  one rebuilds from the floorplan on.
-- Mutant scores stand one above each bar (27 of 30 and 15 of 20). The eight survivors change
-  nothing that the specification states at the pads in functional mode, and are listed with
-  their reasons in Phecda-DSP verification (Mutants).
-- The four-state check cannot see an X that only steers an `if`.
-- Before the tree the depth_clk latency estimate uses the max arrival for both min and max,
-  because OpenSTA 26Q2 crashes on the min search (signal 11 in Genclks::copyGenClkSrcPaths).
-- Wires of the `clk_core` tree that cross an SRAM are buffered along a detour round it, and the
-  detour is an estimate of the router's path.
-- `repair_design` in the ECO times the nets that it creates on wire load models (EST-0027).
-  The ECO's driver upsizing takes each driver within 12% of its limit up a size, and the
-  incremental route moves few nets, but a larger move could still leave a miss that only a
-  further round would see.
