@@ -29,7 +29,8 @@ with ``build/`` linked to an empty folder, at ``THREADS=8``.
      - 4b80cef (R3, gates beside the root spread, far sinks of the lane and ring trees, a
        second depth_clk delay cell)
      - ``make signoff`` (the two levels one after the other)
-     - ``phecda``: SIGNOFF OPEN, 27 passed, routing open on its ``tool:`` row
+     - ``phecda``: SIGNOFF OPEN, 27 passed, routing open on its ``tool:`` row;
+       ``phecda_125`` stopped in its placement check, to leave the cores to run R7
    * - R5
      - 4b80cef
      - ``make finish``, a second build for the stage digests
