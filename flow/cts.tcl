@@ -301,7 +301,9 @@ proc move_pin {iterm net} {
 }
 
 # Recursive halving along the longer side, into groups of at most size items. An item is
-# a list of x, y and a payload.
+# a list of x, y, a name and a payload. Items at equal places are ordered by name: ordered by
+# their database handles, which follow memory addresses, two builds of run R7's commit had
+# grouped them apart.
 proc split_groups {items size} {
   if {[llength $items] <= $size} {
     return [list $items]
@@ -311,7 +313,7 @@ proc split_groups {items size} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -integer -index $axis [lsort -dictionary -index 2 $items]]
+  set sorted [lsort -integer -index $axis [lsort -index 2 $items]]
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
     [split_groups [lrange $sorted $half end] $size]]
@@ -334,7 +336,7 @@ proc centre {items} {
 proc build_subtree {root_net sinks prefix} {
   set items {}
   foreach iterm $sinks {
-    lappend items [list {*}[iterm_place $iterm] $iterm]
+    lappend items [list {*}[iterm_place $iterm] [iterm_name $iterm] $iterm]
   }
   set level 0
   while {[llength $items] > 8} {
@@ -344,15 +346,15 @@ proc build_subtree {root_net sinks prefix} {
       lassign [centre $group] x y
       set buffer [new_buffer $master ${prefix}_l$level $x $y $root_net]
       foreach item $group {
-        move_pin [lindex $item 2] [output_net $buffer]
+        move_pin [lindex $item 3] [output_net $buffer]
       }
-      lappend next [list {*}[iterm_place [$buffer findITerm A]] [$buffer findITerm A]]
+      lappend next [list {*}[iterm_place [$buffer findITerm A]] [$buffer getName] [$buffer findITerm A]]
     }
     set items $next
     incr level
   }
   foreach item $items {
-    move_pin [lindex $item 2] $root_net
+    move_pin [lindex $item 3] $root_net
   }
   return $level
 }
@@ -504,7 +506,11 @@ proc dout_registers {sram} {
       }
     }
   }
-  return [lsort -unique $found]
+  set unique {}
+  foreach iterm $found {
+    dict set unique [iterm_name $iterm] $iterm
+  }
+  return [dict values $unique]
 }
 
 # CLOCK DOMAINS
