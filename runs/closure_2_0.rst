@@ -1,7 +1,7 @@
 Closure at 125 MHz
 ==================
 
-Five runs took the new tree through routing before the release run. Each was a clean clone
+Seven runs took the new tree through routing, none of them yet the release run. Each was a clean clone
 with ``build/`` linked to an empty folder, at ``THREADS=8``.
 
 .. list-table::
@@ -35,6 +35,16 @@ with ``build/`` linked to an empty folder, at ``THREADS=8``.
      - 4b80cef
      - ``make finish``, a second build for the stage digests
      - stopped once run R4 had shown the ring clock mux fault below
+   * - R7
+     - 9f04e2b (R4, the ring clock mux beside its pad, both levels side by side)
+     - ``make signoff SIGNOFF_JOBS=6``
+     - ``phecda``: SIGNOFF OPEN, 27 passed; ``phecda_125`` killed by the kernel for memory
+       after slack, electrical, corners and equivalence had passed; own checks: the clock
+       slew at the typical corner failed
+   * - R8
+     - 9f04e2b
+     - ``make finish``, a second build for the stage digests
+     - equal to R7 up to ``6_detail``, different from ``7_cts`` on
 
 Run R1
 ------
@@ -141,3 +151,44 @@ mux 1,040 um from its pad, whose input cell drove that wire with 0.32 ns of slew
 typical corner, over the 150 ps that the own clock check holds every pin of the trees to.
 The mux now moves beside its pad (55b1ade), and run R5, the second build of R4's commit, was
 stopped for it.
+
+Runs R7 and R8
+--------------
+
+Run R7 signed off at ``phecda`` as run R4 did (61.79 mW with 17.12 mW of clock network,
+setup +0.063 ns at the slow corner on the depth window, hold +0.042 ns at fast), and its
+125 MHz sign-off passed every slack item (51 of 51) before the kernel ended it for memory,
+with run R4's sign-off, two flows and the extra DRC rules beside it. On sign-off's
+parasitics the own clock check met every tree target at the slow corner at both grades::
+
+   clock_arrival    115MHz/slow-func  PASS func slow: latest register 2.892 ns, spread 0.284 ns, SRAM mean leads 0.519 to 0.629 ns
+
+It failed the 150 ps clock-pin slew at the typical corner, on 28 pins in ``func``::
+
+   275.1       150.0  u_pad_ring_clk.u_cell/p2c
+   223.4       150.0  u_core.u_xbar.g_bank[6].u_bank.u_sram.u_macro/A_CLK
+   222.4       150.0  u_core.u_ring_clock_mux.u_cell/A0
+   209.0       150.0  clkhead_bank6_1423/A
+   208.5       150.0  u_core.u_xbar.g_bank[6].u_bank.u_clock_gate.u_cell/GCLK
+
+- The tree builder moves each clock mux to the root of the tree that it builds below it,
+  so the ring mux went back 1,040 um from its pad after the tree stage had moved it there.
+  A mux that ends more than 300 um from its pad now goes back beside it, with lines to the
+  tree builder's first buffers.
+- Each bank gate (``sg13g2_slgcp_1``) drove its head and the head of its SRAM line, with
+  155 to 209 ps of slew at its output. The gate now drives its head alone, and the SRAM
+  line starts at the head.
+- An SRAM clock pin took the last 650 um stage of its line. SRAM and gate lines now end
+  with a repeater beside the pin.
+
+The two builds R7 and R8 of one commit were equal up to ``6_detail`` and differed from the
+tree stage on::
+
+   6_detail: same
+   7_cts: differs
+
+The tree stage grouped sinks at equal places in the order of their database handles, which
+follow memory addresses, so the two builds placed some tree buffers apart and padded one
+line by another stage in the third round. Items at equal places are now ordered by name
+(bbfa1d5). Runs R9 (``make signoff``) and R10 (``make finish``) of that commit were started
+to show the stage digests equal.
