@@ -33,29 +33,32 @@ at 8.0 ns (Phecda-DSP implementation plan, Release 2.0 change). What changed:
 - The bench runs its existing cases at 8.695 ns at both levels, and a sustained case made by
   the model at 8.0 ns is the 125 MHz level's workload.
 
-Status: not yet released. The release run (run R7, `make signoff THREADS=8 SIGNOFF_JOBS=6
-SIGNOFF_ARGS=--record` in a clean clone at commit 9f04e2b, both levels side by side) was in
-sign-off when this was written, beside a second build of the same commit (run R8) for the
-stage digests. The last complete run is run R4 at commit 4b80cef (record Closure at 125 MHz),
-whose 115 MHz sign-off ended `SIGNOFF OPEN` with 27 checks passed and routing open on its
-`tool:` row alone. Its one fault found since, the ring clock mux 1,040 um from its pad, is
-fixed in run R7's commit.
+Status: not yet released. The latest complete run is run R7 (`make signoff THREADS=8
+SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` in a clean clone at commit 9f04e2b, record Closure at
+125 MHz). Its 115 MHz sign-off ended `SIGNOFF OPEN` with 27 checks passed and routing open on
+its `tool:` row alone; its 125 MHz sign-off passed every slack item before the kernel ended it
+for memory; its tree met the arrival, spread and SRAM lead targets on sign-off's parasitics,
+and failed the 150 ps clock-pin slew at the typical corner on 28 pins. Its second build (run
+R8) differed from the tree stage on. Both faults are fixed since, and runs R9 and R10 of
+commit bbfa1d5 were started to show the stage digests equal.
 
-| Figure | 1.2 (run E1, 3862d36) | 2.0 candidate (run R4, 4b80cef) |
+| Figure | 1.2 (run E1, 3862d36) | 2.0 candidate (run R7, 9f04e2b) |
 |---|---|---|
-| Cells placed and routed | 43,855 | 44,577 |
-| Cell area | 1,079,185 um2 | 1,079,662 um2 (bound 1,141,000), with the spare cells |
+| Cells placed and routed | 43,855 | 44,594 |
+| Cell area | 1,079,185 um2 | 1,080,107 um2 (bound 1,141,000), with the spare cells |
 | Spare cells | none | 115 clusters, 1,495 cells, 26,708 um2 |
-| `clk_core` registers at slow, tree stage | 3.35 to 6.41 ns | 2.59 to 2.84 ns (placement parasitics) |
-| `clk_core` arrival and spread at slow, sign-off parasitics | latest 6.162 ns, spread 3.025 ns (own check) | mean 2.64 ns (sign-off); the own check's run was not finished |
-| SRAM clock lead at slow | 0.478 to 0.806 ns (means) | 0.50 to 0.60 ns at the tree stage |
-| Clock network power, 115 MHz workload | 19.21 mW | 17.16 mW |
-| Power, typical, 115 MHz workload | 62.71 mW | 61.83 mW (bound 63.9) |
-| Setup, `func`, slow / typ / fast at 115 MHz | +0.370 / +0.752 / +0.938 ns | +0.066 / +0.571 / +0.848 ns (the depth window at slow) |
-| Hold, `func`, slow / typ / fast at 115 MHz | +0.198 / +0.110 / +0.046 ns | +0.207 / +0.115 / +0.047 ns |
-| Setup / hold, `shift` and `capture`, fast | +0.649 / +0.046 ns | +0.167 / +0.047 ns |
-| Wire length, vias | 3,510,727 um, 365,684 | 3,567,986 um, 373,310 |
+| `clk_core` register arrival at slow, sign-off parasitics (own check) | latest 6.162 ns, spread 3.025 ns | latest 2.892 ns, spread 0.284 ns (limits 3.5 and 0.6) |
+| SRAM clock lead over the DOUT registers at slow (means) | 0.478 to 0.806 ns | 0.519 to 0.629 ns (0.4 to 1.0) |
+| Clock-pin slew, typical | 127.2 ps at worst | 275.1 ps at the ring clock pad, 28 pins over 150 ps |
+| Clock network power, 115 MHz workload | 19.21 mW | 17.12 mW |
+| Power, typical, 115 MHz workload | 62.71 mW | 61.79 mW (bound 63.9) |
+| Setup, `func`, slow / typ / fast at 115 MHz | +0.370 / +0.752 / +0.938 ns | +0.063 / +0.570 / +0.847 ns (the depth window at slow) |
+| Hold, `func`, slow / typ / fast at 115 MHz | +0.198 / +0.110 / +0.046 ns | +0.193 / +0.107 / +0.042 ns |
+| Setup / hold, `shift` and `capture`, fast | +0.649 / +0.046 ns | +0.168 / +0.042 ns |
+| 125 MHz sign-off | not run | slack 51 of 51 items passed; the run ended before its other checks |
+| Wire length, vias | 3,510,727 um, 365,684 | 3,570,702 um, 373,337 |
 | Scan chain lengths | 1,376 to 1,385 | 1,406 to 1,411 |
+| Two builds at one commit | equal at every stage | equal up to `6_detail` (runs R7 and R8) |
 
 ## Earlier releases
 
