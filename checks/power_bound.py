@@ -15,11 +15,11 @@ try:
     total = float(figures["power_mw"])
     clock = float(figures["clock_power_mw"])
 except (OSError, ValueError, KeyError) as error:
-    print(f"FAIL: cannot read the power figures of {arguments.report}: {error}")
+    print(f"FAIL power cannot read the figures of {arguments.report}: {error}")
     sys.exit(1)
 
 print(f"level {report.get('name')}, workload power {total:.2f} mW, clock network {clock:.2f} mW")
 if total > arguments.max_mw:
-    print(f"FAIL: {total:.2f} mW over {arguments.max_mw:.1f} mW")
+    print(f"FAIL power {total:.2f} mW, over {arguments.max_mw:.1f} mW")
     sys.exit(1)
-print(f"PASS: {total:.2f} mW, at most {arguments.max_mw:.1f} mW")
+print(f"PASS power {total:.2f} mW, at most {arguments.max_mw:.1f} mW")
