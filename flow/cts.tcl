@@ -391,15 +391,17 @@ proc by_distance {x y places} {
 }
 
 # A line from a net at a place to a sink: a head repeater at the source, then one every
-# line_stage um along the way. Returns the repeaters, head first.
-proc build_line {source_net from_x from_y sink prefix} {
+# line_stage um along the way, and with at_sink one more beside the sink. An SRAM clock pin
+# at the end of a 650 um stage saw up to 0.22 ns of slew at the typical corner (run R7).
+# Returns the repeaters, head first.
+proc build_line {source_net from_x from_y sink prefix {at_sink 0}} {
   lassign [iterm_place $sink] to_x to_y
   set path [line_path $from_x $from_y $to_x $to_y]
   set length [path_length $path]
   set count [expr {max(1, int(ceil(double($length) / $::line_stage)))}]
   set repeaters {}
   set feed $source_net
-  for {set index 0} {$index < $count} {incr index} {
+  for {set index 0} {$index < $count + $at_sink} {incr index} {
     lassign [point_along $path [expr {$index * $length / $count}]] x y
     set repeater [new_buffer sg13g2_buf_16 $prefix $x $y $feed]
     lappend repeaters $repeater
@@ -609,12 +611,14 @@ lassign [off_macro [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}
   [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]] root_x root_y
 
 # GATED DOMAINS
-# Each gate drives a buf_16 head beside it. A compact domain without an SRAM hangs its
-# subtree on the head. A wide one has its gate moved beside the root, 120 um from it toward
-# the domain's registers, and gets a line from the head to the top of each region's subtree.
-# With twelve gates, their heads and the root's hubs on one point, legalization had spread
-# them so far that a gate drove its head with 0.42 ns of slew at the slow corner (run R2). An SRAM of the domain
-# takes a line from the gate output itself, one stage ahead of the registers, for its lead.
+# Each gate drives a buf_16 head beside it, and nothing else: with an SRAM line beside the
+# head, the gates' sg13g2_slgcp_1 put up to 0.21 ns of slew on their outputs at the typical
+# corner (run R7). A compact domain without an SRAM hangs its subtree on the head. A wide one
+# has its gate moved beside the root, 120 um from it toward the domain's registers, and gets
+# a line from the head to the top of each region's subtree. With twelve gates, their heads
+# and the root's hubs on one point, legalization had spread them so far that a gate drove
+# its head with 0.42 ns of slew at the slow corner (run R2). An SRAM of the domain takes a
+# line from the head too, and leads its registers by the subtree below each region top.
 set lines {}
 set root_gates {}
 foreach gate $gates {
@@ -634,12 +638,12 @@ foreach gate $gates {
   if {[dict exists $sram_by_net [$gated_net getName]]} {
     set srams [dict get $sram_by_net [$gated_net getName]]
   }
-  foreach pin $srams {
-    set line [build_line $gated_net $gate_x $gate_y $pin clkline_$name]
-    lappend lines [list $name sram $line [$pin getInst] 1]
-  }
   set head [new_buffer sg13g2_buf_16 clkhead_$name $gate_x $gate_y $gated_net]
   set head_net [output_net $head]
+  foreach pin $srams {
+    set line [build_line $head_net $gate_x $gate_y $pin clkline_$name 1]
+    lappend lines [list $name sram $line [$pin getInst] 1]
+  }
   if {[llength $regions] == 1 && [llength $srams] == 0} {
     set levels [build_subtree $head_net $sinks clk_$name]
     puts "[$gate getName]: [llength $sinks] registers in one region, $levels levels"
@@ -681,7 +685,7 @@ puts [format "Root at %.1f %.1f um, spine of %d repeaters" [ord::dbu_to_microns 
 foreach entry $sram_clocks {
   lassign $entry pin net_name
   if {$net_name eq [$pad_net getName]} {
-    set line [build_line $root_net $root_x $root_y $pin clkline_core]
+    set line [build_line $root_net $root_x $root_y $pin clkline_core 1]
     lappend lines [list core sram $line [$pin getInst] 1]
   }
 }
@@ -752,6 +756,34 @@ clock_tree_synthesis \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# The tree builder moves each mux to the root of its tree. The ring mux then stood 1,040 um
+# from its pad (runs R4 and R7), whose input cell drove that wire with 0.27 ns of slew at the
+# typical corner. A mux more than 300 um from its pad goes back beside it, and lines carry its
+# output to the loads that the tree builder gave it.
+set mux_reach [expr {300 * $dbu}]
+foreach {mux pad} {u_core.u_lane0_clock_mux.u_cell u_pad_lane0_clk.u_cell
+                   u_core.u_lane1_clock_mux.u_cell u_pad_lane1_clk.u_cell
+                   u_core.u_ring_clock_mux.u_cell u_pad_ring_clk.u_cell} {
+  set inst [$block findInst $mux]
+  lassign [[[$block findInst $pad] findITerm p2c] getAvgXY] found pad_x pad_y
+  lassign [$inst getLocation] mux_x mux_y
+  if {abs($mux_x - $pad_x) + abs($mux_y - $pad_y) <= $mux_reach} {
+    continue
+  }
+  set x [expr {max([$core xMin] + $edge, min($pad_x, [$core xMax] - $edge))}]
+  set y [expr {max([$core yMin] + $edge, min($pad_y, [$core yMax] - $edge))}]
+  $inst setLocation $x $y
+  set net [[$inst findITerm X] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach load [lsort -command {apply {{a b} {string compare [iterm_name $a] [iterm_name $b]}}} $loads] {
+    build_line $net $x $y $load clkmux
+  }
+  puts [format "%s moved back beside its pad from %.0f um away, %d loads on lines" $mux \
+    [ord::dbu_to_microns [expr {abs($mux_x - $pad_x) + abs($mux_y - $pad_y)}]] [llength $loads]]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # FAR SINKS
 # The tree builder clustered the ring_out register, placed by its pad, with ring registers
 # 1,400 um away, and its clock pin saw 0.55 ns of slew at the typical corner (run R2). A sink
@@ -795,7 +827,9 @@ estimate_parasitics -placement
 # The falling-edge lane flops see the pad's slow falling edge, about 0.6 ns behind its rising
 # one at the slow corner, and then an inverter that the tree builder hung on a leaf. They
 # came out 1.3 to 1.6 ns after the lane register mean, against 0.6 ns allowed at the port.
-# The inverter is moved to the root of the lane tree and given a stronger size.
+# The inverter is moved to the root of the lane tree and given a stronger size. As an inv_4
+# it drove its group buffers with 162 ps of slew at the typical corner (placement parasitics,
+# on run R7's placement), and it is an inv_8.
 foreach lane {0 1} {
   set lane_root [[[$block findInst u_core.u_lane${lane}_clock_mux.u_cell] findITerm X] getNet]
   set inverter ""
@@ -825,7 +859,7 @@ foreach lane {0 1} {
   set inverter_input [$inverter findITerm A]
   $inverter_input disconnect
   $inverter_input connect $lane_root
-  $inverter swapMaster [[ord::get_db] findMaster sg13g2_inv_4]
+  $inverter swapMaster [[ord::get_db] findMaster sg13g2_inv_8]
   $inverter setLocation {*}[[$block findInst u_core.u_lane${lane}_clock_mux.u_cell] getLocation]
   puts "[$inverter getName] clocked from [$lane_root getName]"
 
