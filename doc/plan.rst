@@ -724,10 +724,11 @@ SRAM clock lead
 
 At 8.0 ns the SRAM read (6.52 ns at slow, with 5% derate, 0.26 ns
 uncertainty and the 0.33 ns setup of the DOUT scan flop) needs the SRAM
-clock ahead of its DOUT registers. Each bank SRAM takes a line from its gate
-output, beside the head that feeds the bank's registers, and the two state
-SRAMs take lines from the root itself. Both are therefore one stage or more
-ahead of the registers before balancing. The balance pads an SRAM line, or
+clock ahead of its DOUT registers. Each bank SRAM takes a line from the head
+of its gate, beside the lines to the bank's regions, and the two state SRAMs
+take lines from the root itself. Every SRAM line ends with a repeater beside
+the pin. The SRAM clock therefore runs ahead of the registers by the subtree
+below each region top before balancing. The balance pads an SRAM line, or
 the registers of its domain, until the SRAM pin leads the mean of its DOUT
 registers by 0.55 ns. That is near the low end of the 0.4 to 1.0 ns
 allowed, because the lead takes from the SRAM's input hold what it gives to

@@ -39,8 +39,10 @@ SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` in a clean clone at commit 9f04e2b, record
 its `tool:` row alone; its 125 MHz sign-off passed every slack item before the kernel ended it
 for memory; its tree met the arrival, spread and SRAM lead targets on sign-off's parasitics,
 and failed the 150 ps clock-pin slew at the typical corner on 28 pins. Its second build (run
-R8) differed from the tree stage on. Both faults are fixed since, and runs R9 and R10 of
-commit bbfa1d5 were started to show the stage digests equal.
+R8) differed from the tree stage on. The strict antenna deck found 20 markers on its GDS. The
+tree stage's order is fixed in commit bbfa1d5, whose two builds (runs R9 and R10) were
+running when this was written, and the clock-pin slew in commit bd594ee, so far seen only on
+run R7's placement (worst 162 ps at typical with placement parasitics, against 445 ps).
 
 | Figure | 1.2 (run E1, 3862d36) | 2.0 candidate (run R7, 9f04e2b) |
 |---|---|---|
@@ -482,10 +484,12 @@ Open:
   seen again with signoff 1.6d in every run of release 2.0, and the own check `route_layers`
   stands in. So the verdict cannot be `SIGNOFF PASS`, and `signoff run --release` fails on that
   row.
-- Release 2.0 itself: the release run R7 with both levels, its own checks, `signoff run
-  --release` at both levels, the views with the spare list, the documents of each grade, the
-  stricter antenna deck and the kit's extra DRC rules on its GDS, the stage digests of its
-  second build (run R8), and CI from a clean clone of the release commit.
+- Release 2.0 itself: a release run of both levels with every own check passed (the
+  clock-pin slew at typical and the 125 MHz sign-off in full have not yet been seen on one
+  run), `signoff run --release` at both levels, the views with the spare list, the documents
+  of each grade, the stricter antenna deck (20 markers on run R7's GDS) and the kit's extra DRC
+  rules on its GDS, two builds equal at every stage, and CI from a clean clone of the release
+  commit. Power at 125 MHz has not been measured yet.
 
 Known weaknesses:
 
