@@ -181,6 +181,13 @@ It failed the 150 ps clock-pin slew at the typical corner, on 28 pins in ``func`
 - An SRAM clock pin took the last 650 um stage of its line. SRAM and gate lines now end
   with a repeater beside the pin.
 
+The stricter antenna deck (``make antenna-strict``) found 20 markers on run R7's GDS: four
+places, each on Metal3 to TopMetal2, at x = 1933.3 um and y = 1091 to 1094 um and 2541 to
+2545 um, which is where two SRAM clock pins sit, midway along their macros. Those pins took
+the last 650 um of their lines straight from a repeater, and the line now ends with a
+repeater beside the pin (bd594ee). Release 1.2's GDS had none. The kit's own antenna check in
+sign-off passed.
+
 The two builds R7 and R8 of one commit were equal up to ``6_detail`` and differed from the
 tree stage on::
 
