@@ -1,7 +1,7 @@
 Closure at 125 MHz
 ==================
 
-Seven runs took the new tree through routing, none of them yet the release run. Each was a clean clone
+Nine runs took the new tree toward routing, none of them yet the release run. Each was a clean clone
 with ``build/`` linked to an empty folder, at ``THREADS=8``.
 
 .. list-table::
@@ -45,6 +45,10 @@ with ``build/`` linked to an empty folder, at ``THREADS=8``.
      - 9f04e2b
      - ``make finish``, a second build for the stage digests
      - equal to R7 up to ``6_detail``, different from ``7_cts`` on
+   * - R9, R10
+     - bbfa1d5 (R7, the tree stage's order by name)
+     - ``make signoff`` and ``make finish``
+     - equal from ``1_synth`` to ``8_grt``; both still running when this record was written
 
 Run R1
 ------
@@ -197,5 +201,16 @@ tree stage on::
 The tree stage grouped sinks at equal places in the order of their database handles, which
 follow memory addresses, so the two builds placed some tree buffers apart and padded one
 line by another stage in the third round. Items at equal places are now ordered by name
-(bbfa1d5). Runs R9 (``make signoff``) and R10 (``make finish``) of that commit were started
-to show the stage digests equal.
+(bbfa1d5). The two builds of that commit, run R9 (``make signoff``) and run R10 (``make
+finish``, both at ``THREADS=8`` in clean clones), were equal at every stage that both had
+reached when this record was written::
+
+   make stage-digests DIGEST_STAGES="2_floorplan 3_pdn 4_place 5_repair 6_detail 7_cts 7_shift 8_grt"
+   make compare-builds FIRST=<R9>/build/flow SECOND=<R10>/build/flow
+   1_synth: same
+   6_detail: same
+   7_cts: same
+   7_shift: same
+   8_grt: same
+
+Routing and the stages after it were not yet compared.
