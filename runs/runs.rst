@@ -533,5 +533,35 @@ cells and leaves out the fillers.
      - not run
      -
      - Closure at 125 MHz
+   * - R4: gates spread beside the root, far sinks, a second depth_clk delay cell
+     - 4b80cef, 2
+     - sealed and filled GDS; ``phecda`` sign-off in full (OPEN, routing ``tool:`` row)
+     - +0.066 func, slow (depth window)
+     - 0
+     - +0.047 fast in every mode
+     - 0
+     - 0
+     - 1,079,662
+     - Closure at 125 MHz
+   * - R7: ring clock mux at its pad, both levels side by side
+     - 9f04e2b, 2
+     - ``phecda`` sign-off (OPEN); ``phecda_125`` slack 51 of 51, then ended for memory; own checks
+     - +0.063 func, slow (depth window)
+     - 0
+     - +0.042 fast in every mode
+     - 0
+     - 0
+     - 1,080,107
+     - Closure at 125 MHz
+   * - R8, R9, R10: second builds for the stage digests
+     - 9f04e2b and bbfa1d5, 2
+     - R8 apart from R7 at ``7_cts``; R9 and R10 equal through ``8_grt``
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not run
+     -
+     - Closure at 125 MHz
 
 The floorplan, its derivation and the pad and SRAM arrangement are in Floorplan as built.
