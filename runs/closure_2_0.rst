@@ -48,7 +48,7 @@ with ``build/`` linked to an empty folder, at ``THREADS=8``.
    * - R9, R10
      - bbfa1d5 (R7, the tree stage's order by name)
      - ``make signoff`` and ``make finish``
-     - equal from ``1_synth`` to ``8_grt``; both still running when this record was written
+     - equal from ``1_synth`` to ``9_route``; both still running when this record was written
 
 Run R1
 ------
@@ -205,12 +205,13 @@ line by another stage in the third round. Items at equal places are now ordered 
 finish``, both at ``THREADS=8`` in clean clones), were equal at every stage that both had
 reached when this record was written::
 
-   make stage-digests DIGEST_STAGES="2_floorplan 3_pdn 4_place 5_repair 6_detail 7_cts 7_shift 8_grt"
+   make stage-digests DIGEST_STAGES="2_floorplan 3_pdn 4_place 5_repair 6_detail 7_cts 7_shift 8_grt 9_route"
    make compare-builds FIRST=<R9>/build/flow SECOND=<R10>/build/flow
    1_synth: same
    6_detail: same
    7_cts: same
    7_shift: same
    8_grt: same
+   9_route: same
 
-Routing and the stages after it were not yet compared.
+The ECO and the stages after it were not yet compared.

@@ -555,7 +555,7 @@ cells and leaves out the fillers.
      - Closure at 125 MHz
    * - R8, R9, R10: second builds for the stage digests
      - 9f04e2b and bbfa1d5, 2
-     - R8 apart from R7 at ``7_cts``; R9 and R10 equal through ``8_grt``
+     - R8 apart from R7 at ``7_cts``; R9 and R10 equal through ``9_route``
      - not judged
      - not judged
      - not judged

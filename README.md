@@ -41,7 +41,7 @@ for memory; its tree met the arrival, spread and SRAM lead targets on sign-off's
 and failed the 150 ps clock-pin slew at the typical corner on 28 pins. Its second build (run
 R8) differed from the tree stage on. The strict antenna deck found 20 markers on its GDS. The
 tree stage's order is fixed in commit bbfa1d5, whose two builds (runs R9 and R10) were equal
-from synthesis to global routing and still running when this was written, and the clock-pin slew in commit bd594ee, so far seen only on
+from synthesis through detailed routing and still running when this was written, and the clock-pin slew in commit bd594ee, so far seen only on
 run R7's placement (worst 162 ps at typical with placement parasitics, against 445 ps).
 
 | Figure | 1.2 (run E1, 3862d36) | 2.0 candidate (run R7, 9f04e2b) |
@@ -60,7 +60,7 @@ run R7's placement (worst 162 ps at typical with placement parasitics, against 4
 | 125 MHz sign-off | not run | slack 51 of 51 items passed; the run ended before its other checks |
 | Wire length, vias | 3,510,727 um, 365,684 | 3,570,702 um, 373,337 |
 | Scan chain lengths | 1,376 to 1,385 | 1,406 to 1,411 |
-| Two builds at one commit | equal at every stage | equal up to `6_detail` (runs R7 and R8); equal up to `8_grt` after the fix (runs R9 and R10, bbfa1d5) |
+| Two builds at one commit | equal at every stage | equal up to `6_detail` (runs R7 and R8); equal up to `9_route` after the fix (runs R9 and R10, bbfa1d5) |
 
 ## Earlier releases
 
