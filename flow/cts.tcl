@@ -393,17 +393,42 @@ proc by_distance {x y places} {
 # A line from a net at a place to a sink: a head repeater at the source, then one every
 # line_stage um along the way, and with at_sink one more beside the sink. An SRAM clock pin
 # at the end of a 650 um stage saw up to 0.22 ns of slew at the typical corner (run R7).
-# Returns the repeaters, head first.
+# Returns the repeaters, head first. An SRAM clock pin lies inside its macro's keep-out, so
+# the line is laid to the nearest point off the keep-out beside the pin; otherwise no way to
+# the pin is clear, the line crosses the macro, and its repeaters are pushed off it far from
+# their places. Stages are measured where the repeaters will stand, and the line takes one
+# stage more until none is longer than line_stage along the axes (run R11 had an 801 um
+# stage on bank 5's SRAM line, with 193 ps of slew at typical).
 proc build_line {source_net from_x from_y sink prefix {at_sink 0}} {
-  lassign [iterm_place $sink] to_x to_y
+  lassign [off_macro {*}[iterm_place $sink]] to_x to_y
   set path [line_path $from_x $from_y $to_x $to_y]
   set length [path_length $path]
   set count [expr {max(1, int(ceil(double($length) / $::line_stage)))}]
+  for {set tries 0} {$tries < 8} {incr tries} {
+    set places {}
+    for {set index 0} {$index < $count + $at_sink} {incr index} {
+      lappend places [off_macro {*}[point_along $path [expr {$index * $length / $count}]]]
+    }
+    set longest 0
+    set previous [list $from_x $from_y]
+    foreach place [concat $places [list [list $to_x $to_y]]] {
+      set stage [expr {abs([lindex $place 0] - [lindex $previous 0]) + abs([lindex $place 1] - [lindex $previous 1])}]
+      set longest [expr {max($longest, $stage)}]
+      set previous $place
+    }
+    if {$longest <= $::line_stage} {
+      break
+    }
+    incr count
+  }
+  if {$longest > $::line_stage} {
+    utl::warn FLW 142 [format "%s: a stage of %.1f um is left after %d tries" $prefix \
+      [ord::dbu_to_microns $longest] $tries]
+  }
   set repeaters {}
   set feed $source_net
-  for {set index 0} {$index < $count + $at_sink} {incr index} {
-    lassign [point_along $path [expr {$index * $length / $count}]] x y
-    set repeater [new_buffer sg13g2_buf_16 $prefix $x $y $feed]
+  foreach place $places {
+    set repeater [new_buffer sg13g2_buf_16 $prefix {*}$place $feed]
     lappend repeaters $repeater
     set feed [output_net $repeater]
   }
