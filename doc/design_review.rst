@@ -372,9 +372,9 @@ came from a review of the plan's speed grade before the work, and the plan
 and the 125 MHz limits were fixed before anything was built. Findings G1 to
 G12 came from a review of the plan of the change (grades, clock tree and its
 budget, SRAM lead, spare cells, input hold in shift) with the interface
-specification and the flow as written, by a reviewer who had no part in
-them. The review of G1 to G12 was made before the release run, and its rows
-name that run as R4.
+specification and the flow as written, in a fresh review that started from
+those documents alone. The review of G1 to G12 was made before the release
+run, and its rows name that run, R13 (record Release 2.0 run).
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +396,7 @@ name that run as R4.
        sustained case made by the model at 8.0 ns is the 125 MHz level's
        workload, for its figures and its power.
      - Bench, coverage and mutants at both levels (verification notes, 125
-       MHz workload); sign-off of run R4 at both levels.
+       MHz workload); sign-off of run R13 at both levels.
    * - S2
      - The SRAM read needs the clock lead at 8.0 ns.
      - The read takes 7.43 ns before clock OCV with the DOUT scan flop's
@@ -405,7 +405,7 @@ name that run as R4.
      - high
      - Every SRAM clock pin leads its DOUT registers by 0.4 to 1.0 ns at slow
        (plan, SRAM clock lead).
-     - Own check ``clock_arrival`` at every corner and mode of run R4; the
+     - Own check ``clock_arrival`` at every corner and mode of run R13; the
        read paths in sign-off's setup slack at slow.
    * - S3
      - A register arrival of 3.0 ns cannot be reached from the north pad.
@@ -414,7 +414,7 @@ name that run as R4.
      - medium
      - The root shortens the longest branch and the limit is 3.5 ns, from
        the plan's budget. The 0.6 ns spread stays.
-     - Own check ``clock_arrival`` at slow in run R4.
+     - Own check ``clock_arrival`` at slow in run R13.
    * - S4
      - Nothing holds the crossing bound under the faster period.
      - Release 1.2's constraints with only the period changed keep an
@@ -422,21 +422,21 @@ name that run as R4.
      - low
      - The grade files set every bound, and ``phecda_125`` locks the longest
        ``set_max_delay`` at 8.0 ns.
-     - Sign-off's ``sdc`` check at ``phecda_125`` (early runs in CI, run R4).
+     - Sign-off's ``sdc`` check at ``phecda_125`` (early runs in CI, run R13).
    * - S5
      - A 200 um spare grid misses the 150 um reach.
      - The corner of a 200 um square lies 141 um from its centre, which
        leaves 9 um for the cluster and for clusters moved off the SRAMs.
      - low
      - Grid pitch at most 180 um (178.7 by 179.7 um as built).
-     - Floorplan check on the placed chip (CI, run R4).
+     - Floorplan check on the placed chip (CI, run R13).
    * - S6
      - The 125 MHz power bound is loose.
      - Only the per-cycle part of the power, mainly the clock network,
        scales with the clock.
      - low
      - Bounds of 67.0 mW at 125 MHz and 63.9 mW at 115 MHz.
-     - Own check ``power`` at both grades in run R4.
+     - Own check ``power`` at both grades in run R13.
    * - G1
      - Hold at a capture edge against ``frame_start`` and ``ring_in`` looked
        untimed.
@@ -448,7 +448,7 @@ name that run as R4.
        capture edge, including the return of both inputs to low for the next
        shift. The capture constraints time hold against those 10 ns.
      - Interface specification, Test mode; sign-off hold in ``capture`` at
-       the fast corner in run R4.
+       the fast corner in run R13.
    * - G2
      - The interface specification described only 115 MHz.
      - ``clk_core`` 8.695 ns, ``depth_clk`` 57.5 MHz, a minimum frame period
@@ -465,7 +465,7 @@ name that run as R4.
      - medium
      - The budget is recounted from the stages that run R1 measured (2.65 ns
        unpadded on the longest branch).
-     - Plan, Clock tree; own check ``clock_arrival`` in run R4.
+     - Plan, Clock tree; own check ``clock_arrival`` in run R13.
    * - G4
      - The depth port registers were not on one leaf.
      - The ten registers landed on the leaves of their region among other
@@ -474,7 +474,7 @@ name that run as R4.
      - medium
      - The ten registers are a region of their own, two leaves of one
        subtree.
-     - Sign-off's depth window at every corner in run R4.
+     - Sign-off's depth window at every corner in run R13.
    * - G5
      - The 0.4 to 1.0 ns SRAM lead was not checked against the SRAM input
        hold.
@@ -482,7 +482,7 @@ name that run as R4.
      - low
      - The plan derives the lead from both the read and the input hold. The
        hold repair covers the rest, and sign-off judges it.
-     - Sign-off's hold at the fast corner on the SRAM inputs in run R4.
+     - Sign-off's hold at the fast corner on the SRAM inputs in run R13.
    * - G6
      - The plan's timing budgets were written for 8.695 ns and a 0.13 ns
        register setup.
@@ -499,13 +499,13 @@ name that run as R4.
      - low
      - The tree stage repairs slew and capacitance once the gates have
        moved.
-     - Sign-off's electrical check and gating slack in run R4.
+     - Sign-off's electrical check and gating slack in run R13.
    * - G8
      - The designed tree had not been built with the spare flops.
      - 230 spare flops hang on the ungated clock everywhere.
      - medium
      - The release run builds the tree with the spares in it.
-     - Own check ``clock_arrival`` in run R4.
+     - Own check ``clock_arrival`` in run R13.
    * - G9
      - The 150 um spare reach was not defined as a straight line or as a
        wire length.
@@ -522,7 +522,7 @@ name that run as R4.
        the clock gives 64.4 to 68.2 mW.
      - medium
      - Own check ``power`` at both grades.
-     - Own check ``power`` in run R4.
+     - Own check ``power`` in run R13.
    * - G11
      - Only one bench run is at 8.0 ns.
      - The resets, ring, protocol and flag runs see only the 8.695 ns phase
@@ -538,7 +538,7 @@ name that run as R4.
      - low
      - Worded as keeping the longest line short. The stage stops (FLW-75)
        if the registers spread over more than 0.45 ns after balancing.
-     - Tree stage log of run R4.
+     - Tree stage log of run R13.
 
 The review also expected ``ring_in`` to need hold delay in ``func`` at the
 fast corner without the shift delay cells of release 1.2. The flow's hold

@@ -1,7 +1,7 @@
 Closure at 125 MHz
 ==================
 
-Nine runs took the new tree toward routing, none of them yet the release run. Each was a clean clone
+Eleven runs took the new tree toward routing before the release run (record Release 2.0 run). Each was a clean clone
 with ``build/`` linked to an empty folder, at ``THREADS=8``.
 
 .. list-table::
@@ -48,7 +48,18 @@ with ``build/`` linked to an empty folder, at ``THREADS=8``.
    * - R9, R10
      - bbfa1d5 (R7, the tree stage's order by name)
      - ``make signoff`` and ``make finish``
-     - equal from ``1_synth`` to ``9_route``; both still running when this record was written
+     - equal from ``1_synth`` to ``9_route``; stopped when the session ended
+   * - R11
+     - 60653c8 (bd594ee's clock-pin slew fixes, the lane inverter an ``inv_8``)
+     - ``make signoff SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record``
+     - two SRAM line repeaters over 150 ps at typical; ``phecda_125`` sign-off killed by the
+       kernel for memory after 9 groups had passed; ``phecda`` stopped in its DRC group with 25
+       groups passed (slack, clocks, electrical and power among them) and routing open on its
+       ``tool:`` row, to leave the memory to run R13
+   * - R12
+     - 60653c8
+     - ``make finish``, a second build for the stage digests
+     - equal to R11 at every stage, GDS included
 
 Run R1
 ------
@@ -215,3 +226,45 @@ reached when this record was written::
    9_route: same
 
 The ECO and the stages after it were not yet compared.
+
+Runs R11 and R12
+----------------
+
+The two builds R11 and R12 of commit 60653c8 were equal at every stage::
+
+   make stage-digests
+   make compare-builds FIRST=<R11>/build/flow SECOND=<R12>/build/flow
+   1_synth: same   2_floorplan: same   3_pdn: same   4_place: same   5_repair: same
+   6_detail: same  7_cts: same         7_shift: same 8_grt: same     9_route: same
+   9_eco: same     9_fix: same
+
+``10_final.def`` and ``10_final.v`` had the same SHA-256 in both, and ``strmcmp`` found
+the two sealed and filled GDS files equal (exit 0).
+
+Its tree stage met the slew that run R7 had missed at typical on placement parasitics
+(worst 133 ps at a spare flop). After routing, the own clock check, run by hand on R11's
+ECO database with the flow's typical extraction, found two pins over 150 ps::
+
+   clock_tree func typ (typ_1p20V_25C), slews in ps, arrivals in ns
+   clk_core          15068  10082   192.7  2507.4    1.840    1.968    2.090   0.250  clkline_bank5_1378/A
+   192.7       150.0  clkline_bank5_1378/A
+   155.2       150.0  clkline_bank6_1430/A
+   FAIL clock_tree func typ: 2 clock pins over their slew limit
+
+Both are on SRAM lines. A line was laid to the SRAM clock pin itself, which lies inside the
+macro's keep-out, so no way to it was clear and the line took the straight path across the
+macro. Its repeaters that fell on the macro were then moved to the nearest free place: bank
+5's second and third repeaters stood 801 um apart along the axes (``clkline_bank5_1377`` at
+1503.8, 952.6 um and ``clkline_bank5_1378`` at 1922.4, 570.8 um), and bank 6's stage went
+round its macro. A line now ends at the nearest point off the keep-out beside the pin, and
+takes one stage more until no stage, measured where its repeaters will stand, is longer
+than ``CLOCK_LINE_STAGE`` (b95d0af). On run R13's routed database before the ECO, the same
+probe found no clock pin over 140 ps at typical (``clkhead_bank5_1374/A``), and its longest
+line stage was 714 um, a padding buffer's move in legalisation.
+
+The kernel ended R11's 125 MHz sign-off for memory while R13's flow and sign-off started
+beside it, and R11's 115 MHz sign-off was stopped so that R13's would finish. R11's stricter
+antenna deck and the kit's extra DRC rules on its GDS were stopped as well, since R13 is the
+release candidate. Two sign-off runs, the extra DRC rules and two flows together need more
+than the machine's 48 GB.
+
