@@ -1,14 +1,15 @@
-Phecda-DSP board timing
-=======================
+Phecda-DSP board timing at 115 MHz
+==================================
 
-This sheet gives the slack at the pads of every interface in each mode and corner. It
-is generated from one sign-off run by ``make docs`` and is not edited by hand. The
-command was::
+This sheet gives the slack at the pads of every interface in each mode and corner for
+the 115 MHz grade, at which ``clk_core`` runs at 8.695 ns in the functional
+mode. It is generated from one sign-off run by ``make docs`` and is not edited by hand.
+The command was::
 
-   python3 doc/gen/board_timing.py --signoff build/signoff/phecda_eco --commit 3862d36 --work build/docs/board_timing --threads 4 --out doc/board_timing.rst
+   python3 doc/gen/board_timing.py --signoff build/signoff/phecda --grade 115 --commit b95d0af --work build/docs/board_timing/115 --threads 8 --out doc/board_timing.rst
 
-- Sign-off run: ``build/signoff/phecda_eco``
-- Flow of commit 3862d36
+- Sign-off run: ``build/signoff/phecda``
+- Flow of commit b95d0af
 
 The figures are read by OpenSTA from the run's own database, parasitics and SDC
 (``layout/final.odb``, ``parasitics/CORNER.spef`` and ``timing/MODE/CORNER/effective.sdc``),
@@ -67,135 +68,135 @@ Functional mode
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.590
-     - +2.656
-     - +2.712
-     - ``lane0_data[3]``
+     - +2.583
+     - +2.666
+     - +2.728
+     - ``lane0_data[1]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.657
-     - +2.137
-     - +2.405
-     - ``lane0_data[9]``
+     - +1.916
+     - +2.283
+     - +2.495
+     - ``lane0_data[7]``
    * - Lane 0 data, falling edge
      - ``lane0_clk``, falling
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.930
-     - +2.870
-     - +2.828
+     - +2.807
+     - +2.795
+     - +2.781
      - ``lane0_data[3]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.401
-     - +1.973
-     - +2.318
+     - +1.812
+     - +2.226
+     - +2.482
      - ``lane0_data[7]``
    * - Lane 1 data, rising edge
      - ``lane1_clk``, rising
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.472
-     - +2.581
-     - +2.657
-     - ``lane1_data[6]``
+     - +2.474
+     - +2.593
+     - +2.672
+     - ``lane1_data[7]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.693
-     - +2.153
-     - +2.413
-     - ``lane1_data[3]``
+     - +2.116
+     - +2.408
+     - +2.580
+     - ``lane1_data[1]``
    * - Lane 1 data, falling edge
      - ``lane1_clk``, falling
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.977
-     - +2.897
-     - +2.853
-     - ``lane1_data[9]``
+     - +2.843
+     - +2.817
+     - +2.798
+     - ``lane1_data[0]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.495
-     - +2.035
-     - +2.352
-     - ``lane1_data[5]``
+     - +1.761
+     - +2.195
+     - +2.460
+     - ``lane1_data[6]``
    * - Depth port, data and valid
      - ``depth_clk``, rising
      - within 1.5 ns of depth_clk, 8 pF
      - output delay min 1.5, max -1.5 ns
      - setup
-     - +0.400
-     - +0.752
-     - +0.938
+     - +0.065
+     - +0.571
+     - +0.847
      - ``depth_data[7]``
    * - 
      - 
      - 
      - 
      - hold
-     - +0.503
-     - +0.663
-     - +0.780
-     - ``depth_data[3]``
+     - +0.341
+     - +0.546
+     - +0.695
+     - ``depth_data[6]``
    * - Ring input
      - ``ring_clk``, rising
      - 40 ns input delay of 100 ns
      - input delay min 0, max 40 ns
      - setup
-     - +52.864
-     - +55.620
-     - +57.067
+     - +55.622
+     - +57.368
+     - +58.333
      - ``ring_in``
    * - 
      - 
      - 
      - 
      - hold
-     - +3.613
-     - +2.184
-     - +1.404
+     - +1.024
+     - +0.548
+     - +0.287
      - ``ring_in``
    * - Ring output
      - ``ring_clk``, rising
      - 50 ns output delay of 100 ns
      - output delay min 0, max 50 ns
      - setup
-     - +42.047
-     - +44.992
-     - +46.461
+     - +42.723
+     - +45.380
+     - +46.696
      - ``ring_out``
    * - 
      - 
      - 
      - 
      - hold
-     - +6.534
-     - +3.824
-     - +2.521
+     - +5.905
+     - +3.464
+     - +2.304
      - ``ring_out``
    * - frame_start
      - ``clk_core``, rising
      - asynchronous, each level at least 3 core cycles
      - set_max_delay 8.0 ns to its synchronizer
      - setup
-     - +0.370
-     - +3.230
-     - +4.795
+     - +6.575
+     - +7.111
+     - +7.418
      - ``frame_start``
    * - 
      - 
@@ -211,9 +212,9 @@ Functional mode
      - level, no clock relation
      - set_max_delay 8.695 ns to the pad
      - setup
-     - +3.630
-     - +5.591
-     - +6.525
+     - +3.427
+     - +5.475
+     - +6.467
      - ``frame_done``
    * - 
      - 
@@ -229,9 +230,9 @@ Functional mode
      - asynchronous assertion, at least 200 ns low
      - set_max_delay 8.0 ns to its synchronizers
      - recovery, max delay
-     - +6.197
-     - +6.901
-     - +7.311
+     - +6.099
+     - +6.843
+     - +7.275
      - ``rst_n``
    * - 
      - 
@@ -243,7 +244,7 @@ Functional mode
      - cut, synchronized on chip
      - 
 
-Port paths checked against sign-off's table: 152 at slow, 152 at typ, 152 at fast.
+Port paths checked against sign-off's table: 153 at slow, 153 at typ, 155 at fast.
 
 Scan shift
 ----------
@@ -265,75 +266,75 @@ Scan shift
      - change 0 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 0, max 20 ns
      - setup
-     - +1.814
-     - +1.085
-     - +0.653
+     - +0.705
+     - +0.381
+     - +0.183
      - ``lane0_data[3]``
    * - 
      - 
      - 
      - 
      - hold
-     - +16.510
-     - +17.747
-     - +18.475
-     - ``lane1_data[3]``
+     - +17.749
+     - +18.523
+     - +18.993
+     - ``lane1_data[1]``
    * - Other tester inputs
      - ``clk_core``, rising
      - change 0 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 0, max 20 ns
      - setup
-     - +1.779
-     - +1.067
-     - +0.649
-     - ``lane1_data[9]``
+     - +0.702
+     - +0.381
+     - +0.185
+     - ``lane0_data[11]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.493
-     - +0.848
-     - +0.482
-     - ``ring_in``
+     - +17.740
+     - +18.517
+     - +18.989
+     - ``lane1_data[6]``
    * - Scan outputs
      - ``clk_core``, rising
      - strobed 20 ns after the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +9.338
-     - +13.297
-     - +15.294
-     - ``depth_data[2]``
+     - +10.708
+     - +14.126
+     - +15.869
+     - ``depth_data[7]``
    * - 
      - 
      - 
      - 
      - hold
-     - +8.237
-     - +4.924
-     - +3.290
-     - ``depth_data[6]``
+     - +7.251
+     - +4.284
+     - +2.850
+     - ``depth_data[0]``
    * - Other tester outputs
      - ``clk_core``, rising
      - strobed 20 ns after the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +9.927
-     - +13.656
-     - +15.540
-     - ``ring_out``
+     - +11.234
+     - +14.402
+     - +15.993
+     - ``depth_clk``
    * - 
      - 
      - 
      - 
      - hold
-     - +7.828
-     - +4.667
-     - +3.131
-     - ``frame_done``
+     - +6.636
+     - +3.926
+     - +2.630
+     - ``ring_out``
 
-Port paths checked against sign-off's table: 97 at slow, 97 at typ, 97 at fast.
+Port paths checked against sign-off's table: 88 at slow, 88 at typ, 88 at fast.
 
 Scan capture
 ------------
@@ -355,37 +356,37 @@ Scan capture
      - change 10 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 10, max 20 ns
      - setup
-     - +1.779
-     - +1.067
-     - +0.649
-     - ``lane1_data[9]``
+     - +0.702
+     - +0.381
+     - +0.183
+     - ``lane0_data[3]``
    * - 
      - 
      - 
      - 
      - hold
-     - +6.678
-     - +7.885
-     - +8.537
-     - ``lane0_data[9]``
+     - +7.493
+     - +8.372
+     - +8.852
+     - ``frame_start``
    * - Tester outputs
      - ``clk_core``, rising
      - strobed within 20 ns of the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +9.927
-     - +13.656
-     - +15.540
-     - ``ring_out``
+     - +10.600
+     - +14.066
+     - +15.835
+     - ``depth_data[7]``
    * - 
      - 
      - 
      - 
      - hold
-     - +7.828
-     - +4.667
-     - +3.131
-     - ``frame_done``
+     - +6.636
+     - +3.927
+     - +2.630
+     - ``ring_out``
 
 Port paths checked against sign-off's table: 145 at slow, 145 at typ, 145 at fast.
 

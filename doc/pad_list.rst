@@ -6,9 +6,9 @@ hand. The functions in each mode come from ``doc/gen/pad_functions.tsv``, which 
 the interface specification (Pads) and the implementation plan (Clocking). Everything
 else is read from the database. The command was::
 
-   openroad -python -no_splash -exit doc/gen/pad_list.py --odb build/eco/flow/9_fix.odb --commit 3862d36 --functions doc/gen/pad_functions.tsv --out doc/pad_list.rst
+   openroad -python -no_splash -exit doc/gen/pad_list.py --odb build/flow/9_fix.odb --commit b95d0af --functions doc/gen/pad_functions.tsv --out doc/pad_list.rst
 
-- Database: ``build/eco/flow/9_fix.odb``, flow of commit 3862d36
+- Database: ``build/flow/9_fix.odb``, flow of commit b95d0af
 - Die: 2,676 x 3,048 um, origin at the lower left corner
 
 Coordinates are the centre of each 70 x 70 um bond pad. Pads are numbered along each
@@ -416,7 +416,7 @@ North side (15 pads)
      - ``sg13g2_IOPadIn``
      - input
      - IOVDD
-     - core clock, 115 MHz
+     - core clock, 115 or 125 MHz by grade
      - test clock, 25 MHz, to every domain
      - test clock, 25 MHz, to every domain
    * - 8

@@ -563,5 +563,47 @@ cells and leaves out the fillers.
      - not run
      -
      - Closure at 125 MHz
+   * - R11: the clock-pin slew fixes of bd594ee, both levels side by side
+     - 60653c8, 2
+     - sealed and filled GDS; ``phecda`` 25 groups passed, then stopped; ``phecda_125`` ended
+       by the kernel for memory; two SRAM line pins over 150 ps at typical
+     - +0.063 func, slow (depth window, flow's extraction)
+     - 0
+     - +0.051 fast (flow's extraction)
+     - 0
+     - 0
+     - not recorded (no sign-off report)
+     - Closure at 125 MHz
+   * - R12: second build of R11
+     - 60653c8, 2
+     - equal to R11 at every stage, GDS included
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0
+     -
+     - Closure at 125 MHz
+   * - R13: release run, SRAM lines end beside their keep-out
+     - b95d0af, 2
+     - sign-off in full at both levels (OPEN, routing ``tool:`` row alone); 40 own checks
+       passed
+     - +0.065 func, slow (depth window), both levels
+     - 0
+     - +0.048 fast in every mode
+     - 0
+     - 0
+     - 1,083,696
+     - Release 2.0 run
+   * - R14: second build of R13
+     - b95d0af, 2
+     - equal to R13 at every stage, GDS included
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0
+     -
+     - Release 2.0 run
 
 The floorplan, its derivation and the pad and SRAM arrangement are in Floorplan as built.

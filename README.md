@@ -9,7 +9,7 @@ It is one flat chip (level `phecda`, top `phecda_chip`) with ten 512x64 SRAM mac
 ring. Since release 2.0 one layout is signed off at two speed grades: level `phecda` with the
 core clock at 115 MHz and level `phecda_125` at 125 MHz.
 
-![Routed chip, release 2.0 candidate (run R4)](runs/route.png)
+![Routed chip, release 2.0 (run R13, 125 MHz level's database)](runs/route.png)
 
 ## Release 2.0
 
@@ -25,42 +25,79 @@ at 8.0 ns (Phecda-DSP implementation plan, Release 2.0 change). What changed:
   4 to 6 ns of hold delay cells of release 1.2 off their functional paths.
 - A designed `clk_core` tree: a spine from the pad to a root, buf_16 lines to 600 um regions
   and to the clock gates, fanout-8 subtrees, lines padded until their register means meet,
-  SRAM clock lines for a lead of about 0.55 ns, and the lane and ring mux test inputs from the
-  spine head. Clock nets are routed on Metal4 and Metal5.
-- 115 spare clusters (230 scan flops with D tied low, 1,265 gates) on a 178.7 x 179.7 um
-  grid, every site within 125.3 um of a spare flop and 115.6 um of a spare gate, in eight
-  scan chains of 1,406 to 1,411 flops; the spare list is a hand-off view.
+  SRAM lines for a lead of about 0.55 ns that end beside the SRAM's keep-out, and the lane and
+  ring mux test inputs from the spine head. Clock nets are routed on Metal4 and Metal5.
+- 115 spare clusters (230 scan flops with D tied low, 1,265 gates, 460 fillers kept free) on
+  a 178.7 x 179.7 um grid, every site within 125.3 um of a spare flop and 115.6 um of a spare
+  gate, in eight scan chains of 1,405 to 1,410 flops; the spare list is a hand-off view.
 - The bench runs its existing cases at 8.695 ns at both levels, and a sustained case made by
   the model at 8.0 ns is the 125 MHz level's workload.
 
-Status: not yet released. The latest complete run is run R7 (`make signoff THREADS=8
-SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` in a clean clone at commit 9f04e2b, record Closure at
-125 MHz). Its 115 MHz sign-off ended `SIGNOFF OPEN` with 27 checks passed and routing open on
-its `tool:` row alone; its 125 MHz sign-off passed every slack item before the kernel ended it
-for memory; its tree met the arrival, spread and SRAM lead targets on sign-off's parasitics,
-and failed the 150 ps clock-pin slew at the typical corner on 28 pins. Its second build (run
-R8) differed from the tree stage on. The strict antenna deck found 20 markers on its GDS. The
-tree stage's order is fixed in commit bbfa1d5, whose two builds (runs R9 and R10) were equal
-from synthesis through detailed routing and still running when this was written, and the clock-pin slew in commit bd594ee, so far seen only on
-run R7's placement (worst 162 ps at typical with placement parasitics, against 445 ps).
+The release run is run R13 (record Release 2.0 run): `make signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_ARGS=--record` in a clean clone of commit b95d0af with an empty build folder. Both
+levels ended `SIGNOFF OPEN` with 27 checks passed and routing open on its `tool:` row alone,
+and all 40 own checks passed. The release commit changes only documents and records.
 
-| Figure | 1.2 (run E1, 3862d36) | 2.0 candidate (run R7, 9f04e2b) |
+### Targets
+
+| Target | Bound | `phecda_125` (8.0 ns), run R13 | `phecda` (8.695 ns), run R13 |
+|---|---|---|---|
+| Sign-off | every check passes but routing's `tool:` row | `SIGNOFF OPEN`, 27 passed, open: routing | `SIGNOFF OPEN`, 27 passed, open: routing |
+| Own checks | all pass at both grades, scan shift through every chain with the spare flops | 40 of 40 (both grades in one run); chains of 1,405 to 1,410 flops | |
+| Worst setup and hold, every mode and corner | at least 0.02 ns, the depth outputs included | setup +0.065 ns (depth window, slow), hold +0.048 ns (fast) | the same figures |
+| Round trip | 6 cycles for every port and bank; positive slack at every bank stage and corner | 6 cycles, 32 of 32 pairs; every bank stage positive at every corner (own check bank_slack) | the same |
+| Sustained run | 8.0 ns: at least 0.799 events per cycle, 0 lost, at most 2,300 update cycles; 8.695 ns: 0.8695, 0, 2,138 | 0.8000, 0, 2,138 | 0.8695, 0, 2,138 |
+| Power, sustained workload, typical | at most 67.0 mW at 125 MHz, 63.9 mW at 115 MHz | 65.62 mW, clock network 19.27 mW | 62.83 mW, clock network 18.16 mW (1.2: 19.21 mW) |
+| Cell area | at most 1,141,000 um2 with the spare cells | 1,083,696 um2; utilization 56.29 % placed and routed, 54.73 % of the placed scan netlist | |
+| `clk_core` at slow (own check clock_arrival) | latest register at most 3.5 ns, spread at most 0.6 ns, SRAM lead 0.4 to 1.0 ns | 3.057 ns, 0.323 ns, 0.507 to 0.721 ns | the same tree |
+| DRC | 0, the stricter antenna deck 0, the kit's extra rules 0 | 0; antenna-strict 0 markers; extra rules: EXTRA_DRC | |
+| Repeatable build | two builds at one commit and thread count equal at every stage | runs R13 and R14 at b95d0af, `THREADS=8`: equal at every stage from `1_synth` to `9_fix`, `10_final` DEF and netlist equal, GDS equal by `strmcmp` | |
+
+### Release 1.2 against release 2.0
+
+| Figure | 1.2 (run E1, 3862d36) | 2.0 (run R13, b95d0af) |
 |---|---|---|
-| Cells placed and routed | 43,855 | 44,594 |
-| Cell area | 1,079,185 um2 | 1,080,107 um2 (bound 1,141,000), with the spare cells |
-| Spare cells | none | 115 clusters, 1,495 cells, 26,708 um2 |
-| `clk_core` register arrival at slow, sign-off parasitics (own check) | latest 6.162 ns, spread 3.025 ns | latest 2.892 ns, spread 0.284 ns (limits 3.5 and 0.6) |
-| SRAM clock lead over the DOUT registers at slow (means) | 0.478 to 0.806 ns | 0.519 to 0.629 ns (0.4 to 1.0) |
-| Clock-pin slew, typical | 127.2 ps at worst | 275.1 ps at the ring clock pad, 28 pins over 150 ps |
-| Clock network power, 115 MHz workload | 19.21 mW | 17.12 mW |
-| Power, typical, 115 MHz workload | 62.71 mW | 61.79 mW (bound 63.9) |
-| Setup, `func`, slow / typ / fast at 115 MHz | +0.370 / +0.752 / +0.938 ns | +0.063 / +0.570 / +0.847 ns (the depth window at slow) |
-| Hold, `func`, slow / typ / fast at 115 MHz | +0.198 / +0.110 / +0.046 ns | +0.193 / +0.107 / +0.042 ns |
-| Setup / hold, `shift` and `capture`, fast | +0.649 / +0.046 ns | +0.168 / +0.042 ns |
-| 125 MHz sign-off | not run | slack 51 of 51 items passed; the run ended before its other checks |
-| Wire length, vias | 3,510,727 um, 365,684 | 3,570,702 um, 373,337 |
-| Scan chain lengths | 1,376 to 1,385 | 1,406 to 1,411 |
-| Two builds at one commit | equal at every stage | equal up to `6_detail` (runs R7 and R8); equal up to `9_route` after the fix (runs R9 and R10, bbfa1d5) |
+| Cells placed and routed | 43,855 | 44,691 |
+| Cell area | 1,079,185 um2 | 1,083,696 um2, with the spare cells |
+| Spare cells | none | 115 clusters, 1,495 cells (230 flops), and 460 fillers kept free |
+| `clk_core` register arrival at slow, sign-off parasitics (own check clock_arrival) | latest 6.162 ns, spread 3.025 ns | latest 3.057 ns, spread 0.323 ns |
+| SRAM clock lead over the DOUT registers at slow (means) | 0.478 to 0.806 ns | 0.507 to 0.721 ns |
+| Clock-pin slew, typical, worst pin of the trees | 127.2 ps | 141.4 ps (`clkhead_bank5_1374/A`) |
+| Clock network power, 115 MHz workload | 19.21 mW | 18.16 mW (19.27 mW on the 125 MHz workload) |
+| Power, typical, 115 MHz workload | 62.71 mW | 62.83 mW |
+| Power, typical, 125 MHz workload | not run | 65.62 mW |
+| Setup, `func`, slow / typ / fast, at 115 MHz | +0.370 / +0.752 / +0.938 ns | +0.065 / +0.571 / +0.847 ns (the depth window; registers +1.114 ns at slow) |
+| Setup, `func`, slow / typ / fast, at 125 MHz | not run | +0.065 / +0.571 / +0.847 ns (the depth window; registers +0.419 ns at slow) |
+| Hold, `func`, slow / typ / fast, both grades | +0.198 / +0.110 / +0.046 ns | +0.199 / +0.109 / +0.048 ns |
+| Setup, `shift` and `capture`, slow / typ / fast | +1.779 / +1.067 / +0.649 ns | +0.702 / +0.381 / +0.183 ns |
+| Hold, `shift` and `capture`, slow / typ / fast | +0.149 / +0.082 / +0.046 ns | +0.199 / +0.109 / +0.048 ns |
+| Wire length, vias | 3,510,727 um, 365,684 | 3,577,189 um, 374,419 |
+| Scan chain lengths | 1,376 to 1,385 | 1,405 to 1,410 |
+| Static IR drop, current density | 0.48 %, 36.7 % of the limit | 0.56 % (0.59 % at 125 MHz), 51.2 % of the limit (VSS, Metal1) |
+
+The worst test-mode setup path in 2.0 is a lane input at fast (`lane0_data[3]` to its
+falling-edge register, +0.183 ns), as in 1.2 (`lane1_data[9]`, +0.649 ns). Why it lost
+0.47 ns was not traced in this release; every mode stays above the 0.02 ns margin.
+
+### Closed and open
+
+Closed in release 2.0: the 125 MHz trial and its worst paths; the designed `clk_core` tree
+with its budget, arrival, spread, SRAM lead and clock-pin slew at typical; the input hold in
+shift; the spare cells, their list and the chains; own checks at both grades; the review rows
+S1 to S6 and G1 to G12 (Phecda-DSP design review, Release 2.0 change); and every target in the
+table above but the routing `tool:` row. RELEASE_VERDICTS
+
+Open:
+
+- Routing's top-layer item at both levels, a `tool:` row as in every release (signoff 1.6d
+  counts the 45 bond pad pins); `route_layers` stands in. So neither level can reach
+  `SIGNOFF PASS`.
+- Clock-pin slew at the slow corner, read against 150 ps: the project applies the 150 ps
+  limit at typical, as sign-off does, and at slow holds every pin to its Liberty limit. At
+  slow 119 tree pins in `func` read over 150 ps (worst 222.3 ps at bank 5's gate head; the
+  clock pads and the spare flops' leaves among them). Not yet rebuilt.
+- Review finding E2 (a status read around a core reset) and G11 (one bench run at 8.0 ns),
+  as listed under Status.
 
 ## Earlier releases
 
@@ -470,12 +507,9 @@ Closed:
   shared tie cells, the designed `clk_core` tree, routing, an incremental ECO in every mode, a
   routing fix stage and the seal ring and fill, and sign-off in full at both levels.
 - Releases 1.1.1 and 1.2 (Earlier releases, below).
-- Release 2.0 work, each part with its record: the constraints by grade and the sign-off
-  configuration of both levels; the 8.0 ns workload; the 125 MHz trial and its worst paths by
-  class; the designed tree, which met the 3.5 ns arrival, 0.6 ns spread and 0.4 to 1.0 ns
-  SRAM lead at the slow corner on sign-off's parasitics of run R1 (3.242 ns, 0.407 ns, 0.597 to
-  0.780 ns); the spare cells and chains; the input hold in shift; own checks at both grades;
-  the reviews S1 to S6 and G1 to G12; and `phecda` signed off as in 1.2 on run R4.
+- Release 2.0 (section Release 2.0 above, record Release 2.0 run): run R13 at both levels,
+  every own check, the views of both grades with the spare list, the documents of each grade,
+  the stricter antenna deck, and the review rows S1 to S6 and G1 to G12.
 
 Open:
 
@@ -484,12 +518,8 @@ Open:
   seen again with signoff 1.6d in every run of release 2.0, and the own check `route_layers`
   stands in. So the verdict cannot be `SIGNOFF PASS`, and `signoff run --release` fails on that
   row.
-- Release 2.0 itself: a release run of both levels with every own check passed (the
-  clock-pin slew at typical and the 125 MHz sign-off in full have not yet been seen on one
-  run), `signoff run --release` at both levels, the views with the spare list, the documents
-  of each grade, the stricter antenna deck (20 markers on run R7's GDS) and the kit's extra DRC
-  rules on its GDS, two builds equal at every stage, and CI from a clean clone of the release
-  commit. Power at 125 MHz has not been measured yet.
+- Clock-pin slew at the slow corner, if the 150 ps limit is read at slow as well as at typical
+  (Release 2.0, Closed and open).
 
 Known weaknesses:
 
@@ -501,7 +531,10 @@ Known weaknesses:
   delay cells of fixed size centre it, so a placement that lengthens a depth data path can
   still miss it, as runs R1 and R2 did by 0.10 and 0.13 ns at the slow corner.
 - The tree is balanced on placement parasitics. Routing moved the spread of run R1 from 0.29
-  to 0.41 ns at the slow corner, within the 0.6 ns limit.
+  to 0.41 ns at the slow corner, and that of run R13 from 0.23 ns to 0.32 ns, within the 0.6 ns
+  limit.
+- One of the 230 spare flops was sized up to `sg13g2_sdfrbpq_2` by the flow's repair, since the
+  spare flops are left free for it; the spare list gives each flop's master as built.
 - The lane and ring trees below the clock muxes are still the tree builder's, with far sinks
   given lines of their own afterwards.
 - The ECO's repair holds every base cell: a miss that needs a base cell resized or a buffer in
