@@ -728,8 +728,10 @@ clock ahead of its DOUT registers. Each bank SRAM takes a line from the head
 of its gate, beside the lines to the bank's regions, and the two state SRAMs
 take lines from the root itself. Every SRAM line ends with a repeater beside
 the pin, at the nearest point off the SRAM's keep-out, and is laid to that
-point so that its way round the macros is clear. No stage of any line is
-longer than 650 um along the axes where its repeaters stand. The SRAM clock therefore runs ahead of the registers by the subtree
+point so that its way round the macros is clear. The tree stage makes no
+stage of a line longer than 650 um along the axes where it places the
+repeaters; legalization moved padding buffers far enough that the longest
+stage of run R13 was 714 um. The SRAM clock therefore runs ahead of the registers by the subtree
 below each region top before balancing. The balance pads an SRAM line, or
 the registers of its domain, until the SRAM pin leads the mean of its DOUT
 registers by 0.55 ns. That is near the low end of the 0.4 to 1.0 ns
