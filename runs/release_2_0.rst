@@ -113,6 +113,15 @@ The own checks::
 The scan shift simulation shifted through all eight chains, 1,405 to 1,410 flops each with the
 230 spare flops among them.
 
+The floorplan check, run on R13's placed database (``flow/check_floorplan.tcl`` with
+``CHECK_ODB=build/flow/4_place.odb``, the check that CI runs on its own placement), passed::
+
+   ok    230 spare flops and 1265 spare gates, 0 of them not LOCKED
+   ok    every site within 125.3 um of a spare flop, at most 150 um (worst at (355.44, 716.31))
+   ok    every site within 115.6 um of a spare gate, at most 150 um (worst at (1248.12, 712.53))
+   ok    11274 scan flops, 0 flops without scan
+   Floorplan check passed.
+
 Clock tree
 ----------
 
@@ -136,7 +145,15 @@ in the middle columns (up to 189.6 ps). This is listed as open in the README.
 Hand-off
 --------
 
-- ``signoff run --release`` at both levels on R13's database: see Release verdicts below.
+- ``signoff run signoff/phecda_125.toml -D flow_dir=build/flow --release`` and the same with
+  ``signoff/phecda.toml`` in R13's clone on its database, with the locked copy beside the
+  clone, both levels side by side (34 and 41 minutes)::
+
+     SIGNOFF FAIL phecda (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+     SIGNOFF FAIL phecda_125 (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+  Routing's ``tool:`` row fails at a release, as in every release. ``lock`` passed (3 of 3)
+  and ``record`` 19 of 19 at each level.
 - ``make views B=build/flow SIGNOFF_OUT=build/signoff/phecda_125 GRADE=125`` in R13's clone:
   12 read-backs, 0 failed, the spare list among them (1,955 cells: 1,495 spare gates and
   flops and 460 ``sg13g2_fill_4`` kept free for diodes; 229 spare flops are
@@ -147,6 +164,16 @@ Hand-off
   the pad list, the board timing sheets and the round-trip sheets of both grades from R13, and
   ``make picture`` the layout picture from ``phecda_125``'s database.
 - ``make antenna-strict`` on R13's GDS: 0 markers (20 on run R7's).
+
+- The kit's extra DRC rules on R13's GDS: ``signoff run signoff/phecda_extra_drc.toml -D
+  flow_dir=build/flow --only drc --out DIR -j 4`` in R13's clone, 53 minutes::
+
+     PASS  drc          3 of 3 items passed, 3173 s
+             note: not counted: 842 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+  Markers by deck: ``extra0`` to ``extra5`` (``sg13g2_maximal``) 0 each, front end 0, wells
+  0, density 0, back end 842 (the Pad.fR markers above). The six extra-rule decks are the same
+  files that sign-off 1.6d's DRC group ran in R13's record run at each level.
 
 Repeatable build
 ----------------

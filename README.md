@@ -50,7 +50,7 @@ and all 40 own checks passed. The release commit changes only documents and reco
 | Power, sustained workload, typical | at most 67.0 mW at 125 MHz, 63.9 mW at 115 MHz | 65.62 mW, clock network 19.27 mW | 62.83 mW, clock network 18.16 mW (1.2: 19.21 mW) |
 | Cell area | at most 1,141,000 um2 with the spare cells | 1,083,696 um2; utilization 56.29 % placed and routed, 54.73 % of the placed scan netlist | |
 | `clk_core` at slow (own check clock_arrival) | latest register at most 3.5 ns, spread at most 0.6 ns, SRAM lead 0.4 to 1.0 ns | 3.057 ns, 0.323 ns, 0.507 to 0.721 ns | the same tree |
-| DRC | 0, the stricter antenna deck 0, the kit's extra rules 0 | 0; antenna-strict 0 markers; extra rules: EXTRA_DRC | |
+| DRC | 0, the stricter antenna deck 0, the kit's extra rules 0 | 0 (both levels); the stricter antenna deck 0 markers; the kit's extra rules 0 markers (842 Pad.fR markers inside the kit's bond pad and I/O cells noted and not counted, as in every release) | |
 | Repeatable build | two builds at one commit and thread count equal at every stage | runs R13 and R14 at b95d0af, `THREADS=8`: equal at every stage from `1_synth` to `9_fix`, `10_final` DEF and netlist equal, GDS equal by `strmcmp` | |
 
 ### Release 1.2 against release 2.0
@@ -68,7 +68,7 @@ and all 40 own checks passed. The release commit changes only documents and reco
 | Power, typical, 125 MHz workload | not run | 65.62 mW |
 | Setup, `func`, slow / typ / fast, at 115 MHz | +0.370 / +0.752 / +0.938 ns | +0.065 / +0.571 / +0.847 ns (the depth window; registers +1.114 ns at slow) |
 | Setup, `func`, slow / typ / fast, at 125 MHz | not run | +0.065 / +0.571 / +0.847 ns (the depth window; registers +0.419 ns at slow) |
-| Hold, `func`, slow / typ / fast, both grades | +0.198 / +0.110 / +0.046 ns | +0.199 / +0.109 / +0.048 ns |
+| Hold, `func`, slow / typ / fast (2.0: both grades) | +0.198 / +0.110 / +0.046 ns | +0.199 / +0.109 / +0.048 ns |
 | Setup, `shift` and `capture`, slow / typ / fast | +1.779 / +1.067 / +0.649 ns | +0.702 / +0.381 / +0.183 ns |
 | Hold, `shift` and `capture`, slow / typ / fast | +0.149 / +0.082 / +0.046 ns | +0.199 / +0.109 / +0.048 ns |
 | Wire length, vias | 3,510,727 um, 365,684 | 3,577,189 um, 374,419 |
@@ -85,7 +85,10 @@ Closed in release 2.0: the 125 MHz trial and its worst paths; the designed `clk_
 with its budget, arrival, spread, SRAM lead and clock-pin slew at typical; the input hold in
 shift; the spare cells, their list and the chains; own checks at both grades; the review rows
 S1 to S6 and G1 to G12 (Phecda-DSP design review, Release 2.0 change); and every target in the
-table above but the routing `tool:` row. RELEASE_VERDICTS
+table above but the routing `tool:` row. `signoff run --release` at each level on run R13's
+database (in R13's clone, with the locked copy beside it) ended `SIGNOFF FAIL` on the routing
+`tool:` row alone, which fails at a release, with 29 checks passed, `lock` and `record` (19 of
+19) among them.
 
 Open:
 
@@ -366,6 +369,35 @@ Each release builds from its own commit in a clean clone with `build/` empty.
 | 1.1.1 | 999a538 | `make signoff THREADS=8` |
 | 1.1 | 1d27695 | `make signoff THREADS=8` |
 | 1.0.1 | 724788b | `make signoff THREADS=8` |
+
+### Release 2.0 hand-off
+
+Release 2.0 hands off run R13's chip (record Release 2.0 run). Its commit is the one whose
+message starts with "Release 2.0" (`git log --grep '^Release 2.0'`). The flow, RTL,
+constraints and sign-off configurations are those of commit b95d0af, which run R13 built and
+judged; the release commit changes only documents and records.
+
+- Sign-off of run R13: `SIGNOFF OPEN` at both levels, 27 checks passed, routing open on its
+  `tool:` row alone; own checks 40 of 40 passed.
+- `signoff run signoff/phecda_125.toml -D flow_dir=build/flow --release` and the same with
+  `signoff/phecda.toml`, on the same database: `SIGNOFF FAIL` at each level, 29 passed,
+  failed: routing alone (its `tool:` row, which fails at a release); `lock` passed and
+  `record` 19 of 19.
+- `make views B=build/flow SIGNOFF_OUT=build/signoff/phecda_125 GRADE=125` in R13's clone: 12
+  read-backs, 0 failed, the spare list among them; with `GRADE=115
+  SIGNOFF_OUT=build/signoff/phecda VIEWS_DIR=build/views_115`: 12 read-backs, 0 failed.
+- `make docs RUN_COMMIT=b95d0af ROUND_TRIP=build/checks/round_trip/table.txt` regenerated the
+  pad list and the board timing and round-trip sheets of both grades, and `make picture` the
+  layout picture, from run R13.
+- `make antenna-strict` on R13's GDS: 0 markers.
+- The kit's extra DRC rules on R13's GDS (`signoff run signoff/phecda_extra_drc.toml --only
+  drc`, `-j 4`, 53 minutes): `PASS drc`, 0 markers from the extra rules (`sg13g2_maximal`,
+  six decks), front end, wells and density; the 842 Pad.fR markers where the kit's bond pad
+  meets its I/O cell are noted and not counted, as in every release. Sign-off 1.6d's own DRC
+  group ran the same six extra-rule decks in R13's record run.
+- CI (`.ci/run`) from a clean clone of c648a31, whose files differ from the release commit's
+  only in documents and records, with an empty environment but `PATH`, `PDK_ROOT` and
+  `FLOW_HOME`, an empty HOME and `THREADS=8`: 6 steps passed, 0 failed, in 25 minutes.
 
 ### Release 1.2 hand-off
 
