@@ -175,6 +175,11 @@ Hand-off
   0, density 0, back end 842 (the Pad.fR markers above). The six extra-rule decks are the same
   files that sign-off 1.6d's DRC group ran in R13's record run at each level.
 
+- CI (``.ci/run``) from clean clones with an empty environment but ``PATH``, ``PDK_ROOT`` and
+  ``FLOW_HOME``, an empty HOME and ``THREADS=8``: of c648a31 (the release commit's files but
+  for documents and records), 6 passed, 0 failed, in 25 minutes beside the extra DRC rules;
+  of the release commit 8090f33, 6 passed, 0 failed, in 25 minutes.
+
 Repeatable build
 ----------------
 

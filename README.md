@@ -397,7 +397,9 @@ judged; the release commit changes only documents and records.
   group ran the same six extra-rule decks in R13's record run.
 - CI (`.ci/run`) from a clean clone of c648a31, whose files differ from the release commit's
   only in documents and records, with an empty environment but `PATH`, `PDK_ROOT` and
-  `FLOW_HOME`, an empty HOME and `THREADS=8`: 6 steps passed, 0 failed, in 25 minutes.
+  `FLOW_HOME`, an empty HOME and `THREADS=8`: 6 steps passed, 0 failed, in 25 minutes; and
+  the same from a clean clone of the release commit 8090f33: 6 passed, 0 failed, in 25
+  minutes.
 
 ### Release 1.2 hand-off
 
