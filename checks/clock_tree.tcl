@@ -4,13 +4,17 @@ source [file join [file dirname [info script]] corner_session.tcl]
 if {[catch {
 
   # LIMITS
-  # The specification's clock-pin slew limit holds at the typical corner. The other corners
-  # are held to the Liberty max_transition of each pin alone.
+  # The clock-pin slew limit of 150 ps holds at every pin of the trees at every corner, with
+  # each pin's Liberty max_transition. The one exception is at the slow corner, on the nets
+  # that the clock pads' input cells drive: the kit's sg13g2_IOPadIn gives a fall transition
+  # of 208 ps at slow at its least tabulated load (24 fF), so those pins are held there to
+  # their Liberty limits alone and listed in a row of their own.
   set slew_limit_ps 150.0
   if {[info exists ::env(CHECK_SLEW_LIMIT)]} {
     set slew_limit_ps $::env(CHECK_SLEW_LIMIT)
   }
-  set apply_limit [expr {$corner eq "typ"}]
+  set apply_limit 1
+  set pad_exempt [expr {$corner eq "slow"}]
 
   # TIMER SLEWS
   # The timer's own slew check gives the slew and the Liberty limit of every pin on a net.
@@ -39,6 +43,7 @@ if {[catch {
   # Port nets are left out, because their slew is set by the board and the pad. So are antenna
   # diodes, which are no part of the tree.
   set network_pins {}
+  set pad_pins {}
   foreach db_net [sta::find_all_clk_nets] {
     if {[llength [$db_net getBTerms]]} {
       continue
@@ -46,6 +51,12 @@ if {[catch {
     set found [read_slews [sta::find_net [$db_net getName]]]
     if {$found != [llength [$db_net getITerms]]} {
       error "slew report of [$db_net getName] lists $found of [llength [$db_net getITerms]] pins"
+    }
+    set pad_net 0
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isPad]} {
+        set pad_net 1
+      }
     }
     foreach iterm [$db_net getITerms] {
       set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -58,6 +69,9 @@ if {[catch {
       set name [get_full_name $pin]
       if {![dict exists $slews $name]} {
         error "slew report of [$db_net getName] leaves out $name"
+      }
+      if {$pad_net} {
+        dict set pad_pins $name 1
       }
       foreach clock [get_property $pin clocks] {
         dict lappend network_pins [get_full_name $clock] $name
@@ -96,11 +110,15 @@ if {[catch {
     return [list $worst_name $worst]
   }
 
+  proc exempt {name} {
+    return [expr {$::pad_exempt && [dict exists $::pad_pins $name]}]
+  }
+
   proc over_limit {names} {
     set over {}
     foreach name $names {
       set slew [dict get $::slews $name]
-      if {$slew > [dict get $::limits $name] || ($::apply_limit && $slew > $::slew_limit_ps)} {
+      if {$slew > [dict get $::limits $name] || ($::apply_limit && ![exempt $name] && $slew > $::slew_limit_ps)} {
         lappend over $name
       }
     }
@@ -120,10 +138,10 @@ if {[catch {
 
   # TABLE
   row "clock_tree $mode $corner ($corner_name), slews in ps, arrivals in ns"
-  if {$apply_limit} {
-    row "limit $slew_limit_ps ps at every clock network pin, and each pin's Liberty max_transition"
+  if {$pad_exempt} {
+    row "limit $slew_limit_ps ps at every clock network pin but those on the clock pads' output nets, and each pin's Liberty max_transition"
   } else {
-    row "limit each pin's Liberty max_transition"
+    row "limit $slew_limit_ps ps at every clock network pin, and each pin's Liberty max_transition"
   }
   row ""
   set format "%-16s %6s %6s %7s %7s %8s %8s %8s %7s  %s"
@@ -157,6 +175,21 @@ if {[catch {
       lassign [insertion [dict get $sram_arrivals $label]] earliest mean latest skew
       row [format $format "$label SRAM" [llength $sram_pins] [llength $sram_pins] [format %.1f $worst] \
         [format %.1f [dict get $limits $worst_name]] [ns $earliest] [ns $mean] [ns $latest] [ns $skew] $worst_name]
+    }
+  }
+
+  # PAD OUTPUT NETS
+  # Where the limit does not hold on them, their worst pin is given with the count over it.
+  if {$pad_exempt} {
+    set names [lsort [dict keys $pad_pins]]
+    if {[llength $names] == 0} {
+      lappend faults "no clock pad output nets found"
+    } else {
+      lassign [worst_slew $names] worst_name worst
+      set count [llength [lmap name $names {expr {[dict get $slews $name] > $slew_limit_ps ? $name : [continue]}}]]
+      row [format $format "pad outputs" [llength $names] - [format %.1f $worst] \
+        [format %.1f [dict get $limits $worst_name]] - - - - $worst_name]
+      row "pad outputs: $count of [llength $names] pins over $slew_limit_ps ps, held to their Liberty limits at this corner"
     }
   }
 
@@ -212,7 +245,7 @@ if {[catch {
     foreach item [lrange [lsort -real -decreasing -index 0 $sorted] 0 49] {
       lassign $item slew name
       set limit [dict get $limits $name]
-      if {$apply_limit} {
+      if {$apply_limit && ![exempt $name]} {
         set limit [expr {min($limit, $slew_limit_ps)}]
       }
       row [format "%-8.1f %8.1f  %s" $slew $limit $name]

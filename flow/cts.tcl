@@ -142,6 +142,8 @@ set region_pitch [expr {$::env(CLOCK_REGION_PITCH) * $dbu}]
 set region_span [expr {$::env(CLOCK_REGION_SPAN) * $dbu}]
 set sram_lead 0.55
 set gate_offset [expr {120 * $dbu}]
+set leaf_span [expr {150 * $dbu}]
+set branch_span [expr {400 * $dbu}]
 set buffer_count 0
 
 # SRAM KEEP-OUT
@@ -300,23 +302,26 @@ proc move_pin {iterm net} {
   $iterm connect $net
 }
 
-# Recursive halving along the longer side, into groups of at most size items. An item is
-# a list of x, y, a name and a payload. Items at equal places are ordered by name: ordered by
-# their database handles, which follow memory addresses, two builds of run R7's commit had
-# grouped them apart.
-proc split_groups {items size} {
-  if {[llength $items] <= $size} {
+# Recursive halving along the longer side, into groups of at most size items, and with span
+# set, of at most span in width plus height. An item is a list of x, y, a name and a payload.
+# Items at equal places are ordered by name: ordered by their database handles, which follow
+# memory addresses, two builds of run R7's commit had grouped them apart.
+proc split_groups {items size {span 0}} {
+  if {[llength $items] <= 1} {
     return [list $items]
   }
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && ($span == 0 || $width + $height <= $span)} {
+    return [list $items]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -index $axis [lsort -index 2 $items]]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_groups [lrange $sorted $half end] $size]]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_groups [lrange $sorted $half end] $size $span]]
 }
 
 proc centre {items} {
@@ -331,8 +336,12 @@ proc centre {items} {
 
 # Subtree of fanout 8 from a driving net to its sinks: leaf buffers on groups of up to eight
 # sinks, then groups of up to eight buffers, until eight or fewer hang on the driving net.
-# The leaves are buf_4, which holds clock-pin slew at the typical corner at about 120 ps
-# on eight flops, and the levels above are buf_8 and buf_16.
+# The leaves are buf_4 and the levels above are buf_8 and buf_16. A group of the first two
+# levels is also split until its width plus height is within that level's span. On run R13's
+# routed layout at the slow corner, buf_4 leaves over groups of 8 flops up to 150 um across
+# (width plus height) put at most 112 ps of slew on their clock pins, and leaves over 300 um
+# up to 190 ps: the spare flops, 180 um apart, had joined groups of logic flops. A buf_8 over
+# 624 um gave 145 ps.
 proc build_subtree {root_net sinks prefix} {
   set items {}
   foreach iterm $sinks {
@@ -341,8 +350,9 @@ proc build_subtree {root_net sinks prefix} {
   set level 0
   while {[llength $items] > 8} {
     set master [lindex {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [expr {min($level, 2)}]]
+    set span [lindex [list $::leaf_span $::branch_span 0] [expr {min($level, 2)}]]
     set next {}
-    foreach group [split_groups $items 8] {
+    foreach group [split_groups $items 8 $span] {
       lassign [centre $group] x y
       set buffer [new_buffer $master ${prefix}_l$level $x $y $root_net]
       foreach item $group {
@@ -636,21 +646,26 @@ lassign [off_macro [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}
   [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]] root_x root_y
 
 # GATED DOMAINS
-# Each gate drives a buf_16 head beside it, and nothing else: with an SRAM line beside the
-# head, the gates' sg13g2_slgcp_1 put up to 0.21 ns of slew on their outputs at the typical
-# corner (run R7). A compact domain without an SRAM hangs its subtree on the head. A wide one
-# has its gate moved beside the root, 120 um from it toward the domain's registers, and gets
-# a line from the head to the top of each region's subtree. With twelve gates, their heads
-# and the root's hubs on one point, legalization had spread them so far that a gate drove
-# its head with 0.42 ns of slew at the slow corner (run R2). An SRAM of the domain takes a
-# line from the head too, and leads its registers by the subtree below each region top.
+# Each gate drives a buf_4 beside it, and nothing else, and that drives a buf_16 head. A
+# compact domain without an SRAM hangs its subtree on the head. A wide one has its gate moved
+# beside the root, 120 um from it toward the domain's registers, and gets a line from the
+# head to the top of each region's subtree. An SRAM of the domain takes a line from the head
+# too, and leads its registers by the subtree below each region top.
+# The gates' sg13g2_slgcp_1 is weak. Driving a buf_16 head (16 fF) beside an SRAM line it
+# put up to 0.21 ns of slew on its output at the typical corner (run R7). Driving the head
+# alone it still gave up to 222 ps at the slow corner on run R13's routed layout, where the
+# head's padding stages crowded the root and legalization left heads up to 82 um from their
+# gates. The buf_4 (3.5 fF) is placed once the gates are legal, with the gate held, so that it
+# takes the nearest free site; then both are held while the tree's own buffers are placed
+# round them, and freed again before timing repair.
 set lines {}
 set root_gates {}
+set gate_regions {}
 foreach gate $gates {
-  set name [domain_name $gate]
   set gated_net [[$gate findITerm GCLK] getNet]
   set sinks [registers_below $gated_net]
   set regions [regions_of $sinks]
+  dict set gate_regions [$gate getName] $regions
   if {[llength $regions] > 1} {
     lassign [centre [lmap iterm $sinks {list {*}[iterm_place $iterm] $iterm}]] sink_x sink_y
     set distance [expr {hypot($sink_x - $root_x, $sink_y - $root_y)}]
@@ -658,12 +673,36 @@ foreach gate $gates {
     $gate setLocation {*}[off_macro [expr {round($root_x + $step * ($sink_x - $root_x))}] \
       [expr {round($root_y + $step * ($sink_y - $root_y))}]]
   }
+}
+detailed_placement
+set gate_drivers {}
+foreach gate $gates {
+  lassign [$gate getLocation] gate_x gate_y
+  $gate setPlacementStatus FIRM
+  dict set gate_drivers [$gate getName] [new_buffer sg13g2_buf_4 clkgate_[domain_name $gate] $gate_x $gate_y \
+    [[$gate findITerm GCLK] getNet]]
+}
+detailed_placement
+foreach gate $gates {
+  set driver [dict get $gate_drivers [$gate getName]]
+  $driver setPlacementStatus FIRM
+  lassign [iterm_place [$gate findITerm GCLK]] gate_x gate_y
+  lassign [iterm_place [$driver findITerm A]] driver_x driver_y
+  puts [format "%s drives %s %.1f um away" [$gate getName] [$driver getName] \
+    [ord::dbu_to_microns [expr {abs($gate_x - $driver_x) + abs($gate_y - $driver_y)}]]]
+}
+foreach gate $gates {
+  set name [domain_name $gate]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks [registers_below $gated_net]
+  set regions [dict get $gate_regions [$gate getName]]
   lassign [$gate getLocation] gate_x gate_y
   set srams {}
   if {[dict exists $sram_by_net [$gated_net getName]]} {
     set srams [dict get $sram_by_net [$gated_net getName]]
   }
-  set head [new_buffer sg13g2_buf_16 clkhead_$name $gate_x $gate_y $gated_net]
+  set driver [dict get $gate_drivers [$gate getName]]
+  set head [new_buffer sg13g2_buf_16 clkhead_$name $gate_x $gate_y [output_net $driver]]
   set head_net [output_net $head]
   foreach pin $srams {
     set line [build_line $head_net $gate_x $gate_y $pin clkline_$name 1]
@@ -783,9 +822,11 @@ set_propagated_clock [all_clocks]
 
 # The tree builder moves each mux to the root of its tree. The ring mux then stood 1,040 um
 # from its pad (runs R4 and R7), whose input cell drove that wire with 0.27 ns of slew at the
-# typical corner. A mux more than 300 um from its pad goes back beside it, and lines carry its
-# output to the loads that the tree builder gave it.
-set mux_reach [expr {300 * $dbu}]
+# typical corner. A mux more than 100 um from its pad goes back beside it, and lines carry its
+# output to the loads that the tree builder gave it. At 300 um, run R13 left the lane 1 mux
+# 264 um from its pad, whose input cell drove the wire with 209 ps of slew at the slow corner
+# (182 ps at the lane 0 pad, 54 um away).
+set mux_reach [expr {100 * $dbu}]
 foreach {mux pad} {u_core.u_lane0_clock_mux.u_cell u_pad_lane0_clk.u_cell
                    u_core.u_lane1_clock_mux.u_cell u_pad_lane1_clk.u_cell
                    u_core.u_ring_clock_mux.u_cell u_pad_ring_clk.u_cell} {
@@ -805,6 +846,19 @@ foreach {mux pad} {u_core.u_lane0_clock_mux.u_cell u_pad_lane0_clk.u_cell
   }
   puts [format "%s moved back beside its pad from %.0f um away, %d loads on lines" $mux \
     [ord::dbu_to_microns [expr {abs($mux_x - $pad_x) + abs($mux_y - $pad_y)}]] [llength $loads]]
+}
+
+# Each mux drives a buf_8 beside it, and that drives what the mux drove. On run R13 the lane
+# muxes' sg13g2_mux2_2 drove the tree's buf_16 root and the inv_8 of the falling-edge flops
+# (37 fF) with up to 165 ps of slew at the slow corner.
+foreach name {lane0 lane1 ring} {
+  set inst [$block findInst u_core.u_${name}_clock_mux.u_cell]
+  set net [[$inst findITerm X] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set driver [new_buffer sg13g2_buf_8 clkmux_$name {*}[$inst getLocation] $net]
+  foreach load $loads {
+    move_pin $load [output_net $driver]
+  }
 }
 detailed_placement
 estimate_parasitics -placement
@@ -857,6 +911,11 @@ estimate_parasitics -placement
 # on run R7's placement), and it is an inv_8.
 foreach lane {0 1} {
   set lane_root [[[$block findInst u_core.u_lane${lane}_clock_mux.u_cell] findITerm X] getNet]
+  foreach iterm [$lane_root getITerms] {
+    if {[$iterm isInputSignal]} {
+      set lane_root [output_net [$iterm getInst]]
+    }
+  }
   set inverter ""
   foreach inst [$block getInsts] {
     if {![string match "u_core.u_lane_rx${lane}.fall_bits*" [$inst getName]]} {
@@ -946,6 +1005,46 @@ foreach lane {0 1} {
 }
 estimate_parasitics -placement
 
+# WIDE LEAVES OF THE LANE AND RING TREES
+# The tree builder's leaves are buf_4 over clusters of about 100 um, but on the first build
+# of this tree a lane 0 leaf drove seven rise_bits flops along 314 um of the pad column with
+# 148 ps of slew at the slow corner (global route parasitics). A buf_4 of the lane and ring
+# trees whose loads span more than leaf_span in width plus height becomes a buf_8.
+set pending $mux_nets
+set widened 0
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      continue
+    }
+    set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
+    set output_net [$output getNet]
+    if {$output_net eq "NULL"} {
+      continue
+    }
+    lappend pending $output_net
+    if {$master ne "sg13g2_buf_4"} {
+      continue
+    }
+    set places [lmap load [$output_net getITerms] {expr {[$load isInputSignal] ? [iterm_place $load] : [continue]}}]
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $leaf_span} {
+      $inst swapMaster [$db findMaster sg13g2_buf_8]
+      incr widened
+    }
+  }
+}
+puts "Lane and ring tree leaves made buf_8 for their span: $widened"
+detailed_placement
+estimate_parasitics -placement
 
 # BALANCE
 # Lines are padded at their heads, one buf_16 a stage, until the register means below them
@@ -1091,6 +1190,12 @@ foreach entry $mux_lines {
 }
 set mux_lines $padded
 settle
+
+# The gates and their buf_4 drivers are freed for timing repair.
+foreach gate $gates {
+  $gate setPlacementStatus PLACED
+  [dict get $gate_drivers [$gate getName]] setPlacementStatus PLACED
+}
 
 # ELECTRICAL REPAIR
 # The wide domains' gates now stand beside the root, up to 2 mm from the logic of their

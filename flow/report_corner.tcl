@@ -106,9 +106,11 @@ puts $summary "sram_read [worst_slack_of -path_delay max -through $sram_outputs]
 flush $summary
 
 # CLOCK SLEW
-# Pads are left out, so the forwarded depth_clk counts only up to its pad.
+# Pads are left out, so the forwarded depth_clk counts only up to its pad. The pins over the
+# clock-pin slew limit of 150 ps are counted, and the ten worst listed.
 set worst_slew 0.0
 set worst_pin ""
+set over_limit {}
 foreach net [sta::find_all_clk_nets] {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
@@ -121,9 +123,16 @@ foreach net [sta::find_all_clk_nets] {
       set worst_slew $slew
       set worst_pin [get_full_name $pin]
     }
+    if {$slew > 0.150} {
+      lappend over_limit [list $slew [get_full_name $pin]]
+    }
   }
 }
 puts $summary [format "clock_slew_max %.3f at %s" $worst_slew $worst_pin]
+puts $summary "clock_slew_over_150ps [llength $over_limit]"
+foreach item [lrange [lsort -real -decreasing -index 0 $over_limit] 0 9] {
+  puts $summary [format "clock_slew_over %.3f %s" {*}$item]
+}
 flush $summary
 
 # DEPTH PORT
