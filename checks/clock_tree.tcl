@@ -5,16 +5,18 @@ if {[catch {
 
   # LIMITS
   # The clock-pin slew limit of 150 ps holds at every pin of the trees at every corner, with
-  # each pin's Liberty max_transition. The one exception is at the slow corner, on the nets
-  # that the clock pads' input cells drive: the kit's sg13g2_IOPadIn gives a fall transition
-  # of 208 ps at slow at its least tabulated load (24 fF), so those pins are held there to
-  # their Liberty limits alone and listed in a row of their own.
+  # each pin's Liberty max_transition. The one exception is at the slow corner, on the output
+  # nets of the four clock pads: the kit's sg13g2_IOPadIn gives a fall transition of 208 ps
+  # there at its least tabulated load (24 fF), and about 167 ps extrapolated to no load. Their
+  # pins are held at slow to 208 ps, so a pad net must stay within the table's first load,
+  # and are listed in a row of their own.
   set slew_limit_ps 150.0
   if {[info exists ::env(CHECK_SLEW_LIMIT)]} {
     set slew_limit_ps $::env(CHECK_SLEW_LIMIT)
   }
-  set apply_limit 1
+  set pad_limit_ps 208.0
   set pad_exempt [expr {$corner eq "slow"}]
+  set clock_pads {u_pad_clk_core.u_cell u_pad_lane0_clk.u_cell u_pad_lane1_clk.u_cell u_pad_ring_clk.u_cell}
 
   # TIMER SLEWS
   # The timer's own slew check gives the slew and the Liberty limit of every pin on a net.
@@ -44,6 +46,7 @@ if {[catch {
   # diodes, which are no part of the tree.
   set network_pins {}
   set pad_pins {}
+  set pads_found {}
   foreach db_net [sta::find_all_clk_nets] {
     if {[llength [$db_net getBTerms]]} {
       continue
@@ -56,6 +59,7 @@ if {[catch {
     foreach iterm [$db_net getITerms] {
       if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isPad]} {
         set pad_net 1
+        lappend pads_found [[$iterm getInst] getName]
       }
     }
     foreach iterm [$db_net getITerms] {
@@ -110,15 +114,23 @@ if {[catch {
     return [list $worst_name $worst]
   }
 
-  proc exempt {name} {
-    return [expr {$::pad_exempt && [dict exists $::pad_pins $name]}]
+  foreach pad [lsort -unique $pads_found] {
+    if {$pad ni $clock_pads} {
+      error "clock net driven by $pad, which is not a clock pad"
+    }
+  }
+
+  proc limit_of {name} {
+    if {$::pad_exempt && [dict exists $::pad_pins $name]} {
+      return [expr {min([dict get $::limits $name], $::pad_limit_ps)}]
+    }
+    return [expr {min([dict get $::limits $name], $::slew_limit_ps)}]
   }
 
   proc over_limit {names} {
     set over {}
     foreach name $names {
-      set slew [dict get $::slews $name]
-      if {$slew > [dict get $::limits $name] || ($::apply_limit && ![exempt $name] && $slew > $::slew_limit_ps)} {
+      if {[dict get $::slews $name] > [limit_of $name]} {
         lappend over $name
       }
     }
@@ -139,7 +151,7 @@ if {[catch {
   # TABLE
   row "clock_tree $mode $corner ($corner_name), slews in ps, arrivals in ns"
   if {$pad_exempt} {
-    row "limit $slew_limit_ps ps at every clock network pin but those on the clock pads' output nets, and each pin's Liberty max_transition"
+    row "limit $slew_limit_ps ps at every clock network pin, $pad_limit_ps ps on the clock pads' output nets, and each pin's Liberty max_transition"
   } else {
     row "limit $slew_limit_ps ps at every clock network pin, and each pin's Liberty max_transition"
   }
@@ -165,7 +177,7 @@ if {[catch {
     lassign [worst_slew $names] worst_name worst
     lassign [insertion [dict get $register_arrivals $label]] earliest mean latest skew
     row [format $format $label [llength $names] [llength [dict get $register_arrivals $label]] \
-      [format %.1f $worst] [format %.1f [dict get $limits $worst_name]] \
+      [format %.1f $worst] [format %.1f [limit_of $worst_name]] \
       [ns $earliest] [ns $mean] [ns $latest] [ns $skew] $worst_name]
     lappend over {*}[over_limit $names]
 
@@ -174,7 +186,7 @@ if {[catch {
       lassign [worst_slew $sram_pins] worst_name worst
       lassign [insertion [dict get $sram_arrivals $label]] earliest mean latest skew
       row [format $format "$label SRAM" [llength $sram_pins] [llength $sram_pins] [format %.1f $worst] \
-        [format %.1f [dict get $limits $worst_name]] [ns $earliest] [ns $mean] [ns $latest] [ns $skew] $worst_name]
+        [format %.1f [limit_of $worst_name]] [ns $earliest] [ns $mean] [ns $latest] [ns $skew] $worst_name]
     }
   }
 
@@ -188,8 +200,8 @@ if {[catch {
       lassign [worst_slew $names] worst_name worst
       set count [llength [lmap name $names {expr {[dict get $slews $name] > $slew_limit_ps ? $name : [continue]}}]]
       row [format $format "pad outputs" [llength $names] - [format %.1f $worst] \
-        [format %.1f [dict get $limits $worst_name]] - - - - $worst_name]
-      row "pad outputs: $count of [llength $names] pins over $slew_limit_ps ps, held to their Liberty limits at this corner"
+        [format %.1f [limit_of $worst_name]] - - - - $worst_name]
+      row "pad outputs: $count of [llength $names] pins over $slew_limit_ps ps, held to $pad_limit_ps ps at this corner"
     }
   }
 
@@ -244,10 +256,7 @@ if {[catch {
     }
     foreach item [lrange [lsort -real -decreasing -index 0 $sorted] 0 49] {
       lassign $item slew name
-      set limit [dict get $limits $name]
-      if {$apply_limit && ![exempt $name]} {
-        set limit [expr {min($limit, $slew_limit_ps)}]
-      }
+      set limit [limit_of $name]
       row [format "%-8.1f %8.1f  %s" $slew $limit $name]
     }
   }
@@ -260,5 +269,8 @@ if {[llength $faults]} {
 }
 if {[llength $over]} {
   finish FAIL "[llength [lsort -unique $over]] clock pins over their slew limit"
+}
+if {$pad_exempt} {
+  finish PASS "every clock pin within its slew limit, $pad_limit_ps ps on the clock pads' output nets"
 }
 finish PASS "every clock pin within its slew limit"

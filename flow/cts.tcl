@@ -730,7 +730,10 @@ foreach gate $gates {
 
 # TRUNK
 # The spine is a line from the pad down through the gap of the top SRAM row to the root.
-# Its head stands just inside the core below the pad, since the pad cannot drive a long wire.
+# Its head stands just inside the core below the pad, since the pad cannot drive a long wire,
+# behind a buf_4 that keeps the pad's load under the 24 fF of its Liberty table's first point.
+# The pad's input cell drove the buf_16 head directly with 210 ps of slew at the slow corner
+# (global route), over the 208 ps that its table gives at 24 fF.
 set pad_pin [[$block findInst u_pad_clk_core.u_cell] findITerm p2c]
 lassign [$pad_pin getAvgXY] found pad_x pad_y
 set core [$block getCoreArea]
@@ -740,7 +743,8 @@ foreach iterm [concat $ungated $mux_inputs [lmap gate $gates {$gate findITerm CL
 }
 set root [new_buffer sg13g2_buf_16 clkroot $root_x $root_y $pad_net]
 [$root findITerm A] disconnect
-set spine [build_line $pad_net $pad_x $top_y [$root findITerm A] clkspine]
+set pad_driver [new_buffer sg13g2_buf_4 clkpad $pad_x $top_y $pad_net]
+set spine [build_line [output_net $pad_driver] $pad_x $top_y [$root findITerm A] clkspine]
 set root_net [output_net $root]
 puts [format "Root at %.1f %.1f um, spine of %d repeaters" [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y] [llength $spine]]
 
@@ -1005,10 +1009,10 @@ foreach lane {0 1} {
 }
 estimate_parasitics -placement
 
-# WIDE LEAVES OF THE LANE AND RING TREES
+# WIDE BUFFERS OF THE LANE AND RING TREES
 # The tree builder's leaves are buf_4 over clusters of about 100 um, but on the first build
 # of this tree a lane 0 leaf drove seven rise_bits flops along 314 um of the pad column with
-# 148 ps of slew at the slow corner (global route parasitics). A buf_4 of the lane and ring
+# 148 ps of slew at the slow corner (global route parasitics). Any buf_4 of the lane and ring
 # trees whose loads span more than leaf_span in width plus height becomes a buf_8.
 set pending $mux_nets
 set widened 0
