@@ -112,6 +112,9 @@ export ECO_HOLD_ROUTE_LOSS  = 0.03
 # takes the next size: a sg13g2_buf_1 net went from 286 fF to 305 fF (limit 300) in one
 # reroute, 6.6% (clean run r5).
 export ECO_ELECTRICAL_MARGIN = 0.12
+# Clock-pin slew that the ECO allows at the slow corner on its own extraction, 10 ps under
+# the 150 ps limit for the spread between its extraction and sign-off's.
+export ECO_CLOCK_SLEW_TARGET = 0.140
 
 CTS_VARS   = $(TIMING_VARS) CELL_LIB_FAST MACRO_LIBS_FAST CELL_LIB_TYP MACRO_LIBS_TYP SRAM_NAME MACRO_HALO \
              CTS_SETUP_MARGIN HOLD_MARGIN MAX_BUFFER_PERCENT CLOCK_LINE_STAGE CLOCK_REGION_PITCH \
@@ -154,7 +157,7 @@ $(B)/9_route.odb: $(B)/9_route.key
 $(B)/9_eco.key: $(B)/9_route.odb FORCE
 	$(call write_key,flow/common.tcl flow/eco.tcl flow/eco_extract.tcl flow/antenna_margin.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
 	  $(CAPTURE_SDC_FILE) $<,$(CTS_VARS) CELL_LEF RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_ROUTE_LOSS \
-	  ECO_HOLD_ROUTE_LOSS ECO_ELECTRICAL_MARGIN)
+	  ECO_HOLD_ROUTE_LOSS ECO_ELECTRICAL_MARGIN ECO_CLOCK_SLEW_TARGET)
 
 $(B)/9_eco.odb: $(B)/9_eco.key
 	$(TIMED) $(OPENROAD) -log $(B)/9_eco.log flow/eco.tcl

@@ -89,6 +89,108 @@ extract_corners [file join $build 9_route.odb] $report.before
 scene_slacks "ECO before"
 report_design_area
 
+# CLOCK SLEW
+# Routing can lengthen a clock line's wire well past what the tree stage planned. On run R15
+# the 475 um stage from clkline_bank6_1564 read 153 ps at the next repeater at the slow
+# corner, on 150 fF and 601 ohm of routed wire, where global route had estimated under 116 ps.
+# A clock net with a pin over ECO_CLOCK_SLEW_TARGET at slow, off the clock pads' own nets,
+# gets a buffer of its driver's size halfway to its loads, which then drives them, and both
+# halves are routed again. The pad nets are bounded by the pad cell (see the own clock check).
+proc clock_slew_misses {} {
+  set scene [sta::find_scene func_slow]
+  set target [expr {$::env(ECO_CLOCK_SLEW_TARGET) * 1000.0}]
+  set misses {}
+  foreach db_net [sta::find_all_clk_nets] {
+    if {[llength [$db_net getBTerms]]} {
+      continue
+    }
+    set pad_net 0
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isPad]} {
+        set pad_net 1
+      }
+    }
+    if {$pad_net} {
+      continue
+    }
+    set_cmd_units -time ps
+    sta::redirect_string_begin
+    sta::report_slew_checks [sta::find_net [$db_net getName]] 100000 0 0 [list $scene] max
+    set report [sta::redirect_string_end]
+    set_cmd_units -time ns
+    foreach line [split $report \n] {
+      if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)$} $line -> pin limit slew slack]
+          && $slew > $target} {
+        lappend misses [list [$db_net getName] $pin $slew]
+      }
+    }
+  }
+  return [lsort -index 0 $misses]
+}
+
+proc repair_clock_slew {round} {
+  set block [ord::get_db_block]
+  set halo [expr {$::env(MACRO_HALO) * [$block getDbUnitsPerMicron]}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set index 0
+  foreach name [lsort -unique [lmap miss [clock_slew_misses] {lindex $miss 0}]] {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      set master [[ord::get_db] findMaster sg13g2_buf_8]
+    }
+    lassign [$driver getAvgXY] found x y
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [$load getAvgXY] found load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+    }
+    set x [expr {($x + $sum_x / [llength $loads]) / 2}]
+    set y [expr {($y + $sum_y / [llength $loads]) / 2}]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+          [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+      }
+    }
+    set buffer [odb::dbInst_create $block $master clkeco_${round}_$index]
+    set buffer_net [odb::dbNet_create $block clknet_clkeco_${round}_$index]
+    $buffer_net setSigType CLOCK
+    foreach load $loads {
+      $load disconnect
+      $load connect $buffer_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "ECO round %d: %s buffered by %s (%s) at %.1f %.1f um" $round $name \
+      [$buffer getName] [$master getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr index
+  }
+  puts "ECO round $round: clock nets buffered for slew $index"
+}
+
 # ROUND
 # One round repairs every mode on the parasitics in the session, legalizes the new and
 # resized cells, and routes only the nets that the repair changed. Every other wire, the clock
@@ -109,6 +211,7 @@ proc eco_round {round} {
 
   remove_fillers
   global_route -start_incremental
+  repair_clock_slew $round
 
   # Placement estimates ahead of the SPEF stop the repair with EST-0104, so the weakest
   # buffer is kept out instead: a buf_1 repeater had left 0.93 ns of slew on three SRAM data
@@ -497,9 +600,10 @@ for {set round 1} {$round <= 4} {incr round} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   set electrical [electrical_misses]
-  puts [format "ECO round %d: setup %.3f ns, hold %.3f ns, electrical misses %d, antenna violations %d" \
-          $round $setup $hold $electrical $antenna]
-  if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) && $electrical == 0 && $antenna == 0} {
+  set clock [llength [clock_slew_misses]]
+  puts [format "ECO round %d: setup %.3f ns, hold %.3f ns, electrical misses %d, clock slew misses %d, antenna violations %d" \
+          $round $setup $hold $electrical $clock $antenna]
+  if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) && $electrical == 0 && $clock == 0 && $antenna == 0} {
     break
   }
 }
