@@ -543,3 +543,71 @@ run, and its rows name that run, R13 (record Release 2.0 run).
 The review also expected ``ring_in`` to need hold delay in ``func`` at the
 fast corner without the shift delay cells of release 1.2. The flow's hold
 repair covers it, and sign-off judges it.
+
+Clock-pin slew at the slow corner
+---------------------------------
+
+The change for the clock-pin slew at the slow corner (plan, Clock-pin slew
+at the slow corner) was reviewed as a commit, with the flow and the own
+clock check as written, in a fresh review that looked for faults first. Its
+rows name run R17 (record Clock-pin slew at the slow corner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 26 8 26 20
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The check held every pin of a pad-driven clock net to its Liberty
+       limit alone at slow.
+     - Those limits are 1.2 ns at the pad output and 2.5 ns at a cell
+       input, so a mux hung far from its pad would pass. Run R13's lane 1
+       pad output read 209 ps with its mux 264 um away.
+     - medium
+     - The pins of the four clock pads' output nets are held to 208 ps at
+       slow (the pad cell's transition at its least tabulated load), and a
+       clock net driven by any other pad cell fails the check. On R13 it now
+       fails at slow with 114 pins over, the lane 1 pad output among them.
+     - Own check ``clock_tree`` at slow, run R17.
+   * - C2
+     - The PASS line did not name the pad nets' limit, and a flag that no
+       longer changed was still tested.
+     - A slow-corner summary read "every clock pin within its slew limit".
+     - low
+     - The PASS line at slow names the 208 ps on the pad nets, and the flag
+       was removed.
+     - Own check summary of run R17.
+   * - C3
+     - The flow tests the lane and ring muxes' 100 um reach before
+       legalization.
+     - A later legalization can move a mux away from its pad.
+     - low
+     - None in the flow. The 208 ps limit on the pad nets fails a mux that
+       has moved far enough to matter.
+     - Own check ``clock_tree`` at slow, run R17.
+   * - C4
+     - The change was described as meeting 150 ps at slow when it had been
+       measured at global route only.
+     - No routed or extracted layout of the new tree had been read.
+     - low
+     - The routed figures are those of run R17 at every corner and mode.
+     - Run R17.
+   * - C5
+     - The README and the verification notes still said that the limit
+       holds at typical only.
+     - They contradicted the check.
+     - low
+     - Both rewritten.
+     - This document set.
+   * - C6
+     - A flow section named for the lane and ring tree leaves widens any
+       ``buf_4`` of those trees.
+     - The heading did not match the code.
+     - low
+     - Renamed.
+     - Tree stage.

@@ -698,7 +698,7 @@ corner with placement parasitics.
    * - gate head
      - 0.20
      - 1.60
-   * - line to the farthest region (head and two 650 um repeaters)
+   * - line to the farthest region (head and two 650 um repeaters in release 2.0)
      - 0.50
      - 2.10
    * - region top buffer, eight loads over the region
@@ -729,9 +729,9 @@ of its gate, beside the lines to the bank's regions, and the two state SRAMs
 take lines from the root itself. Every SRAM line ends with a repeater beside
 the pin, at the nearest point off the SRAM's keep-out, and is laid to that
 point so that its way round the macros is clear. The tree stage makes no
-stage of a line longer than 650 um along the axes where it places the
-repeaters; legalization moved padding buffers far enough that the longest
-stage of run R13 was 714 um. The SRAM clock therefore runs ahead of the registers by the subtree
+stage of a line longer than 650 um (480 um after release 2.0) along the
+axes where it places the repeaters; legalization moved padding buffers far
+enough that the longest stage of run R13 was 714 um. The SRAM clock therefore runs ahead of the registers by the subtree
 below each region top before balancing. The balance pads an SRAM line, or
 the registers of its domain, until the SRAM pin leads the mean of its DOUT
 registers by 0.55 ns. That is near the low end of the 0.4 to 1.0 ns
@@ -796,3 +796,71 @@ of every clocked port. The scan shift simulation drives both with random
 values on every shift cycle and checks every chain bit, which would fail if
 any flop took its D pin in shift. The lane inputs keep their hold checks,
 since their scan inputs lead the chains.
+
+Clock-pin slew at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After release 2.0 the clock trees are built to hold every pin to the 150 ps
+clock-pin limit at the slow corner as well as at typical. Release 2.0 met it
+at typical only, and its routed layout (run R13) had 119 tree pins over
+150 ps at slow in ``func``. They fell into four groups, each with its own
+fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins over 150 ps at slow (R13)
+     - Cause
+     - Fix
+   * - clock gate outputs and gate heads, up to 222 ps
+     - the gate's ``sg13g2_slgcp_1`` drove a ``buf_16`` head (16 fF), which
+       legalization left up to 82 um away in the crowd of padding stages at
+       the root
+     - each gate drives a ``buf_4`` (3.5 fF) on the nearest free site, and
+       that drives the head; gate and ``buf_4`` are held while the tree's
+       buffers are placed round them
+   * - spare-flop leaves, up to 190 ps
+     - ``buf_4`` leaves over groups that joined spare flops 180 um apart
+       with logic flops, up to 440 um across
+     - leaf groups are split to at most 150 um in width plus height, and
+       ``buf_8`` groups to 400 um; a lane or ring leaf wider than 150 um
+       becomes a ``buf_8``
+   * - line repeaters, up to 161 ps
+     - ``buf_16`` stages of 500 to 730 um, partly on the lower metals
+     - a repeater every 480 um at most
+   * - lane mux outputs, up to 165 ps
+     - the ``sg13g2_mux2_2`` drove the lane tree root and the falling-edge
+       ``inv_8`` (37 fF), with the slow edge of a pad 264 um away at its input
+     - each lane and ring mux drives a ``buf_8`` beside it and stands within
+       100 um of its pad
+
+The clock pads' input cells set a floor that no tree can change. The
+kit's ``sg13g2_IOPadIn`` has a fall transition of 208 ps at slow at its
+least tabulated load (24 fF), and its output nets read 187 to 210 ps at
+slow after global route. The own clock check therefore holds the pins of
+those four nets to their Liberty limits at slow and lists them in a row of
+their own, and holds every other tree pin to 150 ps at every corner. This
+is an open point of the release.
+
+A ``buf_4`` also stands ahead of the ``clk_core`` spine head, so that the
+pad drives less than the 24 fF of its table's first point. The fixes add
+about 0.2 ns to the ``clk_core`` insertion, which the padding absorbs. After
+global route at slow, the registers arrived at 2.985 to 3.218 ns, against
+2.808 to 3.078 ns in R13, and the worst tree pin off the pad nets read
+116 ps.
+
+Routing can still lengthen a line stage's wire past what the tree stage
+planned, and one 475 um stage read 153 ps at slow after routing. Shorter
+stages everywhere would cost insertion that the 3.5 ns limit does not have,
+so the ECO stage buffers such a net once its routed wire is known. It gives
+a clock net with a pin over 140 ps at slow (10 ps under the limit, for the
+spread between the ECO's extraction and sign-off's) a buffer of its
+driver's size halfway to its loads, and routes both halves again.
+
+Run R17 met the limit at every tree pin and passed sign-off, but its clock
+network took 2.1 mW more than release 2.0's at 125 MHz, which puts the
+workload power over its bounds at both grades. The ``buf_8`` branch
+buffers (a third more of them, from their 400 um span) and the extra line
+repeaters account for most of it. The padding stages, one ``buf_16`` each,
+are about a fifth of the tree's power, and a smaller padding cell needs a
+stage delay of its own in the balance.

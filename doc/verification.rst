@@ -949,9 +949,16 @@ and the pad. Antenna diodes are left out as well.
 
 The check fails on:
 
-- a slew above 150 ps on any clock network pin at the typical corner (the
-  specification's clock-pin limit, which sign-off also applies at typical),
-- a slew above the pin's Liberty ``max_transition`` at any corner.
+- a slew above 150 ps on any clock network pin at any corner (sign-off
+  applies this limit at typical, and the check has held it at slow and fast
+  too since the trees were rebuilt after release 2.0),
+- at the slow corner, a slew above 208 ps on a pin of the output nets of the
+  four clock pads, which are held to that figure in place of 150 ps,
+- a slew above the pin's Liberty ``max_transition`` at any corner,
+- a clock net driven by any pad cell other than the four clock pads.
+
+Before that rebuild the 150 ps limit applied at typical only, and the tables
+below were made under that rule.
 
 Insertion delay is the late arrival (with the SDC derates) at each register
 clock pin. A falling-edge flop or a latch sees the rising source edge as a
@@ -1833,6 +1840,25 @@ pass, power and the two clock checks in ``func`` run at both grades. The
 clock checks in ``shift`` and ``capture``, the scan shift simulation, the
 four-state check, the round trip, utilization, routing layers and current
 density run once.
+
+Clock-pin slew at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since the trees were rebuilt after release 2.0, ``checks/clock_tree.tcl``
+holds every tree pin to 150 ps at every corner. The clock pads' input cell (``sg13g2_IOPadIn``) has
+a fall transition of 208 ps at slow at its least tabulated load of 24 fF, so
+at slow the pins of the four pad output nets are held to 208 ps instead.
+On release 2.0's signed-off database (run R13, 125 MHz parasitics) the
+check failed at slow as it should, in ``func`` on 114 pins and in ``shift``
+and ``capture`` on 113::
+
+   clk_core          15040  10082   222.3   150.0    2.871    2.995    3.210   0.339  clkhead_bank5_1374/A
+   lane1_clk           580    426   209.0   208.0    1.043    1.478    1.549   0.506  u_pad_lane1_clk.u_cell/p2c
+   pad outputs: 6 of 8 pins over 150.0 ps, held to 208.0 ps at this corner
+   FAIL clock_tree func slow: 114 clock pins over their slew limit
+
+The lane 1 pad output failed on the pad limit, because its mux stood 264 um
+from the pad. The check passed at typical and fast on the same database.
 
 Clock arrival
 ~~~~~~~~~~~~~

@@ -605,5 +605,68 @@ cells and leaves out the fillers.
      - 0
      -
      - Release 2.0 run
+   * - tree for clock-pin slew at slow, development: 35dbe14 on R13's placement
+     - 35dbe14 and fba571c, 2
+     - global route, three builds
+     - +0.057 func, slow (depth window)
+     - 0
+     - +0.041 fast
+     - 0
+     - not run
+     -
+     - Clock-pin slew at the slow corner (Development)
+   * - R15: the rebuilt trees
+     - fba571c, 2
+     - sealed and filled GDS; one tree pin over 150 ps at slow after routing (153.3 ps);
+       sign-off stopped for run R17
+     - +0.067 func, slow (depth window, flow's extraction)
+     - 0
+     - +0.044 fast (flow's extraction)
+     - 0
+     - not run
+     - 1,089,812
+     - Clock-pin slew at the slow corner (Development)
+   * - R16: second build of R15
+     - fba571c, 2
+     - equal to R15 at every stage from ``1_synth`` to ``9_fix``, ``10_final`` DEF and netlist
+       equal
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not run
+     -
+     - Clock-pin slew at the slow corner (Development)
+   * - ECO of 01617d3 on R15's routed database
+     - 01617d3, 2
+     - ECO; one clock net buffered, no tree pin over 140 ps at slow off the pad nets
+     - +0.067 func, slow (depth window, flow's extraction)
+     - 0
+     - +0.044 fast (flow's extraction)
+     - 0
+     - not run
+     - 1,089,857
+     - Clock-pin slew at the slow corner (Development)
+   * - R17: the rebuilt trees with the ECO's clock buffering
+     - 01617d3, 2
+     - sign-off in full at both levels (OPEN, routing ``tool:`` row alone); 38 own checks
+       passed, power over its bound at both grades
+     - +0.067 func, slow (depth window), both levels
+     - 0
+     - +0.044 fast in every mode
+     - 0
+     - 0
+     - 1,089,857
+     - Clock-pin slew at the slow corner
+   * - R18: second build of R17
+     - 01617d3, 2
+     - equal to R17 at every stage, GDS included
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0
+     -
+     - Clock-pin slew at the slow corner
 
 The floorplan, its derivation and the pad and SRAM arrangement are in Floorplan as built.

@@ -95,10 +95,18 @@ Open:
 - Routing's top-layer item at both levels, a `tool:` row as in every release (signoff 1.6d
   counts the 45 bond pad pins); `route_layers` stands in. So neither level can reach
   `SIGNOFF PASS`.
-- Clock-pin slew at the slow corner, read against 150 ps: the project applies the 150 ps
+- Clock-pin slew at the slow corner, read against 150 ps. Release 2.0 applies the 150 ps
   limit at typical, as sign-off does, and at slow holds every pin to its Liberty limit. At
   slow 119 tree pins in `func` read over 150 ps (worst 222.3 ps at bank 5's gate head; the
-  clock pads and the spare flops' leaves among them). Not yet rebuilt.
+  clock pads and the spare flops' leaves among them). The trees have since been rebuilt for
+  it (commit 01617d3, record Clock-pin slew at the slow corner). Run R17 of that commit held
+  every tree pin to 150 ps at every corner and mode (worst 132.6 ps at slow), with the four
+  clock pads' output nets at 180.6 to 184.8 ps at slow. That is under the 208 ps that the
+  kit's input pad cell gives at its least tabulated load, and no tree can take the pad below
+  it. R17 passed every sign-off check at both levels, as release 2.0 did, but its clock
+  network takes 2 mW more, and the workload power is over its bounds (64.81 mW against
+  63.9 mW at 115 MHz, 67.74 mW against 67.0 mW at 125 MHz). It is not released, and the
+  power miss stands in `signoff/pending`.
 - Review finding E2 (a status read around a core reset) and G11 (one bench run at 8.0 ns),
   as listed under Status.
 
@@ -259,8 +267,9 @@ and the constraints of its grade (`constraints/grade_115.sdc` or `grade_125.sdc`
 The 40 own checks are the scan shift simulation through every chain, the spare flops
 included, with random values on the functional inputs; the four-state reset check; the bank
 round-trip bench; utilization of the placed scan netlist; the routing layers; clock-pin slew
-and `clk_core` arrival, spread and SRAM clock lead at every corner in `func` at each grade and
-in `shift` and `capture`; per-bank slack of the SRAM round trip at each grade; current density
+(150 ps at every pin of the trees at every corner, 208 ps on the four clock pads' output nets
+at slow) and `clk_core` arrival, spread and SRAM clock lead at every corner in `func` at each
+grade and in `shift` and `capture`; per-bank slack of the SRAM round trip at each grade; current density
 of rails, straps, rings and supply pads; the update-pass count and the workload power of each
 level (Phecda-DSP verification, Own sign-off checks and Checks of release 2.0).
 
@@ -274,17 +283,19 @@ whose pad cell is on the port's net.
 Flow stages, each saved as a database under `build/flow` and keyed on the content of its inputs:
 `make synth` (mapped to 6.3 ns), `floorplan`, `pdn`, `place` (with the spare cells, scan
 stitching by location and tie cells shared by location), `repair`, `detail`, `cts` (the
-designed `clk_core` tree: a spine from the pad to a root, buf_16 lines to 600 um regions and
-to the clock gates, fanout-8 subtrees, padding until the register means meet, SRAM lines for
-their lead, and the lane and ring mux test inputs from the spine head; plan, Release 2.0
+designed `clk_core` tree: a spine from the pad to a root, buf_16 lines with a repeater every
+480 um at most to 600 um regions and to the clock gates, a `buf_4` beside each gate, fanout-8
+subtrees whose leaves span at most 150 um, padding until the register means meet, SRAM lines
+for their lead, and the lane and ring mux test inputs from the spine head; plan, Release 2.0
 change), `shift-hold` (hold repair with the shift constraints), `grt`, `route` (with an
 antenna margin for the cells' own Metal1 pins), `eco`, `route-fix` (same-net marks of the
 router's checker filled with the net's own metal, and checked again in a session of its own),
 `gds` and `finish` (seal ring and fill). Clock nets are routed on Metal4 and Metal5. The ECO
 times `func`, `shift` and `capture` at the slow and fast corners in one session on its own
 extraction, repairs electrical limits, setup and hold, legalizes only the new and resized
-cells, and routes only the nets that it changed, keeping every other wire. A round repeats
-while any mode lies below the margin of 0.02 ns, four rounds at most. Each stage repeats
+cells, and routes only the nets that it changed, keeping every other wire. It also buffers a
+clock net whose routed slew at slow is over 140 ps. A round repeats while any mode lies below
+the margin of 0.02 ns or a clock net is over 140 ps, four rounds at most. Each stage repeats
 exactly at a fixed `THREADS`: `make stage-digests` writes every stage's database of a build
 folder as DEF and Verilog with their SHA-256, and `make compare-builds FIRST=... SECOND=...`
 names the first stage where two folders differ.
@@ -552,8 +563,10 @@ Open:
   seen again with signoff 1.6d in every run of release 2.0, and the own check `route_layers`
   stands in. So the verdict cannot be `SIGNOFF PASS`, and `signoff run --release` fails on that
   row.
-- Clock-pin slew at the slow corner, if the 150 ps limit is read at slow as well as at typical
-  (Release 2.0, Closed and open).
+- The flow on this branch builds the rebuilt clock trees of run R17, which meet 150 ps of
+  clock-pin slew at the slow corner but put the workload power over its bounds at both
+  grades (Release 2.0, Closed and open). `make signoff` lists that miss from
+  `signoff/pending` as `own:power`.
 
 Known weaknesses:
 
