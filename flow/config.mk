@@ -76,12 +76,14 @@ export MAX_BUFFER_PERCENT = 20
 # Line repeaters stand at most 480 um apart. On run R13's routed layout at the slow corner,
 # buf_16 stages of 500 to 730 um put up to 161 ps of slew on the next repeater, where the
 # wire ran partly on the lower metals (up to 1.6 ohm/um), and stages under 500 um at most
-# 123 ps. A domain wider than 700 um is cut into regions of
-# 600 um, each with a subtree of fanout 8 (three levels for up to 512 registers). A padding
-# stage is one buf_16 beside another. The spread limit holds with placement parasitics,
-# short of the 0.6 ns allowed on the routed chip.
+# 123 ps. A domain wider than 700 um is cut into regions of 600 um, each with a subtree of
+# fanout 8 (three levels for up to 512 registers). A padding stage is one buf_4 ahead of a
+# line's head, and the balance counts it as 0.16 ns. Counted as 0.12 ns, the buf_16 stage
+# of earlier runs, buf_4 stages over-padded the tree until its registers reached 3.47 ns at
+# placement. The spread limit holds with placement parasitics, short of the 0.6 ns allowed
+# on the routed chip.
 export CLOCK_LINE_STAGE   = 480
 export CLOCK_REGION_PITCH = 600
 export CLOCK_REGION_SPAN  = 700
-export CLOCK_STAGE_DELAY  = 0.12
+export CLOCK_STAGE_DELAY  = 0.16
 export CLOCK_SPREAD_LIMIT = 0.45

@@ -143,7 +143,6 @@ set region_span [expr {$::env(CLOCK_REGION_SPAN) * $dbu}]
 set sram_lead 0.55
 set gate_offset [expr {120 * $dbu}]
 set leaf_span [expr {150 * $dbu}]
-set branch_span [expr {400 * $dbu}]
 set buffer_count 0
 
 # SRAM KEEP-OUT
@@ -336,12 +335,11 @@ proc centre {items} {
 
 # Subtree of fanout 8 from a driving net to its sinks: leaf buffers on groups of up to eight
 # sinks, then groups of up to eight buffers, until eight or fewer hang on the driving net.
-# The leaves are buf_4 and the levels above are buf_8 and buf_16. A group of the first two
-# levels is also split until its width plus height is within that level's span. On run R13's
-# routed layout at the slow corner, buf_4 leaves over groups of 8 flops up to 150 um across
-# (width plus height) put at most 112 ps of slew on their clock pins, and leaves over 300 um
-# up to 190 ps: the spare flops, 180 um apart, had joined groups of logic flops. A buf_8 over
-# 624 um gave 145 ps.
+# The leaves are buf_4 and the levels above are buf_8 and buf_16. A leaf group is also split
+# until its width plus height is within leaf_span. On run R13's routed layout at the slow
+# corner, buf_4 leaves over groups of 8 flops up to 150 um across put at most 112 ps of slew
+# on their clock pins, and leaves over 300 um up to 190 ps: the spare flops, 180 um apart,
+# had joined groups of logic flops.
 proc build_subtree {root_net sinks prefix} {
   set items {}
   foreach iterm $sinks {
@@ -350,7 +348,7 @@ proc build_subtree {root_net sinks prefix} {
   set level 0
   while {[llength $items] > 8} {
     set master [lindex {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [expr {min($level, 2)}]]
-    set span [lindex [list $::leaf_span $::branch_span 0] [expr {min($level, 2)}]]
+    set span [expr {$level == 0 ? $::leaf_span : 0}]
     set next {}
     foreach group [split_groups $items 8 $span] {
       lassign [centre $group] x y
@@ -457,21 +455,21 @@ proc build_region_line {source_net from_x from_y region subtree_prefix line_pref
   return [list [concat $line [list $driver]] $driver]
 }
 
-# Extra stages at the head of a line, to delay everything below it
+# Extra stages ahead of the head of a line, to delay everything below it. Each stage is a
+# buf_4 driving the next beside it. As buf_16 stages behind the head, run R17's 342 padding
+# buffers took about a fifth of the clock tree's power.
 proc pad_line {line stages prefix} {
   set head [lindex $line 0]
-  set loads [lmap iterm [[output_net $head] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set input [$head findITerm A]
+  set feed [$input getNet]
   lassign [$head getLocation] x y
-  set feed [output_net $head]
   set added {}
   for {set index 0} {$index < $stages} {incr index} {
-    set buffer [new_buffer sg13g2_buf_16 ${prefix}_pad $x $y $feed]
+    set buffer [new_buffer sg13g2_buf_4 ${prefix}_pad $x $y $feed]
     lappend added $buffer
     set feed [output_net $buffer]
   }
-  foreach iterm $loads {
-    move_pin $iterm $feed
-  }
+  move_pin $input $feed
   return [concat [list $head] $added [lrange $line 1 end]]
 }
 
