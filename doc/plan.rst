@@ -822,9 +822,8 @@ fix.
    * - spare-flop leaves, up to 190 ps
      - ``buf_4`` leaves over groups that joined spare flops 180 um apart
        with logic flops, up to 440 um across
-     - leaf groups are split to at most 150 um in width plus height, and
-       ``buf_8`` groups to 400 um; a lane or ring leaf wider than 150 um
-       becomes a ``buf_8``
+     - leaf groups are split to at most 150 um in width plus height, and a
+       lane or ring leaf wider than 150 um becomes a ``buf_8``
    * - line repeaters, up to 161 ps
      - ``buf_16`` stages of 500 to 730 um, partly on the lower metals
      - a repeater every 480 um at most
@@ -859,8 +858,12 @@ driver's size halfway to its loads, and routes both halves again.
 
 Run R17 met the limit at every tree pin and passed sign-off, but its clock
 network took 2.1 mW more than release 2.0's at 125 MHz, which puts the
-workload power over its bounds at both grades. The ``buf_8`` branch
-buffers (a third more of them, from their 400 um span) and the extra line
-repeaters account for most of it. The padding stages, one ``buf_16`` each,
-are about a fifth of the tree's power, and a smaller padding cell needs a
-stage delay of its own in the balance.
+workload power over its bounds at both grades. Its padding stages, one
+``buf_16`` behind each line head, were about a fifth of the tree's power.
+A padding stage is now a ``buf_4`` ahead of the head, which the balance
+counts as 0.16 ns. The ``buf_8`` groups, which R17 also split to 400 um,
+are no longer split by span. On a timer estimate at global route (typical
+corner, the tool's default switching activity, not the workload) the tree's
+buffers then took 29.0 mW against 34.8 mW for R17's tree at the same stage,
+with the registers at 2.865 to 3.204 ns at slow. This tree has not yet been
+routed or signed off.

@@ -147,19 +147,45 @@ The whole rise is in the clock network (+2.1 mW at 125 MHz and +2.0 mW at 115 MH
 every other share is within 0.03 mW of R13's. By cell kind, on a timer estimate at typical
 with the default activity (not sign-off's workload), R17's tree against R13's gained:
 
-- ``buf_8`` branch buffers: 198 to 292 cells, +38 %, from the 400 um span on the ``buf_8``
-  groups and the mux buffers;
+- ``buf_8`` branch buffers: 198 to 292 cells, +38 % (282 without the 400 um span on the
+  ``buf_8`` groups, so most of them came with the split leaves and the lane and ring
+  buffers);
 - line repeaters: 228 to 273 ``buf_16``, +18 %, from the 480 um stage;
 - other ``buf_16`` and ``buf_4``: +23 % and +3 %.
 
-The 342 padding stages, each a ``buf_16``, take about a fifth of the tree's estimate in both
-runs. A trial with ``buf_4`` padding stages placed ahead of each line's head, built on R13's
-placement, over-padded: the balance used the ``buf_16`` stage delay of 0.12 ns, did not
-settle in four rounds, and left the registers at 3.240 to 3.471 ns at placement, too close to
-the 3.5 ns limit to route. It was not committed. The next attempt calibrates the stage delay
-of a smaller padding cell, takes the 400 um span off the ``buf_8`` groups (the leaf span
-alone separates the spare flops), and lets the ECO's clock buffering cover the line stages
-that routing lengthens.
+The 342 padding stages, each a ``buf_16`` behind a line's head, take about a fifth of the
+tree's estimate in both runs. Three builds on R13's placement (stages ``1_synth`` to
+``6_detail``, unchanged) tried cheaper trees at global route, with the same estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Tree buffers, estimate (mW)
+     - Registers at slow (ns)
+     - Worst tree pin at slow, off the pad nets (ps)
+   * - R17's tree (01617d3)
+     - 34.80
+     - 2.985 to 3.218
+     - 116
+   * - no span on the ``buf_8`` groups, lines of 560 um
+     - 33.57
+     - 2.896 to 3.128
+     - 134
+   * - and padding stages of ``buf_4`` ahead of the head, counted as 0.16 ns
+     - 28.25
+     - 2.730 to 3.015
+     - 136
+   * - the same with lines of 480 um (committed)
+     - 29.02
+     - 2.865 to 3.204
+     - 132
+
+A first try with ``buf_4`` padding counted as 0.12 ns, the ``buf_16`` stage, over-padded:
+the balance did not settle in four rounds, and the registers reached 3.240 to 3.471 ns at
+placement. Lines of 560 um read up to 114 ps at global route, where R15's 475 um stage had
+read 94 ps before routing took it to 153 ps, so the line stage stays at 480 um. The
+committed tree has not yet been routed or signed off.
 
 Repeatable build
 ----------------

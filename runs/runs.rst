@@ -668,5 +668,16 @@ cells and leaves out the fillers.
      - 0
      -
      - Clock-pin slew at the slow corner
+   * - cheaper trees for power, development: on R13's placement
+     - after 257e9e5, 2
+     - global route, three builds; the tree's buffers 29.02 mW against R17's 34.80 mW (timer
+       estimate, default activity)
+     - +0.057 func, slow (depth window)
+     - 0
+     - +0.034 fast
+     - 0
+     - not run
+     -
+     - Clock-pin slew at the slow corner (Power)
 
 The floorplan, its derivation and the pad and SRAM arrangement are in Floorplan as built.

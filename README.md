@@ -106,7 +106,8 @@ Open:
   it. R17 passed every sign-off check at both levels, as release 2.0 did, but its clock
   network takes 2 mW more, and the workload power is over its bounds (64.81 mW against
   63.9 mW at 115 MHz, 67.74 mW against 67.0 mW at 125 MHz). It is not released, and the
-  power miss stands in `signoff/pending`.
+  power miss stands in `signoff/pending`. Cheaper padding stages have since cut the tree's
+  estimated power by a sixth at global route; that tree has not yet been routed or signed off.
 - Review finding E2 (a status read around a core reset) and G11 (one bench run at 8.0 ns),
   as listed under Status.
 
@@ -563,10 +564,11 @@ Open:
   seen again with signoff 1.6d in every run of release 2.0, and the own check `route_layers`
   stands in. So the verdict cannot be `SIGNOFF PASS`, and `signoff run --release` fails on that
   row.
-- The flow on this branch builds the rebuilt clock trees of run R17, which meet 150 ps of
-  clock-pin slew at the slow corner but put the workload power over its bounds at both
-  grades (Release 2.0, Closed and open). `make signoff` lists that miss from
-  `signoff/pending` as `own:power`.
+- The last full run of this branch, R17 at commit 01617d3, meets 150 ps of clock-pin slew at
+  the slow corner but puts the workload power over its bounds at both grades (Release 2.0,
+  Closed and open), and `signoff/pending` lists that miss as `own:power`. The flow since
+  then builds padding stages of `buf_4` and splits no `buf_8` group by span, judged at
+  global route only (record Clock-pin slew at the slow corner, Power).
 
 Known weaknesses:
 
