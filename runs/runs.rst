@@ -669,7 +669,7 @@ cells and leaves out the fillers.
      -
      - Clock-pin slew at the slow corner
    * - cheaper trees for power, development: on R13's placement
-     - after 257e9e5, 2
+     - 257e9e5 and f9fc3f0, 2
      - global route, three builds; the tree's buffers 29.02 mW against R17's 34.80 mW (timer
        estimate, default activity)
      - +0.057 func, slow (depth window)
