@@ -88,7 +88,7 @@ repair: $(B)/5_repair.odb
 detail: $(B)/6_detail.odb
 
 # CLOCK TREE AND ROUTING
-# Hold is repaired at the slow and fast corners, and clock slew is read at the typical one.
+# Hold is repaired at the slow and fast corners, and clock slew is read at every corner.
 export CELL_LIB_FAST    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export MACRO_LIBS_FAST  = $(KIT_REF)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
                           $(KIT_REF)/sg13g2_sram/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib

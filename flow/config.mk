@@ -78,9 +78,9 @@ export MAX_BUFFER_PERCENT = 20
 # wire ran partly on the lower metals (up to 1.6 ohm/um), and stages under 500 um at most
 # 123 ps. A domain wider than 700 um is cut into regions of 600 um, each with a subtree of
 # fanout 8 (three levels for up to 512 registers). A padding stage is one buf_4 ahead of a
-# line's head, and the balance counts it as 0.16 ns. Counted as 0.12 ns, the buf_16 stage
-# of earlier runs, buf_4 stages over-padded the tree until its registers reached 3.47 ns at
-# placement. The spread limit holds with placement parasitics, short of the 0.6 ns allowed
+# line's head. Such a stage takes 0.11 to 0.13 ns at slow, but the balance counts it as
+# 0.16 ns, which damps the rounds. Counted as 0.12 ns, buf_4 stages over-padded the tree
+# until its registers reached 3.47 ns at placement. The spread limit holds with placement parasitics, short of the 0.6 ns allowed
 # on the routed chip.
 export CLOCK_LINE_STAGE   = 480
 export CLOCK_REGION_PITCH = 600

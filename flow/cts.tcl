@@ -456,7 +456,8 @@ proc build_region_line {source_net from_x from_y region subtree_prefix line_pref
 }
 
 # Extra stages ahead of the head of a line, to delay everything below it. Each stage is a
-# buf_4 driving the next beside it. As buf_16 stages behind the head, run R17's 342 padding
+# buf_4 driving the next beside it, the last one driving the head. The head stays first in
+# the list that is returned, since the balance pads a line again through its head. As buf_16 stages behind the head, run R17's 342 padding
 # buffers took about a fifth of the clock tree's power.
 proc pad_line {line stages prefix} {
   set head [lindex $line 0]
@@ -758,8 +759,8 @@ foreach entry $sram_clocks {
 
 # The root's fan-out takes the clock pins of the gates beside it, the widest domain first,
 # then the lines to the ungated regions and to the compact domains' gates, the longest first.
-# A gate beside the root is padded after its head, which delays its registers and not its
-# SRAM.
+# A gate beside the root is padded ahead of its head, which delays its registers and its
+# SRAM lines alike.
 set places {}
 foreach region $core_regions {
   lappend places [list [centre [lmap iterm $region {list {*}[iterm_place $iterm] $iterm}]] region $region]
@@ -1049,12 +1050,13 @@ detailed_placement
 estimate_parasitics -placement
 
 # BALANCE
-# Lines are padded at their heads, one buf_16 a stage, until the register means below them
-# meet. Within a wide gated domain the regions meet first, then every domain and ungated
+# Lines are padded ahead of their heads, one buf_4 a stage, until the register means below
+# them meet. Within a wide gated domain the regions meet first, then every domain and ungated
 # region meets the latest at the root. An SRAM line is padded to its lead before the mean of
 # its DOUT registers, and the regions of its domain wait for it where the lead needs more
 # time than the domain has. Pads are only added, and a stage is added where it takes away
-# more than a third of the difference, so the rounds settle.
+# more than a third of the difference. The rounds damp out but need not reach zero: run R19
+# added 189, 34, 8 and 12 stages, and the spread limit below stops a tree that is left wide.
 set stage_delay $::env(CLOCK_STAGE_DELAY)
 
 proc settle {} {

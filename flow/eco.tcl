@@ -140,6 +140,7 @@ proc repair_clock_slew {round} {
     }
   }
   set index 0
+  set nets 0
   foreach name [lsort -unique [lmap miss [clock_slew_misses] {lindex $miss 0}]] {
     set net [$block findNet $name]
     set driver ""
@@ -148,47 +149,71 @@ proc repair_clock_slew {round} {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       } elseif {[$iterm isInputSignal]} {
-        lappend loads $iterm
+        lassign [$iterm getAvgXY] found load_x load_y
+        lappend loads [list $load_x $load_y [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm]
       }
     }
     set master [[$driver getInst] getMaster]
     if {![string match sg13g2_buf_* [$master getName]]} {
       set master [[ord::get_db] findMaster sg13g2_buf_8]
     }
-    lassign [$driver getAvgXY] found x y
-    set sum_x 0
-    set sum_y 0
-    foreach load $loads {
-      lassign [$load getAvgXY] found load_x load_y
-      incr sum_x $load_x
-      incr sum_y $load_y
-    }
-    set x [expr {($x + $sum_x / [llength $loads]) / 2}]
-    set y [expr {($y + $sum_y / [llength $loads]) / 2}]
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-          [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+
+    # A single load gets its buffer halfway along the wire. Several loads are split in two
+    # along their longer side, each half with a buffer at its own centre, because a subtree's
+    # driver already stands at the centre of its loads. One buffer halfway there drove the
+    # same wire again, and the next round buffered it once more (run R19).
+    if {[llength $loads] == 1} {
+      lassign [$driver getAvgXY] found x y
+      lassign [lindex $loads 0] load_x load_y
+      set groups [list [list [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}] $loads]]
+    } else {
+      set xs [lmap load $loads {lindex $load 0}]
+      set ys [lmap load $loads {lindex $load 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set sorted [lsort -integer -index $axis [lsort -index 2 $loads]]
+      set half [expr {[llength $sorted] / 2}]
+      set groups {}
+      foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+          incr sum_x [lindex $load 0]
+          incr sum_y [lindex $load 1]
+        }
+        lappend groups [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] $group]
       }
     }
-    set buffer [odb::dbInst_create $block $master clkeco_${round}_$index]
-    set buffer_net [odb::dbNet_create $block clknet_clkeco_${round}_$index]
-    $buffer_net setSigType CLOCK
-    foreach load $loads {
-      $load disconnect
-      $load connect $buffer_net
+
+    foreach group $groups {
+      lassign $group x y members
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+          lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+        }
+      }
+      set buffer [odb::dbInst_create $block $master clkeco_${round}_$index]
+      set buffer_net [odb::dbNet_create $block clknet_clkeco_${round}_$index]
+      $buffer_net setSigType CLOCK
+      foreach member $members {
+        set load [lindex $member 3]
+        $load disconnect
+        $load connect $buffer_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffer_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts [format "ECO round %d: %s buffered by %s (%s, %d loads) at %.1f %.1f um" $round $name \
+        [$buffer getName] [$master getName] [llength $members] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr index
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffer_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "ECO round %d: %s buffered by %s (%s) at %.1f %.1f um" $round $name \
-      [$buffer getName] [$master getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    incr index
+    incr nets
   }
-  puts "ECO round $round: clock nets buffered for slew $index"
+  puts "ECO round $round: clock nets buffered for slew $nets, buffers $index"
 }
 
 # ROUND
