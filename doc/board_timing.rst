@@ -6,10 +6,10 @@ the 115 MHz grade, at which ``clk_core`` runs at 8.695 ns in the functional
 mode. It is generated from one sign-off run by ``make docs`` and is not edited by hand.
 The command was::
 
-   python3 doc/gen/board_timing.py --signoff build/signoff/phecda --grade 115 --commit b95d0af --work build/docs/board_timing/115 --threads 8 --out doc/board_timing.rst
+   python3 doc/gen/board_timing.py --signoff build/signoff/phecda --grade 115 --commit be4bb44 --work build/docs/board_timing/115 --threads 8 --out doc/board_timing.rst
 
 - Sign-off run: ``build/signoff/phecda``
-- Flow of commit b95d0af
+- Flow of commit be4bb44
 
 The figures are read by OpenSTA from the run's own database, parasitics and SDC
 (``layout/final.odb``, ``parasitics/CORNER.spef`` and ``timing/MODE/CORNER/effective.sdc``),
@@ -68,7 +68,7 @@ Functional mode
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.583
+     - +2.592
      - +2.666
      - +2.728
      - ``lane0_data[1]``
@@ -77,79 +77,79 @@ Functional mode
      - 
      - 
      - hold
-     - +1.916
-     - +2.283
-     - +2.495
-     - ``lane0_data[7]``
+     - +1.981
+     - +2.332
+     - +2.530
+     - ``lane0_data[3]``
    * - Lane 0 data, falling edge
      - ``lane0_clk``, falling
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.807
-     - +2.795
-     - +2.781
-     - ``lane0_data[3]``
+     - +2.797
+     - +2.789
+     - +2.780
+     - ``lane0_data[11]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.812
-     - +2.226
-     - +2.482
-     - ``lane0_data[7]``
+     - +1.821
+     - +2.233
+     - +2.484
+     - ``lane0_data[5]``
    * - Lane 1 data, rising edge
      - ``lane1_clk``, rising
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.474
-     - +2.593
-     - +2.672
-     - ``lane1_data[7]``
+     - +2.470
+     - +2.594
+     - +2.681
+     - ``lane1_data[8]``
    * - 
      - 
      - 
      - 
      - hold
-     - +2.116
-     - +2.408
-     - +2.580
-     - ``lane1_data[1]``
+     - +2.044
+     - +2.361
+     - +2.542
+     - ``lane1_data[5]``
    * - Lane 1 data, falling edge
      - ``lane1_clk``, falling
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.843
-     - +2.817
-     - +2.798
+     - +2.781
+     - +2.779
+     - +2.774
      - ``lane1_data[0]``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.761
-     - +2.195
-     - +2.460
-     - ``lane1_data[6]``
+     - +1.824
+     - +2.235
+     - +2.486
+     - ``lane1_data[10]``
    * - Depth port, data and valid
      - ``depth_clk``, rising
      - within 1.5 ns of depth_clk, 8 pF
      - output delay min 1.5, max -1.5 ns
      - setup
-     - +0.065
+     - +0.066
      - +0.571
-     - +0.847
+     - +0.848
      - ``depth_data[7]``
    * - 
      - 
      - 
      - 
      - hold
-     - +0.341
+     - +0.340
      - +0.546
      - +0.695
      - ``depth_data[6]``
@@ -158,45 +158,45 @@ Functional mode
      - 40 ns input delay of 100 ns
      - input delay min 0, max 40 ns
      - setup
-     - +55.622
-     - +57.368
-     - +58.333
+     - +55.705
+     - +57.419
+     - +58.366
      - ``ring_in``
    * - 
      - 
      - 
      - 
      - hold
-     - +1.024
-     - +0.548
-     - +0.287
+     - +0.927
+     - +0.490
+     - +0.247
      - ``ring_in``
    * - Ring output
      - ``ring_clk``, rising
      - 50 ns output delay of 100 ns
      - output delay min 0, max 50 ns
      - setup
-     - +42.723
-     - +45.380
-     - +46.696
+     - +42.623
+     - +45.319
+     - +46.654
      - ``ring_out``
    * - 
      - 
      - 
      - 
      - hold
-     - +5.905
-     - +3.464
-     - +2.304
+     - +5.985
+     - +3.515
+     - +2.339
      - ``ring_out``
    * - frame_start
      - ``clk_core``, rising
      - asynchronous, each level at least 3 core cycles
      - set_max_delay 8.0 ns to its synchronizer
      - setup
-     - +6.575
-     - +7.111
-     - +7.418
+     - +6.561
+     - +7.105
+     - +7.415
      - ``frame_start``
    * - 
      - 
@@ -212,9 +212,9 @@ Functional mode
      - level, no clock relation
      - set_max_delay 8.695 ns to the pad
      - setup
-     - +3.427
-     - +5.475
-     - +6.467
+     - +3.437
+     - +5.481
+     - +6.469
      - ``frame_done``
    * - 
      - 
@@ -230,9 +230,9 @@ Functional mode
      - asynchronous assertion, at least 200 ns low
      - set_max_delay 8.0 ns to its synchronizers
      - recovery, max delay
-     - +6.099
-     - +6.843
-     - +7.275
+     - +6.158
+     - +6.878
+     - +7.298
      - ``rst_n``
    * - 
      - 
@@ -266,73 +266,73 @@ Scan shift
      - change 0 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 0, max 20 ns
      - setup
-     - +0.705
-     - +0.381
-     - +0.183
+     - +0.767
+     - +0.415
+     - +0.204
      - ``lane0_data[3]``
    * - 
      - 
      - 
      - 
      - hold
-     - +17.749
-     - +18.523
-     - +18.993
-     - ``lane1_data[1]``
+     - +17.556
+     - +18.405
+     - +18.917
+     - ``lane1_data[3]``
    * - Other tester inputs
      - ``clk_core``, rising
      - change 0 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 0, max 20 ns
      - setup
-     - +0.702
-     - +0.381
-     - +0.185
+     - +0.761
+     - +0.412
+     - +0.203
      - ``lane0_data[11]``
    * - 
      - 
      - 
      - 
      - hold
-     - +17.740
-     - +18.517
-     - +18.989
-     - ``lane1_data[6]``
+     - +17.548
+     - +18.400
+     - +18.913
+     - ``lane1_data[10]``
    * - Scan outputs
      - ``clk_core``, rising
      - strobed 20 ns after the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +10.708
-     - +14.126
-     - +15.869
+     - +10.572
+     - +14.069
+     - +15.837
      - ``depth_data[7]``
    * - 
      - 
      - 
      - 
      - hold
-     - +7.251
-     - +4.284
-     - +2.850
-     - ``depth_data[0]``
+     - +7.386
+     - +4.359
+     - +2.896
+     - ``depth_data[6]``
    * - Other tester outputs
      - ``clk_core``, rising
      - strobed 20 ns after the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +11.234
-     - +14.402
-     - +15.993
+     - +11.184
+     - +14.414
+     - +16.027
      - ``depth_clk``
    * - 
      - 
      - 
      - 
      - hold
-     - +6.636
-     - +3.926
-     - +2.630
-     - ``ring_out``
+     - +6.840
+     - +4.042
+     - +2.685
+     - ``frame_done``
 
 Port paths checked against sign-off's table: 88 at slow, 88 at typ, 88 at fast.
 
@@ -356,37 +356,37 @@ Scan capture
      - change 10 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 10, max 20 ns
      - setup
-     - +0.702
-     - +0.381
-     - +0.183
-     - ``lane0_data[3]``
+     - +0.761
+     - +0.412
+     - +0.203
+     - ``lane0_data[11]``
    * - 
      - 
      - 
      - 
      - hold
-     - +7.493
-     - +8.372
-     - +8.852
+     - +7.509
+     - +8.403
+     - +8.885
      - ``frame_start``
    * - Tester outputs
      - ``clk_core``, rising
      - strobed within 20 ns of the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +10.600
-     - +14.066
-     - +15.835
+     - +10.551
+     - +14.078
+     - +15.870
      - ``depth_data[7]``
    * - 
      - 
      - 
      - 
      - hold
-     - +6.636
-     - +3.927
-     - +2.630
-     - ``ring_out``
+     - +6.840
+     - +4.042
+     - +2.685
+     - ``frame_done``
 
 Port paths checked against sign-off's table: 145 at slow, 145 at typ, 145 at fast.
 

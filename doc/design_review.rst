@@ -611,3 +611,75 @@ rows name run R17 (record Clock-pin slew at the slow corner).
      - low
      - Renamed.
      - Tree stage.
+
+Cheaper padding stages
+----------------------
+
+The change that made the padding stages ``buf_4`` cells ahead of each line's head and took
+the span off the ``buf_8`` groups (plan, Clock-pin slew at the slow corner) was reviewed as
+a commit, with the tree stage, the ECO stage and the own clock checks as written, in a fresh
+review that looked for faults first. It read the tree stage's logs and a slow-corner dump of
+the clock nets at global route, and ran no build. Its rows name runs R19 to R21 (record
+Clock-pin slew at the slow corner, and record Release 2.0.1 run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 26 8 26 20
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Without the span, ``buf_8`` groups and region tops drive wider nets.
+     - Ten ``buf_8`` nets over 400 um at global route, and the two worst tree pins there
+       (131.7 ps on region 25's top net, 125.3 ps on a ``buf_8``) were on such nets.
+     - medium
+     - None in the tree, since the span saved only about ten ``buf_8``. The ECO buffers
+       a net that routing takes over 140 ps at slow (P2).
+     - Own check ``clock_tree`` at slow, run R21.
+   * - P2
+     - The ECO's buffer halfway to a net's loads cannot mend a net whose driver stands at
+       their centre.
+     - The buffer drives the same wire again, and each round stacks one more buffer on
+       the branch. Run R19 put three ``buf_16`` in series on region 25 and spread the
+       registers to 0.641 ns.
+     - high
+     - A net with several loads is split in two, with a buffer at each half's centre
+       (be4bb44). A single load keeps the halfway buffer.
+     - ECO log of run R19, and run R20 (cleared in one round).
+   * - P3
+     - The balance rounds need not reach zero, the stage delay of 0.16 ns is not what a
+       ``buf_4`` stage takes, and the tree stage does not test the 3.5 ns arrival limit.
+     - Round 4 added 12 stages after round 3's 8. A ``buf_4`` stage takes 0.11 to 0.13 ns
+       at slow, so lines are padded short, and the SRAM leads came out at 0.473 to
+       0.529 ns at placement against the 0.55 ns set point.
+     - medium
+     - Comments corrected (be4bb44). The tree stage still stops on a spread over 0.45 ns,
+       and the own check ``clock_arrival`` holds the arrival, spread and SRAM lead on
+       sign-off's parasitics. The short padding is listed under Status in the README.
+     - Own check ``clock_arrival`` at every corner, run R21.
+   * - P4
+     - Comments and the plan still described ``buf_16`` padding behind the head, a gate
+       padded without its SRAM, and clock slew read at typical alone.
+     - They contradicted the code.
+     - low
+     - Corrected in the tree stage, the flow settings and the plan (be4bb44).
+     - This document set.
+   * - P5
+     - The tree's saving was given in mW of a timer estimate with default activity, which
+       is not the workload's power.
+     - The estimate put R17's tree buffers at 34.80 mW, more than sign-off's whole clock
+       network (21.37 mW).
+     - low
+     - The records give the estimate as a share and take power from sign-off's workload
+       runs.
+     - Power of runs R19 and R21.
+   * - P6
+     - The change had no rows in this table.
+     - A clock-structure change went unreviewed.
+     - low
+     - This section.
+     - This document.

@@ -851,19 +851,26 @@ global route at slow, the registers arrived at 2.985 to 3.218 ns, against
 Routing can still lengthen a line stage's wire past what the tree stage
 planned, and one 475 um stage read 153 ps at slow after routing. Shorter
 stages everywhere would cost insertion that the 3.5 ns limit does not have,
-so the ECO stage buffers such a net once its routed wire is known. It gives
-a clock net with a pin over 140 ps at slow (10 ps under the limit, for the
-spread between the ECO's extraction and sign-off's) a buffer of its
-driver's size halfway to its loads, and routes both halves again.
+so the ECO stage buffers such a net once its routed wire is known. A clock
+net with a pin over 140 ps at slow (10 ps under the limit, for the spread
+between the ECO's extraction and sign-off's) gets buffers of its driver's
+size and is routed again. A single load gets one buffer halfway along the
+wire. Several loads are split in two along their longer side, with a buffer
+at each half's centre, because a subtree's driver already stands at the
+centre of its loads and one buffer there would drive the same wire.
 
 Run R17 met the limit at every tree pin and passed sign-off, but its clock
 network took 2.1 mW more than release 2.0's at 125 MHz, which puts the
 workload power over its bounds at both grades. Its padding stages, one
 ``buf_16`` behind each line head, were about a fifth of the tree's power.
-A padding stage is now a ``buf_4`` ahead of the head, which the balance
-counts as 0.16 ns. The ``buf_8`` groups, which R17 also split to 400 um,
-are no longer split by span. On a timer estimate at global route (typical
-corner, the tool's default switching activity, not the workload) the tree's
-buffers then took 29.0 mW against 34.8 mW for R17's tree at the same stage,
-with the registers at 2.865 to 3.204 ns at slow. This tree has not yet been
-routed or signed off.
+A padding stage is now a ``buf_4`` ahead of the head. The balance counts
+it as 0.16 ns, although it takes 0.11 to 0.13 ns at slow, because that
+damps the rounds, and the lines are therefore padded a little short. The
+``buf_8`` groups, which R17 also split to 400 um, are no longer split by
+span. On a timer estimate at global route (typical corner, the tool's
+default switching activity, not the workload) the tree's buffers then took a
+sixth less than R17's tree at the same stage, with the registers at 2.865
+to 3.204 ns at slow. On the workload, run R19 of this tree put the clock
+network at 17.18 mW at 125 MHz, against 21.37 mW for R17 and 19.27 mW for
+release 2.0. Release 2.0.1 (run R21) is built from this tree, with the
+ECO's split buffering.

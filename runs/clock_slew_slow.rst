@@ -6,7 +6,9 @@ clock-pin limit at the slow corner as well as at typical. Release 2.0 (run R13, 
 Release 2.0 run) met it at typical only, and read 119 tree pins over 150 ps at slow in
 ``func``. The plan of the change is in the implementation plan, Clock-pin slew at the slow
 corner. Run R17 met the limit and passed every sign-off check at both levels, but its
-workload power is over the bounds at both grades, so the rebuilt chip is not released.
+workload power was over the bounds at both grades. Cheaper padding stages (runs R19 and R20)
+brought it back under them, and release 2.0.1 (run R21, record Release 2.0.1 run) is built
+from that tree.
 
 Development
 -----------
@@ -161,31 +163,91 @@ tree's estimate in both runs. Three builds on R13's placement (stages ``1_synth`
    :header-rows: 1
 
    * - Build
-     - Tree buffers, estimate (mW)
+     - Tree buffers, estimate against R17's
      - Registers at slow (ns)
      - Worst tree pin at slow, off the pad nets (ps)
    * - R17's tree (01617d3)
-     - 34.80
+     - 100 %
      - 2.985 to 3.218
      - 116
    * - no span on the ``buf_8`` groups, lines of 560 um
-     - 33.57
+     - 96 %
      - 2.896 to 3.128
      - 134
    * - and padding stages of ``buf_4`` ahead of the head, counted as 0.16 ns
-     - 28.25
+     - 81 %
      - 2.730 to 3.015
      - 136
    * - the same with lines of 480 um (committed)
-     - 29.02
+     - 83 %
      - 2.865 to 3.204
      - 132
 
 A first try with ``buf_4`` padding counted as 0.12 ns, the ``buf_16`` stage, over-padded:
 the balance did not settle in four rounds, and the registers reached 3.240 to 3.471 ns at
 placement. Lines of 560 um read up to 114 ps at global route, where R15's 475 um stage had
-read 94 ps before routing took it to 153 ps, so the line stage stays at 480 um. The
-committed tree has not yet been routed or signed off.
+read 94 ps before routing took it to 153 ps, so the line stage stays at 480 um. Counted as
+0.16 ns the rounds damp out (189, 34, 8 and 12 stages added), but the count is not a stage
+delay: a ``buf_4`` stage takes 0.11 to 0.13 ns at slow, so the lines are padded short of
+their targets.
+
+Run R19 and the ECO's clock buffering
+-------------------------------------
+
+Run R19 is ``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` in a clean clone of
+commit f9fc3f0, the cheaper tree. Its stages up to global route were the build above (the
+same slack, registers at 2.865 to 3.204 ns at slow). After routing, the ECO's extraction read
+two clock nets over 140 ps at slow: region 25's top net (``clknet_clkline_core_2027``, a
+``buf_16`` driving eight ``buf_8`` across 398 x 423 um, which the dropped ``buf_8`` span had
+widened) and a single line stage (``clknet_clkline_core_2126``). The buffer for the first
+went 4 um from its driver, since a subtree's driver already stands at the centre of its
+loads, and drove the same wire again. Each later round buffered the buffer before::
+
+   ECO round 1: clknet_clkline_core_2027 buffered by clkeco_1_0 (sg13g2_buf_16) at 1359.1 783.6 um
+   ECO round 2: clknet_clkeco_1_0 buffered by clkeco_2_0 (sg13g2_buf_16) at 1342.6 768.5 um
+   ECO round 3: clknet_clkeco_2_0 buffered by clkeco_3_0 (sg13g2_buf_16) at 1340.2 762.8 um
+
+With three ``buf_16`` in series on one region, the registers read 2.918 to 3.559 ns at slow
+on the ECO's extraction (spread 0.641 ns), over both arrival limits. R19's sign-off was
+stopped, and only its power group was run at each level on the finished database
+(``signoff run signoff/phecda.toml -D flow_dir=build/flow --only power``, and the same for
+``phecda_125``), because power was R17's miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload power, typical
+     - R13 (release 2.0)
+     - R17
+     - R19
+   * - 125 MHz, clock network
+     - 65.62 mW, 19.27 mW
+     - 67.74 mW, 21.37 mW
+     - 63.55 mW, 17.18 mW
+   * - 115 MHz, clock network
+     - 62.83 mW, 18.16 mW
+     - 64.81 mW, 20.13 mW
+     - 60.88 mW, 16.20 mW
+
+The cheaper padding takes 4.2 mW off R17's clock network at 125 MHz, and puts the tree 2.1
+mW under R13's. Both levels are now 3.0 mW or more within their bounds.
+
+Commit be4bb44 changes the ECO's buffering. A net with several loads is split in two along
+the longer side of its loads, with a buffer of the driver's size at each half's centre, and a
+single load keeps the buffer halfway along its wire. Run R20 ran that ECO stage alone on R19's
+routed database (``make eco THREADS=8`` on a copy of R19's stages up to ``9_route``)::
+
+   ECO round 1: clknet_clkline_core_2027 buffered by clkeco_1_0 (sg13g2_buf_16, 4 loads) at 1233.3 608.4 um
+   ECO round 1: clknet_clkline_core_2027 buffered by clkeco_1_1 (sg13g2_buf_16, 4 loads) at 1428.8 896.7 um
+   ECO round 1: clknet_clkline_core_2126 buffered by clkeco_1_2 (sg13g2_buf_16, 1 loads) at 1483.1 1650.1 um
+   ECO round 1: setup 0.145 ns, hold 0.032 ns, electrical misses 0, clock slew misses 0, antenna violations 0
+
+The ECO ended after one round. Its corner reports at slow read the registers at 2.920 to
+3.333 ns (spread 0.413 ns), the SRAM leads at 0.405 to 0.601 ns and the worst clock pin at
+137 ps (lane 0's mux input, a pad net). Bank 2's lead of 0.405 ns on the flow's extraction is
+the closest figure to its bound. For R17's layout the flow's report gave bank 2 a lead of
+0.458 ns, and the own check ``clock_arrival`` on sign-off's parasitics a mean lead of
+0.533 ns.
 
 Repeatable build
 ----------------
@@ -203,8 +265,9 @@ Repeatable build
 Not run
 -------
 
-- ``signoff run --release``, ``make views`` and ``make docs`` on R17, since it is not released.
-- The kit's extra DRC rules on R17's GDS (``signoff run signoff/phecda_extra_drc.toml --only
-  drc``). The first try, with ``-j 2`` beside R17's sign-off, was ended by the kernel for
-  memory after 35 minutes. The second had not ended when this record was written. Sign-off's
-  own DRC group passed at both levels.
+``signoff run --release``, ``make views`` and ``make docs`` were not run on R17, since it is
+not released. The kit's extra DRC rules on R17's GDS (``signoff run signoff/phecda_extra_drc.toml --only
+drc``) were run twice. The first try, with ``-j 2`` beside R17's sign-off, was ended by the
+kernel for memory after 35 minutes. The second, alone, passed in 94 minutes with 0 markers
+(the maximal deck took 89 minutes and 8 GB), with the 842 ``Pad.fR`` markers inside the
+kit's bond pad and I/O cells noted and not counted, as in every release.

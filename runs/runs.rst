@@ -670,8 +670,8 @@ cells and leaves out the fillers.
      - Clock-pin slew at the slow corner
    * - cheaper trees for power, development: on R13's placement
      - 257e9e5 and f9fc3f0, 2
-     - global route, three builds; the tree's buffers 29.02 mW against R17's 34.80 mW (timer
-       estimate, default activity)
+     - global route, three builds; the tree's buffers 17 % under R17's on a timer
+       estimate with default activity
      - +0.057 func, slow (depth window)
      - 0
      - +0.034 fast
@@ -679,5 +679,58 @@ cells and leaves out the fillers.
      - not run
      -
      - Clock-pin slew at the slow corner (Power)
+   * - R19: the cheaper tree in full
+     - f9fc3f0, 2
+     - sealed GDS; the ECO stacked three buffers on one region (registers 2.918 to 3.559 ns
+       at slow), so sign-off was stopped; its power group alone: 60.88 mW at 115 MHz,
+       63.55 mW at 125 MHz
+     - +0.066 func, slow (flow's extraction)
+     - 0
+     - +0.050 fast (flow's extraction)
+     - 0
+     - not run
+     -
+     - Clock-pin slew at the slow corner (Run R19)
+   * - R20: the split clock buffering on R19's route
+     - be4bb44, 2
+     - ECO stage alone on R19's ``9_route``; one round, no clock pin over 140 ps
+     - +0.066 func, slow (flow's extraction)
+     - 0
+     - +0.032 fast (flow's extraction)
+     - 0
+     - not run
+     -
+     - Clock-pin slew at the slow corner (Run R19)
+   * - R21: release 2.0.1
+     - be4bb44, 2
+     - sign-off in full at both levels (OPEN, routing ``tool:`` row alone); 40 own checks
+       passed; stricter antenna deck 10 markers on one SRAM gate
+     - +0.066 func, slow (depth window), both levels
+     - 0
+     - +0.032 fast in every mode
+     - 0
+     - 0
+     - 1,077,861
+     - Release 2.0.1 run
+   * - R22: second build of R21
+     - be4bb44, 2
+     - equal to R21 at every stage, GDS included
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0
+     -
+     - Release 2.0.1 run
+   * - R23: diodes on the SRAM tie nets, on R21's route
+     - be4bb44 and an uncommitted ECO step, 2
+     - ECO stage to GDS; 222 diodes, the stricter antenna deck unchanged (10 markers)
+     - +0.066 func, slow (flow's extraction)
+     - 0
+     - +0.030 fast (ECO's extraction)
+     - 0
+     - not run
+     -
+     - Release 2.0.1 run (Stricter antenna deck and extra rules)
 
 The floorplan, its derivation and the pad and SRAM arrangement are in Floorplan as built.

@@ -9,9 +9,111 @@ It is one flat chip (level `phecda`, top `phecda_chip`) with ten 512x64 SRAM mac
 ring. Since release 2.0 one layout is signed off at two speed grades: level `phecda` with the
 core clock at 115 MHz and level `phecda_125` at 125 MHz.
 
-![Routed chip, release 2.0 (run R13, 125 MHz level's database)](runs/route.png)
+![Routed chip, release 2.0.1 (run R21, 125 MHz level's database)](runs/route.png)
 
-## Release 2.0
+## Release 2.0.1
+
+Release 2.0.1 is release 2.0's chip (function, RTL, register map, pinout, outline, pad ring,
+ten SRAMs, spare cells, constraints and both speed grades) laid out again in every layer with
+its clock trees rebuilt, so that every tree pin meets the 150 ps clock-pin limit at the slow
+corner as well as at typical, and with less clock power than release 2.0. One database is
+judged by sign-off at both levels, `phecda` with `clk_core` at 8.695 ns and `phecda_125` at 8.0 ns
+(Phecda-DSP implementation plan, Clock-pin slew at the slow corner). What changed against
+release 2.0:
+
+- Each clock gate drives a `buf_4` on the nearest free site, which drives the gate's head.
+  Release 2.0's `sg13g2_slgcp_1` gates drove `buf_16` heads up to 82 um away, with up to
+  222 ps of slew at slow.
+- Leaf groups are split to at most 150 um in width plus height, which keeps the spare flops
+  out of their neighbours' leaves, and a wider `buf_4` of the lane and ring trees becomes a
+  `buf_8`.
+- Clock lines take a repeater every 480 um at most (650 um before).
+- Each lane and ring clock mux stands within 100 um of its pad and drives a `buf_8` beside
+  it, and a `buf_4` stands ahead of the `clk_core` spine.
+- Lines are padded by `buf_4` stages ahead of their heads, where release 2.0 put `buf_16`
+  stages behind them. The clock network takes 2.1 mW less than release 2.0's at 125 MHz.
+- The ECO buffers a clock net whose routed slew at slow is over 140 ps, splitting a net of
+  several loads in two.
+- The own check `clock_tree` holds every tree pin to 150 ps at every corner. At slow, the
+  output nets of the four clock pads are held to 208 ps instead, because the kit's input pad
+  cell gives 208 ps of fall transition there at its least tabulated load.
+
+The release run is run R21 (record Release 2.0.1 run): `make signoff THREADS=8
+SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` in a clean clone of commit be4bb44 with an empty build
+folder. Both levels ended `SIGNOFF OPEN` with 28 checks passed and routing open on its
+`tool:` row alone, and all 40 own checks passed. The release commit changes only documents,
+records and the open items of `signoff/pending`.
+
+### Targets
+
+| Target | Bound | `phecda_125` (8.0 ns), run R21 | `phecda` (8.695 ns), run R21 |
+|---|---|---|---|
+| Sign-off | every check passes but routing's `tool:` row | `SIGNOFF OPEN`, 28 passed, open: routing | `SIGNOFF OPEN`, 28 passed, open: routing |
+| Own checks | all pass at both grades, scan shift through every chain with the spare flops | 40 of 40 (both grades in one run); chains of 1,405 to 1,410 flops | |
+| Worst setup and hold, every mode and corner | at least 0.02 ns, the depth outputs included | setup +0.066 ns (depth window, slow), hold +0.032 ns (fast) | the same figures |
+| Round trip | 6 cycles for every port and bank; positive slack at every bank stage and corner | 6 cycles, 32 of 32 pairs; every bank stage positive at every corner (own check bank_slack) | the same |
+| Sustained run | 8.0 ns: at least 0.799 events per cycle, 0 lost, at most 2,300 update cycles; 8.695 ns: 0.8695, 0, 2,138 | 0.8000, 0, 2,138 | 0.8695, 0, 2,138 |
+| Power, sustained workload, typical | at most 67.0 mW at 125 MHz, 63.9 mW at 115 MHz | 63.50 mW, clock network 17.14 mW | 60.84 mW, clock network 16.17 mW (1.2: 19.21 mW) |
+| Cell area | at most 1,141,000 um2 with the spare cells | 1,077,861 um2; utilization 56.16 % placed and routed, 54.73 % of the placed scan netlist | |
+| `clk_core` at slow (own check clock_arrival) | latest register at most 3.5 ns, spread at most 0.6 ns, SRAM lead 0.4 to 1.0 ns | 3.174 ns, 0.393 ns, 0.418 to 0.711 ns | the same tree |
+| Clock-pin slew (own check clock_tree) | 150 ps at every tree pin, every corner and mode; the clock pads' output nets 208 ps at slow | slow: 136.3 ps off the pad nets, pad nets 180.6 to 183.3 ps; typical 114.8 ps; fast 82.3 ps | the same |
+| DRC | 0, the stricter antenna deck 0, the kit's extra rules 0 | 0 (both levels); **the stricter antenna deck 10 markers**, all on one SRAM input gate at a cumulative ratio of 202.9 against 200; the kit's extra rules 0 markers (842 Pad.fR markers inside the kit's bond pad and I/O cells noted and not counted, as in every release) | |
+| Repeatable build | two builds at one commit and thread count equal at every stage | runs R21 and R22 at be4bb44, `THREADS=8`: equal at every stage from `1_synth` to `9_fix`, `10_final` DEF and netlist equal, GDS equal by `strmcmp` | |
+
+### Release 1.2, 2.0 and 2.0.1
+
+| Figure | 1.2 (run E1, 3862d36) | 2.0 (run R13, b95d0af) | 2.0.1 (run R21, be4bb44) |
+|---|---|---|---|
+| Cells placed and routed | 43,855 | 44,691 | 44,814 |
+| Cell area | 1,079,185 um2 | 1,083,696 um2, with the spare cells | 1,077,861 um2, with the spare cells |
+| Spare cells | none | 115 clusters, 1,495 cells (230 flops), and 460 fillers kept free | the same |
+| `clk_core` register arrival at slow, sign-off parasitics (own check clock_arrival) | latest 6.162 ns, spread 3.025 ns | latest 3.057 ns, spread 0.323 ns | latest 3.174 ns, spread 0.393 ns |
+| SRAM clock lead over the DOUT registers at slow (means) | 0.478 to 0.806 ns | 0.507 to 0.721 ns | 0.418 to 0.711 ns |
+| Clock-pin slew, worst tree pin, typical | 127.2 ps | 141.4 ps (`clkhead_bank5_1374/A`) | 114.8 ps (the `clk_core` pad output) |
+| Clock-pin slew, worst tree pin off the pad nets, slow | not read | 222.3 ps, 119 pins over 150 ps | 136.3 ps (`clk_core_r21_l0_1929/A`) |
+| Clock network power, 115 MHz workload | 19.21 mW | 18.16 mW (19.27 mW on the 125 MHz workload) | 16.17 mW (17.14 mW on the 125 MHz workload) |
+| Power, typical, 115 MHz workload | 62.71 mW | 62.83 mW | 60.84 mW |
+| Power, typical, 125 MHz workload | not run | 65.62 mW | 63.50 mW |
+| Setup, `func`, slow / typ / fast, at 115 MHz | +0.370 / +0.752 / +0.938 ns | +0.065 / +0.571 / +0.847 ns (the depth window; registers +1.114 ns at slow) | +0.066 / +0.571 / +0.848 ns (the depth window; registers +0.840 ns at slow) |
+| Setup, `func`, slow / typ / fast, at 125 MHz | not run | +0.065 / +0.571 / +0.847 ns (the depth window; registers +0.419 ns at slow) | +0.066 / +0.571 / +0.848 ns (the depth window; registers +0.145 ns at slow, bank 2 `init_busy` to its clock gate) |
+| Hold, `func`, slow / typ / fast (2.0 and 2.0.1: both grades) | +0.198 / +0.110 / +0.046 ns | +0.199 / +0.109 / +0.048 ns | +0.144 / +0.083 / +0.032 ns |
+| Setup, `shift` and `capture`, slow / typ / fast | +1.779 / +1.067 / +0.649 ns | +0.702 / +0.381 / +0.183 ns | +0.761 / +0.412 / +0.203 ns |
+| Hold, `shift` and `capture`, slow / typ / fast | +0.149 / +0.082 / +0.046 ns | +0.199 / +0.109 / +0.048 ns | +0.144 / +0.083 / +0.032 ns |
+| Wire length, vias | 3,510,727 um, 365,684 | 3,577,189 um, 374,419 | 3,557,134 um, 373,954 |
+| Scan chain lengths | 1,376 to 1,385 | 1,405 to 1,410 | 1,405 to 1,410 |
+| Static IR drop, current density | 0.48 %, 36.7 % of the limit | 0.56 % (0.59 % at 125 MHz), 51.2 % of the limit (VSS, Metal1) | 0.56 % (0.58 % at 125 MHz), 52.6 % of the limit (VSS, Metal1) |
+
+### Closed and open
+
+Closed in release 2.0.1: the clock-pin slew at the slow corner, at every tree pin but the
+four clock pads' output nets, in every mode (review rows C1 to C6, and P1 to P6 for the
+cheaper padding; Phecda-DSP design review); the workload power at both grades with the
+cheaper padding; and every target in the table above but the routing `tool:` row and the
+stricter antenna deck. `signoff run --release` at each level on run R21's
+database (in R21's clone, with the locked copy beside it) ended `SIGNOFF FAIL` on the routing
+`tool:` row alone, which fails at a release, with 29 checks passed, `lock` and `record` (19 of
+19) among them.
+
+Open:
+
+- The stricter antenna deck found 10 markers on R21's GDS, where release 2.0 had none. They
+  all lie on one gate inside bank 7's SRAM, behind pin `A_BIST_ADDR[5]` on the shared tie net
+  `tie_low_640`, at a cumulative ratio of 202.9 against 200 at Metal3. The pin's branch
+  reaches the tie only through Metal4, and the SRAM's own Metal2 already takes a ratio of
+  68.9 (`ANTENNAMAXAREACAR` in its LEF). OpenROAD's antenna check reads the pin at a
+  cumulative 5.72 at Metal3, for reasons not yet traced, and sign-off's passed it too. A diode beside every tie cell into an SRAM (run R23, not
+  committed) could not reach the branch below Metal4 and left the markers as they were.
+- The clock pads' output nets cannot reach 150 ps at slow with the kit's input pad cell. The
+  own check holds them to 208 ps there (worst 183.3 ps).
+- Routing's top-layer item at both levels, a `tool:` row as in every release (signoff 1.6d
+  counts the 45 bond pad pins); `route_layers` stands in. So neither level can reach
+  `SIGNOFF PASS`.
+- Review finding E2 (a status read around a core reset) and G11 (one bench run at 8.0 ns),
+  and the weaknesses listed under Status.
+
+## Earlier releases
+
+### Release 2.0
 
 Release 2.0 is release 1.2's chip (function, register map with `REVISION` reading 1, pinout,
 outline, pad ring and ten SRAMs) laid out again in every layer and closed at 125 MHz. One
@@ -38,7 +140,7 @@ SIGNOFF_ARGS=--record` in a clean clone of commit b95d0af with an empty build fo
 levels ended `SIGNOFF OPEN` with 27 checks passed and routing open on its `tool:` row alone,
 and all 40 own checks passed. The release commit changes only documents and records.
 
-### Targets
+#### Release 2.0 targets
 
 | Target | Bound | `phecda_125` (8.0 ns), run R13 | `phecda` (8.695 ns), run R13 |
 |---|---|---|---|
@@ -53,7 +155,7 @@ and all 40 own checks passed. The release commit changes only documents and reco
 | DRC | 0, the stricter antenna deck 0, the kit's extra rules 0 | 0 (both levels); the stricter antenna deck 0 markers; the kit's extra rules 0 markers (842 Pad.fR markers inside the kit's bond pad and I/O cells noted and not counted, as in every release) | |
 | Repeatable build | two builds at one commit and thread count equal at every stage | runs R13 and R14 at b95d0af, `THREADS=8`: equal at every stage from `1_synth` to `9_fix`, `10_final` DEF and netlist equal, GDS equal by `strmcmp` | |
 
-### Release 1.2 against release 2.0
+#### Release 1.2 against release 2.0
 
 | Figure | 1.2 (run E1, 3862d36) | 2.0 (run R13, b95d0af) |
 |---|---|---|
@@ -79,7 +181,7 @@ The worst test-mode setup path in 2.0 is a lane input at fast (`lane0_data[3]` t
 falling-edge register, +0.183 ns), as in 1.2 (`lane1_data[9]`, +0.649 ns). Why it lost
 0.47 ns was not traced in this release; every mode stays above the 0.02 ns margin.
 
-### Closed and open
+#### Release 2.0, closed and open
 
 Closed in release 2.0: the 125 MHz trial and its worst paths; the designed `clk_core` tree
 with its budget, arrival, spread, SRAM lead and clock-pin slew at typical; the input hold in
@@ -95,23 +197,12 @@ Open:
 - Routing's top-layer item at both levels, a `tool:` row as in every release (signoff 1.6d
   counts the 45 bond pad pins); `route_layers` stands in. So neither level can reach
   `SIGNOFF PASS`.
-- Clock-pin slew at the slow corner, read against 150 ps. Release 2.0 applies the 150 ps
+- Clock-pin slew at the slow corner, read against 150 ps: release 2.0 applies the 150 ps
   limit at typical, as sign-off does, and at slow holds every pin to its Liberty limit. At
   slow 119 tree pins in `func` read over 150 ps (worst 222.3 ps at bank 5's gate head; the
-  clock pads and the spare flops' leaves among them). The trees have since been rebuilt for
-  it (commit 01617d3, record Clock-pin slew at the slow corner). Run R17 of that commit held
-  every tree pin to 150 ps at every corner and mode (worst 132.6 ps at slow), with the four
-  clock pads' output nets at 180.6 to 184.8 ps at slow. That is under the 208 ps that the
-  kit's input pad cell gives at its least tabulated load, and no tree can take the pad below
-  it. R17 passed every sign-off check at both levels, as release 2.0 did, but its clock
-  network takes 2 mW more, and the workload power is over its bounds (64.81 mW against
-  63.9 mW at 115 MHz, 67.74 mW against 67.0 mW at 125 MHz). It is not released, and the
-  power miss stands in `signoff/pending`. Cheaper padding stages have since cut the tree's
-  estimated power by a sixth at global route; that tree has not yet been routed or signed off.
+  clock pads and the spare flops' leaves among them). Release 2.0.1 rebuilds the trees for it.
 - Review finding E2 (a status read around a core reset) and G11 (one bench run at 8.0 ns),
   as listed under Status.
-
-## Earlier releases
 
 ### Release 1.2
 
@@ -286,16 +377,17 @@ Flow stages, each saved as a database under `build/flow` and keyed on the conten
 stitching by location and tie cells shared by location), `repair`, `detail`, `cts` (the
 designed `clk_core` tree: a spine from the pad to a root, buf_16 lines with a repeater every
 480 um at most to 600 um regions and to the clock gates, a `buf_4` beside each gate, fanout-8
-subtrees whose leaves span at most 150 um, padding until the register means meet, SRAM lines
-for their lead, and the lane and ring mux test inputs from the spine head; plan, Release 2.0
-change), `shift-hold` (hold repair with the shift constraints), `grt`, `route` (with an
+subtrees whose leaves span at most 150 um, `buf_4` padding stages ahead of the line heads
+until the register means meet, SRAM lines for their lead, and the lane and ring mux test
+inputs from the spine head; plan, Release 2.0 change and Clock-pin slew at the slow corner), `shift-hold` (hold repair with the shift constraints), `grt`, `route` (with an
 antenna margin for the cells' own Metal1 pins), `eco`, `route-fix` (same-net marks of the
 router's checker filled with the net's own metal, and checked again in a session of its own),
 `gds` and `finish` (seal ring and fill). Clock nets are routed on Metal4 and Metal5. The ECO
 times `func`, `shift` and `capture` at the slow and fast corners in one session on its own
 extraction, repairs electrical limits, setup and hold, legalizes only the new and resized
 cells, and routes only the nets that it changed, keeping every other wire. It also buffers a
-clock net whose routed slew at slow is over 140 ps. A round repeats while any mode lies below
+clock net whose routed slew at slow is over 140 ps: a single load at the middle of its wire,
+and several loads split in two, with a buffer at the centre of each half. A round repeats while any mode lies below
 the margin of 0.02 ns or a clock net is over 140 ps, four rounds at most. Each stage repeats
 exactly at a fixed `THREADS`: `make stage-digests` writes every stage's database of a build
 folder as DEF and Verilog with their SHA-256, and `make compare-builds FIRST=... SECOND=...`
@@ -376,16 +468,49 @@ Each release builds from its own commit in a clean clone with `build/` empty.
 
 | Release | Commit | Build and sign-off |
 |---|---|---|
-| 2.0 | the commit whose message starts with "Release 2.0" | `make signoff THREADS=8` |
+| 2.0.1 | the commit whose message starts with "Release 2.0.1" | `make signoff THREADS=8` |
+| 2.0 | 8090f33 | `make signoff THREADS=8` |
 | 1.2 | 92605be | `make eco-signoff THREADS=8` (release 1.1.1's base, then the ECO) |
 | 1.1.1 | 999a538 | `make signoff THREADS=8` |
 | 1.1 | 1d27695 | `make signoff THREADS=8` |
 | 1.0.1 | 724788b | `make signoff THREADS=8` |
 
+### Release 2.0.1 hand-off
+
+Release 2.0.1 hands off run R21's chip (record Release 2.0.1 run). Its commit is the one whose
+message starts with "Release 2.0.1" (`git log --grep '^Release 2.0.1'`). The flow, RTL,
+constraints and sign-off configurations are those of commit be4bb44, which run R21 built and
+judged; the release commit changes only documents, records and `signoff/pending`.
+
+- Sign-off of run R21: `SIGNOFF OPEN` at both levels, 28 checks passed, routing open on its
+  `tool:` row alone; own checks 40 of 40 passed.
+- `signoff run signoff/phecda_125.toml -D flow_dir=build/flow --release --out build/release/phecda_125`
+  and the same with `signoff/phecda.toml`, on the same database in R21's clone with the locked
+  copy beside it: `SIGNOFF FAIL` at each level, 29 passed, failed: routing alone (its `tool:`
+  row, which fails at a release); `lock` passed and `record` 19 of 19.
+- `make views B=build/flow SIGNOFF_OUT=build/signoff/phecda_125 GRADE=125` in R21's clone: 12
+  read-backs, 0 failed, the spare list among them (1,955 cells, 230 of them flops, one
+  `sg13g2_sdfrbpq_2`); with `GRADE=115 SIGNOFF_OUT=build/signoff/phecda
+  VIEWS_DIR=build/views_115`: 12 read-backs, 0 failed.
+- `make docs RUN_COMMIT=be4bb44 ROUND_TRIP=build/checks/round_trip/table.txt` regenerated the
+  pad list and the board timing and round-trip sheets of both grades, and `make picture
+  PICTURE_ODB=build/signoff/phecda_125/layout/final.odb PICTURE_PNG=runs/route.png` the
+  layout picture, from run R21.
+- `make antenna-strict` on R22's GDS, equal to R21's by `strmcmp`: 10 markers on one gate
+  inside bank 7's SRAM (listed as open above).
+- The kit's extra DRC rules on R22's GDS (`signoff run signoff/phecda_extra_drc.toml --only
+  drc`, `-j 3`, 54 minutes): `PASS drc`, 0 markers from the extra rules, front end, wells and
+  density; the 842 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and
+  not counted, as in every release.
+- CI (`.ci/run`) from a clean clone of be4bb44, whose files differ from the release commit's
+  only in documents, records and `signoff/pending`, with an empty environment but `PATH`,
+  `PDK_ROOT` and `FLOW_HOME`, an empty HOME and `THREADS=8`: 6 steps passed, 0 failed, in 27
+  minutes.
+
 ### Release 2.0 hand-off
 
-Release 2.0 hands off run R13's chip (record Release 2.0 run). Its commit is the one whose
-message starts with "Release 2.0" (`git log --grep '^Release 2.0'`). The flow, RTL,
+Release 2.0 handed off run R13's chip (record Release 2.0 run), and release 2.0.1 replaces
+it. Its commit is 8090f33, whose message starts with "Release 2.0:". The flow, RTL,
 constraints and sign-off configurations are those of commit b95d0af, which run R13 built and
 judged; the release commit changes only documents and records.
 
@@ -553,9 +678,13 @@ Closed:
   shared tie cells, the designed `clk_core` tree, routing, an incremental ECO in every mode, a
   routing fix stage and the seal ring and fill, and sign-off in full at both levels.
 - Releases 1.1.1 and 1.2 (Earlier releases, below).
-- Release 2.0 (section Release 2.0 above, record Release 2.0 run): run R13 at both levels,
-  every own check, the views of both grades with the spare list, the documents of each grade,
-  the stricter antenna deck, and the review rows S1 to S6 and G1 to G12.
+- Release 2.0 (Earlier releases, record Release 2.0 run): run R13 at both levels, every own
+  check, the views of both grades with the spare list, the documents of each grade, the
+  stricter antenna deck, and the review rows S1 to S6 and G1 to G12.
+- Release 2.0.1 (section Release 2.0.1 above, record Release 2.0.1 run): run R21 at both
+  levels, every own check, the clock-pin slew at the slow corner off the clock pads' nets, the
+  workload power with the cheaper padding, the views and documents of both grades, the kit's
+  extra DRC rules, the repeatable build, and the review rows C1 to C6 and P1 to P6.
 
 Open:
 
@@ -564,11 +693,11 @@ Open:
   seen again with signoff 1.6d in every run of release 2.0, and the own check `route_layers`
   stands in. So the verdict cannot be `SIGNOFF PASS`, and `signoff run --release` fails on that
   row.
-- The last full run of this branch, R17 at commit 01617d3, meets 150 ps of clock-pin slew at
-  the slow corner but puts the workload power over its bounds at both grades (Release 2.0,
-  Closed and open), and `signoff/pending` lists that miss as `own:power`. The flow since
-  then builds padding stages of `buf_4` and splits no `buf_8` group by span, judged at
-  global route only (record Clock-pin slew at the slow corner, Power).
+- The stricter antenna deck finds 10 markers on release 2.0.1's GDS, all on one gate inside
+  bank 7's SRAM on a shared tie net (cumulative ratio 202.9 against 200), and `signoff/pending`
+  lists it as `own:antenna_strict` (Release 2.0.1, Closed and open).
+- The clock pads' output nets are held to 208 ps at slow, not 150 ps, since the kit's input
+  pad cell cannot drive them faster.
 
 Known weaknesses:
 
@@ -579,6 +708,11 @@ Known weaknesses:
 - The flow never repairs the depth window, which a session of several corners misreads. Two
   delay cells of fixed size centre it, so a placement that lengthens a depth data path can
   still miss it, as runs R1 and R2 did by 0.10 and 0.13 ns at the slow corner.
+- The balance counts a `buf_4` padding stage as 0.16 ns, although it takes 0.11 to 0.13 ns
+  at slow, so the lines are padded short, and its rounds need not reach zero (review finding
+  P3). Bank 2's SRAM lead in release 2.0.1 is 0.418 ns, 0.018 ns over its bound.
+- The `buf_8` groups are not split by span. The widest read 136.3 ps at slow in release
+  2.0.1 (review finding P1), and the ECO buffers any that routing takes over 140 ps.
 - The tree is balanced on placement parasitics. Routing moved the spread of run R1 from 0.29
   to 0.41 ns at the slow corner, and that of run R13 from 0.23 ns to 0.32 ns, within the 0.6 ns
   limit.
