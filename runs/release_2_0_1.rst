@@ -210,7 +210,8 @@ Hand-off
   ``make picture`` the layout picture from ``phecda_125``'s database.
 - CI (``.ci/run``) from a clean clone of be4bb44 (the release commit's files but for documents,
   records and ``signoff/pending``) with an empty environment but ``PATH``, ``PDK_ROOT`` and
-  ``FLOW_HOME``, an empty HOME and ``THREADS=8``: 6 passed, 0 failed, in 27 minutes.
+  ``FLOW_HOME``, an empty HOME and ``THREADS=8``: 6 passed, 0 failed, in 27 minutes; of the
+  release commit d68c3be the same way, 6 passed, 0 failed, in 27 minutes.
 
 Repeatable build
 ----------------

@@ -505,7 +505,8 @@ judged; the release commit changes only documents, records and `signoff/pending`
 - CI (`.ci/run`) from a clean clone of be4bb44, whose files differ from the release commit's
   only in documents, records and `signoff/pending`, with an empty environment but `PATH`,
   `PDK_ROOT` and `FLOW_HOME`, an empty HOME and `THREADS=8`: 6 steps passed, 0 failed, in 27
-  minutes.
+  minutes; and the same from a clean clone of the release commit d68c3be: 6 passed, 0 failed,
+  in 27 minutes.
 
 ### Release 2.0 hand-off
 
@@ -690,7 +691,7 @@ Open:
 
 - The routing limit of the locked limits counts the 45 bond pads, which are TopMetal2 pins on
   any chip with a pad ring. It stands in `signoff/pending` as a `tool:` row at both levels,
-  seen again with signoff 1.6d in every run of release 2.0, and the own check `route_layers`
+  seen again with signoff 1.6d in every run of releases 2.0 and 2.0.1, and the own check `route_layers`
   stands in. So the verdict cannot be `SIGNOFF PASS`, and `signoff run --release` fails on that
   row.
 - The stricter antenna deck finds 10 markers on release 2.0.1's GDS, all on one gate inside
@@ -703,7 +704,7 @@ Known weaknesses:
 
 - A status read from the write that sets `CONTROL.core_reset` until 2 us after the write that
   clears it is undefined on every release (review finding E2). The locked bench holds release
-  1.2's function, so release 2.0 keeps it.
+  1.2's function, so releases 2.0 and 2.0.1 keep it.
 - Only one bench run is at 8.0 ns (review finding G11).
 - The flow never repairs the depth window, which a session of several corners misreads. Two
   delay cells of fixed size centre it, so a placement that lengthens a depth data path can
