@@ -149,14 +149,14 @@ $(B)/8_grt.odb: $(B)/8_grt.key
 	$(call corner_reports,8_grt,spef)
 
 $(B)/9_route.key: $(B)/8_grt.odb FORCE
-	$(call write_key,flow/common.tcl flow/antenna_margin.tcl flow/detail_route.tcl $<,$(KIT_VARS) SIGNAL_LAYERS CLOCK_LAYERS CELL_LEF)
+	$(call write_key,flow/common.tcl flow/antenna_margin.tcl flow/detail_route.tcl $<,$(KIT_VARS) SIGNAL_LAYERS CLOCK_LAYERS CELL_LEF SRAM_LEF)
 
 $(B)/9_route.odb: $(B)/9_route.key
 	$(TIMED) $(OPENROAD) -log $(B)/9_route.log flow/detail_route.tcl
 
 $(B)/9_eco.key: $(B)/9_route.odb FORCE
 	$(call write_key,flow/common.tcl flow/eco.tcl flow/eco_extract.tcl flow/antenna_margin.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
-	  $(CAPTURE_SDC_FILE) $<,$(CTS_VARS) CELL_LEF RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_ROUTE_LOSS \
+	  $(CAPTURE_SDC_FILE) $<,$(CTS_VARS) CELL_LEF SRAM_LEF RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_ROUTE_LOSS \
 	  ECO_HOLD_ROUTE_LOSS ECO_ELECTRICAL_MARGIN ECO_CLOCK_SLEW_TARGET)
 
 $(B)/9_eco.odb: $(B)/9_eco.key

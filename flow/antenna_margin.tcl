@@ -1,7 +1,10 @@
-# The kit's antenna deck adds a gate's own Metal1 pin to the cumulative metal ratio, and
-# OpenROAD's checker counts routed metal only. While the margin is on, the cumulative limits are
-# lowered by the largest such pin ratio among the block's cells. They must be put back before
-# the database is written.
+# The kit's antenna deck adds a gate's own metal below the routed wires to the cumulative
+# metal ratio, and OpenROAD's checker counts routed metal only. For a standard cell that is
+# the Metal1 of its pin. For an SRAM input it is the macro's own Metal1 and Metal2 between the
+# pin and the gate inside, which its LEF gives as ANTENNAMAXAREACAR (up to 70.2, A_ADDR[5]);
+# the checker ignores that value. While the margin is on, the cumulative limits are lowered by
+# the largest such term among the block's masters. They must be put back before the database
+# is written.
 proc set_antenna_margin {state} {
   if {$state ni {on off}} {
     utl::error FLW 97 "set_antenna_margin takes on or off, not $state."
@@ -25,22 +28,32 @@ proc set_antenna_margin {state} {
   set worst ""
   if {$state eq "on"} {
     set gate_areas {}
-    set channel [open $::env(CELL_LEF)]
-    foreach line [split [read $channel] \n] {
-      if {[regexp {^MACRO (\S+)} $line -> master_name]} {
-        continue
-      }
-      if {[regexp {^\s+PIN (\S+)} $line -> pin_name]} {
-        continue
-      }
-      if {[regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area]} {
+    set macro_ratios {}
+    foreach lef [list $::env(CELL_LEF) $::env(SRAM_LEF)] {
+      set channel [open $lef]
+      set master_name ""
+      set pin_name ""
+      foreach line [split [read $channel] \n] {
+        if {[regexp {^MACRO (\S+)} $line -> master_name]} {
+          continue
+        }
+        if {[regexp {^\s+PIN (\S+)} $line -> pin_name]} {
+          continue
+        }
         set key $master_name/$pin_name
-        if {![dict exists $gate_areas $key] || [dict get $gate_areas $key] < $area} {
-          dict set gate_areas $key $area
+        if {[regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area]} {
+          if {![dict exists $gate_areas $key] || [dict get $gate_areas $key] < $area} {
+            dict set gate_areas $key $area
+          }
+        }
+        if {[regexp {ANTENNAMAXAREACAR ([0-9.]+)} $line -> ratio]} {
+          if {![dict exists $macro_ratios $key] || [dict get $macro_ratios $key] < $ratio} {
+            dict set macro_ratios $key $ratio
+          }
         }
       }
+      close $channel
     }
-    close $channel
 
     set metal1 [$tech findLayer Metal1]
     set dbu [$block getDbUnitsPerMicron]
@@ -77,6 +90,33 @@ proc set_antenna_margin {state} {
     }
     if {$worst eq ""} {
       utl::error FLW 96 "No gate of the block has an antenna gate area in $::env(CELL_LEF)."
+    }
+
+    # MACRO PINS
+    # Every pin of a macro in the block with a gate area must have its own ratio in the LEF.
+    set macro_pins 0
+    foreach master [dict values $masters] {
+      if {![$master isBlock]} {
+        continue
+      }
+      foreach mterm [$master getMTerms] {
+        set key [$master getName]/[$mterm getName]
+        if {![dict exists $gate_areas $key]} {
+          continue
+        }
+        if {![dict exists $macro_ratios $key]} {
+          utl::error FLW 143 "The macro pin $key has a gate area and no ANTENNAMAXAREACAR in $::env(SRAM_LEF)."
+        }
+        incr macro_pins
+        set ratio [dict get $macro_ratios $key]
+        if {$ratio > $margin} {
+          set margin $ratio
+          set worst $key
+        }
+      }
+    }
+    if {$macro_pins == 0} {
+      utl::error FLW 144 "No macro pin of the block has an antenna gate area in $::env(SRAM_LEF)."
     }
     set margin [expr {ceil($margin * 10.0) / 10.0}]
   }

@@ -20,7 +20,8 @@ detailed_route {*}$route_options
 # The detailed wires broke the ratio on 17 nets that global routing had passed. The fillers
 # are taken out first, because with full rows none of the diodes could be placed (DPL-0036).
 # The changed nets are then routed again.
-# The margin covers the cells' own Metal1 pins, which the kit's deck adds to the ratio.
+# The margin covers the cells' own Metal1 pins and the SRAM's own metal behind its inputs,
+# which the kit's deck adds to the ratio.
 set_antenna_margin on
 remove_fillers
 set diodes_added [repair_antennas sg13g2_antennanp]

@@ -322,8 +322,9 @@ proc eco_round {round} {
 
   # Each new route can break the ratio on a net that the last round mended: one net was left
   # at a ratio of 314 after a single round. Antenna rounds repeat while diodes are added,
-  # three at most. The margin covers the cells' own Metal1 pins, which the kit's deck adds to
-  # the ratio, and is taken off before the database is written.
+  # three at most. The margin covers the cells' own Metal1 pins and the SRAM's own metal behind
+  # its inputs, which the kit's deck adds to the ratio, and is taken off before the database is
+  # written.
   # The fillers come out only when a net needs a diode. After a repair that added none, the
   # placer placed no filler at all in the same session (release run, round 1, second pass),
   # and the streamed GDS had none.
