@@ -134,7 +134,7 @@ Stricter antenna deck and extra rules
 
 ``make antenna-strict`` on R22's GDS, which ``strmcmp`` finds equal to R21's, gave 10
 markers, where R13 and R17 had none. They are the Ant.b rules of Metal3 to TopMetal2 on the
-two gate shapes of one transistor inside bank 7's SRAM, under pin ``A_BIST_ADDR[5]``::
+two gate shapes of one transistor inside bank 7's SRAM, at (1933.3, 1091.1) um::
 
    [#m1_ratio] float: 0.906148867314
    [#m2_ratio] float: 76.9897933781
@@ -142,43 +142,28 @@ two gate shapes of one transistor inside bank 7's SRAM, under pin ``A_BIST_ADDR[
    [#sum_m1_m3] float: 202.948966891
    [#has_diode] float: 0
 
-The pin is on ``tie_low_640``, the net of one ``sg13g2_tielo`` 23 um above the SRAM that ties
-eight of its BIST inputs low. A trace of the gate's net in R21's GDS (KLayout, Activ to
-Metal3, from the gate shape) finds Metal2 from the gate up through the SRAM's pin to
-y = 1148.4 um, a Via2, and a Metal3 wire of 125 um east to a Via3 at (2060.2, 1148.3) um.
-That is all of it below Metal4: the tie cell joins the branch only through Metal4, so while
-Metal3 is etched the branch has no diffusion. The deck's terms match the traced areas
-(15.463 um2 of Metal2, 25.117 um2 of Metal3, 0.182 um2 of Metal1, over a gate of 0.2009
-um2).
+A trace of the gate's net in R21's GDS (KLayout, Activ to Metal3, from the gate shape) finds
+Metal2 from the gate up through the SRAM's pin to y = 1148.4 um, a Via2, and a Metal3 wire of
+125 um east to a Via3 at (2060.2, 1148.3) um. That is all of it below Metal4. The deck's terms
+match the traced areas (15.463 um2 of Metal2, 25.117 um2 of Metal3, 0.182 um2 of Metal1, over
+a gate of 0.2009 um2).
 
-The SRAM LEF gives the pin its gate and its metal inside the macro::
+Correction. This record first put the gate behind ``A_BIST_ADDR[5]``, on the tie net
+``tie_low_640``, and quoted that pin's ``check_antennas`` figures (a cumulative 5.72 at
+Metal3). The routed wire above is not on that net. In R21's ``10_final.def`` it is the wire of
+``net16207``, from the buffer ``place16208`` to bank 7's ``A_ADDR[4]``, whose driver joins the
+branch only through Metal4. ``check_antennas -net net16207 -verbose`` on R21's ``9_fix.odb``
+gives the pin a Metal3 partial ratio of 125.05, the deck's term, and a cumulative 140.97
+against 200: OpenROAD's checker leaves out the SRAM's own metal behind the pin, which its LEF
+gives as ``ANTENNAMAXAREACAR 61.63754`` and the deck counts. The record SRAM inputs and the
+stricter antenna deck has the cause and the fix.
 
-   PIN A_BIST_ADDR[5]
-     ANTENNAPARTIALMETALAREA 13.6617 LAYER Metal2 ;
-     ANTENNAMODEL OXIDE1 ;
-       ANTENNAGATEAREA 0.20085 LAYER Metal2 ;
-       ANTENNAMAXAREACAR 68.925566 LAYER Metal2 ;
-
-The macro's own Metal2 already takes a cumulative ratio of 68.9, so the routed metal may add
-only about 131. OpenROAD's antenna check does not come near either figure. ``check_antennas
--net tie_low_640 -verbose`` on R21's ``9_fix.odb`` gives the pin::
-
-   Layer: Metal3
-     Partial area ratio:    4.84
-     Cumulative area ratio:    5.72
-
-where the deck's Metal3 term alone is 125.1. Why the two measure the same wire so differently
-was not traced. Sign-off's antenna check passed the pin as well. The miss stands in
-``signoff/pending``.
-
-Run R23 tried a diode beside every tie cell whose net reaches an SRAM pin, before the cause
-was traced. Its ECO stage, with that step added ahead of the repair, ran on a copy of R21's
-stages up to ``9_route`` and placed 222 ``sg13g2_antennanp``, ``tiediode_1_8`` among them on
-``tie_low_640``, 2 um from the tie. The ECO ended in one round (setup +0.156 ns, hold
-+0.030 ns on its own extraction), but the stricter deck on its GDS gave the same 10 markers
-with the same terms to the ninth digit, since a diode at the tie also joins the branch only
-through Metal4. The step was not committed. A fix has to protect the pin's branch below
-Metal4, or hold the routed metal of every SRAM input to what the macro leaves.
+Run R23 tried a diode beside every tie cell whose net reaches an SRAM pin, on the wrong
+attribution. Its ECO stage, with that step added ahead of the repair, ran on a copy of R21's
+stages up to ``9_route`` and placed 222 ``sg13g2_antennanp``. The ECO ended in one round
+(setup +0.156 ns, hold +0.030 ns on its own extraction), and the stricter deck on its GDS gave
+the same 10 markers with the same terms to the ninth digit, as it had to, since
+``net16207`` has no tie. The step was not committed.
 
 The kit's extra DRC rules on R22's GDS (``signoff run signoff/phecda_extra_drc.toml -D
 flow_dir=build/flow --only drc -j 3``, 54 minutes beside R21's sign-off)::

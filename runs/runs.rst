@@ -732,5 +732,26 @@ cells and leaves out the fillers.
      - not run
      -
      - Release 2.0.1 run (Stricter antenna deck and extra rules)
+   * - R24: routing's ``tool:`` row tried again, on R21's database
+     - be4bb44, 2
+     - ``signoff run signoff/phecda.toml --only routing`` (signoff 1.6d): the same 45 bond pad
+       pins above Metal5, routing open on its ``tool:`` row
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     -
+     - Release 2.0.2 run (Routing's tool row)
+   * - R25: the antenna margin with the SRAM's own metal, on R21's stages to ``8_grt``
+     - d92aeb0, 2
+     - ``9_route`` to GDS; 699 diodes (R21: 299), the stricter antenna deck 0 markers
+     - +0.066 func, slow (flow's extraction)
+     - 0
+     - +0.033 fast (ECO's extraction)
+     - 0
+     - not run
+     -
+     - SRAM inputs and the stricter antenna deck
 
 The floorplan, its derivation and the pad and SRAM arrangement are in Floorplan as built.
