@@ -6,10 +6,10 @@ the 115 MHz grade, at which ``clk_core`` runs at 8.695 ns in the functional
 mode. It is generated from one sign-off run by ``make docs`` and is not edited by hand.
 The command was::
 
-   python3 doc/gen/board_timing.py --signoff build/signoff/phecda --grade 115 --commit be4bb44 --work build/docs/board_timing/115 --threads 8 --out doc/board_timing.rst
+   python3 doc/gen/board_timing.py --signoff build/signoff/phecda --grade 115 --commit d92aeb0 --work build/docs/board_timing/115 --threads 8 --out doc/board_timing.rst
 
 - Sign-off run: ``build/signoff/phecda``
-- Flow of commit be4bb44
+- Flow of commit d92aeb0
 
 The figures are read by OpenSTA from the run's own database, parasitics and SDC
 (``layout/final.odb``, ``parasitics/CORNER.spef`` and ``timing/MODE/CORNER/effective.sdc``),
@@ -68,9 +68,9 @@ Functional mode
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.592
-     - +2.666
-     - +2.728
+     - +2.593
+     - +2.667
+     - +2.729
      - ``lane0_data[1]``
    * - 
      - 
@@ -86,8 +86,8 @@ Functional mode
      - stable 3.0 ns before to 3.0 ns after the edge
      - input delay min 3, max 7 ns
      - setup
-     - +2.797
-     - +2.789
+     - +2.796
+     - +2.788
      - +2.780
      - ``lane0_data[11]``
    * - 
@@ -96,7 +96,7 @@ Functional mode
      - 
      - hold
      - +1.821
-     - +2.233
+     - +2.232
      - +2.484
      - ``lane0_data[5]``
    * - Lane 1 data, rising edge
@@ -114,8 +114,8 @@ Functional mode
      - 
      - hold
      - +2.044
-     - +2.361
-     - +2.542
+     - +2.362
+     - +2.543
      - ``lane1_data[5]``
    * - Lane 1 data, falling edge
      - ``lane1_clk``, falling
@@ -158,36 +158,36 @@ Functional mode
      - 40 ns input delay of 100 ns
      - input delay min 0, max 40 ns
      - setup
-     - +55.705
-     - +57.419
-     - +58.366
+     - +55.795
+     - +57.468
+     - +58.396
      - ``ring_in``
    * - 
      - 
      - 
      - 
      - hold
-     - +0.927
-     - +0.490
-     - +0.247
+     - +0.858
+     - +0.450
+     - +0.225
      - ``ring_in``
    * - Ring output
      - ``ring_clk``, rising
      - 50 ns output delay of 100 ns
      - output delay min 0, max 50 ns
      - setup
-     - +42.623
-     - +45.319
-     - +46.654
+     - +42.626
+     - +45.320
+     - +46.656
      - ``ring_out``
    * - 
      - 
      - 
      - 
      - hold
-     - +5.985
-     - +3.515
-     - +2.339
+     - +5.983
+     - +3.513
+     - +2.338
      - ``ring_out``
    * - frame_start
      - ``clk_core``, rising
@@ -195,7 +195,7 @@ Functional mode
      - set_max_delay 8.0 ns to its synchronizer
      - setup
      - +6.561
-     - +7.105
+     - +7.104
      - +7.415
      - ``frame_start``
    * - 
@@ -230,9 +230,9 @@ Functional mode
      - asynchronous assertion, at least 200 ns low
      - set_max_delay 8.0 ns to its synchronizers
      - recovery, max delay
-     - +6.158
-     - +6.878
-     - +7.298
+     - +6.115
+     - +6.853
+     - +7.280
      - ``rst_n``
    * - 
      - 
@@ -244,7 +244,7 @@ Functional mode
      - cut, synchronized on chip
      - 
 
-Port paths checked against sign-off's table: 153 at slow, 153 at typ, 155 at fast.
+Port paths checked against sign-off's table: 154 at slow, 155 at typ, 157 at fast.
 
 Scan shift
 ----------
@@ -266,72 +266,72 @@ Scan shift
      - change 0 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 0, max 20 ns
      - setup
-     - +0.767
-     - +0.415
-     - +0.204
+     - +0.764
+     - +0.413
+     - +0.203
      - ``lane0_data[3]``
    * - 
      - 
      - 
      - 
      - hold
-     - +17.556
-     - +18.405
-     - +18.917
+     - +17.562
+     - +18.410
+     - +18.920
      - ``lane1_data[3]``
    * - Other tester inputs
      - ``clk_core``, rising
      - change 0 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 0, max 20 ns
      - setup
-     - +0.761
-     - +0.412
-     - +0.203
+     - +0.758
+     - +0.411
+     - +0.202
      - ``lane0_data[11]``
    * - 
      - 
      - 
      - 
      - hold
-     - +17.548
-     - +18.400
-     - +18.913
+     - +17.553
+     - +18.404
+     - +18.916
      - ``lane1_data[10]``
    * - Scan outputs
      - ``clk_core``, rising
      - strobed 20 ns after the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +10.572
-     - +14.069
-     - +15.837
+     - +10.575
+     - +14.071
+     - +15.838
      - ``depth_data[7]``
    * - 
      - 
      - 
      - 
      - hold
-     - +7.386
-     - +4.359
-     - +2.896
+     - +7.383
+     - +4.357
+     - +2.895
      - ``depth_data[6]``
    * - Other tester outputs
      - ``clk_core``, rising
      - strobed 20 ns after the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +11.184
-     - +14.414
-     - +16.027
+     - +11.182
+     - +14.412
+     - +16.026
      - ``depth_clk``
    * - 
      - 
      - 
      - 
      - hold
-     - +6.840
-     - +4.042
-     - +2.685
+     - +6.838
+     - +4.041
+     - +2.686
      - ``frame_done``
 
 Port paths checked against sign-off's table: 88 at slow, 88 at typ, 88 at fast.
@@ -356,36 +356,36 @@ Scan capture
      - change 10 to 20 ns after the clk_core edge, 40 ns period
      - input delay min 10, max 20 ns
      - setup
-     - +0.761
-     - +0.412
-     - +0.203
+     - +0.758
+     - +0.411
+     - +0.202
      - ``lane0_data[11]``
    * - 
      - 
      - 
      - 
      - hold
-     - +7.509
-     - +8.403
-     - +8.885
+     - +7.505
+     - +8.401
+     - +8.883
      - ``frame_start``
    * - Tester outputs
      - ``clk_core``, rising
      - strobed within 20 ns of the clk_core edge
      - output delay min 0, max 20 ns
      - setup
-     - +10.551
-     - +14.078
-     - +15.870
+     - +10.549
+     - +14.077
+     - +15.869
      - ``depth_data[7]``
    * - 
      - 
      - 
      - 
      - hold
-     - +6.840
-     - +4.042
-     - +2.685
+     - +6.838
+     - +4.041
+     - +2.686
      - ``frame_done``
 
 Port paths checked against sign-off's table: 145 at slow, 145 at typ, 145 at fast.

@@ -253,15 +253,15 @@ Release detection
 ~~~~~~~~~~~~~~~~~
 
 Software tells the releases apart by a read of ``REVISION`` (0x05). Releases
-1.2, 2.0 and 2.0.1 return 1, since releases 2.0 and 2.0.1 have release 1.2's
-register map. Release
+1.2, 2.0, 2.0.1 and 2.0.2 return 1, since releases 2.0, 2.0.1 and 2.0.2 have
+release 1.2's register map. Release
 1.1.1 returns 0, since 0x05 is an unused address there, and its ``STATUS`` bits
 5:4 read 0. ``ID`` is the same on all. Software that finds revision 0 must not
 read the lane overflow flags and uses ``DROPPED`` alone. The speed grade of a
-release 2.0 or 2.0.1 part is marked on the part and is not readable over the
-ring. Release 2.0.1 differs from 2.0 in its layout alone.
+release 2.0, 2.0.1 or 2.0.2 part is marked on the part and is not readable over
+the ring. Releases 2.0.1 and 2.0.2 differ from 2.0 in their layout alone.
 
-On releases 1.2, 2.0 and 2.0.1, ``STATUS.lane_overflow[i]`` tells which lane dropped events
+On releases 1.2, 2.0, 2.0.1 and 2.0.2, ``STATUS.lane_overflow[i]`` tells which lane dropped events
 since the last reset of the core. It is set for exactly the drops that
 ``DROPPED`` counts, and a lane reset does not clear it. Status reads from the
 write that sets ``CONTROL.core_reset`` until 2 us after the write that clears

@@ -874,3 +874,21 @@ to 3.204 ns at slow. On the workload, run R19 of this tree put the clock
 network at 17.18 mW at 125 MHz, against 21.37 mW for R17 and 19.27 mW for
 release 2.0. Release 2.0.1 (run R21) is built from this tree, with the
 ECO's split buffering.
+
+Antenna margin for the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's antenna deck counts the metal inside an SRAM between an input pin
+and its gate, and OpenROAD's checker does not: it ignores the
+``ANTENNAMAXAREACAR`` that the SRAM LEF gives each input (up to 70.25, pin
+``A_ADDR[5]``). Release 2.0.1's GDS had one SRAM input, bank 7's
+``A_ADDR[4]``, at 202.9 in the stricter deck, while the checker read the
+same route at 140.97. After release 2.0.1 the antenna margin, by which the
+cumulative limits are lowered while antennas are repaired, is the largest of
+the cells' Metal1 pin ratios (3.9) and the macro pins' own ratios (70.3),
+so the repair holds every net to 129.7 of routed metal. The checker has no
+limit for a single pin, so the lower limit holds every net, and nets into
+standard cells get diodes that the deck does not ask for. The RTL,
+constraints, floorplan, placement and clock trees are release 2.0.1's; the
+layout differs from detailed routing on. Release 2.0.2 (run R26) is built
+with this margin.

@@ -742,7 +742,7 @@ cells and leaves out the fillers.
      - not judged
      - not judged
      -
-     - Release 2.0.2 run (Routing's tool row)
+     - Release 2.0.2 run (Run)
    * - R25: the antenna margin with the SRAM's own metal, on R21's stages to ``8_grt``
      - d92aeb0, 2
      - ``9_route`` to GDS; 699 diodes (R21: 299), the stricter antenna deck 0 markers
@@ -753,5 +753,26 @@ cells and leaves out the fillers.
      - not run
      -
      - SRAM inputs and the stricter antenna deck
+   * - R26: release 2.0.2
+     - d92aeb0, 2
+     - sign-off in full at both levels (OPEN, routing ``tool:`` row alone); 40 own checks
+       passed; stricter antenna deck 0 markers
+     - +0.066 func, slow (depth window), both levels
+     - 0
+     - +0.033 fast in every mode
+     - 0
+     - 0
+     - 1,080,444
+     - Release 2.0.2 run
+   * - R27: second build of R26
+     - d92aeb0, 2
+     - equal to R26 at every stage, GDS included
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0
+     -
+     - Release 2.0.2 run
 
 The floorplan, its derivation and the pad and SRAM arrangement are in Floorplan as built.

@@ -2,37 +2,37 @@ name,figure,value
 phecda,bench_events_per_cycle,0.8695
 phecda,bench_lost_events,0
 phecda,bench_update_cycles,2138
-phecda,cell_area_um2,1.07786e+06
+phecda,cell_area_um2,1.08044e+06
 phecda,core_area_um2,4.59172e+06
 phecda,die_area_um2,8.15645e+06
-phecda,excepted_endpoints,678
+phecda,excepted_endpoints,680
 phecda,exceptions,47
-phecda,hold_slack_ns,0.032128
+phecda,hold_slack_ns,0.033072
 phecda,max_delays_ns,16.695
 phecda,multicycles,-1
 phecda,period_ns,8.695
-phecda,power_mw,60.8429
-phecda,setup_slack_ns,0.065783
+phecda,power_mw,60.835
+phecda,setup_slack_ns,0.065781
 phecda,synth_cells,33018
-phecda,timed_endpoints,73133
-phecda,wire_length_um,3.55713e+06
+phecda,timed_endpoints,73134
+phecda,wire_length_um,3.55888e+06
 phecda_125,bench_events_per_cycle,0.8
 phecda_125,bench_lost_events,0
 phecda_125,bench_update_cycles,2138
-phecda_125,cell_area_um2,1.07786e+06
+phecda_125,cell_area_um2,1.08044e+06
 phecda_125,core_area_um2,4.59172e+06
 phecda_125,die_area_um2,8.15645e+06
-phecda_125,excepted_endpoints,678
+phecda_125,excepted_endpoints,680
 phecda_125,exceptions,47
-phecda_125,hold_slack_ns,0.032128
+phecda_125,hold_slack_ns,0.033072
 phecda_125,max_delays_ns,8
 phecda_125,multicycles,-1
 phecda_125,period_ns,8
-phecda_125,power_mw,63.5012
-phecda_125,setup_slack_ns,0.065783
+phecda_125,power_mw,63.493
+phecda_125,setup_slack_ns,0.065781
 phecda_125,synth_cells,33018
-phecda_125,timed_endpoints,73133
-phecda_125,wire_length_um,3.55713e+06
+phecda_125,timed_endpoints,73134
+phecda_125,wire_length_um,3.55888e+06
 phecda_eco,bench_events_per_cycle,0.8695
 phecda_eco,bench_lost_events,0
 phecda_eco,bench_update_cycles,2138

@@ -9,9 +9,95 @@ It is one flat chip (level `phecda`, top `phecda_chip`) with ten 512x64 SRAM mac
 ring. Since release 2.0 one layout is signed off at two speed grades: level `phecda` with the
 core clock at 115 MHz and level `phecda_125` at 125 MHz.
 
-![Routed chip, release 2.0.1 (run R21, 125 MHz level's database)](runs/route.png)
+![Routed chip, release 2.0.2 (run R26, 125 MHz level's database)](runs/route.png)
 
-## Release 2.0.1
+## Release 2.0.2
+
+Release 2.0.2 is release 2.0.1's chip (function, RTL, register map, pinout, outline, pad ring,
+ten SRAMs, spare cells, constraints, both speed grades, placement and clock trees) routed
+again with an antenna repair that counts the SRAM's own metal behind its inputs. The kit's
+antenna deck counts that metal and OpenROAD's checker does not, so release 2.0.1's GDS had
+one SRAM input, bank 7's `A_ADDR[4]`, at a cumulative ratio of 202.9 against 200 in the
+stricter deck, which the checker read at 140.97 (record SRAM inputs and the stricter antenna
+deck). What changed against release 2.0.1:
+
+- The antenna margin, by which the flow lowers the cumulative limits while it repairs
+  antennas after detailed routing and in each ECO round, is now the largest of the cells'
+  own Metal1 pin ratios (3.9) and the `ANTENNAMAXAREACAR` of the SRAM's inputs (70.25,
+  `A_ADDR[5]`). Every net is held to 129.7 of routed metal, which adds 400 diodes (699 in
+  all).
+- Stages `1_synth` to `8_grt` are equal to release 2.0.1's; the layout differs from
+  detailed routing on (implementation plan, Antenna margin for the SRAM inputs).
+
+The release run is run R26 (record Release 2.0.2 run): `make signoff THREADS=8
+SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` in a clean clone of commit d92aeb0 with an empty build
+folder. Both levels ended `SIGNOFF OPEN` with 28 checks passed and routing open on its
+`tool:` row alone, and all 40 own checks passed. The release commit changes only documents,
+records and the open items of `signoff/pending`.
+
+### Targets
+
+| Target | Bound | `phecda_125` (8.0 ns), run R26 | `phecda` (8.695 ns), run R26 |
+|---|---|---|---|
+| Sign-off | every check passes but routing's `tool:` row | `SIGNOFF OPEN`, 28 passed, open: routing | `SIGNOFF OPEN`, 28 passed, open: routing |
+| Own checks | all pass at both grades, scan shift through every chain with the spare flops | 40 of 40 (both grades in one run); chains of 1,405 to 1,410 flops | |
+| Worst setup and hold, every mode and corner | at least 0.02 ns, the depth outputs included | setup +0.066 ns (depth window, slow), hold +0.033 ns (fast) | the same figures |
+| Round trip | 6 cycles for every port and bank; positive slack at every bank stage and corner | 6 cycles, 32 of 32 pairs; every bank stage positive at every corner (own check bank_slack) | the same |
+| Sustained run | 8.0 ns: at least 0.799 events per cycle, 0 lost, at most 2,300 update cycles; 8.695 ns: 0.8695, 0, 2,138 | 0.8000, 0, 2,138 | 0.8695, 0, 2,138 |
+| Power, sustained workload, typical | at most 67.0 mW at 125 MHz, 63.9 mW at 115 MHz | 63.49 mW, clock network 17.13 mW | 60.84 mW, clock network 16.16 mW (1.2: 19.21 mW) |
+| Cell area | at most 1,141,000 um2 with the spare cells | 1,080,444 um2; utilization 56.22 % placed and routed, 54.73 % of the placed scan netlist | |
+| `clk_core` at slow (own check clock_arrival) | latest register at most 3.5 ns, spread at most 0.6 ns, SRAM lead 0.4 to 1.0 ns | 3.177 ns, 0.401 ns, 0.423 to 0.711 ns (means of each SRAM's DOUT registers; the least single register 0.396 ns, bank 2) | the same tree |
+| Clock-pin slew (own check clock_tree) | 150 ps at every tree pin, every corner and mode; the clock pads' output nets 208 ps at slow | slow: 137.4 ps off the pad nets, pad nets 180.6 to 183.7 ps; typical 116.0 ps; fast 82.2 ps | the same |
+| DRC | 0, the stricter antenna deck 0, the kit's extra rules 0 | 0 (both levels); the stricter antenna deck 0 markers; the kit's extra rules 0 markers (842 Pad.fR markers inside the kit's bond pad and I/O cells noted and not counted, as in every release) | |
+| Repeatable build | two builds at one commit and thread count equal at every stage | runs R26 and R27 at d92aeb0, `THREADS=8`: equal at every stage from `1_synth` to `9_fix`, `10_final` DEF and netlist equal, GDS equal by `strmcmp` | |
+
+### Release 1.2, 2.0, 2.0.1 and 2.0.2
+
+| Figure | 1.2 (run E1, 3862d36) | 2.0 (run R13, b95d0af) | 2.0.1 (run R21, be4bb44) | 2.0.2 (run R26, d92aeb0) |
+|---|---|---|---|---|
+| Cells placed and routed | 43,855 | 44,691 | 44,814 | 45,257 |
+| Cell area | 1,079,185 um2 | 1,083,696 um2, with the spare cells | 1,077,861 um2, with the spare cells | 1,080,444 um2, with the spare cells |
+| Antenna diodes | not counted | not counted | 299 | 699 |
+| Spare cells | none | 115 clusters, 1,495 cells (230 flops), and 460 fillers kept free | the same | the same |
+| `clk_core` register arrival at slow, sign-off parasitics (own check clock_arrival) | latest 6.162 ns, spread 3.025 ns | latest 3.057 ns, spread 0.323 ns | latest 3.174 ns, spread 0.393 ns | latest 3.177 ns, spread 0.401 ns |
+| SRAM clock lead over the DOUT registers at slow (means) | 0.478 to 0.806 ns | 0.507 to 0.721 ns | 0.418 to 0.711 ns | 0.423 to 0.711 ns |
+| Clock-pin slew, worst tree pin, typical | 127.2 ps | 141.4 ps (`clkhead_bank5_1374/A`) | 114.8 ps (the `clk_core` pad output) | 116.0 ps (the `lane0_clk` pad output) |
+| Clock-pin slew, worst tree pin off the pad nets, slow | not read | 222.3 ps, 119 pins over 150 ps | 136.3 ps (`clk_core_r21_l0_1929/A`) | 137.4 ps (the same pin) |
+| Clock network power, 115 MHz workload | 19.21 mW | 18.16 mW (19.27 mW on the 125 MHz workload) | 16.17 mW (17.14 mW on the 125 MHz workload) | 16.16 mW (17.13 mW on the 125 MHz workload) |
+| Power, typical, 115 MHz workload | 62.71 mW | 62.83 mW | 60.84 mW | 60.84 mW |
+| Power, typical, 125 MHz workload | not run | 65.62 mW | 63.50 mW | 63.49 mW |
+| Setup, `func`, slow / typ / fast, at 115 MHz | +0.370 / +0.752 / +0.938 ns | +0.065 / +0.571 / +0.847 ns (the depth window; registers +1.114 ns at slow) | +0.066 / +0.571 / +0.848 ns (the depth window; registers +0.840 ns at slow) | +0.066 / +0.571 / +0.848 ns (the depth window; registers +0.850 ns at slow) |
+| Setup, `func`, slow / typ / fast, at 125 MHz | not run | +0.065 / +0.571 / +0.847 ns (the depth window; registers +0.419 ns at slow) | +0.066 / +0.571 / +0.848 ns (the depth window; registers +0.145 ns at slow, bank 2 `init_busy` to its clock gate) | +0.066 / +0.571 / +0.848 ns (the depth window; registers +0.155 ns at slow, the same path) |
+| Hold, `func`, slow / typ / fast (2.0 on: both grades) | +0.198 / +0.110 / +0.046 ns | +0.199 / +0.109 / +0.048 ns | +0.144 / +0.083 / +0.032 ns | +0.145 / +0.084 / +0.033 ns |
+| Setup, `shift` and `capture`, slow / typ / fast | +1.779 / +1.067 / +0.649 ns | +0.702 / +0.381 / +0.183 ns | +0.761 / +0.412 / +0.203 ns | +0.758 / +0.411 / +0.202 ns |
+| Hold, `shift` and `capture`, slow / typ / fast | +0.149 / +0.082 / +0.046 ns | +0.199 / +0.109 / +0.048 ns | +0.144 / +0.083 / +0.032 ns | +0.145 / +0.084 / +0.033 ns |
+| Wire length, vias | 3,510,727 um, 365,684 | 3,577,189 um, 374,419 | 3,557,134 um, 373,954 | 3,558,876 um, 375,163 |
+| Scan chain lengths | 1,376 to 1,385 | 1,405 to 1,410 | 1,405 to 1,410 | 1,405 to 1,410 |
+| Static IR drop, current density | 0.48 %, 36.7 % of the limit | 0.56 % (0.59 % at 125 MHz), 51.2 % of the limit (VSS, Metal1) | 0.56 % (0.58 % at 125 MHz), 52.6 % of the limit (VSS, Metal1) | 0.56 % (0.58 % at 125 MHz), 52.0 % of the limit (VSS, Metal1) |
+| Stricter antenna deck | 0 markers | 0 markers | 10 markers | 0 markers |
+
+### Closed and open
+
+Closed in release 2.0.2: the stricter antenna deck (0 markers), and with it every target of
+the table above but the routing `tool:` row. The clock-pin slew, clock arrival, power and
+timing of release 2.0.1 hold on the new routes. `signoff run --release` at
+each level on run R26's database (in R26's clone, with the locked copy beside it) ended
+`SIGNOFF FAIL` on the routing `tool:` row alone, which fails at a release, with 29 checks
+passed, `lock` and `record` (19 of 19) among them.
+
+Open:
+
+- Routing's top-layer item at both levels, a `tool:` row as in every release (signoff 1.6d
+  counts the 45 bond pad pins; tried again in run R24); `route_layers` stands in. So neither
+  level can reach `SIGNOFF PASS`.
+- The clock pads' output nets cannot reach 150 ps at slow with the kit's input pad cell. The
+  own check holds them to 208 ps there (worst 183.7 ps).
+- Review finding E2 (a status read around a core reset) and G11 (one bench run at 8.0 ns),
+  and the weaknesses listed under Status.
+
+## Earlier releases
+
+### Release 2.0.1
 
 Release 2.0.1 is release 2.0's chip (function, RTL, register map, pinout, outline, pad ring,
 ten SRAMs, spare cells, constraints and both speed grades) laid out again in every layer with
@@ -44,7 +130,7 @@ folder. Both levels ended `SIGNOFF OPEN` with 28 checks passed and routing open 
 `tool:` row alone, and all 40 own checks passed. The release commit changes only documents,
 records and the open items of `signoff/pending`.
 
-### Targets
+#### Release 2.0.1 targets
 
 | Target | Bound | `phecda_125` (8.0 ns), run R21 | `phecda` (8.695 ns), run R21 |
 |---|---|---|---|
@@ -60,7 +146,7 @@ records and the open items of `signoff/pending`.
 | DRC | 0, the stricter antenna deck 0, the kit's extra rules 0 | 0 (both levels); **the stricter antenna deck 10 markers**, all on one SRAM input gate at a cumulative ratio of 202.9 against 200; the kit's extra rules 0 markers (842 Pad.fR markers inside the kit's bond pad and I/O cells noted and not counted, as in every release) | |
 | Repeatable build | two builds at one commit and thread count equal at every stage | runs R21 and R22 at be4bb44, `THREADS=8`: equal at every stage from `1_synth` to `9_fix`, `10_final` DEF and netlist equal, GDS equal by `strmcmp` | |
 
-### Release 1.2, 2.0 and 2.0.1
+#### Release 1.2, 2.0 and 2.0.1
 
 | Figure | 1.2 (run E1, 3862d36) | 2.0 (run R13, b95d0af) | 2.0.1 (run R21, be4bb44) |
 |---|---|---|---|
@@ -83,7 +169,7 @@ records and the open items of `signoff/pending`.
 | Scan chain lengths | 1,376 to 1,385 | 1,405 to 1,410 | 1,405 to 1,410 |
 | Static IR drop, current density | 0.48 %, 36.7 % of the limit | 0.56 % (0.59 % at 125 MHz), 51.2 % of the limit (VSS, Metal1) | 0.56 % (0.58 % at 125 MHz), 52.6 % of the limit (VSS, Metal1) |
 
-### Closed and open
+#### Release 2.0.1, closed and open
 
 Closed in release 2.0.1: the clock-pin slew at the slow corner, at every tree pin but the
 four clock pads' output nets, in every mode (review rows C1 to C6, and P1 to P6 for the
@@ -97,12 +183,13 @@ database (in R21's clone, with the locked copy beside it) ended `SIGNOFF FAIL` o
 Open:
 
 - The stricter antenna deck found 10 markers on R21's GDS, where release 2.0 had none. They
-  all lie on one gate inside bank 7's SRAM, behind pin `A_BIST_ADDR[5]` on the shared tie net
-  `tie_low_640`, at a cumulative ratio of 202.9 against 200 at Metal3. The pin's branch
-  reaches the tie only through Metal4, and the SRAM's own Metal2 already takes a ratio of
-  68.9 (`ANTENNAMAXAREACAR` in its LEF). OpenROAD's antenna check reads the pin at a
-  cumulative 5.72 at Metal3, for reasons not yet traced, and sign-off's passed it too. A diode beside every tie cell into an SRAM (run R23, not
-  committed) could not reach the branch below Metal4 and left the markers as they were.
+  all lie on one gate inside bank 7's SRAM, behind pin `A_ADDR[4]` (net `net16207`), at a
+  cumulative ratio of 202.9 against 200 at Metal3: 125 um of routed Metal3 before the driver
+  joins on Metal4, on top of the SRAM's own 61.6. OpenROAD's check read the route at 140.97,
+  since it leaves the SRAM's own metal out, and sign-off's passed it too. This release's
+  records first put the gate behind `A_BIST_ADDR[5]` on a tie net, and a diode beside every
+  tie cell into an SRAM (run R23, not committed) left the markers as they were. Release 2.0.2
+  closes it (record SRAM inputs and the stricter antenna deck).
 - The clock pads' output nets cannot reach 150 ps at slow with the kit's input pad cell. The
   own check holds them to 208 ps there (worst 183.3 ps).
 - Routing's top-layer item at both levels, a `tool:` row as in every release (signoff 1.6d
@@ -110,8 +197,6 @@ Open:
   `SIGNOFF PASS`.
 - Review finding E2 (a status read around a core reset) and G11 (one bench run at 8.0 ns),
   and the weaknesses listed under Status.
-
-## Earlier releases
 
 ### Release 2.0
 
@@ -380,7 +465,8 @@ designed `clk_core` tree: a spine from the pad to a root, buf_16 lines with a re
 subtrees whose leaves span at most 150 um, `buf_4` padding stages ahead of the line heads
 until the register means meet, SRAM lines for their lead, and the lane and ring mux test
 inputs from the spine head; plan, Release 2.0 change and Clock-pin slew at the slow corner), `shift-hold` (hold repair with the shift constraints), `grt`, `route` (with an
-antenna margin for the cells' own Metal1 pins), `eco`, `route-fix` (same-net marks of the
+antenna margin for the cells' own Metal1 pins and the SRAM's own metal behind its inputs),
+`eco`, `route-fix` (same-net marks of the
 router's checker filled with the net's own metal, and checked again in a session of its own),
 `gds` and `finish` (seal ring and fill). Clock nets are routed on Metal4 and Metal5. The ECO
 times `func`, `shift` and `capture` at the slow and fast corners in one session on its own
@@ -468,17 +554,46 @@ Each release builds from its own commit in a clean clone with `build/` empty.
 
 | Release | Commit | Build and sign-off |
 |---|---|---|
-| 2.0.1 | the commit whose message starts with "Release 2.0.1" | `make signoff THREADS=8` |
+| 2.0.2 | the commit whose message starts with "Release 2.0.2" | `make signoff THREADS=8` |
+| 2.0.1 | d68c3be | `make signoff THREADS=8` |
 | 2.0 | 8090f33 | `make signoff THREADS=8` |
 | 1.2 | 92605be | `make eco-signoff THREADS=8` (release 1.1.1's base, then the ECO) |
 | 1.1.1 | 999a538 | `make signoff THREADS=8` |
 | 1.1 | 1d27695 | `make signoff THREADS=8` |
 | 1.0.1 | 724788b | `make signoff THREADS=8` |
 
+### Release 2.0.2 hand-off
+
+Release 2.0.2 hands off run R26's chip (record Release 2.0.2 run). Its commit is the one whose
+message starts with "Release 2.0.2" (`git log --grep '^Release 2.0.2'`). The flow, RTL,
+constraints and sign-off configurations are those of commit d92aeb0, which run R26 built and
+judged; the release commit changes only documents, records and `signoff/pending`.
+
+- Sign-off of run R26: `SIGNOFF OPEN` at both levels, 28 checks passed, routing open on its
+  `tool:` row alone; own checks 40 of 40 passed.
+- `signoff run signoff/phecda_125.toml -D flow_dir=build/flow --release --out build/release/phecda_125`
+  and the same with `signoff/phecda.toml`, on the same database in R26's clone with the locked
+  copy beside it, both levels side by side (59 and 62 minutes): `SIGNOFF FAIL` at each level,
+  29 passed, failed: routing alone (its `tool:` row, which fails at a release); `lock` passed
+  and `record` 19 of 19.
+- `make views B=build/flow SIGNOFF_OUT=build/signoff/phecda_125 GRADE=125` in R26's clone: 12
+  read-backs, 0 failed, the spare list among them (1,955 cells, 230 of them flops, one
+  `sg13g2_sdfrbpq_2`); with `GRADE=115 SIGNOFF_OUT=build/signoff/phecda
+  VIEWS_DIR=build/views_115`: 12 read-backs, 0 failed.
+- `make docs RUN_COMMIT=d92aeb0 ROUND_TRIP=build/checks/round_trip/table.txt` regenerated the
+  pad list and the board timing and round-trip sheets of both grades, and `make picture
+  PICTURE_ODB=build/signoff/phecda_125/layout/final.odb PICTURE_PNG=runs/route.png` the
+  layout picture, from run R26.
+- `make antenna-strict` on R26's GDS: 0 markers.
+- The kit's extra DRC rules on R26's GDS (`signoff run signoff/phecda_extra_drc.toml --only
+  drc`, `-j 3`, 71 minutes): `PASS drc`, 0 markers from the extra rules, front end, wells and
+  density; the 842 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and
+  not counted, as in every release.
+
 ### Release 2.0.1 hand-off
 
-Release 2.0.1 hands off run R21's chip (record Release 2.0.1 run). Its commit is the one whose
-message starts with "Release 2.0.1" (`git log --grep '^Release 2.0.1'`). The flow, RTL,
+Release 2.0.1 handed off run R21's chip (record Release 2.0.1 run), and release 2.0.2
+replaces it. Its commit is d68c3be, whose message starts with "Release 2.0.1". The flow, RTL,
 constraints and sign-off configurations are those of commit be4bb44, which run R21 built and
 judged; the release commit changes only documents, records and `signoff/pending`.
 
@@ -682,21 +797,22 @@ Closed:
 - Release 2.0 (Earlier releases, record Release 2.0 run): run R13 at both levels, every own
   check, the views of both grades with the spare list, the documents of each grade, the
   stricter antenna deck, and the review rows S1 to S6 and G1 to G12.
-- Release 2.0.1 (section Release 2.0.1 above, record Release 2.0.1 run): run R21 at both
-  levels, every own check, the clock-pin slew at the slow corner off the clock pads' nets, the
-  workload power with the cheaper padding, the views and documents of both grades, the kit's
-  extra DRC rules, the repeatable build, and the review rows C1 to C6 and P1 to P6.
+- Release 2.0.1 (Earlier releases, record Release 2.0.1 run): run R21 at both levels, every
+  own check, the clock-pin slew at the slow corner off the clock pads' nets, the workload
+  power with the cheaper padding, the views and documents of both grades, the kit's extra DRC
+  rules, the repeatable build, and the review rows C1 to C6 and P1 to P6.
+- Release 2.0.2 (section Release 2.0.2 above, record Release 2.0.2 run): run R26 at both
+  levels, every own check, the stricter antenna deck at 0 markers with the SRAM's own metal
+  in the antenna margin, the views and documents of both grades, the kit's extra DRC rules
+  and the repeatable build.
 
 Open:
 
 - The routing limit of the locked limits counts the 45 bond pads, which are TopMetal2 pins on
   any chip with a pad ring. It stands in `signoff/pending` as a `tool:` row at both levels,
-  seen again with signoff 1.6d in every run of releases 2.0 and 2.0.1, and the own check `route_layers`
-  stands in. So the verdict cannot be `SIGNOFF PASS`, and `signoff run --release` fails on that
+  seen again with signoff 1.6d in every run of releases 2.0, 2.0.1 and 2.0.2 and tried again in
+  run R24, and the own check `route_layers` stands in. So the verdict cannot be `SIGNOFF PASS`, and `signoff run --release` fails on that
   row.
-- The stricter antenna deck finds 10 markers on release 2.0.1's GDS, all on one gate inside
-  bank 7's SRAM on a shared tie net (cumulative ratio 202.9 against 200), and `signoff/pending`
-  lists it as `own:antenna_strict` (Release 2.0.1, Closed and open).
 - The clock pads' output nets are held to 208 ps at slow, not 150 ps, since the kit's input
   pad cell cannot drive them faster.
 
@@ -704,16 +820,17 @@ Known weaknesses:
 
 - A status read from the write that sets `CONTROL.core_reset` until 2 us after the write that
   clears it is undefined on every release (review finding E2). The locked bench holds release
-  1.2's function, so releases 2.0 and 2.0.1 keep it.
+  1.2's function, so releases 2.0, 2.0.1 and 2.0.2 keep it.
 - Only one bench run is at 8.0 ns (review finding G11).
 - The flow never repairs the depth window, which a session of several corners misreads. Two
   delay cells of fixed size centre it, so a placement that lengthens a depth data path can
   still miss it, as runs R1 and R2 did by 0.10 and 0.13 ns at the slow corner.
 - The balance counts a `buf_4` padding stage as 0.16 ns, although it takes 0.11 to 0.13 ns
   at slow, so the lines are padded short, and its rounds need not reach zero (review finding
-  P3). Bank 2's SRAM lead in release 2.0.1 is 0.418 ns, 0.018 ns over its bound.
-- The `buf_8` groups are not split by span. The widest read 136.3 ps at slow in release
-  2.0.1 (review finding P1), and the ECO buffers any that routing takes over 140 ps.
+  P3). Bank 2's SRAM lead is 0.423 ns in release 2.0.2 (0.418 ns in 2.0.1), 0.023 ns over
+  its bound, and one of its DOUT registers sees 0.396 ns.
+- The `buf_8` groups are not split by span. The widest read 137.4 ps at slow in release
+  2.0.2 (review finding P1), and the ECO buffers any that routing takes over 140 ps.
 - The tree is balanced on placement parasitics. Routing moved the spread of run R1 from 0.29
   to 0.41 ns at the slow corner, and that of run R13 from 0.23 ns to 0.32 ns, within the 0.6 ns
   limit.
@@ -725,8 +842,10 @@ Known weaknesses:
   front of a base pin stops the stage (RSZ-3006) instead of being repaired.
 - The ECO leaves the depth outputs out of its `func` scenes and times the slow and fast
   corners only; sign-off's typical corner is not among its scenes.
-- The ECO's Metal1 pin margin for antennas (3.9) is one figure for every pin, taken from the
-  worst cell. Pad and SRAM pins are not covered by it, and the routing fix stage adds metal
-  after the last antenna check.
+- The antenna margin (70.3 since release 2.0.2, the SRAM's largest own ratio; 3.9 before, a
+  cell's Metal1 pin) is one figure for every net, since OpenROAD's checker has no limit for a
+  single pin. Nets into standard cells between 129.7 and 196.1 get diodes that the kit's deck
+  does not ask for: release 2.0.2 has 699 diodes, release 2.0.1 had 299. Pad pins are not
+  covered by the margin, and the routing fix stage adds metal after the last antenna check.
 - A lane drop in the first core cycles after a core reset cannot be made from the pads, so the
   bench makes the earliest one in the first exposure.
