@@ -176,3 +176,6 @@ Hand-off
   the same, ``10_final.def`` and ``10_final.v`` are equal by ``cmp``, and ``strmcmp`` finds the
   two ``11_final.gds`` equal. Against run R21, stages ``1_synth`` to ``8_grt`` are the same and
   ``9_route`` is the first that differs.
+- CI (``.ci/run``) from a clean clone of the release commit 312a66b, with an empty
+  environment but ``PATH``, ``PDK_ROOT`` and ``FLOW_HOME``, an empty HOME and ``THREADS=8``:
+  ``ci: 6 passed, 0 failed``, in 31 minutes.

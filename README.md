@@ -589,6 +589,9 @@ judged; the release commit changes only documents, records and `signoff/pending`
   drc`, `-j 3`, 71 minutes): `PASS drc`, 0 markers from the extra rules, front end, wells and
   density; the 842 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and
   not counted, as in every release.
+- CI (`.ci/run`) from a clean clone of the release commit 312a66b, with an empty environment
+  but `PATH`, `PDK_ROOT` and `FLOW_HOME`, an empty HOME and `THREADS=8`: 6 steps passed, 0
+  failed, in 31 minutes.
 
 ### Release 2.0.1 hand-off
 
