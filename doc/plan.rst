@@ -897,7 +897,9 @@ Release 2.1 change
 ------------------
 
 Release 2.1 makes the status reads around a core reset defined (review finding
-E2) and sets ``REVISION`` to 2. It is a metal-only ECO on the routed database
+E2), keeps a configuration written with ``CONTROL.core_reset`` from being
+undone after the reset (finding N7), and sets ``REVISION`` to 2. It is a
+metal-only ECO on the routed database
 of release 2.0.2: the change uses only the spare cells and the tie cells'
 outputs, and only Metal1 to Metal5 and Via1 to Via4 change, with their fill.
 
@@ -933,6 +935,44 @@ and ``STATUS`` while it is low.
 ``status_valid`` is set and cleared from ``control[0]`` and ``status_ack``,
 both ``ring_clk`` registers, so the change adds no crossing. Its reset is the
 ring domain's reset, which ``rst_n`` drives directly in test mode.
+
+The ring side of the configuration handshake takes its bundle on the edge on
+which it raises ``cfg_request``. In release 2.0.2, when that edge is also the
+one on which a write sets ``core_reset``, the bundle holds the registers from
+before the write. ``control[0]`` reaches the core through a synchronizer as
+deep as the request's, so the core is reset before it acknowledges, and the
+request stays pending with the old bundle through the whole core reset. After
+the clear the core loads that bundle first, and the current one follows about
+0.6 us later. A lane enable changed in that write is undone for that time,
+while the lanes already run.
+
+The ring side now raises no request while ``control[0]`` is set, and
+withdraws a pending one, keeping its bundle.
+
+.. code-block:: systemverilog
+
+   if (control[0])                            cfg_request <= 0;
+   else if (!cfg_request && !cfg_ack_sync)    cfg_request <= 1, cfg_bundle <= registers;
+   else if (cfg_request && cfg_ack_sync)      cfg_request <= 0;
+
+- A core reset lasts at least one packet, and the core is in reset from a few
+  core cycles after ``control[0]`` rises until a few after it falls, so no
+  bundle taken before the write that set the bit reaches the core after the
+  reset. The first request after the clear carries the registers as they are
+  then. It rises on the ring edge on which the lanes' reset bits fall, so the
+  core loads it three core cycles after that edge, before a lane can deliver
+  an event (the lane's write half leaves reset two lane cycles after its own
+  synchronizer has seen the clear).
+- A new request rises only with ``cfg_ack_sync`` low, so a request that the
+  core acknowledged just before its reset still ends as a four-phase cycle.
+  The bundle changes only when a request rises, so ``cfg_bundle_held`` stands.
+- The status crossing, whose core side is the one that a core reset clears,
+  is covered by ``status_valid`` above. The lane FIFOs hold their write halves
+  in reset until the read side has seen the reset (lane reset sequence), so
+  no other crossing carries data across a core reset.
+
+The new request term reads only ``control[0]`` and ``cfg_ack_sync``, both
+``ring_clk`` registers, so it adds no crossing either.
 
 Gates
 ~~~~~
@@ -980,9 +1020,21 @@ address 5, from decode nets that the base already has (``_11654_`` is
      - ``mux2`` (2)
      - bit 0 forced to 0 ahead of ``ring_out``'s buffer, bit 1 forced to 1
        at ``data_shift[0]``
+   * - ``eco_cfg_idle``
+     - ``nor2``
+     - ``!(control[0] | cfg_ack_sync)``
+   * - ``eco_cfg_hold``
+     - ``inv``
+     - its complement, to the inverter ahead of ``cfg_request`` and to the
+       ``nor2`` whose output is the bundle's load enable, in place of
+       ``cfg_ack_sync``
 
-That is ten spare cells: one flop, two ``nor2``, two ``inv``, two ``a21oi``,
-one ``nor4`` and two ``mux2``. The two ``mux2`` inputs that must be 0 keep
+That is twelve spare cells: one flop, three ``nor2``, three ``inv``, two
+``a21oi``, one ``nor4`` and two ``mux2``. The synthesized base drives
+``cfg_request`` from an inverter of ``cfg_ack_sync`` (``_40133_``) and the
+bundle's enable from ``!(cfg_request | cfg_ack_sync)`` (``_36447_``), so
+moving both of those inputs to ``control[0] | cfg_ack_sync`` gives the new
+terms. The two ``mux2`` inputs that must be 0 keep
 their low ties. The patch is written on the names of the synthesized base
 netlist (``eco/metal_patch.json``), and the netlist difference proof shows
 the base netlist with the patch equal to the patched RTL's netlist at every

@@ -1694,6 +1694,12 @@ the new reads into the reset runs.
   its core resets (held in two trials, back to back in the rest), with the
   read after the clear taken from each register in turn. ``flag_resets``
   watches its last reset of all ring resets, held, with both lane flags set.
+- ``reset_phases`` ends with seven core resets whose set write (``CONTROL``
+  0x11) also disables lane 0, while lane 0 sends in every lane clock cycle and
+  lane 1 is silent. The clear write (0x10), 0 to 3 us later, keeps lane 0
+  disabled, so from 6 us after it ``ACCEPTED``, ``DROPPED``, ``OUTSIDE`` and
+  ``GATED`` must read 0 and ``STATUS`` ``ready`` alone. The last six set
+  writes fall in each of the six ring cycles of the configuration handshake.
 
 On release 2.0.2's RTL the patched bench fails four runs: ``resets``,
 ``reset_phases`` and ``flag_resets`` on a pre-reset snapshot read while

@@ -1,7 +1,8 @@
 {
   "registers": {
     "new": ["u_core.u_ring.status_valid"],
-    "changed": ["u_core.u_ring.ring_out", "u_core.u_ring.data_shift"],
+    "changed": ["u_core.u_ring.ring_out", "u_core.u_ring.data_shift", "u_core.u_ring.cfg_request",
+                "u_core.u_ring.cfg_bundle"],
     "removed": []
   },
   "outputs": {"changed": []},
@@ -33,13 +34,20 @@
               "X": {"new": "eco_out_bit"}}},
     {"name": "eco_revision_bit1", "master": "sg13g2_mux2_1", "register": null,
      "pins": {"S": {"new": "eco_revision_first_n"}, "A0": {"new": "eco_revision_read"}, "A1": {"base": "_01553_"},
-              "X": {"new": "eco_shift_first"}}}
+              "X": {"new": "eco_shift_first"}}},
+    {"name": "eco_cfg_idle", "master": "sg13g2_nor2_1", "register": null,
+     "pins": {"A": {"base": "u_core.u_ring.control[0]"}, "B": {"base": "u_core.u_ring.cfg_ack_sync"},
+              "Y": {"new": "eco_cfg_idle"}}},
+    {"name": "eco_cfg_hold", "master": "sg13g2_inv_1", "register": null,
+     "pins": {"A": {"new": "eco_cfg_idle"}, "Y": {"new": "eco_cfg_hold"}}}
   ],
   "rewires": [
     {"instance": "_30020_", "pin": "B", "old": {"base": "u_core.u_ring.address[5]"}, "new": {"new": "eco_read_address"}},
     {"instance": "_30031_", "pin": "B", "old": {"base": "u_core.u_ring.address[5]"}, "new": {"new": "eco_read_address"}},
     {"instance": "u_core.u_ring.ring_out$_DFF_PN0_", "pin": "D", "old": {"base": "u_core.u_ring.out_bit"}, "new": {"new": "eco_out_bit"}},
-    {"instance": "u_core.u_ring.data_shift[0]$_DFFE_PN0P_", "pin": "D", "old": {"base": "_01553_"}, "new": {"new": "eco_shift_first"}}
+    {"instance": "u_core.u_ring.data_shift[0]$_DFFE_PN0P_", "pin": "D", "old": {"base": "_01553_"}, "new": {"new": "eco_shift_first"}},
+    {"instance": "_40133_", "pin": "A", "old": {"base": "u_core.u_ring.cfg_ack_sync"}, "new": {"new": "eco_cfg_hold"}},
+    {"instance": "_36447_", "pin": "B", "old": {"base": "u_core.u_ring.cfg_ack_sync"}, "new": {"new": "eco_cfg_hold"}}
   ],
   "unloaded_base_cells": []
 }

@@ -36,7 +36,27 @@
        default:          read_word = 32'd0;
      endcase
    end
-@@ -343,6 +344,22 @@
+@@ -247,10 +248,19 @@
+     .sync_out (cfg_ack_sync)
+   );
+ 
++  // While CONTROL.core_reset is set, the ring side raises no request and withdraws a pending
++  // one; the bundle is kept. The core enters reset a few core cycles after the bit is set and
++  // leaves it a few after the bit is cleared, so a bundle taken before the write that set the
++  // bit never reaches the core after the reset: the first request after the bit clears carries
++  // the registers as they are then. A new request rises only with cfg_ack_sync low, so a
++  // withdrawn request that the core acknowledged before its reset still ends as a four-phase
++  // cycle.
+   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+     if (!ring_rst_n) begin
+       cfg_request <= 1'b0;
+       cfg_bundle <= '0;
++    end else if (control[0]) begin
++      cfg_request <= 1'b0;
+     end else if (!cfg_request && !cfg_ack_sync) begin
+       cfg_request <= 1'b1;
+       cfg_bundle <= {control[4:3], thresholds, tolerance, exposure};
+@@ -343,6 +353,22 @@
      end
    end
  
@@ -59,3 +79,15 @@
    // ASSERTIONS
    // Resets are sampled here only in the disable conditions
    /* verilator lint_off SYNCASYNCNET */
+@@ -351,6 +377,11 @@
+     !cfg_request || !$past(cfg_request) || cfg_bundle == $past(cfg_bundle)
+   );
+ 
++  cfg_request_low_in_core_reset: assert property (
++    @(posedge ring_clk) disable iff (!ring_rst_n)
++    !$past(control[0]) || !cfg_request
++  );
++
+   status_bundle_held: assert property (
+     @(posedge clk) disable iff (!core_rst_n)
+     !status_request || !$past(status_request) || status_bundle == $past(status_bundle)

@@ -27,7 +27,24 @@
      entry.first = ring_cycle + chips;
      ring_pending.push_back(entry);
      for (int i = 0; i < PACKET_BITS; i++) begin
-@@ -901,6 +903,185 @@
+@@ -585,6 +587,7 @@
+   window_t     droppable [$];    // lanes may run over their FIFOs here
+   logic [23:0] lane_queue [2][$];
+   bit          background_on = 1'b0;
++  bit [1:0]    background_lanes = 2'b11;
+   bit          filler_on = 1'b0;
+   bit          lane_ignored [2];
+   realtime     fill_from = -1.0e9;
+@@ -630,7 +633,7 @@
+         log_event(lane, rise, period, lane_ignored[lane] ? KIND_IGNORED : KIND_BINNED, word);
+         lane_sent_at[lane] = rise;
+       end
+-    end else if (background_on && (arrival_end < guard_from || rise > guard_until)) begin
++    end else if (background_on && background_lanes[lane] && (arrival_end < guard_from || rise > guard_until)) begin
+       word = {1'b1, 10'($urandom), 13'($urandom)};
+       log_event(lane, rise, period, lane_ignored[lane] ? KIND_IGNORED : KIND_OUTSIDE, word);
+     end
+@@ -901,6 +904,185 @@
      end
    endtask
  
@@ -213,7 +230,7 @@
    // FRAMES
    int      max_pass_cycles = 0;
  
-@@ -1403,8 +1584,9 @@
+@@ -1403,8 +1585,9 @@
      wait_stream_end("frame after chip reset");
      check_counters("after lane_reset[0]");
  
@@ -225,7 +242,7 @@
      check_registers("after core_reset");
      wait_ready(status);
      queue_pattern(150, 4, 8);
-@@ -1416,7 +1598,7 @@
+@@ -1416,7 +1599,7 @@
      check_counters("after core_reset and lane_reset[1]");
  
      // Every ring reset together
@@ -234,7 +251,7 @@
      check_registers("after all ring resets");
      wait_ready(status);
      queue_pattern(200, 3, 9);
-@@ -1440,10 +1622,7 @@
+@@ -1440,10 +1623,7 @@
      check_counters("after chip reset in a stream");
  
      // Chip reset while the ring resets are set
@@ -246,7 +263,7 @@
      check_registers("after chip reset over ring resets");
      wait_ready(status);
      queue_pattern(200, 3, 9);
-@@ -1460,7 +1639,7 @@
+@@ -1460,7 +1640,7 @@
      fill_until = -1.0e9;
      lane_queue[0].delete();
      lane_queue[1].delete();
@@ -255,15 +272,75 @@
      wait_ready(status);
      queue_pattern(200, 3, 9);
      directed_frame_begin();
-@@ -1476,6 +1655,7 @@
+@@ -1476,6 +1656,67 @@
      dut_check(REG_EXPOSURE);
      dut_check(REG_TOLERANCE);
      dut_check(REG_THRESHOLDS);
 +    dut_check(REG_REVISION);
++  endtask
++
++  // LANE ENABLES ACROSS A CORE RESET
++  // Lane 0 sends in every lane clock cycle and lane 1 is silent, so with lane 0
++  // disabled by the write that sets core_reset no counter may move after the
++  // reset. The configuration handshake restarts at every core reset and then
++  // repeats every six ring cycles. Each attempt after the first starts its set
++  // write a different number of ring cycles (mod 6) after the last clear
++  // write, so attempts 1 to 6 land it in every cycle of the handshake.
++  longint enable_clear_start = 0;   // ring cycle in which the last clear write started
++
++  task automatic enable_swap_reset(input int attempt);
++    logic [31:0] status;
++    string label;
++    int ticket;
++    realtime cleared_at;
++    label = $sformatf("lane enables swapped with core_reset, attempt %0d", attempt);
++
++    // Set write, lane 0 disabled and lane 1 enabled. A packet starts on the
++    // ring_clk edge after the call.
++    if (attempt > 0) begin
++      while ((ring_cycle + 1 - enable_clear_start) % 6 != attempt % 6) begin
++        @(posedge ring_clk);
++      end
++    end
++    core_unsettled = 1'b1;
++    ring_post(dut_hop(), 1'b1, REG_CONTROL, 32'h11, 1'b0, 1'b0, '0, ticket);
++    lane_ignored[0] = 1'b1;
++    flags_clear();
++    fork
++      begin
++        #1000;
++        core_held = 1'b1;
++        stream_active = 1'b0;
++        frame_pending = 1'b0;
++      end
++    join_none
++
++    // Clear write 0 to 3 us later, lane 0 still disabled. The reset holds both
++    // lanes and the counters until it ends, so nothing sent before counts.
++    repeat (10 * (attempt % 4)) @(posedge ring_clk);
++    enable_clear_start = ring_cycle + 1;
++    ring_post(dut_hop(), 1'b1, REG_CONTROL, 32'h10, 1'b0, 1'b0, '0, ticket);
++    cleared_at = $realtime + 90.0;   // the dut takes the last bit
++    core_held = 1'b0;
++    epoch_from = cleared_at - 200.0;
++    fork
++      begin
++        #1000;
++        core_unsettled = 1'b0;
++      end
++    join_none
++
++    // Counters from 6 us after the clear, then lane 0 enabled again
++    #3000;
++    check_counters(label);
++    wait_ready(status);
++    dut_write(REG_CONTROL, 32'h18);
++    declare_uncertain($realtime - 1000.0, $realtime + 2500.0, 2'b01);
++    lane_ignored[0] = 1'b0;
    endtask
  
    // DIRECTED RUN: RESET PHASES
-@@ -1486,6 +1666,7 @@
+@@ -1486,6 +1727,7 @@
      logic [31:0] status;
      logic [2:0] resets;
      string label;
@@ -271,7 +348,7 @@
      deadline = 3.0e6;
      background_on = 1'b1;
      power_up();
-@@ -1493,6 +1674,7 @@
+@@ -1493,6 +1735,7 @@
      dut_write(REG_THRESHOLDS, 32'h0000_0305);
      wait_ready(status);
      filler_on = 1'b1;
@@ -279,7 +356,7 @@
      for (int trial = 0; trial < 16; trial++) begin
        case (trial % 4)
          0:       resets = 3'b010;
-@@ -1503,7 +1685,14 @@
+@@ -1503,7 +1746,14 @@
        label = $sformatf("trial %0d", trial);
        ring_stretch = 6.25 * trial + ($urandom % 1000) / 1000.0;
        repeat (trial % 7) @(posedge ring_clk);
@@ -295,7 +372,21 @@
        if (resets[0]) begin
          check_registers(label);
          wait_ready(status);
-@@ -2110,7 +2299,7 @@
+@@ -1518,6 +1768,13 @@
+       check_counters(label);
+     end
+     wait_stream_end("last trial");
++
++    // Lane enables swapped by the write that sets core_reset
++    background_lanes = 2'b01;
++    for (int attempt = 0; attempt < 7; attempt++) begin
++      enable_swap_reset(attempt);
++    end
++    background_lanes = 2'b11;
+   endtask
+ 
+   // DIRECTED RUN: RING
+@@ -2110,7 +2367,7 @@
  
      // Every ring reset together
      if (resets_part) begin

@@ -183,6 +183,60 @@ to 28% more CPU time. Sign-off's simulation time of all twelve runs was 16.7 s (
 125 MHz) on a machine running other jobs, against 11.0 s for release 2.0.2's bench, and every
 run stays under 3 s. The watchdog of the reset runs is 3,000 us.
 
+Lane enables across a core reset
+--------------------------------
+
+``reset_phases`` ends with seven core resets whose set write also disables lane 0
+(Phecda-DSP verification, Release 2.1 bench). We ran it at 8.695 ns and 8.0 ns, built once
+with release 2.1's ``ring_regs.sv`` before its configuration request was held low during
+``core_reset`` and once with ``eco/rtl.patch`` as it is now. Without that change attempt 6
+fails at both periods with seed 7, and at 8.695 ns with seeds 1 and 2 as well, while attempts
+0 to 5 pass::
+
+   lane enables swapped with core_reset, attempt 6: ACCEPTED 0 DROPPED 0 OUTSIDE 21 GATED 0, sent binned 0 outside 0 ignored 163 uncertain 0
+   BENCH FAIL at 2302569.497 ns: lane enables swapped with core_reset, attempt 6: OUTSIDE 21 outside [0, 0]
+
+The shared counter check also reports the same 21 events as counted twice. A scratch copy of
+the bench that watched the request inside the design, which is not kept, showed attempt 6 as
+the one whose set write acts on the ``ring_clk`` edge on which the request rises, and
+attempts 1 to 6 meeting each of the six cycles of the handshake once at both periods. With
+the change all seven attempts read 0 and the run passes at both periods. Sign-off of the
+ECO's patched tree (``make eco-tree ECO_DIR=build/tb34eco``, then ``signoff run
+signoff/phecda_eco.toml -D eco_dir=build/tb34eco --only design,bench,mutants``) passed::
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        18 of 18 items passed, 2142 s
+   PASS  mutants      2 of 2 items passed, 2601 s
+
+Mutants catch 27 of 30 and 15 of 20 in control logic, as before, and none was drawn in the
+changed lines of ``ring_regs.sv``. CPU times below come from the two builds run side by side
+on a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``reset_phases``
+     - Before
+     - After
+   * - simulated at 8.695 ns
+     - 1,951 us
+     - 2,313 us
+   * - simulated at 8.0 ns
+     - 1,922 us
+     - 2,284 us
+   * - CPU time at 8.695 ns
+     - 4.2 s
+     - 5.6 s
+   * - CPU time at 8.0 ns
+     - 4.4 s
+     - 5.8 s
+
+Sign-off's simulation time of all twelve runs was 25.3 s with a load average near 9. Only
+lane 0 is judged. A lane enabled by the set write is not held to count from the moment it
+leaves reset, because the bench lets events of the first microsecond after a clear fall
+either way, so a shorter loss would not be seen. The 8.0 ns runs, coverage and gate-level
+simulation were not run through sign-off with this bench.
+
 Not checked
 -----------
 
