@@ -31,9 +31,10 @@ First review
        more per frame in the sustained run, and bins the held ones with the
        windows of the next frame.
      - high
-     - The FIFOs are never held. An event that leaves its FIFO while the
-       exposure counter runs is binned, and any other event is discarded and
-       counted in ``OUTSIDE``. The model follows the same rule.
+     - The FIFOs are not held between frames. Outside an exposure the core
+       pops each FIFO whenever it holds an event. An event that leaves its
+       FIFO while the exposure counter runs is binned, and any other event is
+       discarded and counted in ``OUTSIDE``. The model follows the same rule.
      - Testbench run ``test=sustained``, three frames with traffic in the
        gaps. ``DROPPED`` must stay zero, the four event counters must add up
        to the events sent, and histograms and depth output must match the
@@ -164,7 +165,7 @@ four more faults.
        arrives between clock edges can drop the INC after the arbiter has
        granted it, or change the macro inputs inside their setup window.
      - high
-     - The ring reset bits are synchronized into the core and applied there
+     - The lane reset bits are synchronized into the core and applied there
        as synchronous clears. A gating unit that is cleared lets the
        increments it has already issued complete.
      - Testbench runs ``test=resets`` and ``test=reset_phases``, with each
@@ -698,7 +699,9 @@ synchronizers and a model of the core's handshake (400 trials in each of four
 cases: reset held with reads, set and clear back to back, ``rst_n`` inside a
 core reset, reads right after the clear) and found no read that broke the
 specification. Its rows name the ECO run on release 2.0.2's databases, R28
-(record Release 2.1 ECO run).
+(record Release 2.1 ECO run). Finding N7 came later, from a simulation of a
+lane enable written together with ``CONTROL.core_reset``, and its row names
+the ECO run that carries its fix, R31.
 
 .. list-table::
    :header-rows: 1
@@ -783,7 +786,7 @@ specification. Its rows name the ECO run on release 2.0.2's databases, R28
        sign-off.
    * - N5
      - Spares were taken as free by name alone.
-     - A later ECO on release 2.1 would reuse the ten spares of this one.
+     - A later ECO on release 2.1 would reuse the spares of this one.
      - low
      - A spare is free only while every input but its clock, scan and reset
        pins sits on a tie. The spare list of 2.1 marks each used spare.
@@ -795,9 +798,28 @@ specification. Its rows name the ECO run on release 2.0.2's databases, R28
      - The next element's pin that takes the spare's output is found by net.
        The plan names all three changed links.
      - Apply log and the scan shift simulation, run R28.
+   * - N7
+     - A configuration bundle taken before a write that sets
+       ``CONTROL.core_reset`` outlives the core reset.
+     - The ring side takes its bundle on the edge on which it raises
+       ``cfg_request``. When the write that sets ``core_reset`` lands on that
+       edge, the request stays pending through the reset with the old
+       registers, and the core loads them first after the clear. A lane
+       disabled in that write then counts its events in ``OUTSIDE`` for about
+       0.6 us after the reset (20 events in one case).
+     - medium
+     - The ring side raises no request while ``core_reset`` is set and
+       withdraws a pending one, so the first request after the clear carries
+       the registers as they are then (plan, Release 2.1 change). Two spare
+       gates in the same metal-only ECO.
+     - Release 2.1 bench: the write stepped over the six ring phases of the
+       request in run ``test=reset_phases``, which fails on the RTL without
+       the fix; netlist difference proof and sign-off at both levels, run
+       R31.
 
 The review also noted that a packet whose start bit arrives within two ring
 cycles after ``rst_n`` rises is misframed, and the node stays misaligned for
-later packets. Release 2.0.2 behaves the same, and the interface
-specification gives no wait after ``rst_n``. This is listed in the README as
-an open point and not changed here.
+later packets. Release 2.0.2 behaves the same. The interface specification
+(Resets) now gives the wait: the first start bit after ``rst_n`` rises must
+reach the chip no earlier than the fourth rising edge of ``ring_clk`` after
+the release. The RTL is not changed.

@@ -145,7 +145,9 @@ Clocks
 A lane clock may stop only while its lane is disabled or in reset. Both lanes
 are enabled when ``rst_n`` is released (``CONTROL`` resets to 0x18), so both lane
 clocks must run from then on. A lane whose clock is to stop is first disabled
-(``lane_enable``) or reset (``lane_reset``) over the ring.
+(``lane_enable``) or reset (``lane_reset``) over the ring. ``ring_clk`` may
+stop between packets, and ``clk_core`` may run below its grade down to 83 MHz
+(interface specification, Clocks).
 
 Power-up and reset
 ------------------
@@ -155,12 +157,16 @@ We bring the chip up in this order:
 1. Supplies up, ``rst_n`` low, ``test_mode`` and ``scan_en`` tied low.
 2. Start ``clk_core``, both lane clocks and ``ring_clk``.
 3. Keep ``rst_n`` low for at least 200 ns with every clock running, then
-   release it. Each domain leaves reset on its own clock edge.
+   release it. Each domain leaves reset on its own clock edges, at the times
+   given in the interface specification (Resets).
 4. The core clears the histogram banks and writes the default state of every
    pixel (512 core cycles, 4.5 us at 115 MHz and 4.1 us at 125 MHz), and waits for a full copy of the ring
    configuration. ``STATUS.ready`` then rises.
-5. Program ``EXPOSURE``, ``TOLERANCE`` and ``THRESHOLDS`` over the ring, and read
-   ``STATUS`` until ``ready`` is set.
+5. Program ``EXPOSURE``, ``TOLERANCE`` and ``THRESHOLDS`` over the ring, and
+   read ``STATUS`` until ``ready`` is set. The start bit of the first packet
+   must reach the chip no earlier than the fourth rising edge of ``ring_clk``
+   after the release, because the ring node misses an earlier one and then
+   stays misaligned (interface specification, Resets).
 6. Send the first ``frame_start``.
 
 A ``frame_start`` edge before ``ready`` is ignored. One in the first cycle after
@@ -196,8 +202,9 @@ Register ring
 
 The host drives ``ring_in`` of the first chip, and each ``ring_out`` drives the
 next chip's ``ring_in``. The last chip returns to the host. Every chip samples
-on the rising edge of ``ring_clk`` and forwards on the next rising edge, so each
-chip adds one bit of delay. The line idles low.
+``ring_in`` on a rising edge of ``ring_clk`` and drives the bit on ``ring_out``
+from that edge, so the next chip samples it one cycle later and each chip adds
+one bit of delay (interface specification, Ring). The line idles low.
 
 A packet is 45 bits, each field least significant bit first (interface
 specification, Packet):
@@ -312,9 +319,13 @@ A rising edge on ``frame_start`` starts a frame. The input is synchronized to
      - 98.3 us
 
 ``frame_done`` rises at the end of the update pass and falls when the next
-``frame_start`` is accepted. The depth stream of the frame starts at the same
-time. The receiver counts 6,144 bytes per frame and samples on the falling
-edge of ``depth_clk`` while ``depth_valid`` is high.
+``frame_start`` is accepted. A ``frame_start`` edge just before the end of the
+pass can leave it high for a single core cycle (interface specification,
+Frame protocol), so a host that samples the level can miss it. The first byte
+of the frame's depth stream follows within 10 core cycles of the rise
+(interface specification, Depth port). The receiver counts 6,144 bytes per
+frame and samples on the falling edge of ``depth_clk`` while ``depth_valid``
+is high.
 
 The update-pass count is ``bench_update_cycles`` of the sustained bench run
 in the sign-off run (see Phecda-DSP round trip and update pass).
@@ -326,9 +337,10 @@ The pass of a frame waits for the depth stream of the previous frame. To avoid
 that wait, the period from ``frame_start`` to ``frame_start`` must be at least
 14,448 core cycles (125.6 us at 115 MHz, 115.6 us at 125 MHz), which covers the stream, the pass and the start
 synchronization (interface specification, Minimum frame period). A shorter
-period is legal. It delays the pass and sets ``STATUS.stream_overrun``. An edge
-that arrives before the core is back in idle is ignored and sets
-``STATUS.start_ignored``.
+period is legal. It delays the pass and sets ``STATUS.stream_overrun``. A
+stream that pauses during the next exposure (interface specification, Depth
+port) can cause the same wait at a longer period. An edge that arrives before
+the core is back in idle is ignored and sets ``STATUS.start_ignored``.
 
 Scan test
 ---------

@@ -62,7 +62,7 @@ must be driven. Directions are seen from the chip.
      - north
      - ``clk_core``
      - high from the end of the update pass until the next accepted
-       ``frame_start``
+       ``frame_start``, for at least one core cycle
    * - ``ring_clk``
      - in
      - north
@@ -117,7 +117,10 @@ The part comes in two speed grades, which are one layout signed off at two
 core clock rates. The grade sets the frequency of ``clk_core`` and with it
 that of ``depth_clk``. The other clocks, every count in core cycles and the
 register map are the same in both. Each part is marked with its grade, and
-its ``clk_core`` must not run faster than that grade.
+its ``clk_core`` must not run faster than that grade. It may run slower, down
+to 83 MHz (12 ns), with every rule of this document unchanged. The event rate
+without loss is counted in core cycles (Sensor lanes), so it falls with the
+clock.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +148,10 @@ its ``clk_core`` must not run faster than that grade.
      - ``clk_core`` divided by two, launched by the chip
 
 A lane clock may stop only while its lane is disabled or in reset.
+``ring_clk`` may stop between packets. The configuration copy, the status
+snapshots and the lane resets then wait for it, and the bounds of
+Configuration and status crossings and of Resets count only time in which
+``ring_clk`` runs.
 
 Sensor lanes
 ------------
@@ -172,12 +179,19 @@ The pads must be stable from 3.0 ns before to 3.0 ns after each edge.
 
 Either lane may carry any pixel. Each lane writes its valid events into a
 16-entry asynchronous FIFO. An event that meets a full FIFO is dropped and
-counted in ``DROPPED``. A lane that is disabled (``CONTROL.lane_enable``) or in
-reset writes nothing and counts nothing.
+counted in ``DROPPED``. The core discards the events of a lane that is
+disabled (``CONTROL.lane_enable``) without counting them, and a lane in reset
+writes nothing and counts nothing.
 
 The core takes at most one event per lane per core cycle. A full-rate lane
 carries 50 M events/s, so the core can take about 2.3 times that rate from
 each lane at 115 MHz (115 M events/s) and 2.5 times at 125 MHz (125 M).
+
+At up to 0.87 events per core cycle over both lanes no event is lost while the
+events are spread evenly over the eight banks in time, as in raster or random
+pixel order. A bank takes at most one request every second cycle on average
+(Histogram banks), so a long run of events on one bank fills the lane FIFOs
+and events are dropped.
 
 Frame protocol
 --------------
@@ -192,7 +206,9 @@ sequence is:
    every pixel's state is set to the default (both hypotheses invalid,
    range 0, zoom 9, confidence 0). The sweep takes 512 core cycles. The core
    also waits for a full copy of the ring's configuration (below). Until both
-   are done, ``frame_start`` is ignored.
+   are done, ``frame_start`` is ignored. A ``frame_start`` level that is
+   already high when the core leaves reset is not an edge. Edges while the
+   core is in reset are ignored and set no flag.
 2. **Idle.** The core waits for a rising edge on ``frame_start``, which is
    synchronized to ``clk_core``. Both levels of ``frame_start`` must last at
    least three core cycles.
@@ -210,27 +226,38 @@ sequence is:
    depth stream of this frame starts. The core returns to Idle.
 
 A rising edge of ``frame_start`` in any step but Idle is ignored and sets
-``STATUS.start_ignored``.
+``STATUS.start_ignored``. Because of the start synchronization, an edge that
+reaches the pad in the last two or three core cycles before ``frame_done``
+rises can still be accepted, and ``frame_done`` is then high for only one or
+two core cycles.
 
 Frame membership
 ~~~~~~~~~~~~~~~~
 
-The lane FIFOs are never held. The core pops each lane's FIFO whenever it holds
-an event. An event that leaves its FIFO while the exposure counter runs is
-gated and binned. Any other event (init, idle, drain, stream wait, pass) is
-discarded without reading the state and counted in ``OUTSIDE``. Only events
-that reach the core within a few cycles of the start or end of the exposure
-can fall on either side, depending on clock phase.
+Outside an exposure the core pops each lane's FIFO whenever it holds an
+event. During an exposure a gating unit takes the next event only when its
+pipeline has room, so events that wait for a busy bank or state macro fill the
+FIFO, and a full FIFO drops (``DROPPED``). An event that leaves its FIFO while
+the exposure counter runs is gated and binned. Any other event (init, idle,
+drain, stream wait, pass) is discarded without reading the state and counted
+in ``OUTSIDE``.
+
+An event that meets an empty FIFO, and that its gating unit does not hold,
+leaves the FIFO at most 7 core cycles after the falling lane clock edge that
+completes it. Of these events, only those completed within 7 core cycles
+before the start or end of the exposure can fall on either side, depending on
+clock phase.
 
 Minimum frame period
 ~~~~~~~~~~~~~~~~~~~~
 
-The depth stream of frame N takes 12,288 core cycles and runs during the
-exposure of frame N+1. The pass of frame N+1 waits for it. So without a stream
-wait the frame period (``frame_start`` to ``frame_start``) must be at least the
-stream, the pass and the start synchronization, 12,288 + 2,150 + 10 = 14,448
-core cycles (125.6 us at 115 MHz, 115.6 us at 125 MHz). A shorter period is
-legal and only delays the pass.
+The depth stream of frame N takes 12,288 core cycles when it does not pause
+(Depth port) and runs during the exposure of frame N+1. The pass of frame N+1
+waits for it. So without a stream wait the frame period (``frame_start`` to
+``frame_start``) must be at least the stream, the pass and the start
+synchronization, 12,288 + 2,150 + 10 = 14,448 core cycles (125.6 us at
+115 MHz, 115.6 us at 125 MHz). A shorter period is legal and only delays the
+pass.
 The exposure must be at least 16 cycles.
 
 Gating and binning
@@ -368,7 +395,8 @@ pixel ``p + 43`` is read: the vote needs the neighbours one row and one pixel
 ahead (33 pixels), and ten pipeline stages come on top. The distance is odd, so
 the read and the write of one cycle always fall on different state macros.
 The pass ends when the last state word is written. It takes about 2,140 core
-cycles from the end of the exposure and must take at most 2,300.
+cycles from the end of the exposure and must take at most 2,300 when it does
+not wait for the depth stream. ``PASS_CYCLES`` includes any wait.
 The histograms are all zero after the pass.
 
 State memory
@@ -398,19 +426,30 @@ stream is 6,144 bytes.
 of reset. ``depth_data`` and ``depth_valid`` change only on the ``clk_core``
 edge on which ``depth_clk`` rises, so data and clock are edge aligned at the
 pads. The receiver samples on the falling edge of ``depth_clk``. A byte is
-taken when ``depth_valid`` is high at that edge. The stream may pause for
-whole ``depth_clk`` cycles (``depth_valid`` low) when the state macros are
-busy, and ``depth_valid`` is low between frames. The receiver counts 6,144
-bytes per frame and knows the frame from ``frame_done``.
+taken when ``depth_valid`` is high at that edge. ``depth_valid`` is low
+between frames. The receiver counts 6,144 bytes per frame and knows the frame
+from ``frame_done``.
+
+The first byte of a stream is on the pads within 10 core cycles of the rise of
+``frame_done``. A stream without a
+pause ends 12,288 core cycles after its first byte. It can pause for whole
+``depth_clk`` cycles (``depth_valid`` low) only while the next frame's
+exposure runs, in cycles in which a gating unit reads the state macro of the
+pixel that the stream fetches next (State memory). The pauses add at most one
+cycle for each cycle of that exposure and of the few cycles in which gating
+finishes its last state reads. So a stream ends within 12,300 core cycles plus
+the length of the next frame's exposure after the rise of ``frame_done``, and
+a stream that overlaps no exposure does not pause.
 
 Ring
 ----
 
 The ring is a daisy chain. The host drives ``ring_in`` of the first chip, each
 chip's ``ring_out`` drives the next chip's ``ring_in``, and the last chip's
-``ring_out`` returns to the host. Every chip samples ``ring_in`` on the rising
-edge of ``ring_clk`` and launches ``ring_out`` on the next rising edge, one bit
-of delay per chip. The line idles low.
+``ring_out`` returns to the host. Every chip samples ``ring_in`` on a rising
+edge of ``ring_clk`` and drives the bit on ``ring_out`` from that edge, so the
+next chip samples it one cycle later (one bit of delay per chip). The line
+idles low.
 
 Packet
 ~~~~~~
@@ -531,7 +570,8 @@ Registers
      - R
      - 0
      - bit 0 ``stream_overrun``, bit 1 ``start_ignored`` (both sticky until a
-       core reset), bit 2 ``ready`` (init and configuration done), bit 3
+       core reset), bit 2 ``ready`` (init and configuration done, then set
+       until the next reset of the core), bit 3
        ``frame_done``, bit 4 ``lane_overflow[0]``, bit 5
        ``lane_overflow[1]`` (both sticky until a core reset)
 
@@ -551,6 +591,8 @@ Lane overflow flags
 Once set it stays set until a reset of the core (``rst_n`` or
 ``CONTROL.core_reset``), like bits 0 and 1. A lane reset alone does not clear
 it, and a lane that is disabled or in reset drops nothing, so it sets nothing.
+A drop before a core reset is never counted in ``DROPPED`` or flagged after
+it.
 
 A drop reaches the core through the lane's Gray-coded drop count. The flag is
 set in the core cycle in which the drop enters the lane's own count, two core
@@ -604,9 +646,10 @@ and the lane enables, refreshed from the ring registers by a four-phase
 handshake that repeats without pause. ``EXPOSURE``, ``TOLERANCE`` and
 ``THRESHOLDS`` become active at the next accepted ``frame_start``, so a write
 during a frame never changes that frame. The lane enables take effect when
-the copy arrives, within 2 us of the write. After a reset of the core the
-copy is refilled before ``STATUS.ready`` rises, so the programmed values stay
-in effect.
+the copy arrives, within 2 us of the write. Events still in a lane's FIFO
+when its disable takes effect are discarded and not counted. After a reset of
+the core the copy is refilled before ``STATUS.ready`` rises, so the programmed
+values stay in effect.
 
 The status registers are snapshots, refreshed from the core by a second
 handshake that also repeats without pause. All counters of one snapshot are
@@ -642,12 +685,25 @@ Resets
      - 8 ``ring_clk`` cycles
 
 ``rst_n`` is asserted asynchronously and released synchronously in each clock
-domain. The ring bits are synchronized into the core, which applies them as
-synchronous clears, so a reset that starts in mid-traffic never cuts a memory
-access or a crossbar request in half. A lane's FIFO halves are reset
-together and each is released in its own domain, and the core reads nothing
-from the FIFO until both are out of reset. A gating unit that is cleared
-lets the increments it has already issued complete.
+domain. After ``rst_n`` rises the core leaves reset on the second or third
+rising edge of ``clk_core`` (``depth_clk`` toggles from then on) and the lanes
+within 0.5 us. The ring node leaves reset on the second rising edge of
+``ring_clk`` (the third when the release meets the first edge). A start bit
+that arrives before then is lost, and the node then frames on a 1 inside that
+packet and stays misaligned for the packets after it. The first start bit
+after ``rst_n`` rises must reach the chip no earlier than the fourth rising
+edge of ``ring_clk`` after the release.
+
+A write that sets or clears a reset bit of ``CONTROL`` takes effect in the
+core and the lanes within 0.5 us of its last bit. ``CONTROL.core_reset``, once
+synchronized to ``clk_core``, clears the core through its reset synchronizer
+as ``rst_n`` does, and the init sweep then rewrites the histogram and state
+memories. The lane reset bits are synchronized into the core, which applies
+them as synchronous clears, so a lane reset that starts in mid-traffic never
+cuts a memory access or a crossbar request in half. A lane's FIFO halves are
+reset together and each is released in its own domain, and the core reads
+nothing from the FIFO until both are out of reset. A gating unit that is
+cleared lets the increments it has already issued complete.
 
 Any two ring writes are at least 46 ``ring_clk`` cycles apart, so a write that
 sets a reset bit followed by one that clears it always meets the minimum

@@ -920,7 +920,7 @@ Known weaknesses:
   `test_mode` low. The direct path from `rst_n` to every flop's reset in test mode is timed in
   no mode, since both test modes hold it by case analysis; functional reset timing goes
   through the synchronizers (interface specification, Test mode).
-- A ring packet whose start bit arrives within two ring cycles after `rst_n` rises is
-  misframed, and the node stays misaligned for later packets. The interface specification
-  gives no wait after `rst_n`. This was seen in a review's simulation of release 2.1's ring
-  node and holds for every release.
+- The first ring start bit after `rst_n` rises must reach the chip no earlier than the
+  fourth rising edge of `ring_clk` after the release, since the ring node misses an earlier
+  one and then stays misaligned for later packets (interface specification, Resets). This
+  holds for every release.
