@@ -568,8 +568,15 @@ It then runs the ECO configuration of each level (`signoff/phecda_eco.toml`,
 the ECO's databases, and `make eco-reports`: every mode's and corner's slack at each level
 against release 2.0.2's release run, and the moved flop's clock arrival against its domain.
 `make eco-spares` writes the spare list with each used spare's function, and `make
-eco-picture` the pictures of the change. Release 1.2's functional ECO, which placed new cells
-on fillers, builds from its own commit.
+eco-picture` the pictures of the change.
+
+Scripts and patches of earlier ECOs stay in the tree, outside the build and CI, and run from
+their own commits. `eco/release_1_2/` holds release 1.2's functional ECO, which placed new
+cells on fillers (its RTL and bench patches, since folded into `rtl/` and `tb/`, its apply and
+repair scripts, make rules and sign-off configuration); it runs at commit 92605be with `make
+eco-signoff THREADS=8`. Release 2.1's first candidate carried the status change alone (runs
+R28 to R30); its patches are those of commit 5256d8e, where `make eco-signoff THREADS=8` runs
+it.
 
 ## Hand-off
 
