@@ -76,14 +76,13 @@ proc buffered_copies {net} {
   return $copies
 }
 
-set ::added_loads {}
+# Loads are counted on the database, which already holds the spare pins connected before.
 proc nearest_copy {net point} {
   set best ""
   set best_distance ""
   foreach copy [buffered_copies $net] {
     set driver [driver_of $copy]
-    set added [expr {[dict exists $::added_loads [$copy getName]] ? [dict get $::added_loads [$copy getName]] : 0}]
-    if {$driver eq "" || [load_count $copy] + $added >= $::fanout_limit} {
+    if {$driver eq "" || [load_count $copy] >= $::fanout_limit} {
       continue
     }
     set gap [distance [pin_center $driver] $point]
@@ -95,7 +94,6 @@ proc nearest_copy {net point} {
   if {$best eq ""} {
     utl::error FLW 152 "Every copy of [$net getName] is at the fanout limit."
   }
-  dict incr ::added_loads [$best getName]
   return $best
 }
 
