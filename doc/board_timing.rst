@@ -6,10 +6,10 @@ the 115 MHz grade, at which ``clk_core`` runs at 8.695 ns in the functional
 mode. It is generated from one sign-off run by ``make docs`` and is not edited by hand.
 The command was::
 
-   python3 doc/gen/board_timing.py --signoff build/signoff/phecda --grade 115 --commit d92aeb0 --work build/docs/board_timing/115 --threads 8 --out doc/board_timing.rst
+   python3 doc/gen/board_timing.py --signoff build/signoff/phecda_eco --grade 115 --commit de80bac --work build/docs/board_timing/115 --threads 2 --out doc/board_timing.rst
 
-- Sign-off run: ``build/signoff/phecda``
-- Flow of commit d92aeb0
+- Sign-off run: ``build/signoff/phecda_eco``
+- Flow of commit de80bac
 
 The figures are read by OpenSTA from the run's own database, parasitics and SDC
 (``layout/final.odb``, ``parasitics/CORNER.spef`` and ``timing/MODE/CORNER/effective.sdc``),
@@ -158,26 +158,26 @@ Functional mode
      - 40 ns input delay of 100 ns
      - input delay min 0, max 40 ns
      - setup
-     - +55.795
-     - +57.468
-     - +58.396
+     - +55.604
+     - +57.381
+     - +58.320
      - ``ring_in``
    * - 
      - 
      - 
      - 
      - hold
-     - +0.858
-     - +0.450
-     - +0.225
+     - +0.862
+     - +0.452
+     - +0.226
      - ``ring_in``
    * - Ring output
      - ``ring_clk``, rising
      - 50 ns output delay of 100 ns
      - output delay min 0, max 50 ns
      - setup
-     - +42.626
-     - +45.320
+     - +42.627
+     - +45.321
      - +46.656
      - ``ring_out``
    * - 
@@ -185,7 +185,7 @@ Functional mode
      - 
      - 
      - hold
-     - +5.983
+     - +5.982
      - +3.513
      - +2.338
      - ``ring_out``
@@ -329,8 +329,8 @@ Scan shift
      - 
      - 
      - hold
-     - +6.838
-     - +4.041
+     - +6.837
+     - +4.040
      - +2.686
      - ``frame_done``
 
@@ -383,8 +383,8 @@ Scan capture
      - 
      - 
      - hold
-     - +6.838
-     - +4.041
+     - +6.837
+     - +4.040
      - +2.686
      - ``frame_done``
 

@@ -6,9 +6,9 @@ hand. The functions in each mode come from ``doc/gen/pad_functions.tsv``, which 
 the interface specification (Pads) and the implementation plan (Clocking). Everything
 else is read from the database. The command was::
 
-   openroad -python -no_splash -exit doc/gen/pad_list.py --odb build/flow/9_fix.odb --commit d92aeb0 --functions doc/gen/pad_functions.tsv --out doc/pad_list.rst
+   openroad -python -no_splash -exit doc/gen/pad_list.py --odb build/eco/flow/9_fix.odb --commit de80bac --functions doc/gen/pad_functions.tsv --out doc/pad_list.rst
 
-- Database: ``build/flow/9_fix.odb``, flow of commit d92aeb0
+- Database: ``build/eco/flow/9_fix.odb``, flow of commit de80bac
 - Die: 2,676 x 3,048 um, origin at the lower left corner
 
 Coordinates are the centre of each 70 x 70 um bond pad. Pads are numbered along each

@@ -831,5 +831,29 @@ cells and leaves out the fillers.
      - 0
      -
      - Release 2.1 release-candidate run
+   * - R31 trial 1: release 2.1 with the configuration fix
+     - 44c7dae, 2
+     - ECO apply stopped (FLW-0152): ``control[0]``'s loads counted twice, seven taken as the
+       limit of eight
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     -
+     - Release 2.1 run
+   * - R31: release 2.1 run
+     - de80bac, 2
+     - ``make eco-signoff`` from an empty build folder: base equal to R26 at every stage; ECO
+       with 12 spares; ``phecda_eco`` and ``phecda_125_eco`` OPEN, 29 passed, routing's
+       ``tool:`` row open; 40 own checks passed; wires outside the change equal to R26's;
+       masks Metal1 to Metal5, Via1 to Via4 and fill; stricter antenna deck 0 markers
+     - +0.066 func, slow (depth window), both levels, as R26
+     - 0
+     - +0.033 fast in every mode, as R26
+     - 0
+     - 0
+     - 1,080,444
+     - Release 2.1 run
 
 The floorplan, its derivation and the pad and SRAM arrangement are in Floorplan as built.

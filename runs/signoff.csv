@@ -47,9 +47,9 @@ phecda_125_eco,multicycles,-1
 phecda_125_eco,period_ns,8
 phecda_125_eco,power_mw,63.4876
 phecda_125_eco,setup_slack_ns,0.065781
-phecda_125_eco,synth_cells,33220
+phecda_125_eco,synth_cells,33343
 phecda_125_eco,timed_endpoints,73138
-phecda_125_eco,wire_length_um,3.56106e+06
+phecda_125_eco,wire_length_um,3.56126e+06
 phecda_eco,bench_events_per_cycle,0.8695
 phecda_eco,bench_lost_events,0
 phecda_eco,bench_update_cycles,2138
@@ -62,8 +62,8 @@ phecda_eco,hold_slack_ns,0.033072
 phecda_eco,max_delays_ns,16.695
 phecda_eco,multicycles,-1
 phecda_eco,period_ns,8.695
-phecda_eco,power_mw,60.8301
+phecda_eco,power_mw,60.8302
 phecda_eco,setup_slack_ns,0.065781
-phecda_eco,synth_cells,33220
+phecda_eco,synth_cells,33343
 phecda_eco,timed_endpoints,73138
-phecda_eco,wire_length_um,3.56106e+06
+phecda_eco,wire_length_um,3.56126e+06
