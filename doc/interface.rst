@@ -649,7 +649,8 @@ during a frame never changes that frame. The lane enables take effect when
 the copy arrives, within 2 us of the write. Events still in a lane's FIFO
 when its disable takes effect are discarded and not counted. After a reset of
 the core the copy is refilled before ``STATUS.ready`` rises, so the programmed
-values stay in effect.
+values stay in effect. Values written together with ``CONTROL.core_reset``, or
+while it is set, are in the copy before the lanes leave that reset.
 
 The status registers are snapshots, refreshed from the core by a second
 handshake that also repeats without pause. All counters of one snapshot are

@@ -9,50 +9,101 @@ It is one flat chip (level `phecda`, top `phecda_chip`) with ten 512x64 SRAM mac
 ring. Since release 2.0 one layout is signed off at two speed grades: level `phecda` with the
 core clock at 115 MHz and level `phecda_125` at 125 MHz.
 
-![Routed chip, release 2.0.2 (run R26, 125 MHz level's database)](runs/route.png)
+![Routed chip, release 2.1 (run R31, the ECO's database)](runs/release_2_1_route.png)
 
-## Release 2.1 (in progress)
+## Release 2.1
 
-Release 2.1 is release 2.0.2's chip with the status reads around a core reset made defined
-(review finding E2) and `REVISION` at 2, made as a metal-only ECO on release 2.0.2's routed
-database with its spare cells. Every cell and its place, the layers below Metal1, the pads,
-TopVia1 to TopMetal2 and the grid stay as release 2.0.2 has them. Only Metal1 to Metal5 and
-Via1 to Via4 change, with their fill. From the ring write that sets `CONTROL.core_reset`,
-`ACCEPTED`, `DROPPED`, `OUTSIDE`, `GATED`, `PASS_CYCLES` and `STATUS` read their reset values
-until the first snapshot after the reset is in the ring registers (interface specification,
-Status reads around a core reset). One `ring_clk` flag on a spare flop and nine spare gates
-carry it (implementation plan, Release 2.1 change).
+Release 2.1 is release 2.0.2's chip with two changes to the ring registers, made as one
+metal-only ECO on release 2.0.2's routed database with its spare cells:
 
-![Close view of the change: used spares (flop red, logic yellow) among the base cells, and the routes of the changed nets (Metal2 blue, Metal3 green, Metal4 magenta, Metal5 cyan), run R28](runs/release_2_1_cells.png)
+- The status reads around a core reset are defined (review finding E2). From the ring write
+  that sets `CONTROL.core_reset`, `ACCEPTED`, `DROPPED`, `OUTSIDE`, `GATED`, `PASS_CYCLES` and
+  `STATUS` read their reset values until the first snapshot after the reset is in the ring
+  registers (interface specification, Status reads around a core reset). `REVISION` reads 2.
+- A configuration written together with `CONTROL.core_reset` is in effect as soon as the core
+  and the lanes leave reset (review finding N7). Before, the ring side could hold a copy of
+  the registers taken before that write through the whole reset, and a lane disabled in the
+  write counted its events in `OUTSIDE` for about 0.6 us after it. The ring side now raises
+  no configuration request while `core_reset` is set (implementation plan, Release 2.1
+  change).
 
-Release 2.1 is not released yet. The change, its patches, the ECO flow and both ECO
-sign-off configurations are in place, and run R28 took the ECO through sign-off at both
-levels on run R26's databases (record Release 2.1 ECO run). Run R29, `make eco-signoff`
-from an empty build folder at 5256d8e, rebuilt the base equal to run R26 at every stage and
-made the same ECO as R28 (hand-off DEF and GDS equal), and a second ECO run (R30) was equal
-to it at every stage, GDS included. Both of R29's ECO configurations ended `SIGNOFF OPEN`
-with 29 checks passed and routing open on its `tool:` row alone, `[frozen]` included
-(record Release 2.1 release-candidate run), and its 40 own checks and the comparison of
-every slack with run R26 passed. Still to come: `signoff run --release` at both levels,
-the views and documents of both grades from the release run, and the release commit. CI passed 7 of 7 at 15345ef from a clean clone with an empty
-HOME (76 minutes at `THREADS=4` beside other runs).
+Every cell and its place, the layers below Metal1, the pads, TopVia1 to TopMetal2 and the
+grid stay as release 2.0.2 has them. Only Metal1 to Metal5 and Via1 to Via4 change, with
+their fill. One spare flop and eleven spare gates carry the change.
 
-Run R28's figures, beside release 2.0.2's release run (R26):
+![Close view of the change: used spares (flop red, logic yellow) among the base cells, and the routes of the changed nets (Metal2 blue, Metal3 green, Metal4 magenta, Metal5 cyan), run R31](runs/release_2_1_cells.png)
 
-| Figure | 2.0.2 (run R26, d92aeb0) | 2.1 ECO (run R28, on R26's databases) |
+The release run is run R31 (record Release 2.1 run): the base rebuilt from the locked files
+in an empty build folder with `make eco-base THREADS=8`, equal to release 2.0.2's release
+run (R26) at every stage, and `make eco-signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_ARGS=--record` at commit de80bac. Both ECO configurations (`signoff/phecda_eco.toml`
+and `signoff/phecda_125_eco.toml`) ended `SIGNOFF OPEN` with 29 checks passed and routing
+open on its `tool:` row alone, all 40 own checks passed, and every slack of every mode and
+corner equals release 2.0.2's to 1 ps. The release commit changes only documents, records,
+`runs/signoff.csv`, the pictures and `signoff/pending`.
+
+### Targets
+
+| Target | Bound | `phecda_125_eco` (8.0 ns), run R31 | `phecda_eco` (8.695 ns), run R31 |
+|---|---|---|---|
+| Sign-off | every check passes but routing's `tool:` row | `SIGNOFF OPEN`, 29 passed, open: routing | `SIGNOFF OPEN`, 29 passed, open: routing |
+| Frozen base (`[frozen]` against the rebuilt 2.0.2 database) | 0 cells added, removed, resized or moved, at most 500 nets rerouted, base layers, pins, pin order, outline and TopVia1 to TopMetal2 kept | 8 of 8: 0, 0, 0, 0, 41 nets rerouted | the same |
+| Own checks | all pass at both grades, scan shift through every chain with the spare flops | 40 of 40 (both grades in one run); chains of 1,405 to 1,410 flops | |
+| Worst setup and hold, every mode and corner | at least 0.02 ns, the depth outputs included | setup +0.066 ns (depth window, slow), hold +0.033 ns (fast) | the same figures |
+| Round trip | 6 cycles for every port and bank; positive slack at every bank stage and corner | 6 cycles, 32 of 32 pairs; every bank stage positive at every corner (own check bank_slack) | the same |
+| Sustained run | 8.0 ns: at least 0.799 events per cycle, 0 lost, at most 2,300 update cycles; 8.695 ns: 0.8695, 0, 2,138 | 0.8000, 0, 2,138 | 0.8695, 0, 2,138 |
+| Power, sustained workload, typical | at most 67.0 mW at 125 MHz, 63.9 mW at 115 MHz | 63.49 mW, clock network 17.13 mW | 60.83 mW, clock network 16.16 mW |
+| Cell area | at most 1,141,000 um2 with the spare cells | 1,080,444 um2 (2.0.2's cells); utilization 56.22 % placed and routed, 54.73 % of the placed scan netlist | |
+| `clk_core` at slow (own check clock_arrival) | latest register at most 3.5 ns, spread at most 0.6 ns, every SRAM clock pin 0.4 to 1.0 ns ahead of each of its DOUT registers | 3.177 ns, 0.401 ns; SRAM leads 0.411 to 0.777 ns over every DOUT register (bank 2's `dout[0]` on its new leaf) | the same tree |
+| Clock-pin slew (own check clock_tree) | 150 ps at every tree pin, every corner and mode; the clock pads' output nets 208 ps at slow | pass at every corner and mode; at slow the clock pads' output nets 180.6 to 183.7 ps, every other pin within 150 ps | the same |
+| DRC | 0, the stricter antenna deck 0, the kit's extra rules 0 | 0 (both levels); the stricter antenna deck 0 markers; the kit's extra rules 0 markers (842 Pad.fR markers inside the kit's bond pad and I/O cells noted and not counted, as in every release) | |
+| Masks | only Metal1 to Metal5, Via1 to Via4 and their fill change | 13 of 57 layers differ, all of them metal, via or metal fill; front end and top layers equal (`make eco-masks`) | |
+| Wires outside the change | equal to release 2.0.2's | 43,915 of 43,956 nets equal; the 41 that differ are all nets of the change (`make eco-wires`) | |
+| Bench at each level | 12 runs pass, and the change's checks fail on the RTL without it | 12 of 12; coverage 99.46 % lines, 97.78 % branches; mutants 90 % (75 % of control); the status reads failed 4 runs on release 2.0.2's RTL (the first candidate's bench, not run again), the configuration check fails `reset_phases` on the RTL without its fix | the same |
+
+### Release 2.0.2 and 2.1
+
+| Figure | 2.0.2 (run R26, d92aeb0) | 2.1 (run R31, de80bac) |
 |---|---|---|
-| Spare cells used | none | 10 of 1,495: 1 flop, 2 `nor2`, 2 `inv`, 2 `a21oi`, 1 `nor4`, 2 `mux2`, in clusters 2_8, 2_7 and 3_8 |
+| Spare cells used | none | 12 of 1,495: 1 flop, 3 `nor2`, 3 `inv`, 2 `a21oi`, 1 `nor4`, 2 `mux2`, in clusters 2_8, 2_7 and 3_8 |
 | Cells added, removed, resized, moved | | 0, 0, 0, 0 (`[frozen]`, both levels) |
-| Nets rerouted | | 38 differ from R26's (`[frozen]` figure, and `eco/wires.py compare`): 10 new, 1 removed (the flop's old scan output), 16 base nets whose pins changed, 7 tie nets, 2 of the 3 neighbours that the router released (the third came out as before), 2 clock leaves pruned; every other net's wires are equal to R26's |
+| Nets rerouted | | 41 differ from R26's (`[frozen]` figure, and `eco/wires.py compare`): 12 new, 1 removed (the flop's old scan output), 17 base nets whose pins changed (2 of them clock leaves that gained a sink), 7 tie nets, 2 of the 3 neighbours that the router released (the third came out as before), 2 clock leaves pruned; every other net's wires are equal to R26's |
 | Masks that change | | Metal1 to Metal5, Via1 to Via4 and the metal fill; no front-end or top layer |
-| Wire length, vias | 3,558,876 um, 375,163 | 3,561,062 um, 375,279 |
-| Setup and hold, every mode and corner, both grades | setup +0.066 ns (depth window, slow), hold +0.033 ns (fast) | equal to R26's to 1 ps |
+| Wire length, vias | 3,558,876 um, 375,163 | 3,561,263 um, 375,300 |
+| Setup and hold, every mode and corner, both grades | setup +0.066 ns (depth window, slow), hold +0.033 ns (fast) | equal to R26's to 1 ps at every mode and corner of both levels (`make eco-reports`) |
 | Power, sustained workload, typical | 63.49 mW at 125 MHz, 60.84 mW at 115 MHz | 63.49 mW, 60.83 mW |
+| Clock network power | 17.13 mW at 125 MHz, 16.16 mW at 115 MHz | 17.13 mW, 16.16 mW |
+| `clk_core` register arrival at slow | latest 3.177 ns, spread 0.401 ns | latest 3.177 ns, spread 0.401 ns |
 | SRAM clock lead over each DOUT register, slow | 0.396 to 0.777 ns (bank 2 `dout[0]`) | 0.411 to 0.777 ns (bank 2's `dout[0]` on a later leaf) |
+| Static IR drop, 115 MHz and 125 MHz workloads | 0.555 %, 0.583 % | 0.555 %, 0.583 % |
 | Stricter antenna deck | 0 markers | 0 markers |
-| Bench at each level | 12 runs, release 1.2's bench | 12 runs with the new reads, all pass; 4 fail on release 2.0.2's RTL |
+| Bench at each level | 12 runs, release 1.2's bench | 12 runs with the new checks, all pass; the status reads failed 4 runs on release 2.0.2's RTL, and `reset_phases` fails on the RTL without the configuration fix |
+| `REVISION` | 1 | 2 |
 
-## Release 2.0.2
+### Closed and open
+
+Closed in release 2.1: the status reads around a core reset (review finding E2) and the
+configuration copy across a core reset (finding N7), each with a bench check that fails on
+the RTL without it; the metal-only ECO with `[frozen]` at both levels (0 cells added,
+removed, resized or moved), wires outside the change and front-end masks equal to release
+2.0.2's; every slack, power and clock figure of release 2.0.2 held; the SRAM lead of bank 2's
+DOUT register of bit 0, which release 2.0.2 missed by 4 ps, met by a metal clock move.
+`signoff run --release` at each ECO configuration on run R31's database ended `SIGNOFF FAIL`
+on the routing `tool:` row alone, which fails at a release, with 30 checks passed, `lock`,
+`goals` and `record` (19 of 19) among them.
+
+Open:
+
+- Routing's top-layer item at both levels, a `tool:` row as in every release (signoff 1.6d
+  counts the 45 bond pad pins; tried again in run R31); `route_layers` stands in. So neither
+  level can reach `SIGNOFF PASS`.
+- The clock pads' output nets cannot reach 150 ps at slow with the kit's input pad cell. The
+  own check holds them to 208 ps there (worst 183.7 ps).
+- Review finding G11 (one bench run at 8.0 ns), and the weaknesses listed under Status.
+
+## Earlier releases
+
+### Release 2.0.2
 
 Release 2.0.2 is release 2.0.1's chip (function, RTL, register map, pinout, outline, pad ring,
 ten SRAMs, spare cells, constraints, both speed grades, placement and clock trees) routed
@@ -76,7 +127,7 @@ folder. Both levels ended `SIGNOFF OPEN` with 28 checks passed and routing open 
 `tool:` row alone, and all 40 own checks passed. The release commit changes only documents,
 records and the open items of `signoff/pending`.
 
-### Targets
+#### Release 2.0.2 targets
 
 | Target | Bound | `phecda_125` (8.0 ns), run R26 | `phecda` (8.695 ns), run R26 |
 |---|---|---|---|
@@ -92,7 +143,7 @@ records and the open items of `signoff/pending`.
 | DRC | 0, the stricter antenna deck 0, the kit's extra rules 0 | 0 (both levels); the stricter antenna deck 0 markers; the kit's extra rules 0 markers (842 Pad.fR markers inside the kit's bond pad and I/O cells noted and not counted, as in every release) | |
 | Repeatable build | two builds at one commit and thread count equal at every stage | runs R26 and R27 at d92aeb0, `THREADS=8`: equal at every stage from `1_synth` to `9_fix`, `10_final` DEF and netlist equal, GDS equal by `strmcmp` | |
 
-### Release 1.2, 2.0, 2.0.1 and 2.0.2
+#### Release 1.2, 2.0, 2.0.1 and 2.0.2
 
 | Figure | 1.2 (run E1, 3862d36) | 2.0 (run R13, b95d0af) | 2.0.1 (run R21, be4bb44) | 2.0.2 (run R26, d92aeb0) |
 |---|---|---|---|---|
@@ -117,7 +168,7 @@ records and the open items of `signoff/pending`.
 | Static IR drop, current density | 0.48 %, 36.7 % of the limit | 0.56 % (0.59 % at 125 MHz), 51.2 % of the limit (VSS, Metal1) | 0.56 % (0.58 % at 125 MHz), 52.6 % of the limit (VSS, Metal1) | 0.56 % (0.58 % at 125 MHz), 52.0 % of the limit (VSS, Metal1) |
 | Stricter antenna deck | 0 markers | 0 markers | 10 markers | 0 markers |
 
-### Closed and open
+#### Release 2.0.2, closed and open
 
 Closed in release 2.0.2: the stricter antenna deck (0 markers), and with it every target of
 the table above but the routing `tool:` row and the SRAM lead of one DOUT register (bank 2,
@@ -138,8 +189,6 @@ Open:
   target (own check clock_arrival, judged register by register from release 2.1 on).
 - Review finding E2 (a status read around a core reset) and G11 (one bench run at 8.0 ns),
   and the weaknesses listed under Status.
-
-## Earlier releases
 
 ### Release 2.0.1
 
@@ -467,7 +516,8 @@ project's checks in `checks/` on the same database and parasitics.
 
 runs what CI runs (`.ci/run` calls it): `signoff lock`; `signoff run signoff/phecda.toml --only
 lock,design,bench,mutants,coverage` (the bench is the same at both levels, since they share
-`design.json`); the bank round-trip bench; the flow through global placement with the 125 MHz
+`design.json`); the design and bench checks of the ECO's patched tree at both levels
+(`signoff/phecda_eco.toml` and `signoff/phecda_125_eco.toml`); the bank round-trip bench; the flow through global placement with the 125 MHz
 constraints and its checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, and the floorplan check against the plan, the spare cells'
 reach included); `signoff run --early` on the placed database at both levels; and the
@@ -567,8 +617,11 @@ It then runs the ECO configuration of each level (`signoff/phecda_eco.toml`,
 `signoff/phecda_125_eco.toml`, with `[frozen]` against the rebuilt base), the own checks on
 the ECO's databases, and `make eco-reports`: every mode's and corner's slack at each level
 against release 2.0.2's release run, and the moved flop's clock arrival against its domain.
-`make eco-spares` writes the spare list with each used spare's function, and `make
-eco-picture` the pictures of the change.
+`make eco-views GRADE=125` (or `115`) writes the hand-off views of the ECO's database at
+that grade, as `make views` does for the base, into `build/eco/views_GRADE`, with the spare
+list that marks each used spare. `make eco-docs RUN_COMMIT=...` regenerates the pad list and
+the sheets of both grades from the ECO's sign-off runs, `make eco-spares` writes the spare
+list alone, and `make eco-picture` the pictures of the change.
 
 Scripts and patches of earlier ECOs stay in the tree, outside the build and CI, and run from
 their own commits. `eco/release_1_2/` holds release 1.2's functional ECO, which placed new
@@ -616,7 +669,8 @@ Each release builds from its own commit in a clean clone with `build/` empty.
 
 | Release | Commit | Build and sign-off |
 |---|---|---|
-| 2.0.2 | the commit whose message starts with "Release 2.0.2" | `make signoff THREADS=8` |
+| 2.1 | the commit whose message starts with "Release 2.1" | `make eco-signoff THREADS=8` (release 2.0.2's base, then the ECO) |
+| 2.0.2 | 312a66b | `make signoff THREADS=8` |
 | 2.0.1 | d68c3be | `make signoff THREADS=8` |
 | 2.0 | 8090f33 | `make signoff THREADS=8` |
 | 1.2 | 92605be | `make eco-signoff THREADS=8` (release 1.1.1's base, then the ECO) |
@@ -624,10 +678,41 @@ Each release builds from its own commit in a clean clone with `build/` empty.
 | 1.1 | 1d27695 | `make signoff THREADS=8` |
 | 1.0.1 | 724788b | `make signoff THREADS=8` |
 
+### Release 2.1 hand-off
+
+Release 2.1 hands off run R31's chip (record Release 2.1 run). Its commit is the one whose
+message starts with "Release 2.1" (`git log --grep '^Release 2.1'`). The ECO scripts, patches
+and sign-off configurations are those of commit de80bac, which run R31 built and judged, on
+release 2.0.2's base as the locked files rebuild it; the release commit changes only
+documents, records, `runs/signoff.csv`, the pictures and `signoff/pending`.
+
+- Sign-off of run R31: `SIGNOFF OPEN` at both ECO configurations, 29 checks passed, routing
+  open on its `tool:` row alone; own checks 40 of 40 passed; `make eco-reports` passed.
+- `signoff run signoff/phecda_eco.toml -D flow_dir=build/flow -D eco_dir=build/eco --release
+  --out build/release/phecda_eco` and the same with `signoff/phecda_125_eco.toml`, on R31's
+  databases, both side by side at `-j 5` (about 105 minutes): `SIGNOFF FAIL` at each, 30
+  passed, failed: routing alone (its `tool:` row, which fails at a release); `lock` passed
+  and `record` 19 of 19.
+- `make eco-views GRADE=125` and `make eco-views GRADE=115` on R31: 12 read-backs, 0 failed,
+  at each grade, in `build/eco/views_125` and `build/eco/views_115`; the spare list has 1,955
+  cells, 230 of them flops, and `spares/phecda_chip.spares_used.txt` marks the 12 in use
+  with their function (1,943 free).
+- `make eco-docs RUN_COMMIT=de80bac` regenerated the pad list and the board timing and
+  round-trip sheets of both grades from R31's ECO sign-off runs and own checks, and `make
+  eco-picture` the pictures `runs/release_2_1_route.png` and `runs/release_2_1_cells.png`.
+- `make antenna-strict STRICT_GDS=build/eco/flow/11_final.gds` on R31's GDS: 0 markers.
+- The kit's extra DRC rules on R31's GDS (`signoff run signoff/phecda_extra_drc.toml -D
+  flow_dir=build/eco/flow --only drc`, `-j 3`, 107 minutes beside the release runs): `PASS
+  drc`, 0 markers; the 842 Pad.fR markers where the kit's bond pad meets its I/O cell are
+  noted and not counted, as in every release.
+- CI (`.ci/run`) from a clean clone of de80bac, with an empty environment but `PATH`,
+  `PDK_ROOT` and `FLOW_HOME`, an empty HOME and `THREADS=4`, beside R31's sign-off: 7 steps
+  passed, 0 failed, in 98 minutes.
+
 ### Release 2.0.2 hand-off
 
-Release 2.0.2 hands off run R26's chip (record Release 2.0.2 run). Its commit is the one whose
-message starts with "Release 2.0.2" (`git log --grep '^Release 2.0.2'`). The flow, RTL,
+Release 2.0.2 handed off run R26's chip (record Release 2.0.2 run), and release 2.1
+replaces it. Its commit is 312a66b, whose message starts with "Release 2.0.2". The flow, RTL,
 constraints and sign-off configurations are those of commit d92aeb0, which run R26 built and
 judged; the release commit changes only documents, records and `signoff/pending`.
 
@@ -866,35 +951,37 @@ Closed:
   own check, the clock-pin slew at the slow corner off the clock pads' nets, the workload
   power with the cheaper padding, the views and documents of both grades, the kit's extra DRC
   rules, the repeatable build, and the review rows C1 to C6 and P1 to P6.
-- Release 2.0.2 (section Release 2.0.2 above, record Release 2.0.2 run): run R26 at both
+- Release 2.0.2 (Earlier releases, record Release 2.0.2 run): run R26 at both
   levels, every own check, the stricter antenna deck at 0 markers with the SRAM's own metal
   in the antenna margin, the views and documents of both grades, the kit's extra DRC rules
   and the repeatable build.
+- Release 2.1 (section Release 2.1 above, record Release 2.1 run): the metal-only ECO of
+  review findings E2 and N7 on release 2.0.2's routed database, run R31 at both ECO
+  configurations, every own check, the views and documents of both grades, the stricter
+  antenna deck and the kit's extra DRC rules.
 
 Open:
 
-- Release 2.1 (section Release 2.1 above): the change, its patches, the metal-only ECO flow and
-  both ECO sign-off configurations are in place, and run R28 took the ECO through sign-off
-  and the own checks on release 2.0.2's databases (record Release 2.1 ECO run); run R29 from
-  an empty build folder and run R30 repeat it (record Release 2.1 release-candidate run).
-  The stricter antenna deck (0 markers) and the kit's extra DRC rules (0 markers) read the
-  2.1 GDS. R29's sign-off is `SIGNOFF OPEN` at both levels on routing's `tool:` row alone.
-  R29's 40 own checks passed. Still to come: `signoff run --release` at both levels, the
-  views and documents of both grades from the release run, and the release commit.
 - The routing limit of the locked limits counts the 45 bond pads, which are TopMetal2 pins on
   any chip with a pad ring. It stands in `signoff/pending` as a `tool:` row at both levels,
-  seen again with signoff 1.6d in every run of releases 2.0, 2.0.1 and 2.0.2 and tried again in
-  run R24, and the own check `route_layers` stands in. So the verdict cannot be `SIGNOFF PASS`, and `signoff run --release` fails on that
+  seen again with signoff 1.6d in every run of releases 2.0 to 2.1 and tried again in
+  run R31, and the own check `route_layers` stands in. So the verdict cannot be `SIGNOFF PASS`, and `signoff run --release` fails on that
   row.
 - The clock pads' output nets are held to 208 ps at slow, not 150 ps, since the kit's input
   pad cell cannot drive them faster.
 
 Known weaknesses:
 
-- A status read from the write that sets `CONTROL.core_reset` until 2 us after the write that
-  clears it is undefined on every release up to 2.0.2 (review finding E2). The locked bench
-  holds release 1.2's function, so releases 2.0, 2.0.1 and 2.0.2 keep it. Release 2.1's
-  patches define these reads (section Release 2.1 below, not released yet).
+- On every release up to 2.0.2, a status read from the write that sets `CONTROL.core_reset`
+  until 2 us after the write that clears it is undefined (review finding E2), and a lane
+  enable changed in the write that sets `core_reset` can be undone for about 0.6 us after the
+  reset (finding N7). Release 2.1 corrects both (section Release 2.1).
+- The bench's check of finding N7 judges lane 0 disabled by the write that sets
+  `core_reset`. A lane enabled by that write is not held to count from the moment it leaves
+  reset, because the bench lets events of the first microsecond after a clear fall either
+  way. The six attempts meet the six ring cycles of the handshake only while it restarts at
+  each core reset and repeats every six ring cycles, which the bench cannot see from the
+  pads.
 - Only one bench run is at 8.0 ns (review finding G11).
 - The flow never repairs the depth window, which a session of several corners misreads. Two
   delay cells of fixed size centre it, so a placement that lengthens a depth data path can
@@ -902,7 +989,8 @@ Known weaknesses:
 - The balance counts a `buf_4` padding stage as 0.16 ns, although it takes 0.11 to 0.13 ns
   at slow, so the lines are padded short, and its rounds need not reach zero (review finding
   P3). Bank 2's SRAM lead is 0.423 ns in release 2.0.2 (0.418 ns in 2.0.1), 0.023 ns over
-  its bound, and one of its DOUT registers sees 0.396 ns.
+  its bound, and one of its DOUT registers sees 0.396 ns there (0.411 ns in release 2.1,
+  whose ECO moves that register to a later leaf).
 - The `buf_8` groups are not split by span. The widest read 137.4 ps at slow in release
   2.0.2 (review finding P1), and the ECO buffers any that routing takes over 140 ps.
 - The tree is balanced on placement parasitics. Routing moved the spread of run R1 from 0.29
