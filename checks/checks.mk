@@ -7,6 +7,7 @@
 CHECKS_DIR  ?= build/checks
 OWN_ODB     ?= $(SIGNOFF_OUT)/layout/final.odb
 OWN_SPEF    ?= $(SIGNOFF_OUT)/parasitics
+OWN_GDS     ?= $(B)/11_final.gds
 SUMMARY     := $(CHECKS_DIR)/summary.txt
 
 CHECK_CORNERS = slow typ fast
@@ -16,7 +17,7 @@ CLOCK_STEPS   = $(foreach grade,$(GRADES),$(foreach corner,$(CHECK_CORNERS),func
 OWN_STEPS = scan xcheck round_trip utilization route_layers \
             $(addprefix clock_tree-,$(CLOCK_STEPS)) $(addprefix clock_arrival-,$(CLOCK_STEPS)) \
             $(foreach grade,$(GRADES),$(foreach corner,$(CHECK_CORNERS),bank_slack-$(grade)-$(corner))) \
-            current_density $(addprefix update_pass-,$(GRADES)) $(addprefix power-,$(GRADES))
+            current_density $(addprefix update_pass-,$(GRADES)) $(addprefix power-,$(GRADES)) kit_rules
 
 # The corner tables of a check share one folder, where the bank check joins them, so the
 # tables of an earlier run are removed first.
@@ -79,7 +80,12 @@ step_label  = $(if $(call step_grade,$(1)),$(call step_grade,$(1))MHz/)$(call st
 # commands instead of running them.
 SUBMAKE = $(MAKE) --no-print-directory
 
-.PHONY: own-check-scan own-check-xcheck own-check-round_trip own-check-utilization own-check-route_layers own-check-current_density
+# The kit's recommended rule TM2.bR on the final GDS: the deck's TopMetal2 table with
+# recommended rules, and the rule measured as written (checks/kit_rules.py).
+own-check-kit_rules:
+	$(call own_check,kit_rules,-,$(CHECKS_DIR)/kit_rules/check.log,python3 checks/kit_rules.py --gds $(OWN_GDS) --top $(DESIGN_TOP) --out $(CHECKS_DIR)/kit_rules,TopMetal2.measured)
+
+.PHONY: own-check-kit_rules own-check-scan own-check-xcheck own-check-round_trip own-check-utilization own-check-route_layers own-check-current_density
 
 own-check-scan:
 	$(call own_check,scan,-,$(CHECKS_DIR)/scan/make.log,$(SUBMAKE) scan SCAN_ODB=$(OWN_ODB) SCAN_DIR=$(CHECKS_DIR)/scan,bits.wrong SCAN.FAIL: reset.events)

@@ -126,6 +126,51 @@ $(ECO_FLOW)/11_final.gds: $(ECO_FLOW)/11_final.key
 eco-fix: $(ECO_FLOW)/9_fix.odb
 eco-finish: $(ECO_FLOW)/11_final.gds
 
+# CORE RING SPACE (release 2.1.1)
+# Release 2.1's routed database with the core ring's TopMetal2 segments spaced 5 um apart
+# (eco/ring_space.py), and its hand-off views, GDS, seal ring and fill, in a folder of its own.
+# Release 2.1's database stays as it is in $(ECO_FLOW), as the start of this change.
+ECO_RING := $(ECO_DIR)/ring
+
+$(ECO_RING)/9_fix.key: $(ECO_FLOW)/9_fix.odb FORCE
+	$(call write_key,eco/ring_space.py $<,)
+
+$(ECO_RING)/9_fix.odb: $(ECO_RING)/9_fix.key
+	ECO_IN=$(ECO_FLOW)/9_fix.odb ECO_OUT=$@ $(PYTHON_OPENROAD) eco/ring_space.py > $(ECO_RING)/9_fix.log 2>&1 \
+	  || { tail -n 20 $(ECO_RING)/9_fix.log; exit 1; }
+
+$(ECO_RING)/10_final.key: $(ECO_RING)/9_fix.odb FORCE
+	$(call write_key,flow/common.tcl flow/final.tcl $<,$(KIT_VARS))
+
+$(ECO_RING)/10_final.def: $(ECO_RING)/10_final.key
+	BUILD_DIR=$(ECO_RING) $(OPENROAD) -log $(ECO_RING)/10_final.log flow/final.tcl
+
+$(ECO_RING)/10_final.gds: $(ECO_RING)/10_final.def
+	$(call stream_gds,$(ECO_RING))
+
+$(ECO_RING)/11_final.key: $(ECO_RING)/10_final.gds FORCE
+	$(call write_key,flow/seal_fill/finish.py $(SEAL_RING) $<,$(FINISH_VARS))
+
+$(ECO_RING)/11_final.gds: $(ECO_RING)/11_final.key
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(TIMED) klayout -n sg13g2 -zz -r flow/seal_fill/finish.py \
+	  -rd in_gds=$(ECO_RING)/10_final.gds -rd out_gds=$@.part -rd design_name=$(DESIGN_TOP) \
+	  -rd seal_width=$(SEAL_RING_WIDTH) -rd threads=$(THREADS) > $(ECO_RING)/11_final.log 2>&1 \
+	  || { tail -n 5 $(ECO_RING)/11_final.log; exit 1; }
+	mv $@.part $@
+
+.PHONY: eco-ring eco-ring-masks
+eco-ring: $(ECO_RING)/11_final.gds
+
+# Release 2.1.1's GDS against release 2.1's, layer by layer: only TopMetal2 and TopVia2 may
+# differ, with their fill. The remade via cells carry TopMetal1 enclosures inside the straps
+# and ring, so the mask list, which compares cell by cell, allows TopMetal1 too; the merged
+# TopMetal1 drawing and its fill are then held equal on the whole chip (eco/layer_xor.py).
+eco-ring-masks: $(ECO_RING)/11_final.gds $(ECO_FLOW)/11_final.gds
+	$(MAKE) --no-print-directory mask-list MASK_BASE=$(ECO_FLOW)/11_final.gds MASK_ECO=$(ECO_RING)/11_final.gds \
+	  MASK_OUT=$(ECO_DIR)/ring_masks MASK_ALLOW="TopMetal1 TopMetal2 TopVia2"
+	$(MASK_PYTHON) eco/layer_xor.py $(ECO_FLOW)/11_final.gds $(ECO_RING)/11_final.gds --layer 126/0 --layer 126/22 \
+	  > $(ECO_DIR)/ring_masks/layer_xor.txt; status=$$?; cat $(ECO_DIR)/ring_masks/layer_xor.txt; exit $$status
+
 include eco/mask_list.mk
 
 # DIGESTS
@@ -207,11 +252,12 @@ eco-masks: $(ECO_FLOW)/11_final.gds $(ECO_BASE)/11_final.gds
 	$(MAKE) --no-print-directory mask-list MASK_BASE=$(ECO_BASE)/11_final.gds MASK_ECO=$(ECO_FLOW)/11_final.gds \
 	  MASK_OUT=$(ECO_DIR)/masks
 
-eco-signoff: eco-base $(ECO_FLOW)/11_final.gds
+eco-signoff: eco-base $(ECO_FLOW)/11_final.gds $(ECO_RING)/11_final.gds
 	@mkdir -p $(ECO_CHECKS_DIR)
 	@status=0; \
 	$(MAKE) --no-print-directory eco-wires || status=1; \
 	$(MAKE) --no-print-directory eco-masks || status=1; \
+	$(MAKE) --no-print-directory eco-ring-masks || status=1; \
 	echo $$status > $(ECO_STATUS)
 	@$(foreach grade,$(GRADES),signoff run signoff/$(LEVEL_$(grade))_eco.toml -D flow_dir=$(B) -D eco_dir=$(ECO_DIR) \
 	  --out $(ECO_SIGNOFF_OUT_$(grade)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(ECO_CHECKS_DIR)/signoff.$(grade).log 2>&1 & \
@@ -224,7 +270,7 @@ eco-signoff: eco-base $(ECO_FLOW)/11_final.gds
 	echo $$status > $(ECO_STATUS)
 	@$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT_125) SIGNOFF_OUT_115=$(ECO_SIGNOFF_OUT_115) \
 	  SIGNOFF_OUT_125=$(ECO_SIGNOFF_OUT_125) CHECKS_DIR=$(ECO_CHECKS_DIR) SCAN_CHAINS=$(ECO_FLOW)/eco_apply.scan.txt \
-	  ROUND_TRIP_RTL=$(ECO_TREE)/rtl XCHECK_RTL=$(ECO_TREE)/rtl || true
+	  ROUND_TRIP_RTL=$(ECO_TREE)/rtl XCHECK_RTL=$(ECO_TREE)/rtl OWN_GDS=$(ECO_RING)/11_final.gds || true
 	@status=$$(cat $(ECO_STATUS)); \
 	missed=$$(awk '$$3 != "PASS" {print $$1}' $(ECO_SUMMARY) | sort -u); \
 	for name in $$missed; do \

@@ -7,19 +7,24 @@ patience = 4
 flow_dir = "build/flow"
 eco_dir = "build/eco"
 
-# The patched RTL, synthesized by the frozen script, and the ECO's routed database
+# The patched RTL, synthesized by the frozen script, and release 2.1.1's routed database:
+# release 2.1's with the core ring's TopMetal2 spaced 5 um (make eco-ring)
 [files]
 synth = "$eco_dir/synth/1_synth.v"
-odb = "$eco_dir/flow/9_fix.odb"
-gds = "$eco_dir/flow/11_final.gds"
+odb = "$eco_dir/ring/9_fix.odb"
+gds = "$eco_dir/ring/11_final.gds"
 
-# Release 2.1 starts from release 2.0.2's routed database, which the frozen flow rebuilds. The
-# cells and their places stay (base_layers), and so do the top layers named here.
+# Release 2.1.1 starts from release 2.1's routed database, which make eco-finish rebuilds on
+# release 2.0.2's. The cells and their places stay (base_layers), and so do Metal1 to Metal5,
+# Via1 to Via4 and TopVia1. TopMetal2 and TopVia2 change, where the ring's outer VDD segments
+# are narrowed and their via arrays remade; the remade vias carry their own TopMetal1
+# enclosures, inside the straps and ring, so TopMetal1 is held equal on the mask by make
+# eco-ring-masks instead.
 [frozen]
-start = "$flow_dir/9_fix.odb"
+start = "$eco_dir/flow/9_fix.odb"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 2.1 is a metal-only ECO on the routed database of release 2.0.2, made with its spare cells: only Metal1 to Metal5 and Via1 to Via4 change, with their fill, and the grid's top layers stay"
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1"]
+reason = "release 2.1.1 changes only the core ring on TopMetal2, and the TopVia2 arrays under its narrowed segments, on release 2.1's routed database"
 
 [[goal]]
 figure = "cells_added"
@@ -39,7 +44,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 500
+max = 1
 
 # MODES
 # The base grade, timed on the layout that was closed at 125 MHz
