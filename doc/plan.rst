@@ -1112,3 +1112,55 @@ Checks
 - Mask list: the 2.0.2 and 2.1 GDS compared layer by layer.
 - Sign-off at both levels with ``[frozen]`` against the rebuilt 2.0.2
   database.
+
+Release 2.1.1 change
+--------------------
+
+Release 2.1.1 is release 2.1's chip with the core ring's TopMetal2 segments
+spaced to the kit's recommended rule TM2.bR: TopMetal2 lines at least 5.0 um
+apart where one of them is wider than 5.0 um and they run side by side for
+more than 50.0 um. Function, RTL, register map (``REVISION`` still reads 2),
+cells, their places and every signal wire are release 2.1's.
+
+The ring's north and south segments lie on TopMetal2, VDD outside and VSS
+inside, each 10 um wide. The base flow draws them 4 um apart over the whole
+core width (1,993.6 um), so release 2.1 breaks TM2.bR once on each side, at
+(1338.00, 339.32) and (1338.00, 2707.36). Its east and west segments lie on
+TopMetal1, which has no such rule.
+
+Change
+~~~~~~
+
+``eco/ring_space.py`` (``make eco-ring``) works on release 2.1's routed
+database:
+
+- Each outer VDD segment gives way on its inner edge, from 10 to 9 um: south
+  327.32 to 336.32 um, north 2,710.36 to 2,719.36 um. The space to the VSS
+  segment is 5.0 um. The VSS segments, the TopMetal1 ring and every strap stay.
+- The 27 TopVia2 arrays on each narrowed segment (25 under the TopMetal1
+  straps and 2 at the corners) are remade with the four rows of cuts that fit
+  in 9 um, on the same via rule, cut size and pitch (5 x 9 um, 4 x 2 cuts;
+  10 x 9 um, 4 x 5 cuts). Each corner array keeps 20 of its 25 cuts and
+  each strap array 8 of its 10.
+- Nothing else changes: no cell, no signal wire, no other special wire.
+
+The outer segments carry VDD from the north and south supply pads to the
+TopMetal1 straps. They lose 10% of their section on those sides, and the
+static drop and the current density are judged again on the new database
+(own check current_density, sign-off's IR item).
+
+Checks
+~~~~~~
+
+- Own check ``kit_rules``: the kit's deck, TopMetal2 table with recommended
+  rules on, and TM2.bR measured as its text says on the merged TopMetal2 of
+  the whole chip. With KLayout 0.30.8 the deck's TM2.bR finds no marker on
+  release 2.1's GDS, so the measurement is what fails there (two places, 4.00
+  um each); both find nothing on release 2.1.1's GDS.
+- ``make eco-ring-masks``: the mask list against release 2.1's GDS, which
+  allows TopMetal1, TopMetal2 and TopVia2, since the remade via cells carry
+  their TopMetal1 enclosures, and the merged TopMetal1 drawing and its fill
+  held equal on the whole chip.
+- Sign-off at both levels with ``[frozen]`` against release 2.1's database:
+  cells, places, pins and outline, and Metal1 to Metal5, Via1 to Via4 and
+  TopVia1 kept.

@@ -1561,6 +1561,9 @@ and each one runs even when an earlier one failed:
    * - update pass
      -
      - ``checks/update_pass.py``
+   * - kit rules (from release 2.1.1)
+     - final GDS
+     - ``checks/kit_rules.py``
 
 Each step writes its log under ``build/checks/STEP/`` and one line to
 ``build/checks/summary.txt`` with the check, the corner and mode, PASS or FAIL
@@ -1634,6 +1637,39 @@ A step whose input is missing fails with a line of its own, for example with
 
    current_density  -          FAIL CHECK_ODB is not set or does not exist
    update_pass      -          FAIL no update_cycles figure under build/nonexistent
+
+Kit rule TM2.bR
+---------------
+
+Sign-off's DRC does not report the kit's recommended rule TM2.bR: TopMetal2
+lines at least 5.0 um apart where one of them is wider than 5.0 um and they run
+side by side for more than 50.0 um. The own check ``kit_rules``
+(``checks/kit_rules.py``) judges it on the final GDS in two parts, and passes
+only when both find nothing:
+
+- the kit's KLayout deck (``run_drc.py``), its TopMetal2 table with recommended
+  rules on (TM2.a, TM2.b, TM2.bR), whose log must say that recommended rules ran
+  and whose marker database must be read;
+- the rule measured as its text says: on the merged TopMetal2 drawing of the
+  whole chip, each pair of facing edges closer than 5.0 um with a projection of
+  more than 50.0 um, kept where the line behind either edge is wider than
+  5.0 um.
+
+On release 2.1's GDS (rebuilt at commit b2b4a19) the deck reported 0 markers
+in 99 s, and the measurement found the two places of the core ring::
+
+   TopMetal2 measured: 2 facing pairs under 5.0 um over more than 50.0 um, 2 beside a line wider than 5.0 um
+     TM2.bR measured at (1338.00, 339.32) space 4.00 um
+     TM2.bR measured at (1338.00, 2707.36) space 4.00 um
+   FAIL: 2 markers (TM2.bR (measured) 2)
+
+The deck's TM2.bR is a separation between the layer and its own wide part,
+which with KLayout 0.30.8 returns no pair for these two lines; its TopMetal2
+table in flat mode was started and stopped unfinished. On release 2.1.1's GDS
+both parts find nothing (``PASS: 0 markers in table topmetal2 with recommended
+rules, TM2.bR measured 0 pairs``). Only the TopMetal2 table runs: the other
+recommended rules of the deck (the pad exit length Pad.fR, which the kit's own
+bond pad and I/O cell break, and the npn and MIM counts) are not judged here.
 
 Release 1.2 bench
 -----------------

@@ -285,11 +285,11 @@ eco-signoff: eco-base $(ECO_FLOW)/11_final.gds $(ECO_RING)/11_final.gds
 # The whole chip after the ECO, and a close view of the change: the used spares (flop red,
 # logic yellow) among the base cells (grey) and fillers (dark), with the routes of the changed
 # nets by layer. Release 1.2's pictures keep their names.
-ECO_PICTURES ?= runs/release_2_1
+ECO_PICTURES ?= runs/release_2_1_1
 .PHONY: eco-picture
 eco-picture:
-	@test -s $(ECO_FLOW)/9_fix.odb || { echo "eco-picture: run make eco-fix first"; exit 1; }
-	PICTURE_ODB=$(ECO_FLOW)/9_fix.odb PICTURE_PNG=$(ECO_PICTURES)_route.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+	@test -s $(ECO_RING)/9_fix.odb || { echo "eco-picture: run make eco-ring first"; exit 1; }
+	PICTURE_ODB=$(ECO_RING)/9_fix.odb PICTURE_PNG=$(ECO_PICTURES)_route.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 	convert $(ECO_PICTURES)_route.png -colors 64 PNG8:$(ECO_PICTURES)_route.png
 	python3 eco/close_view.py --def $(ECO_FLOW)/10_final.def --lef $(CELL_LEF) $(SRAM_LEF) \
 	  --cells $(ECO_FLOW)/eco_apply.cells.txt --nets $(ECO_FLOW)/eco_route.nets.txt --out $(ECO_DIR)/eco_cells.ppm
@@ -308,12 +308,13 @@ eco-spares:
 	  --out $(ECO_SPARES)/$(DESIGN_TOP).spares_used.txt
 
 # VIEWS
-# The hand-off views of the ECO's database at one grade, as make views writes them for the base,
+# The hand-off views of the ECO's database at one grade (release 2.1.1's, in $(ECO_RING)), as
+# make views writes them for the base,
 # with the spare list that marks each used spare beside the plain one. They are made in the
 # patched tree, whose constraints are the ones that the ECO's sign-off read.
 .PHONY: eco-views
 eco-views:
-	$(MAKE) --no-print-directory -C $(ECO_TREE) views B=$(abspath $(ECO_FLOW)) \
+	$(MAKE) --no-print-directory -C $(ECO_TREE) views B=$(abspath $(ECO_RING)) \
 	  SIGNOFF_OUT=$(abspath $(ECO_SIGNOFF_OUT_$(GRADE))) GRADE=$(GRADE) VIEWS_DIR=$(abspath $(ECO_DIR)/views_$(GRADE))
 	python3 eco/spare_use.py --spares $(ECO_DIR)/views_$(GRADE)/spares/$(DESIGN_TOP).spares.txt \
 	  --map $(ECO_FLOW)/eco_apply.map.txt --out $(ECO_DIR)/views_$(GRADE)/spares/$(DESIGN_TOP).spares_used.txt
@@ -323,6 +324,6 @@ eco-views:
 # and own checks, as make docs writes them for the base.
 .PHONY: eco-docs
 eco-docs:
-	$(MAKE) --no-print-directory docs PAD_ODB=$(ECO_FLOW)/9_fix.odb SIGNOFF_OUT_115=$(ECO_SIGNOFF_OUT_115) \
+	$(MAKE) --no-print-directory docs PAD_ODB=$(ECO_RING)/9_fix.odb SIGNOFF_OUT_115=$(ECO_SIGNOFF_OUT_115) \
 	  SIGNOFF_OUT_125=$(ECO_SIGNOFF_OUT_125) CHECKS_DIR=$(ECO_CHECKS_DIR) ROUND_TRIP=$(ECO_CHECKS_DIR)/round_trip/table.txt \
 	  LEVEL_115=$(LEVEL_115)_eco LEVEL_125=$(LEVEL_125)_eco

@@ -11,7 +11,48 @@ core clock at 115 MHz and level `phecda_125` at 125 MHz.
 
 ![Routed chip, release 2.1 (run R31, the ECO's database)](runs/release_2_1_route.png)
 
-## Release 2.1
+## Release 2.1.1
+
+Release 2.1.1 is release 2.1's chip with the core ring's TopMetal2 segments 5 um apart, as the
+kit's recommended rule TM2.bR asks of TopMetal2 lines beside one wider than 5 um over a run of
+more than 50 um. Release 2.1's ring has its north and south segments, two 10 um lines of VDD
+(outside) and VSS (inside), 4 um apart over the whole core width, and breaks the rule at
+(1338.00, 339.32) and (1338.00, 2707.36) (`phecda:drc:rule/TM2.bR`). Sign-off's DRC does not
+report this rule, so the own check `kit_rules` now judges it on every release GDS
+(implementation plan, Release 2.1.1 change).
+
+- On release 2.1's routed database, each outer VDD segment is narrowed on its inner edge from
+  10 to 9 um, and the 27 TopVia2 arrays on it are remade with the four rows of cuts that fit
+  (`eco/ring_space.py`, `make eco-ring`, folder `build/eco/ring`).
+- Function, RTL, register map, pinout, cells and their places, and every signal wire are
+  release 2.1's. `REVISION` still reads 2.
+- Only TopMetal2 and TopVia2 change on the masks; TopMetal1 and the fill of both top metals
+  are equal to release 2.1's on the whole chip (`make eco-ring-masks`).
+
+Figures of this change, read on the databases that `make eco-signoff THREADS=8` rebuilt at
+commit b2b4a19 (base equal to release 2.0.2's at every stage, release 2.1's ECO, then the
+ring):
+
+| Item | Release 2.1 | Release 2.1.1 |
+|---|---|---|
+| TopMetal2 space between the ring's VDD and VSS segments, north and south | 4.00 um over 1,993.6 um | 5.00 um |
+| Outer VDD segment on TopMetal2, north and south | 10 um | 9 um |
+| TopVia2 cuts of each array on those segments | 25 at a corner, 10 at a strap | 20 and 8 |
+| Own check `kit_rules` (deck's TopMetal2 table with recommended rules, and TM2.bR measured) | FAIL: 0 deck markers, 2 measured pairs of 4.00 um at (1338.00, 339.32) and (1338.00, 2707.36) | PASS: 0 deck markers, 0 measured pairs |
+| Layers that differ from release 2.1 (`make eco-ring-masks`) | | TopMetal2 (the two 1 um strips) and TopVia2; TopMetal1 and both top fills equal |
+
+The kit's deck with recommended rules on finds no TM2.bR marker on release 2.1's GDS either
+(KLayout 0.30.8): its rule is a separation from the wide part of the same layer, which returns
+nothing for these two lines. So `kit_rules` also measures the rule as its text says, and that
+part is what fails on release 2.1's GDS.
+
+The sign-off of release 2.1.1 at both ECO configurations, with `[frozen]` against release
+2.1's database, is run R32 (`make eco-signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`
+at commit b2b4a19); its figures are in the run table (`runs/runs.rst`) once it ends.
+
+## Earlier releases
+
+### Release 2.1
 
 Release 2.1 is release 2.0.2's chip with two changes to the ring registers, made as one
 metal-only ECO on release 2.0.2's routed database with its spare cells:
@@ -42,7 +83,7 @@ open on its `tool:` row alone, all 40 own checks passed, and every slack of ever
 corner equals release 2.0.2's to 1 ps. The release commit changes only documents, records,
 `runs/signoff.csv`, the pictures and `signoff/pending`.
 
-### Targets
+#### Targets
 
 | Target | Bound | `phecda_125_eco` (8.0 ns), run R31 | `phecda_eco` (8.695 ns), run R31 |
 |---|---|---|---|
@@ -61,7 +102,7 @@ corner equals release 2.0.2's to 1 ps. The release commit changes only documents
 | Wires outside the change | equal to release 2.0.2's | 43,915 of 43,956 nets equal; the 41 that differ are all nets of the change (`make eco-wires`) | |
 | Bench at each level | 12 runs pass, and the change's checks fail on the RTL without it | 12 of 12; coverage 99.46 % lines, 97.78 % branches; mutants 90 % (75 % of control); the status reads failed 4 runs on release 2.0.2's RTL (the first candidate's bench, not run again), the configuration check fails `reset_phases` on the RTL without its fix | the same |
 
-### Release 2.0.2 and 2.1
+#### Release 2.0.2 and 2.1
 
 | Figure | 2.0.2 (run R26, d92aeb0) | 2.1 (run R31, de80bac) |
 |---|---|---|
@@ -80,7 +121,7 @@ corner equals release 2.0.2's to 1 ps. The release commit changes only documents
 | Bench at each level | 12 runs, release 1.2's bench | 12 runs with the new checks, all pass; the status reads failed 4 runs on release 2.0.2's RTL, and `reset_phases` fails on the RTL without the configuration fix |
 | `REVISION` | 1 | 2 |
 
-### Closed and open
+#### Closed and open
 
 Closed in release 2.1: the status reads around a core reset (review finding E2) and the
 configuration copy across a core reset (finding N7), each with a bench check that fails on
@@ -101,7 +142,6 @@ Open:
   own check holds them to 208 ps there (worst 183.7 ps).
 - Review finding G11 (one bench run at 8.0 ns), and the weaknesses listed under Status.
 
-## Earlier releases
 
 ### Release 2.0.2
 
@@ -537,14 +577,20 @@ two configurations share `signoff/phecda_common.toml`, and each includes its own
 and the constraints of its grade (`constraints/grade_115.sdc` or `grade_125.sdc` ahead of
 `constraints/func.sdc`).
 
-The 40 own checks are the scan shift simulation through every chain, the spare flops
+The 41 own checks are the scan shift simulation through every chain, the spare flops
 included, with random values on the functional inputs; the four-state reset check; the bank
 round-trip bench; utilization of the placed scan netlist; the routing layers; clock-pin slew
 (150 ps at every pin of the trees at every corner, 208 ps on the four clock pads' output nets
 at slow) and `clk_core` arrival, spread and SRAM clock lead at every corner in `func` at each
 grade and in `shift` and `capture`; per-bank slack of the SRAM round trip at each grade; current density
 of rails, straps, rings and supply pads; the update-pass count and the workload power of each
-level (Phecda-DSP verification, Own sign-off checks and Checks of release 2.0).
+level (Phecda-DSP verification, Own sign-off checks and Checks of release 2.0); and, from
+release 2.1.1 on, `kit_rules`: the kit's recommended rule TM2.bR on the final GDS, which
+sign-off's DRC does not report (`checks/kit_rules.py`: the deck's TopMetal2 table with
+recommended rules on, and the rule measured as written on the merged TopMetal2, since the
+deck's own TM2.bR finds nothing between two 10 um lines 4 um apart with KLayout 0.30.8). It
+judges `build/flow/11_final.gds` in `make signoff`, where release 2.0.2's layout fails it
+(the ring of the base flow), and release 2.1.1's GDS in `make eco-signoff`.
 
 The own check `route_layers` stands in for sign-off's routing limit. The locked limits put the
 top signal layer at Metal5, and sign-off counts the port pins, so it lists the 45 bond pads,
@@ -612,9 +658,16 @@ script, and runs the ECO stages in `build/eco`, each keyed on the content of its
 - `eco-wires` compares every net's wires with the base's (`eco/wires.py compare`), and
   `eco-masks` compares the two GDS files layer by layer (`eco/mask_list.py`): only the nets of
   the change may differ, and only Metal1 to Metal5 and Via1 to Via4 with their fill.
+- `eco-ring` (release 2.1.1): `eco/ring_space.py` narrows the core ring's outer TopMetal2
+  segments on release 2.1's database until they lie 5 um from the inner ones, remakes their
+  TopVia2 arrays, and the hand-off DEF, GDS, seal ring and fill follow in `build/eco/ring`.
+  `eco-ring-masks` compares that GDS with release 2.1's: the mask list allows TopMetal1,
+  TopMetal2 and TopVia2, and `eco/layer_xor.py` holds the merged TopMetal1 and the fill of
+  both top metals equal.
 
 It then runs the ECO configuration of each level (`signoff/phecda_eco.toml`,
-`signoff/phecda_125_eco.toml`, with `[frozen]` against the rebuilt base), the own checks on
+`signoff/phecda_125_eco.toml`) on release 2.1.1's database, with `[frozen]` against release
+2.1's, the own checks on
 the ECO's databases, and `make eco-reports`: every mode's and corner's slack at each level
 against release 2.0.2's release run, and the moved flop's clock arrival against its domain.
 `make eco-views GRADE=125` (or `115`) writes the hand-off views of the ECO's database at
@@ -669,7 +722,8 @@ Each release builds from its own commit in a clean clone with `build/` empty.
 
 | Release | Commit | Build and sign-off |
 |---|---|---|
-| 2.1 | the commit whose message starts with "Release 2.1" | `make eco-signoff THREADS=8` (release 2.0.2's base, then the ECO) |
+| 2.1.1 | the commit whose message starts with "Release 2.1.1" | `make eco-signoff THREADS=8` (release 2.0.2's base, release 2.1's ECO, then the ring) |
+| 2.1 | b4f9f6d | `make eco-signoff THREADS=8` (release 2.0.2's base, then the ECO) |
 | 2.0.2 | 312a66b | `make signoff THREADS=8` |
 | 2.0.1 | d68c3be | `make signoff THREADS=8` |
 | 2.0 | 8090f33 | `make signoff THREADS=8` |
@@ -680,8 +734,7 @@ Each release builds from its own commit in a clean clone with `build/` empty.
 
 ### Release 2.1 hand-off
 
-Release 2.1 hands off run R31's chip (record Release 2.1 run). Its commit is the one whose
-message starts with "Release 2.1" (`git log --grep '^Release 2.1'`). The ECO scripts, patches
+Release 2.1 hands off run R31's chip (record Release 2.1 run). Its commit is b4f9f6d. The ECO scripts, patches
 and sign-off configurations are those of commit de80bac, which run R31 built and judged, on
 release 2.0.2's base as the locked files rebuild it; the release commit changes only
 documents, records, `runs/signoff.csv`, the pictures and `signoff/pending`.
@@ -955,7 +1008,7 @@ Closed:
   levels, every own check, the stricter antenna deck at 0 markers with the SRAM's own metal
   in the antenna margin, the views and documents of both grades, the kit's extra DRC rules
   and the repeatable build.
-- Release 2.1 (section Release 2.1 above, record Release 2.1 run): the metal-only ECO of
+- Release 2.1 (Earlier releases, record Release 2.1 run): the metal-only ECO of
   review findings E2 and N7 on release 2.0.2's routed database, run R31 at both ECO
   configurations, every own check, the views and documents of both grades, the stricter
   antenna deck and the kit's extra DRC rules.
@@ -975,7 +1028,7 @@ Known weaknesses:
 - On every release up to 2.0.2, a status read from the write that sets `CONTROL.core_reset`
   until 2 us after the write that clears it is undefined (review finding E2), and a lane
   enable changed in the write that sets `core_reset` can be undone for about 0.6 us after the
-  reset (finding N7). Release 2.1 corrects both (section Release 2.1).
+  reset (finding N7). Release 2.1 corrects both (Earlier releases, Release 2.1).
 - The bench's check of finding N7 judges lane 0 disabled by the write that sets
   `core_reset`. A lane enabled by that write is not held to count from the moment it leaves
   reset, because the bench lets events of the first microsecond after a clear fall either
