@@ -158,7 +158,12 @@ $(ECO_RING)/11_final.gds: $(ECO_RING)/11_final.key
 	  || { tail -n 5 $(ECO_RING)/11_final.log; exit 1; }
 	mv $@.part $@
 
-.PHONY: eco-ring eco-ring-masks
+.PHONY: eco-ring eco-ring-masks eco-ring-picture
+# Close views of the ring's south-west corner in release 2.1's GDS and in release 2.1.1's.
+eco-ring-picture: $(ECO_RING)/11_final.gds $(ECO_FLOW)/11_final.gds
+	$(MASK_PYTHON) eco/ring_picture.py $(ECO_FLOW)/11_final.gds runs/release_2_1_ring.png
+	$(MASK_PYTHON) eco/ring_picture.py $(ECO_RING)/11_final.gds runs/release_2_1_1_ring.png
+
 eco-ring: $(ECO_RING)/11_final.gds
 
 # Release 2.1.1's GDS against release 2.1's, layer by layer: only TopMetal2 and TopVia2 may

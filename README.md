@@ -29,6 +29,10 @@ report this rule, so the own check `kit_rules` now judges it on every release GD
 - Only TopMetal2 and TopVia2 change on the masks; TopMetal1 and the fill of both top metals
   are equal to release 2.1's on the whole chip (`make eco-ring-masks`).
 
+![The ring's south-west corner in release 2.1: TopMetal2 (green) VDD outside and VSS inside, 4 um apart; TopMetal1 blue, TopVia2 red (make eco-ring-picture)](runs/release_2_1_ring.png)
+
+![The same corner in release 2.1.1: the outer VDD segment 9 um wide, 5 um from VSS, its via arrays with four rows of cuts](runs/release_2_1_1_ring.png)
+
 Figures of this change, read on the databases that `make eco-signoff THREADS=8` rebuilt at
 commit b2b4a19 (base equal to release 2.0.2's at every stage, release 2.1's ECO, then the
 ring):
