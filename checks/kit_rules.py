@@ -1,6 +1,6 @@
 """The kit's recommended rule TM2.bR on a GDS: TopMetal2 lines at least 5.0 um apart where one
 of them is wider than 5.0 um and they run side by side for more than 50.0 um. The sign-off DRC
-run does not report it.
+run executes the deck's TM2.bR but reports no marker where the layout breaks the rule.
 
 Two parts, and both must find nothing:
 - the kit's KLayout deck, its TopMetal2 table with recommended rules on (TM2.a, TM2.b, TM2.bR);
@@ -36,7 +36,7 @@ out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
 for path, what in ((Path(args.gds), "GDS"), (deck, "kit deck")):
     if not path.is_file():
-        print(f"FAIL: {what} {path} is missing")
+        print(f"FAIL kit_rules: {what} {path} is missing")
         sys.exit(1)
 
 command = [sys.executable, str(deck), f"--path={args.gds}", f"--topcell={args.top}", f"--run_dir={out}"]
@@ -47,18 +47,18 @@ try:
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                             timeout=args.timeout)
 except subprocess.TimeoutExpired:
-    print(f"FAIL: the deck ran past {args.timeout} s")
+    print(f"FAIL kit_rules: the deck ran past {args.timeout} s")
     sys.exit(1)
 (out / "deck.log").write_text(result.stdout)
 print(f"deck exit status {result.returncode} after {time.time() - start:.0f} s")
 if "RECOMMENDED enabled: true" not in result.stdout:
-    print("FAIL: the deck's log does not say that recommended rules ran")
+    print("FAIL kit_rules: the deck's log does not say that recommended rules ran")
     sys.exit(1)
 
 databases = sorted(out.glob("*.lyrdb"))
 if result.returncode != 0 or not databases:
     print(result.stdout[-2000:])
-    print(f"FAIL: the deck ended with status {result.returncode} and {len(databases)} marker databases")
+    print(f"FAIL kit_rules: the deck ended with status {result.returncode} and {len(databases)} marker databases")
     sys.exit(1)
 
 counts = {}
@@ -67,11 +67,11 @@ for database in databases:
     try:
         root = ElementTree.parse(database).getroot()
     except ElementTree.ParseError as error:
-        print(f"FAIL: {database} cannot be read: {error}")
+        print(f"FAIL kit_rules: {database} cannot be read: {error}")
         sys.exit(1)
     items = root.find("items")
     if items is None:
-        print(f"FAIL: {database} has no items section")
+        print(f"FAIL kit_rules: {database} has no items section")
         sys.exit(1)
     for item in items.findall("item"):
         rule = (item.findtext("category") or "").strip("'")
@@ -95,13 +95,13 @@ layout = kdb.Layout()
 layout.read(args.gds)
 top = layout.cell(args.top)
 if top is None:
-    print(f"FAIL: no cell {args.top} in {args.gds}")
+    print(f"FAIL kit_rules: no cell {args.top} in {args.gds}")
     sys.exit(1)
 unit = lambda value: int(round(value / layout.dbu))  # noqa: E731
 metal = kdb.Region(top.begin_shapes_rec(layout.layer(134, 0)))
 metal.merge()
 if metal.is_empty():
-    print("FAIL: no TopMetal2 (134/0) drawn")
+    print("FAIL kit_rules: no TopMetal2 (134/0) drawn")
     sys.exit(1)
 wide = metal.sized(-unit(WIDE / 2)).sized(unit(WIDE / 2))
 pairs = metal.space_check(unit(SPACE), False, kdb.Metrics.Projection, None, unit(RUN) + 1, None)
@@ -133,6 +133,6 @@ if found:
 
 total = sum(counts.values())
 if total:
-    print(f"FAIL: {total} markers ({', '.join(f'{rule} {count}' for rule, count in sorted(counts.items()))})")
+    print(f"FAIL kit_rules: {total} markers ({', '.join(f'{rule} {count}' for rule, count in sorted(counts.items()))})")
     sys.exit(1)
-print(f"PASS: 0 markers in table {', '.join(tables)} with recommended rules, TM2.bR measured 0 pairs")
+print(f"PASS kit_rules: 0 markers in table {', '.join(tables)} with recommended rules, TM2.bR measured 0 pairs")

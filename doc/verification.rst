@@ -1641,7 +1641,10 @@ A step whose input is missing fails with a line of its own, for example with
 Kit rule TM2.bR
 ---------------
 
-Sign-off's DRC does not report the kit's recommended rule TM2.bR: TopMetal2
+Sign-off's DRC runs the kit's deck with recommended rules on (run R32's DRC
+log shows ``Executing rule TM2.bR``) and reports no marker of the kit's
+recommended rule TM2.bR where the layout breaks it (release 2.1's GDS passed
+sign-off's DRC with 0 markers in run R31): TopMetal2
 lines at least 5.0 um apart where one of them is wider than 5.0 um and they run
 side by side for more than 50.0 um. The own check ``kit_rules``
 (``checks/kit_rules.py``) judges it on the final GDS in two parts, and passes
@@ -1661,13 +1664,13 @@ in 99 s, and the measurement found the two places of the core ring::
    TopMetal2 measured: 2 facing pairs under 5.0 um over more than 50.0 um, 2 beside a line wider than 5.0 um
      TM2.bR measured at (1338.00, 339.32) space 4.00 um
      TM2.bR measured at (1338.00, 2707.36) space 4.00 um
-   FAIL: 2 markers (TM2.bR (measured) 2)
+   FAIL kit_rules: 2 markers (TM2.bR (measured) 2)
 
 The deck's TM2.bR is a separation between the layer and its own wide part,
 which with KLayout 0.30.8 returns no pair for these two lines; its TopMetal2
 table in flat mode was started and stopped unfinished. On release 2.1.1's GDS
-both parts find nothing (``PASS: 0 markers in table topmetal2 with recommended
-rules, TM2.bR measured 0 pairs``). Only the TopMetal2 table runs: the other
+both parts find nothing (``PASS kit_rules: 0 markers in table topmetal2 with
+recommended rules, TM2.bR measured 0 pairs``; run R32, record Release 2.1.1 run). Only the TopMetal2 table runs: the other
 recommended rules of the deck (the pad exit length Pad.fR, which the kit's own
 bond pad and I/O cell break, and the npn and MIM counts) are not judged here.
 

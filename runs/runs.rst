@@ -855,5 +855,19 @@ cells and leaves out the fillers.
      - 0
      - 1,080,444
      - Release 2.1 run
+   * - R32: release 2.1.1 run
+     - b2b4a19, 2
+     - ``make eco-signoff`` from an empty build folder: base equal to R26 at every stage,
+       release 2.1's ECO as in R31, then the core ring's outer TopMetal2 segments narrowed to
+       9 um (space 5.00 um); ``phecda_eco`` and ``phecda_125_eco`` OPEN, 29 passed, routing's
+       ``tool:`` row open; ``[frozen]`` against release 2.1's database, 1 net rerouted (VDD);
+       own check ``kit_rules`` passes (fails on release 2.1's GDS with 2 places)
+     - +0.066 func, slow (depth window), both levels, as R31
+     - 0
+     - +0.033 fast in every mode, as R31
+     - 0
+     - 0
+     - 1,080,444
+     - Release 2.1.1 run
 
 The floorplan, its derivation and the pad and SRAM arrangement are in Floorplan as built.

@@ -17,8 +17,9 @@ Release 2.1.1 is release 2.1's chip with the core ring's TopMetal2 segments 5 um
 kit's recommended rule TM2.bR asks of TopMetal2 lines beside one wider than 5 um over a run of
 more than 50 um. Release 2.1's ring has its north and south segments, two 10 um lines of VDD
 (outside) and VSS (inside), 4 um apart over the whole core width, and breaks the rule at
-(1338.00, 339.32) and (1338.00, 2707.36) (`phecda:drc:rule/TM2.bR`). Sign-off's DRC does not
-report this rule, so the own check `kit_rules` now judges it on every release GDS
+(1338.00, 339.32) and (1338.00, 2707.36) (`phecda:drc:rule/TM2.bR`). Sign-off's DRC runs the
+kit's deck with this rule and reports no marker there, so the own check `kit_rules` now judges
+it on every release GDS
 (implementation plan, Release 2.1.1 change).
 
 - On release 2.1's routed database, each outer VDD segment is narrowed on its inner edge from
@@ -50,9 +51,35 @@ The kit's deck with recommended rules on finds no TM2.bR marker on release 2.1's
 nothing for these two lines. So `kit_rules` also measures the rule as its text says, and that
 part is what fails on release 2.1's GDS.
 
-The sign-off of release 2.1.1 at both ECO configurations, with `[frozen]` against release
-2.1's database, is run R32 (`make eco-signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`
-at commit b2b4a19); its figures are in the run table (`runs/runs.rst`) once it ends.
+The release run is run R32 (record Release 2.1.1 run): in an empty build folder, `make
+eco-base` and `make eco-finish` at b4f9f6d (base equal to release 2.0.2's at every stage,
+release 2.1's ECO as in R31), then `make eco-ring` and `make eco-signoff THREADS=8
+SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` at commit b2b4a19.
+
+| Target | `phecda_125_eco` (8.0 ns), run R32 | `phecda_eco` (8.695 ns), run R32 |
+|---|---|---|
+| Sign-off | `SIGNOFF OPEN`, 29 passed, open: routing's `tool:` row | the same |
+| `[frozen]` against release 2.1's database | 14 of 14: 0 cells added, removed, resized or moved, 1 net rerouted (VDD); base layers, pins, pin order, outline, Metal1 to Metal5, Via1 to Via4 and TopVia1 unchanged | the same |
+| DRC, LVS | 0 markers (842 Pad.fR inside the kit's bond pad and I/O cells noted and not counted); LVS 22 of 22 | the same |
+| TM2.bR (own check `kit_rules`) | pass: 0 deck markers, 0 measured pairs | one GDS |
+| Own checks | 41 of 41 (see below) | |
+| Worst setup, hold | +0.066 ns, +0.033 ns, as release 2.1 | the same |
+| Power, sustained workload, typical | 63.488 mW (clock network 17.129 mW), as release 2.1 | 60.830 mW (16.156 mW), as release 2.1 |
+| Static IR drop | 0.586 % (release 2.1: 0.583 %) | 0.558 % (0.555 %) |
+| Wire length, vias | 3,561,263 um, 375,300, as release 2.1 | the same |
+
+In run R32 `make eco-signoff` first ended with own check `kit_rules` recorded as FAIL,
+although its last line read `PASS: 0 markers ...`: the own-check rule takes only `PASS` or
+`PASS NAME:` as a verdict. The check's lines were changed to `PASS kit_rules:` and `FAIL
+kit_rules:`, the step alone was run again on the same GDS (PASS), and on release 2.1's GDS
+(FAIL, 2 markers); the other 40 own checks passed in the run. `eco-wires`, `eco-masks`,
+`eco-ring-masks` and `make eco-reports` passed.
+
+Not done for release 2.1.1: `signoff run --release` at the two ECO configurations, `make
+eco-views` and `make eco-docs` on R32, the kit's extra DRC rules and the stricter antenna
+deck on the new GDS, and a second build of the ring stage in another folder. The pad list,
+board timing and round-trip sheets in `doc/` are release 2.1's (run R31); the ring change
+moves no pad, pin or signal wire.
 
 ## Earlier releases
 
@@ -589,8 +616,8 @@ at slow) and `clk_core` arrival, spread and SRAM clock lead at every corner in `
 grade and in `shift` and `capture`; per-bank slack of the SRAM round trip at each grade; current density
 of rails, straps, rings and supply pads; the update-pass count and the workload power of each
 level (Phecda-DSP verification, Own sign-off checks and Checks of release 2.0); and, from
-release 2.1.1 on, `kit_rules`: the kit's recommended rule TM2.bR on the final GDS, which
-sign-off's DRC does not report (`checks/kit_rules.py`: the deck's TopMetal2 table with
+release 2.1.1 on, `kit_rules`: the kit's recommended rule TM2.bR on the final GDS, of which
+sign-off's DRC reports no marker, although its deck runs the rule (`checks/kit_rules.py`: the deck's TopMetal2 table with
 recommended rules on, and the rule measured as written on the merged TopMetal2, since the
 deck's own TM2.bR finds nothing between two 10 um lines 4 um apart with KLayout 0.30.8). It
 judges `build/flow/11_final.gds` in `make signoff`, where release 2.0.2's layout fails it
@@ -1016,6 +1043,10 @@ Closed:
   review findings E2 and N7 on release 2.0.2's routed database, run R31 at both ECO
   configurations, every own check, the views and documents of both grades, the stricter
   antenna deck and the kit's extra DRC rules.
+- Release 2.1.1 (section Release 2.1.1, record Release 2.1.1 run): the core ring's TopMetal2
+  segments 5 um apart (kit rule TM2.bR, `phecda:drc:rule/TM2.bR`), run R32 at both ECO
+  configurations with `[frozen]` against release 2.1's database, all 41 own checks with the
+  new `kit_rules`.
 
 Open:
 
@@ -1026,8 +1057,16 @@ Open:
   row.
 - The clock pads' output nets are held to 208 ps at slow, not 150 ps, since the kit's input
   pad cell cannot drive them faster.
+- Release 2.1.1 has had no `signoff run --release`, no views, no regenerated sheets, and
+  neither the kit's extra DRC rules nor the stricter antenna deck on its GDS (section Release
+  2.1.1).
 
 Known weaknesses:
+
+- The kit's deck runs TM2.bR (sign-off's DRC included) but, with KLayout 0.30.8, reports no
+  marker where TopMetal2 lines 10 um wide lie 4 um apart; the own check `kit_rules` measures
+  the rule itself. Of the deck's other recommended rules only those of the TopMetal2 table are
+  run by `kit_rules`.
 
 - On every release up to 2.0.2, a status read from the write that sets `CONTROL.core_reset`
   until 2 us after the write that clears it is undefined (review finding E2), and a lane
