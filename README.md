@@ -763,7 +763,23 @@ Each release builds from its own commit in a clean clone with `build/` empty.
 | 1.1 | 1d27695 | `make signoff THREADS=8` |
 | 1.0.1 | 724788b | `make signoff THREADS=8` |
 
-### Release 2.1 hand-off
+### Release 2.1.1 hand-off
+
+Release 2.1.1 hands off run R32's chip (record Release 2.1.1 run): `build/eco/ring/11_final.gds`
+and `build/eco/ring/9_fix.odb` as `make eco-signoff THREADS=8` rebuilds them. Its commit is the
+one whose message starts with "Release 2.1.1" (`git log --grep '^Release 2.1.1'`). The ECO
+scripts and sign-off configurations are those of commit b2b4a19, which run R32 built and
+judged; later commits change documents, records, pictures, the picture and view rules of
+`eco/eco.mk`, and the verdict lines of `checks/kit_rules.py`.
+
+- Sign-off of run R32: `SIGNOFF OPEN` at both ECO configurations, 29 checks passed, routing
+  open on its `tool:` row alone; own checks 41 of 41 (`kit_rules` run again alone after its
+  verdict line was fixed); `make eco-reports` passed.
+- CI at commit 2707752 from a clean clone with an empty HOME, `THREADS=4`, beside the sign-off:
+  7 passed, 0 failed (62 minutes).
+- Not run for this release: `signoff run --release`, `make eco-views`, `make eco-docs`, the
+  kit's extra DRC rules and the stricter antenna deck on the new GDS.
+
 
 Release 2.1 hands off run R31's chip (record Release 2.1 run). Its commit is b4f9f6d. The ECO scripts, patches
 and sign-off configurations are those of commit de80bac, which run R31 built and judged, on
