@@ -76,7 +76,7 @@ kit_rules:`, the step alone was run again on the same GDS (PASS), and on release
 `eco-ring-masks` and `make eco-reports` passed.
 
 Not done for release 2.1.1: `signoff run --release` at the two ECO configurations, `make
-eco-views` and `make eco-docs` on R32, the kit's extra DRC rules and the stricter antenna
+eco-docs` on R32, the kit's extra DRC rules and the stricter antenna
 deck on the new GDS, and a second build of the ring stage in another folder. The pad list,
 board timing and round-trip sheets in `doc/` are release 2.1's (run R31); the ring change
 moves no pad, pin or signal wire.
@@ -776,9 +776,12 @@ judged; later commits change documents, records, pictures, the picture and view 
   open on its `tool:` row alone; own checks 41 of 41 (`kit_rules` run again alone after its
   verdict line was fixed); `make eco-reports` passed.
 - CI at commit 2707752 from a clean clone with an empty HOME, `THREADS=4`, beside the sign-off:
-  7 passed, 0 failed (62 minutes).
-- Not run for this release: `signoff run --release`, `make eco-views`, `make eco-docs`, the
-  kit's extra DRC rules and the stricter antenna deck on the new GDS.
+  7 passed, 0 failed (63 minutes).
+- `make eco-views GRADE=125` and `make eco-views GRADE=115` on R32 (views of
+  `build/eco/ring`): 12 read-backs, 0 failed, at each grade; 12 spares in use, 1,943 free.
+- Not run for this release: `signoff run --release` (started on R32 after the release
+  commit), `make eco-docs`, the kit's extra DRC rules and the stricter antenna deck on the new
+  GDS.
 
 
 Release 2.1 hands off run R31's chip (record Release 2.1 run). Its commit is b4f9f6d. The ECO scripts, patches
@@ -1073,7 +1076,7 @@ Open:
   row.
 - The clock pads' output nets are held to 208 ps at slow, not 150 ps, since the kit's input
   pad cell cannot drive them faster.
-- Release 2.1.1 has had no `signoff run --release`, no views, no regenerated sheets, and
+- Release 2.1.1 has had no `signoff run --release`, no regenerated sheets, and
   neither the kit's extra DRC rules nor the stricter antenna deck on its GDS (section Release
   2.1.1).
 
