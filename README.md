@@ -75,8 +75,10 @@ kit_rules:`, the step alone was run again on the same GDS (PASS), and on release
 (FAIL, 2 markers); the other 40 own checks passed in the run. `eco-wires`, `eco-masks`,
 `eco-ring-masks` and `make eco-reports` passed.
 
-Not done for release 2.1.1: `signoff run --release` at the two ECO configurations, `make
-eco-docs` on R32, the kit's extra DRC rules and the stricter antenna
+`signoff run --release` at both ECO configurations on R32: `SIGNOFF FAIL` on routing's
+`tool:` row alone, 30 passed, `record` 19 of 19 (section Release 2.1.1 hand-off).
+
+Not done for release 2.1.1: `make eco-docs` on R32, the kit's extra DRC rules and the stricter antenna
 deck on the new GDS, and a second build of the ring stage in another folder. The pad list,
 board timing and round-trip sheets in `doc/` are release 2.1's (run R31); the ring change
 moves no pad, pin or signal wire.
@@ -779,8 +781,12 @@ judged; later commits change documents, records, pictures, the picture and view 
   7 passed, 0 failed (63 minutes).
 - `make eco-views GRADE=125` and `make eco-views GRADE=115` on R32 (views of
   `build/eco/ring`): 12 read-backs, 0 failed, at each grade; 12 spares in use, 1,943 free.
-- Not run for this release: `signoff run --release` (started on R32 after the release
-  commit), `make eco-docs`, the kit's extra DRC rules and the stricter antenna deck on the new
+- `signoff run signoff/phecda_eco.toml -D flow_dir=build/flow -D eco_dir=build/eco --release
+  --out build/release/phecda_eco` and the same with `signoff/phecda_125_eco.toml`, on R32's
+  databases, side by side at `-j 5` after the release commit: `SIGNOFF FAIL` at each, 30
+  passed, failed: routing alone (its `tool:` row, which fails at a release); `lock`, `frozen`,
+  `drc`, `lvs`, `goals` (10 of 10) and `record` (19 of 19) passed.
+- Not run for this release: `make eco-docs`, the kit's extra DRC rules and the stricter antenna deck on the new
   GDS.
 
 
@@ -1076,7 +1082,7 @@ Open:
   row.
 - The clock pads' output nets are held to 208 ps at slow, not 150 ps, since the kit's input
   pad cell cannot drive them faster.
-- Release 2.1.1 has had no `signoff run --release`, no regenerated sheets, and
+- Release 2.1.1 has had no regenerated sheets, and
   neither the kit's extra DRC rules nor the stricter antenna deck on its GDS (section Release
   2.1.1).
 
