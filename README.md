@@ -622,8 +622,9 @@ release 2.1.1 on, `kit_rules`: the kit's recommended rule TM2.bR on the final GD
 sign-off's DRC reports no marker, although its deck runs the rule (`checks/kit_rules.py`: the deck's TopMetal2 table with
 recommended rules on, and the rule measured as written on the merged TopMetal2, since the
 deck's own TM2.bR finds nothing between two 10 um lines 4 um apart with KLayout 0.30.8). It
-judges `build/flow/11_final.gds` in `make signoff`, where release 2.0.2's layout fails it
-(the ring of the base flow), and release 2.1.1's GDS in `make eco-signoff`.
+judges `build/flow/11_final.gds` in `make signoff` and release 2.1.1's GDS in `make
+eco-signoff`; for its miss in `make signoff` see `phecda:drc:rule/TM2.bR` under Known
+weaknesses (section Status).
 
 The own check `route_layers` stands in for sign-off's routing limit. The locked limits put the
 top signal layer at Metal5, and sign-off counts the port pins, so it lists the 45 bond pads,
@@ -1088,10 +1089,13 @@ Open:
 
 Known weaknesses:
 
-- The kit's deck runs TM2.bR (sign-off's DRC included) but, with KLayout 0.30.8, reports no
-  marker where TopMetal2 lines 10 um wide lie 4 um apart; the own check `kit_rules` measures
-  the rule itself. Of the deck's other recommended rules only those of the TopMetal2 table are
-  run by `kit_rules`.
+- `phecda:drc:rule/TM2.bR`: the layout that `make signoff` builds (release 2.0.2's; every
+  release up to 2.1 has the same ring) has its core ring's TopMetal2 segments 4.00 um apart,
+  against 5.0 um, at (1338.00, 339.32) and (1338.00, 2707.36), so `make signoff` fails its
+  own check `kit_rules`. Release 2.1.1 meets the rule at 5.00 um. The kit's deck runs TM2.bR
+  (sign-off's DRC included) but, with KLayout 0.30.8, reports no marker there; `kit_rules`
+  measures the rule itself. Of the deck's other recommended rules only those of the TopMetal2
+  table are run by `kit_rules`.
 
 - On every release up to 2.0.2, a status read from the write that sets `CONTROL.core_reset`
   until 2 us after the write that clears it is undefined (review finding E2), and a lane
